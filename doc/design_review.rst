@@ -1,0 +1,106 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings on the plan and their covering tests
+.. ============================================================================
+
+========================
+Mistle-IRP design review
+========================
+
+1 Review
+========
+
+The plan was reviewed once, before any design work, by reviewers who had no
+part in it and were given only the requirements and the plan. Each reviewer
+hunted one kind of fault across the whole design: faults in ordinary
+operation, faults at limits, errors and mode changes, and faults in the
+budgets. A finding was accepted only with a failing case worked through step
+by step. The plan was then fixed, and the fixes are part of the Mistle-IRP
+specification. No finding eased a requirement.
+
+2 Findings
+==========
+
+The findings are listed below with their fix and the test or run that covers
+each. Numbers in the fix column are sections of the Mistle-IRP specification.
+Bench runs are named by their plusargs, and ``make model`` runs the message
+and pipeline Murphi models. A row stays open until its covering test or run
+passes.
+
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| id   | failing case                         | severity    | fix (specification section)      | covering test or run             | status |
++======+======================================+=============+==================================+==================================+========+
+| DR1  | A packet on the four-link            | high        | An ejecting head keeps its input | ``+test=nonmin``: two-plus-two   | open   |
+|      | non-minimal path S, X1, I, X3, D     |             | VC's hop. Hop overflow applies   | paths through intermediate and   |        |
+|      | travels on hops 0 to 3. The          |             | only to network outputs (3.4,    | ejection, no poison, expected    |        |
+|      | network-facing input at D computed   |             | 7.4).                            | VCs, hop overflow on a network   |        |
+|      | hop 4 for the ejection and flagged   |             |                                  | output                           |        |
+|      | hop overflow, so most non-minimal    |             |                                  |                                  |        |
+|      | packets arrived poisoned.            |             |                                  |                                  |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR2  | One VC is active. B1 is refused, the | high        | A refusal forced by rule 1       | ``make model`` (pipeline and     | open   |
+|      | speculative B2 is refused by rule 1, |             | forces nothing further, and      | message models, progress),       |        |
+|      | then B1 is refused by rule 1 because |             | repeats are exempt (5).          | ``+test=refuse``                 |        |
+|      | B2 was refused, and the pattern      |             |                                  |                                  |        |
+|      | repeats without end.                 |             |                                  |                                  |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR3  | H1 is refused while the speculative  | high        | Speculation across heads with    | ``+test=workload`` (both figures | open   |
+|      | H2 of the same VC is granted, which  |             | rewind. Rule 1 covers heads, and | at least 990, with single-VC     |        |
+|      | reorders the VC, or H2 is dropped as |             | the repeat bit marks true        | phases), ``+test=refuse``,       |        |
+|      | a repeat. Without speculation,       |             | repeats (5).                     | ``+test=random`` with seeds 1    |        |
+|      | single-flit packets on one VC run at |             |                                  | and 2, ``make model`` (order,    |        |
+|      | 500 per kcycle.                      |             |                                  | duplication)                     |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR4  | A head arrives on VC 0 while seven   | medium      | Selectors steered one cycle      | ``+test=latency``, the head      | open   |
+|      | VCs stream bodies. Under plain       |             | ahead, first-evaluation heads    | latency assertion of every run,  |        |
+|      | round-robin its request can fall in  |             | take the slot, aging at 16       | ``make model`` (starvation)      |        |
+|      | cycle 11, past the bound of 6.       |             | cycles, bound of 6 kept under    |                                  |        |
+|      |                                      |             | contention, the residual case of |                                  |        |
+|      |                                      |             | a waiting VC stated (2.3).       |                                  |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR5  | Under back-to-back single-flit heads | high        | Parity checked on the macro      | ``+test=table``,                 | open   |
+|      | a table write delays every later     |             | output in cycle 2, retry from    | ``+test=parity``, with the head  |        |
+|      | head. A retry after a late parity    |             | copy 1 in cycle 3, table writes  | latency assertion                |        |
+|      | check requests in cycle 7. A second  |             | only in intermediate slots, one  |                                  |        |
+|      | table write can wait without end.    |             | per copy (2.4, 7.2).             |                                  |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR6  | presetn falls during a pending table | medium-high | presetn, synchronized into the   | ``+test=reset_apb``: presetn     | open   |
+|      | write. The first access after the    |             | core, clears the core half of    | during a table write and a       |        |
+|      | reset takes the stale acknowledge    |             | the handshake, and the slave     | counter read, access in the      |        |
+|      | and returns stale data or loses a    |             | waits for idle before its first  | first pclk cycle after reset     |        |
+|      | write.                               |             | access (6.3).                    |                                  |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR7  | A grant in the first reset cycle     | medium-high | Requests stop two cycles before  | ``+test=reset_core``: rst_n      | open   |
+|      | finds no flit. A packet whose head   |             | the core reset. Open packets are | mid-packet on several VCs, one   |        |
+|      | has left never gets its tail, which  |             | closed by poisoned tails after a | poisoned tail per open packet,   |        |
+|      | blocks its output VC downstream.     |             | core reset alone (6.2).          | traffic in the first cycle after |        |
+|      |                                      |             |                                  | reset                            |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR8  | CREDIT is lowered while the link     | medium      | Credits are returned only after  | ``+test=credit``: non-default    | open   |
+|      | partner still holds the old credits, |             | ENABLE, CREDIT is writable only  | partition, core reset,           |        |
+|      | and a core reset returns the default |             | while ENABLE is 0, and lnk_rdy_o | reprogramming, credit count at   |        |
+|      | credits before software can act.     |             | rises first (4.2).               | the link model                   |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR9  | With the table macros 84 um tall, 69 | high        | One upright row of nine in       | Floorplan and global route run   | open   |
+|      | um remain for two rows of buffer     |             | back-to-back pairs with five     | record in runs/: congestion map, |        |
+|      | macros (67.2 um), and only M6 is     |             | channels, 30 um kept free above  | overflow over the buffer row,    |        |
+|      | left for about 1,100 west-to-east    |             | it, slot metadata moved north    | layout picture                   |        |
+|      | wires.                               |             | (9.2).                           |                                  |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR10 | 25 groups of ten cells give 250      | medium      | About 40 cells a group with AO22 | Spare-cell script of the project | open   |
+|      | spare cells against about 960        |             | in place of MUX2, at least 25    | (count, mix, flops on clock      |        |
+|      | required, and the mix names a MUX2,  |             | groups (12.7).                   | leaves and chains, 25 um reach,  |        |
+|      | which the ASAP7 library lacks.       |             |                                  | seen to fail once), not yet      |        |
+|      |                                      |             |                                  | written                          |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR11 | 13.5 mW of buffer macros in about 66 | medium      | Bumps modelled as points on the  | Sign-off ir check on the placed  | open   |
+|      | x 69 um is about 3 W/mm2, and one    |             | straps under each pad, buffer    | and routed database, with the    |        |
+|      | source point per bump already gives  |             | macros spread along one row,     | stated macro powers              |        |
+|      | 2.7% at 1.6 W/mm2.                   |             | strap density raised above 2.5%  |                                  |        |
+|      |                                      |             | (11, 12.4).                      |                                  |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+| DR12 | The three table macros and their     | low         | est_i on M5 and M7, allowed      | Floorplan check in CI: pin sides | open   |
+|      | channels leave 78.8 um of north      |             | above the table macros, channels | and layers                       |        |
+|      | edge, and 768 pins at two M5 tracks  |             | fixed at 8 um (9.3).             |                                  |        |
+|      | need 73.7 um.                        |             |                                  |                                  |        |
++------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+

@@ -1,0 +1,811 @@
+.. ============================================================================
+.. plan.rst
+.. Mistle-IRP specification, floorplan and budgets
+.. ============================================================================
+
+========================
+Mistle-IRP specification
+========================
+
+1 Design
+========
+
+Mistle-IRP is one input port of a 64-port switch in a diameter-two network of
+up to 512 switches. It receives 512-bit flits from the link into a shared
+buffer of 128 slots protected by SEC-DED, looks up each head in a route table
+kept in ``1 + N_INT`` copies, chooses between two minimal and ``N_INT``
+non-minimal candidates from the output queue estimates, assigns the output VC
+from hop index and class, and requests the switch allocator. Each cycle it
+accepts one flit, sends one flit to the crossbar and makes one route decision.
+At 1.0 GHz this is 512 Gb/s, which carries a 400G port with headroom.
+
+The block is implemented flat on ASAP7, with twelve SRAM macros and about
+48,000 instances. A flat run to GDS takes under two hours on eight threads,
+one clock tree serves all twelve macros under the insertion-delay cap, and the
+metal-only respin works on one routed database.
+
+Ports, sideband and head fields, the register map, reset outcomes and the
+outcome of requests that meet on one resource are specified in the Mistle-IRP
+interface datasheet, which is the contract between RTL and testbench. They are
+not repeated here.
+
+1.1 Revisions and parameter
+---------------------------
+
+The names below are fixed because the locked sign-off limits use them.
+
+=============  ======================  ============================================
+item           name                    meaning
+=============  ======================  ============================================
+level          ``irp``                 base revision A0, top module ``irp``
+level          ``irp_a1``              metal-only respin A1 (section 13)
+modes          ``func``, ``shift``     functional, scan shift
+clocks         ``clk``                 core, 1000 ps (10000 ps in ``shift``)
+clocks         ``pclk``                APB, 5000 ps, asynchronous to ``clk``
+                                       (10000 ps in ``shift``)
+resets         ``rst_n``, ``presetn``  core and APB, active low, asserted
+                                       asynchronously at the pin
+parameter      ``N_INT``               random intermediates per head, 1 to 3
+=============  ======================  ============================================
+
+``N_INT`` is planned at 2, giving three table copies and twelve macros. It is
+chosen between 1 and 3 from the first full synthesis, and throughput does not
+depend on it. The figures below assume ``N_INT`` = 2.
+
+1.2 Units
+---------
+
+The RTL is divided into the units below, one module per file. SRAMs, clock
+gates and synchronizers sit behind the wrappers ``irp_sram_buf``,
+``irp_sram_rt``, ``irp_icg``, ``irp_sync`` and ``irp_rst_sync``. The flop
+counts are estimates.
+
+===============  =========================================================  ==========================
+unit             function                                                   main storage
+===============  =========================================================  ==========================
+``irp_link_rx``  input register, credit check, head decode (target, phase,   530 flops
+                 eject), credit return and initial credits
+``irp_buf``      buffer macros, write pipeline, write-through register,      9 macros, 1,150 flops
+                 ECC encode and decode
+``irp_list``     free list, per-VC linked lists, slot metadata (next slot,   128 x 36 bits of flops
+                 head, tail, lookup result), open-packet records
+``irp_rt``       table copies, slot arbitration per copy, intermediate       3 macros
+                 generators, parity check
+``irp_est``      estimate register, ``2 + N_INT`` candidate selectors with   768 flops
+                 hop weighting
+``irp_sel``      candidate compare, VC assignment, request scheduler,        600 flops
+                 allocator interface
+``irp_sel_tie``  tie-break of the compare, kept as its own module            none
+``irp_xb_tx``    crossbar output register, head rewrite, poison              530 flops
+``irp_apb``      APB slave on ``pclk``, four-phase handshake to the core     120 flops
+``irp_regs``     controls, table staging, status and counters                700 flops
+===============  =========================================================  ==========================
+
+2 Pipeline
+==========
+
+2.1 Head flit
+-------------
+
+Cycles are counted from the cycle in which a head is on the link pins (cycle
+0). With the port otherwise idle, each step of a head holds its result in the
+cycle given below.
+
+=====  ======================================================================
+cycle  step
+=====  ======================================================================
+1      input register loaded, target and phase resolved, eject decided, table
+       address presented to copy 0
+2      copy 0 read, half selected and parity checked at the macro output, flit
+       ECC-encoded into the write pipeline register beside the buffer macros
+3      flit written to a free slot, minimal candidates and HOPS stored in the
+       slot metadata and the evaluation register (copy 1 is read instead after
+       a parity failure)
+4      estimates of the candidate ports selected from the estimate register
+       and multiplied by their hop weights into the weighted register
+5      compare, tie-break and VC assignment, request on ``sa_req_*``
+6      grant on ``sa_gnt_i``
+7      flit on ``xb_*``
+=====  ======================================================================
+
+The buffer read is issued together with the request. Its data is decoded in
+the cycle of the grant and loaded into the crossbar register, so a granted flit
+leaves one cycle after its grant. A parity retry moves steps 4 and 5 one cycle
+later and the head is then requested in cycle 6.
+
+2.2 Body flits and cut-through
+------------------------------
+
+Body flits take the output port and VC of their head. A body flit that arrives
+on a VC whose earlier flits have all been granted is requested from the input
+register in cycle 2, granted in cycle 3 and sent in cycle 4. It is still
+written to its slot in cycle 3, and the read of cycle 3 takes the data from the
+write-through register. The buffer adds no cycle to cut-through
+traffic.
+
+The 128x64 macro returns an unknown value when one address is read and written
+on the same edge. The write-through register must therefore serve any read
+that meets a write of the same slot, not only the cut-through case.
+
+2.3 Request slot
+----------------
+
+The port presents at most one request per cycle. A new head is one that
+arrives on a VC whose earlier flits have all been granted. The slot of each
+cycle goes to the first of these that has a flit ready:
+
+1. a new head that was not requested in its cycle 5, because of a parity retry
+   or one deferral, now in its cycle 6,
+2. a VC that has waited 16 cycles or more,
+3. a head in its first evaluation,
+4. the other ready VCs, in round-robin order.
+
+At most one head arrives per cycle, so no two new heads reach cycle 6 in the
+same cycle and a new head is deferred at most once. A new head is requested in
+cycle 5 when uncontended and in cycle 6 at the latest, which is the bound set
+by the switch's port-to-port latency. This is how the ordering of the Mistle-IRP
+interface datasheet, section 6.2, is implemented, where a first-evaluation head
+takes the slot ahead of other VCs and an aged VC takes the next slot.
+
+An aged VC takes the first slot that no new head at its bound needs. Such slots
+are missing only during a run of deferred heads, which starts when a retry or
+an aged VC defers a new head and lasts while another new head arrives in each
+cycle. Note that a link that keeps this up, for example with seven VCs carrying
+single-flit packets in rotation, can hold a second waiting VC off for as long
+as it does. One slot per cycle cannot serve that VC without breaking the
+latency bound of some head, and the bound takes priority.
+
+The selectors of cycle 4 are steered one cycle ahead to the VC that takes the
+next slot. A waiting head is thus compared against estimates registered in the
+cycle before its request. A table write does not take the destination read
+(section 2.4) and delays no head.
+
+2.4 Route table slots
+---------------------
+
+Each copy has one access per cycle. Copy 0 serves the destination read, and
+copies 1 to ``N_INT`` are read each cycle at the random switch numbers of
+their generators (section 3.2). The access of each copy goes to the first
+request in this order:
+
+1. the destination read (copy 0, or copy 1 while copy 0 is written),
+2. the parity retry of a destination read (copy 1),
+3. a table write,
+4. the intermediate read.
+
+A table write carries a whole 128-bit word and takes one slot on each copy,
+always in place of an intermediate read. Copy 0 is written together with copies
+2 to ``N_INT`` while copy 1 serves the destination read, and copy 1 is written
+in a later cycle. Copy 0 is written only in a cycle in which copy 1 serves no
+retry, so that the destination read and a retry never meet on copy 1. A write
+completes in two core cycles unless retries hold copy 1, which delays it only
+while a head fails parity in every cycle. A lookup during a write returns the
+old or the new word, each a consistent pair of entries.
+
+3 Routing
+=========
+
+3.1 Target and phase
+--------------------
+
+At a network-facing port (``CTRL.TERMINAL`` = 0) a head in PHASE 0 whose INTER
+equals ``SWITCH.OWN`` turns to PHASE 1. The target is INTER in PHASE 0 and DEST
+in PHASE 1. At a terminal-facing port the incoming INTER and PHASE are ignored
+and the target is DEST. A head whose target is this switch ejects to output
+port DEST_PORT with no lookup result used and no choice. The head rewrite on
+``xb_flit_o`` is given in the Mistle-IRP interface datasheet, section 4.6.
+
+3.2 Candidates and intermediates
+--------------------------------
+
+Each 64-bit table entry holds two minimal paths (the output port at this switch
+and, for lookahead, the port at the next switch), the hop count HOPS (1 or 2,
+with 0 marking an unused entry) and even parity. The destination entry gives
+the two minimal candidates.
+
+Non-minimal candidates are offered only at the source switch, that is at a
+terminal-facing port with ``CTRL.ADAPTIVE`` set and a head that does not eject.
+At later switches only the two minimal paths toward the current target compete.
+Generator ``i`` is a 16-bit Fibonacci LFSR (taps 16, 14, 13 and 11) that
+advances each cycle, and copy ``i + 1`` is read in the same cycle at switch
+``R = r[8:0]``. A head takes the latest completed intermediate reads at its
+first evaluation and keeps them until it is granted. An intermediate gives a
+candidate only if ``R`` is below ``SWITCH.COUNT``, differs from this switch and
+from DEST, and its entry has HOPS of 1 or 2 and correct parity. The candidate
+uses the entry's path 0.
+
+3.3 Weighting and choice
+------------------------
+
+Each candidate's estimate is taken from ``est_i`` by its port and the packet's
+class. A minimal candidate is weighted by the entry's HOPS. A non-minimal
+candidate is weighted by the intermediate entry's HOPS plus 2, the network
+diameter, which counts the second leg.
+
+The weights (at most 63 x 4 = 252, eight bits) are compared in a two-level
+tree: path 0 against path 1, the non-minimal candidates against each other,
+then the two winners. The smaller weight wins. On equal weights the lower port
+number wins, and on equal ports the first operand wins (path 0, the lower
+generator, the minimal winner). The estimates are those registered in the cycle
+before the request. A waiting head is thus re-evaluated every cycle until it is
+granted.
+
+3.4 Output VC
+-------------
+
+The output VC is ``4*class + hop``. The hop is 0 at a terminal-facing port and
+the input VC's hop plus one at a network-facing port. An ejecting head keeps
+its input VC's hop because the terminal link is not a network hop. A
+non-minimal path crosses at most four network links, on hops 0 to 3. A network
+output that would need hop 4 is an error (section 7.4).
+
+The table below follows a packet on the longest path, from source switch S
+through X1, intermediate I and X3 to destination D.
+
+======  ===================  ========  =========  ===========
+switch  input port           input VC  hop out    action
+======  ===================  ========  =========  ===========
+S       terminal-facing      any       0          non-minimal choice
+X1      network-facing       hop 0     1          minimal toward I
+I       network-facing       hop 1     2          PHASE turns to 1
+X3      network-facing       hop 2     3          minimal toward D
+D       network-facing       hop 3     3 (kept)   eject
+======  ===================  ========  =========  ===========
+
+3.5 Deadlock freedom
+--------------------
+
+The hop index numbers four virtual layers in each class, and a packet only
+moves from a layer to a higher-numbered one. Each channel dependency therefore
+points from layer h to layer h + 1 and the channel dependency graph is acyclic
+(LASH-TOR: A Generic Transition-Oriented Routing Algorithm, section 3, where
+transitions between virtual layers are made in strictly increasing order, and
+section 3.1, theorem 1). Ejection keeps the hop and ends at the terminal, which
+is a sink.
+
+Buffers are allocated by virtual-channel flow control with a separate buffer
+share for each VC (Scalable Switching Fabrics for Internet Routers, section 4.1,
+where a separate set of flit buffers per virtual channel keeps a blocked packet
+from holding buffers that other traffic needs). The link partner tracks each
+share by credits (section 4). A refused head is re-evaluated and presented
+until it is granted, and ready VCs are served in turn with the aging rule of
+section 2.3. Together with the per-VC credits this keeps the port free of
+deadlock. Section 2.3 also states the one case in which a waiting VC can be
+held off.
+
+4 Buffer and credits
+====================
+
+4.1 Slots and lists
+-------------------
+
+The buffer holds 128 slots of 512 bits, shared by the eight input VCs. A free
+list supplies one slot per stored flit, and each VC keeps a linked list of its
+slots in arrival order. Slot metadata holds the next slot, the head and tail
+bits and the head's lookup result. A slot is freed only when its flit is
+granted, and a refused speculative read frees nothing.
+
+4.2 Credits
+-----------
+
+Credits are partitioned per VC by ``CREDIT0`` and ``CREDIT1`` (16 each by
+default, sum at most 128), so no VC can take another VC's slots. The partition
+can be written only while ``CTRL.ENABLE`` is 0, its reset value. When
+software sets ENABLE the port raises ``lnk_rdy_o`` and then returns the
+configured credits, one per VC per cycle. The link partner holds its credit
+counters at zero while ``lnk_rdy_o`` is low. After the initial return one
+credit is returned for each freed slot. The cycle-level rules are given in the
+Mistle-IRP interface datasheet, section 3.2.
+
+A flit that arrives on a VC whose credit count is 0 is dropped (section 7.3).
+
+4.3 Storage layout and ECC
+--------------------------
+
+Each slot is stored as eight SEC-DED (72,64) words, 576 bits in all. Encoded
+word w occupies bits [72w+71:72w] of the slot, and macro m stores bits
+[64m+63:64m]. Word w spans macros w and w+1, with 64 - 8w bits in
+macro w.
+
+The macros stand in back-to-back pairs (section 9.2), with channels holding
+macros 0 and 1, 2 and 3, 4 and 5, 6 and 7, and 8 alone. Words 0, 2, 4 and 6
+lie within one channel. Words 1, 3, 5 and 7 span a back-to-back pair, and their
+smaller part (16, 32, 24 and 8 bits) crosses over the pair on M5 to M7 to the
+encoder and decoder in the other channel.
+
+5 Allocator protocol
+====================
+
+Switch allocation is per flit. In each cycle the port presents at most one
+request, and ``sa_gnt_i`` in the following cycle answers it. A granted flit is
+on ``xb_*`` two cycles after its request.
+
+To keep one flit per cycle on a single VC, the port presents the next flit of a
+VC, head or body, before the grant of its previous request is known. On a
+refusal it rewinds that VC to the refused flit, and the later flits follow it
+in order. Two rules of the allocator make this safe.
+
+1. After refusing a request of input VC v for lack of resources, the allocator
+   also refuses v's request of the next cycle unless it is marked repeat
+   (``sa_req_rpt_o``). A refusal forced by this rule forces nothing further,
+   so refusals never chain.
+2. A request marked repeat presents a head that was already presented. The
+   allocator ignores it in the cycle in which it grants v's previous request.
+
+A refused head is re-evaluated and presented in each cycle, marked repeat after
+its first presentation, until it is granted.
+
+``sa_gnt_i`` arrives 500 ps into the cycle and decides the request of the next
+cycle. The scheduler therefore prepares both outcomes (previous request
+granted, previous request refused) and the grant only selects between them at
+the request register and the VC pointers.
+
+The table below shows a refusal in the middle of a packet on a single active
+VC, with the allocator free again from cycle t+1.
+
+=====  ================  ================  =======================================
+cycle  request           answer in         reason
+=====  ================  ================  =======================================
+t      B1                refused (t+1)     lack of resources
+t+1    B2, speculative   refused (t+2)     rule 1, forced
+t+2    B1, rewound       granted (t+3)     the forced refusal forces nothing
+t+3    B2                granted (t+4)
+=====  ================  ================  =======================================
+
+6 Resets
+========
+
+6.1 Structure
+-------------
+
+Both resets are asserted asynchronously at the pin and act synchronously after
+a two-stage synchronizer in each domain, because no ASAP7 scan flop has an
+asynchronous reset. ``scan_mode`` bypasses the synchronizers. The
+synchronized resets are listed below.
+
+============================  ======  =================================================
+source                        domain  use
+============================  ======  =================================================
+``rst_n``, early output       clk     request stop
+``rst_n``                     clk     core logic, two cycles after request stop
+``presetn``                   pclk    APB slave
+``presetn``                   clk     core half of the APB handshake
+``rst_n`` and ``presetn``     clk     open-packet records, reset only when both are low
+============================  ======  =================================================
+
+6.2 Core reset alone
+--------------------
+
+A sequencer stops new requests two cycles before the rest of the core enters
+reset, so a flit granted in the last request cycle still leaves. The core reset
+then returns all registers and counters to their reset values and empties the
+buffer, the lists and the credit counts. The route table contents are kept.
+
+Packets whose head has left on ``xb_*`` and whose tail has not are recorded per
+input VC (output port and VC) in flops that the core reset alone does not
+clear. After a core reset alone the port sends one poisoned tail for each
+recorded packet, through the allocator, before ``lnk_rdy_o`` can rise. The
+downstream VC is thereby closed and does not wait for a tail that will not come.
+Because ENABLE and CREDIT return to their reset values, software must program
+the partition again and set ENABLE before credits are returned.
+
+While the core is in reset ``lnk_rdy_o``, ``lnk_crd_o``, ``sa_req_valid_o``
+and ``xb_valid_o`` are 0, and an APB access completes in its first enable cycle
+with ``apb_pslverr_o`` set. The APB slave keeps running.
+
+6.3 APB reset alone
+-------------------
+
+``presetn`` resets the APB slave and, through its synchronizer into ``clk``, the
+core half of the handshake. An access in progress is abandoned, and a table
+write already started in the core completes without an acknowledge. After its
+reset the slave holds ``apb_pready_o`` low in the first access until the core
+half reports idle, and that access then completes normally. Registers,
+counters, the table and traffic are not affected, and the core keeps running.
+
+6.4 Both resets
+---------------
+
+When ``rst_n`` and ``presetn`` are low together, the open-packet records are
+cleared as well and no poisoned tail is sent. This is the power-on reset.
+
+7 Errors
+========
+
+Each error is counted, and the sticky status bits are cleared by writing 1.
+The counters and bits are listed in the Mistle-IRP interface datasheet, section
+8.
+
+7.1 Buffer ECC
+--------------
+
+A single-bit error in a word is corrected, the flit is sent with the corrected
+data and ``ECC_CORR`` is incremented once for the flit. A double-bit error in
+any word sends the flit with poison set, increments ``ECC_UNCORR`` and sets
+``STATUS.ECC_UNCORR``. A flit with both kinds counts only as uncorrectable.
+Only flits sent on ``xb_*`` are counted, not refused speculative reads.
+
+7.2 Table parity
+----------------
+
+Parity is checked on the macro output in the cycle of the read. A parity error
+on the destination entry reads the entry again from copy 1 in the next cycle.
+A second failure, or an entry with no candidate (HOPS of 0 or 3), sends the
+head to
+``ERRPORT.PORT`` with poison on all flits of the packet. A failed intermediate
+entry gives no candidate. ``PARITY`` counts each failed destination read and
+each failed intermediate entry that a head takes at its first evaluation.
+
+7.3 Credit overflow
+-------------------
+
+A flit that arrives on a VC whose credit count is 0 is not stored. ``DROPS`` is
+incremented and ``STATUS.DROP`` is set.
+
+7.4 Hop overflow
+----------------
+
+A network output that would need hop 4 is sent on hop 3 with poison set on
+all flits of the packet. ``HOP_ERR`` is incremented and ``STATUS.HOP`` is set.
+An ejecting head keeps its hop and cannot overflow.
+
+8 Clock domains and test
+========================
+
+The software-visible registers all sit in the core domain. The APB slave
+crosses each access with a four-phase handshake, with two-stage synchronizers
+both ways and address, data and direction held stable while the request is up.
+Because an access crosses domains, a counter read samples the counter at some
+core cycle between the setup phase and the completion of the access.
+
+Clock gates are explicit ``irp_icg`` wrappers around the kit's integrated
+clock gate, placed on the wide registers that load only with valid data (input
+register, write pipeline, crossbar output register). Their test enable is
+``scan_en``.
+
+Full scan uses 16 chains, 15 on ``clk`` and 1 on ``pclk``, and no chain mixes
+domains. Scan ports are declared in the RTL with ``scan_out`` driven low until
+the chains are stitched in the layout. The scan flops are swapped and stitched
+by the project's own database script, because ``scan_replace`` fails on ASAP7.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The core is square, 153 um on a side, fixed at RTL freeze from 52%
+utilization (section 12.3). The flit path runs west to east through the south
+band and does not cross the estimate bus, which ends in the north band. Only the
+route decision, about 30 bits, goes from north to south.
+
+The first arrangement is sketched below (north up, not to scale).
+
+::
+
+           x = 0                 74                                153 um
+   y = 153  +--------------------+-----------------------------------+
+            | RT0  RT1  RT2      | estimate registers, first         |
+            | 84 um tall, flush  | selector levels                   |
+            | west and north,    | final select, weighting, compare, | -> sa_req_*
+            | mirrored, pins     | scheduler                         | <- sa_gnt_i
+            | east, 8 um channel | slot metadata and lists           |
+            | east of each       |                                   |
+   y = 69   +--------------------+-----------------------------------+
+            | receive registers, | free band, about 30 um, all       |
+            | encode             | layers kept for the crossing      |
+   lnk_* -> +--------------------------------------------------------+ -> xb_*
+            | B0 ch B1 B2 ch B3 B4 ch B5 B6 ch B7 B8 ch   crossbar   |
+            | one upright row, about 115 x 33.6 um, with   registers |
+            | write pipeline, write-through and decode in            |
+            | the five channels (ch)                                 |
+   y = 0    +--------------------------------------------------------+
+              APB slave and registers toward the south edge
+              south pins: apb_*, pclk, presetn, clk, rst_n, scan_*
+              north pins: est_i[767:0] on M5 and M7
+
+9.2 Macros
+----------
+
+The three table macros (16.72 x 84 um) stand flush against the west and north
+edges, mirrored so their pins face east, each with an 8 um channel east of it.
+Together they take 3 x (16.72 + 8) = 74.2 um of the north edge and 84 um of
+the west edge, which leaves 69 um for the south band.
+
+The nine buffer macros (8.36 x 33.6 um) stand upright in one row in the south
+band, B0 alone and then four back-to-back pairs, so that their pins face five
+channels of 8 to 10 um. The row is 9 x 8.36 + 5 x 8 = 115 um wide with 8 um
+channels, and 125 um with 10 um channels. Each channel must hold the pin escape
+and about five hold buffers an input, together with the write pipeline,
+write-through and decode logic of its macros. The row and the 30 um band kept
+free of macros above it take 63.6 um of the 69 um band. The free band keeps
+all routing layers for the west-to-east crossing. The slot metadata and lists
+sit in the north band, beside the scheduler that reads them.
+
+The macros block M1 to M4 and carry their supply stripes on M4. Signals cross
+them on M5 to M7, and the M5 straps reach their supply.
+
+9.3 Pins
+--------
+
+Pins are placed by edge as in the table below. The counts are those of the
+Mistle-IRP interface datasheet, section 2.1.
+
+====  ====  ========================================  ==========================================
+edge  pins  ports                                     room
+====  ====  ========================================  ==========================================
+W     538   ``lnk_*``                                 69 um below the table macros, 52 um needed
+                                                      at two M4 tracks (0.096 um) a pin
+N     768   ``est_i``                                 M5 and M7, 384 pins each, 37 and 49 um at
+                                                      two tracks, allowed above the table macros
+E     546   ``xb_*``, ``sa_*``                        ``xb_*`` in the south band (51 um at two
+                                                      M4 tracks), ``sa_*`` in the north band
+S     119   ``apb_*``, ``pclk``, ``presetn``,         ``clk`` at the centre
+            ``clk``, ``rst_n``, ``scan_*``
+====  ====  ========================================  ==========================================
+
+The north edge east of the table channels is 153 - 74.2 = 78.8 um, against
+73.7 um for all of ``est_i`` at two M5 tracks. Splitting the bus over M5 and M7
+and allowing pins above the table macros leaves margin.
+
+9.4 Layers
+----------
+
+Signals use M1 to M7. M8 and M9 carry power only. The first floorplan is judged
+at global route from the congestion map and the overflow over the buffer row,
+and is changed where it fails.
+
+10 Clocking
+===========
+
+The core clock enters at the south centre and runs on an H-tree trunk on M6 and
+M7, at double width and spacing, to 16 taps on a 38 um grid. Each tap is
+about 191 um of trunk from the pin (76.5 um to the centre, then 2 x 38.3 and 2 x
+19.1 um). Leaf buffers and clock gates are built below the taps.
+
+The 21 macro clock pins (``clk`` of the three table copies, ``rclk`` and
+``wclk`` of the nine buffer macros) join the leaf level after the tree is
+built, so that each macro is clocked at the arrival of the flops around it.
+
+``pclk`` has its own small tree. It serves the APB slave in the south and also
+reaches all spare groups, because each group holds two ``pclk`` flops. The
+``pclk`` tree has no insertion-delay limit because all paths between the two
+clocks are synchronized crossings.
+
+In ``shift`` both clocks run at 10000 ps and each chain stays on one clock.
+
+11 Power grid
+=============
+
+The grid has M1 and M2 rails along the rows, M5, M6 and M7 straps, and M8 and M9
+straps for power only. Bumps lie on a 50 um pitch. For the drop analysis each
+bump is modelled as source points on the straps under its pad, not as one
+point, because a single point concentrates the current in one via stack.
+
+The buffer row carries the densest macro load (section 12.4). If the first
+placed run reads above 2.5% on either rail, the strap density over the buffer
+row is raised before routing.
+
+12 Budgets
+==========
+
+The budgets are derived below. Setup is timed at the slow corner (SS, 0.63 V,
+100 C), and hold at the slow and the fast corner. Figures that rest on the
+typical-only SRAM models are estimates.
+
+12.1 Timing per stage
+---------------------
+
+A register-to-register stage has the time derived in the table below. The flop
+figures are those of SDFHx1 (LVT, SS) at a moderate slew and load.
+
+=========================================================  ======
+item                                                       ps
+=========================================================  ======
+clock period                                               1000
+setup uncertainty                                          -30
+library setup                                              -30
+5% derate on the clock branches below the common point     -10
+left for the launch path                                   930
+the same at 5% late derate, 930 / 1.05                     886
+clock-to-output                                            -80
+logic and wire per stage                                   806
+=========================================================  ======
+
+The clock branch term assumes about 100 ps of tree below the common point of
+launch and capture, derated 5% each way.
+
+The SRAM models carry a typical view only (218 ps clock-to-output, 50 ps
+setup) and take a 10% derate, giving 240 ps and 55 ps. A stage that starts at
+an SRAM output has (930 - 240) / 1.05 = 657 ps of logic, and one that ends at an
+SRAM input has (1000 - 30 - 55 - 10) / 1.05 - 80 = 782 ps. The stages are
+budgeted as follows.
+
+=====  =================  ==============================================  ===============  ======
+cycle  stage              path                                            fixed part       logic
+=====  =================  ==============================================  ===============  ======
+1      table address      input register to copy 0 address                SRAM setup 55    782
+2      table read         copy 0 output to evaluation register            SRAM read 240    657
+2      flit encode        input register to write pipeline register                        806
+3      slot write         write pipeline register to buffer macros        SRAM setup 55    782
+4      select and weight  estimate and evaluation registers to weighted                    806
+                          register
+5      re-evaluation      weighted register to request register           slack kept 100   706
+6      buffer read        buffer macros to crossbar register              SRAM read 240    657
+=====  =================  ==============================================  ===============  ======
+
+Stage 5 keeps at least 100 ps of slack at placement for the respin, which adds
+spare gates on this path (section 13).
+
+12.2 Port budgets
+-----------------
+
+External delays are counted from the mean clock arrival at the port registers,
+and those registers must lie within 5% of the period (50 ps) of that mean. The
+budgets inside the block, derived in the table below, allow the full 50 ps.
+
+==============================  ========  =======================================  ==========
+port                            external  derivation                               inside
+==============================  ========  =======================================  ==========
+``lnk_*`` in                    400       (1000 - 400 - 30 - 30 - 50) / 1.05       467
+``est_i``                       550       (1000 - 550 - 30 - 30 - 50) / 1.05       324
+``sa_gnt_i``                    500       (1000 - 500 - 30 - 30 - 50) / 1.05       371
+``sa_req_*``, ``xb_*``          550       (1000 - 550 - 30 - 50) / 1.05 - 80       272
+``lnk_crd_o``, ``lnk_rdy_o``    400       (1000 - 400 - 30 - 50) / 1.05 - 80       415
+``apb_*``                       2500      50% of the ``pclk`` period each way
+``scan_*`` in ``shift``         3000      30% of the shift period each way
+==============================  ========  =======================================  ==========
+
+``est_i`` and the link inputs are registered close to their pins,
+and ``sa_req_*``, ``xb_*`` and the credit outputs are driven straight from
+flops.
+``sa_gnt_i`` has room for one selection level after its input buffering
+(section 5). All ports are driven by ``BUFx4_ASAP7_75t_L`` and loaded with
+10 fF.
+
+12.3 Area and outline
+---------------------
+
+The buffer macros take 9 x 8.36 x 33.6 = 2,528 um2 and the table copies 3 x
+16.72 x 84 = 4,213 um2, 6,741 um2 in all. With about 5,400 um2 of standard
+cells at synthesis, 12,141 um2 at 52% utilization needs 23,349 um2 of core, a
+square of 152.8 um, rounded to 153 um. Each table copy added or removed changes
+the macro area by 1,405 um2, and the outline is derived again by the same rule
+from the synthesis at RTL freeze.
+
+12.4 Static IR drop
+-------------------
+
+The limit is 3% per rail, 21 mV of 0.7 V on VDD and on VSS. The block is flat,
+so the whole limit belongs to the block grid, measured from the bump source
+points. For the analysis each 256x128 macro takes 3 mW and each 128x64 macro
+1.5 mW, 22.5 mW in all, and the standard cells take the power of the workload
+run.
+
+The buffer macros draw 13.5 mW, about 19 mA, which spread over the 115 x 69 um
+south band gives 1.7 W/mm2. The design review found a drop of 2.7% at 1.6 W/mm2
+with one source point per bump (Mistle-IRP design review, DR11). The bumps are
+therefore modelled as points on the straps under each pad, and the strap
+density over the row is raised if the first placed run reads above 2.5% (17.5
+mV). This leaves 3.5 mV for the routed database and the respin.
+
+12.5 Clock insertion delay
+--------------------------
+
+The insertion delay of ``clk`` is at most 350 ps at SS, to match the crossbar
+and allocator blocks that share these paths. The target is 300 ps, which leaves
+50 ps for routed parasitics and for the respin, which cannot add buffers.
+
+12.6 Vt mix
+-----------
+
+SLVT cells are at most 35% of the cells, about 16,800 of 48,000. Flops and
+clock buffers are LVT, and SLVT is used only where a path needs it. LVT is
+unrestricted. The respin changes no Vt.
+
+12.7 Spare cells
+----------------
+
+Spare cells are at least 2% of instances, 960 at 48,000. Each group holds the
+same mix of 40 cells listed below, with all inputs tied.
+
+======================================  =====
+cell                                    count
+======================================  =====
+NAND2, NOR2, INV, AOI21, OAI21, XOR2    5 each
+AO22 (the library has no MUX2)          5
+flop on a ``clk`` leaf, on a chain      3
+flop on a ``pclk`` leaf, on a chain     2
+======================================  =====
+
+At least 25 groups (1,000 cells) are placed. With groups on a grid of at most
+35 um, no point is more than 35 / 2^0.5 = 24.7 um from a group, which
+meets the requirement that every row point lies within 25 um of a group. On
+the 153 um core a 5 x 5 grid at 30.6 um pitch gives 21.6 um. A grid point that
+falls on a macro moves its group to the nearest free rows, and the 25 um reach
+is then checked on the row points themselves, measured to the nearest cell of a
+complete group. If the final instance count passes 50,000, one group is added
+for each further 2,000 instances.
+
+12.8 Scan
+---------
+
+The core units of section 1.2 hold 8,886 ``clk`` flops, about 9,100 with the
+table unit and the synchronizers, and the APB slave holds about 120 ``pclk``
+flops. With the 75
+spare ``clk`` flops, 15 chains on ``clk`` carry about 612 flops each, under the
+limit of 650, and the ``clk`` chains hold at most 15 x 649 = 9,735 flops. The
+``pclk`` chain carries about 170 flops with its 50 spares.
+
+13 Provisions for the respin
+============================
+
+The respin A1 (``irp_a1``) makes two changes on the routed database of A0,
+using spare cells only. Each change is at most 30 gates. No instance is added,
+moved, resized or given another Vt, and the device layers must match A0 by XOR.
+Each change is proved equivalent to the patched RTL, and all targets are met
+again.
+
+13.1 Change A
+-------------
+
+A tie between a minimal and a non-minimal candidate goes to the minimal one
+(the base gives it to the lower port number), and no non-minimal candidate is
+offered when the destination is one hop away. The change lands on the stage-5
+re-evaluation path. To make it cheap the base keeps the following in stage 5:
+
+- the compare as a two-level tree (section 3.3),
+- the tie-break as its own module ``irp_sel_tie``, kept through synthesis, with
+  the weight equality and the port order of the final node as separate nets,
+- each candidate's valid bit and the destination HOPS, registered into stage 5.
+
+Change A then gates the non-minimal valid bit with HOPS not equal to 1 and
+removes the port-order term from the final node, which takes about five spare
+gates.
+
+13.2 Change B
+-------------
+
+A sticky, write-one-to-clear flag is set on the route-table parity error that
+the base already counts, and is read in ``STATUS[3]``, which is reserved and
+reads 0 in A0. It uses one spare ``clk`` flop and about five spare gates,
+with set winning over clear as for the other sticky bits. The base keeps these
+nets by name:
+
+- the parity-error strobe, as one net,
+- the STATUS write strobe and write data bit 3,
+- the synchronized core reset,
+- the STATUS[3] input of the read multiplexer.
+
+The constant 0 of STATUS[3] must reach the read multiplexer through a kept net
+driven by a tie cell. If synthesis folds it away, the flag has no path to
+``apb_prdata_o`` that a metal change can make.
+
+14 Formal models
+================
+
+Two Murphi models check the protocol before the RTL: a message-level model of
+credit-based VC flow control through the shared buffer with both allocator
+rules, and a pipeline-level model of the buffer and request pipeline, cycle by
+cycle. They are described, with their results, in their own section once they
+are written.
+
+15 Verification and sign-off
+============================
+
+The reference model and the self-checking testbench are written from this
+specification and the Mistle-IRP interface datasheet by someone other than the
+RTL author. Each run checks the order of each input VC, delivery of each flit
+exactly once, credit conservation at the link, the head latency bound of
+section 2.3 and idle outputs while the core is in reset.
+
+The sustained workload prints two figures, each of which must be at least 990:
+
+- ``FIGURE flits_per_kcycle``, with mixed packet lengths and a phase on a single
+  VC,
+- ``FIGURE routes_per_kcycle``, with single-flit packets, one route decision
+  per flit and a phase on a single VC.
+
+The sign-off configurations ``signoff/irp.toml`` and ``signoff/irp_a1.toml``
+include the locked limits. The findings of the design review and the tests
+that cover them are listed in the Mistle-IRP design review.

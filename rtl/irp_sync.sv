@@ -1,0 +1,21 @@
+// ============================================================================
+// irp_sync.sv
+// Two-stage synchronizer without reset
+// ============================================================================
+
+module irp_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [WIDTH-1:0] first_stage;
+
+  always_ff @(posedge clk) begin
+    first_stage <= d;
+    q           <= first_stage;
+  end
+
+endmodule

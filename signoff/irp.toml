@@ -1,0 +1,41 @@
+# ============================================================================
+# irp.toml
+# Sign-off configuration of base revision A0
+# ============================================================================
+
+include = "signoff/irp.limits.toml"
+design  = "design.json"
+patience = 3
+
+# ----------------------------------------------------------------------------
+# Built files
+# ----------------------------------------------------------------------------
+
+[files]
+synth = "build/irp/1_synth.v"
+odb   = "build/irp/6_final.odb"
+gds   = "build/irp/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/irp_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/irp_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["tb/model/irp_fault_pkg.sv", "tb/model/fakeregfile_128x64.sv"]
+
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/model/irp_fault_pkg.sv", "tb/model/fakeram_256x128.sv"]
