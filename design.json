@@ -21,12 +21,28 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "presetn", "active": "low", "sync": false}
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "irp_tb",
@@ -36,6 +52,7 @@
       "tb/model/fakeram_256x128.sv",
       "tb/irp_ref.sv",
       "tb/irp_alloc.sv",
+      "tb/irp_link.sv",
       "tb/irp_tb.sv"
     ],
     "inc": [],
@@ -59,9 +76,27 @@
   },
   "spec": "doc/plan.rst",
   "model": "tb/irp_ref.sv",
-  "macros": ["fakeregfile_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeregfile_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/flow.mk", "sdc": ["constraints/irp_func.sdc", "constraints/irp_shift.sdc"]},
-  "goal": {"figure": "bench_flits_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["LASH-TOR: A Generic Transition-Oriented Routing Algorithm", "Scalable Switching Fabrics for Internet Routers"]}
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/irp_func.sdc",
+      "constraints/irp_shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_flits_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "LASH-TOR: A Generic Transition-Oriented Routing Algorithm",
+      "Scalable Switching Fabrics for Internet Routers"
+    ]
+  }
 }

@@ -1,0 +1,478 @@
+// ============================================================================
+// irp_list.sv
+// Free list, per-VC linked lists and slot metadata
+// ============================================================================
+
+module irp_list
+  import irp_pkg::*;
+(
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         rst_both_n,
+
+  // Store, cycle 1
+  input  logic                         store_valid,
+  input  logic [2:0]                   store_vc,
+  input  logic                         store_bypass,
+  input  meta_t                        store_meta,
+  output logic [SLOT_W-1:0]            store_slot,
+
+  // Route result
+  input  logic                         result_valid,
+  input  logic [SLOT_W-1:0]            result_slot,
+  input  route_t                       result_route,
+
+  // Next flit to pick, per VC
+  output logic [VCS-1:0]               pick_valid,
+  output logic [VCS-1:0][SLOT_W-1:0]   pick_slot,
+  output meta_t [VCS-1:0]              pick_meta,
+
+  // Pick, evaluation and presentation
+  input  logic                         pick_take,
+  input  logic [2:0]                   pick_vc,
+  output logic                         refill_busy,
+  input  logic                         evaluated_valid,
+  input  logic [SLOT_W-1:0]            evaluated_slot,
+  input  logic                         present_valid,
+  input  logic [SLOT_W-1:0]            present_slot,
+
+  // Answers
+  input  logic                         grant_valid,
+  input  logic [2:0]                   grant_vc,
+  input  logic [SLOT_W-1:0]            grant_slot,
+  input  logic                         rewind_valid,
+  input  logic [2:0]                   rewind_vc,
+  output logic                         free_valid,
+  output logic [2:0]                   free_vc,
+
+  // Open-packet records
+  input  logic                         sent_valid,
+  input  logic [2:0]                   sent_vc,
+  input  logic                         sent_head,
+  input  logic                         sent_tail,
+  input  logic [5:0]                   sent_port,
+  input  logic [2:0]                   sent_out_vc,
+  output logic [VCS-1:0]               open_valid,
+  output logic [VCS-1:0][5:0]          open_port,
+  output logic [VCS-1:0][2:0]          open_out_vc
+);
+
+  // ==========================================================================
+  // Free list
+  // ==========================================================================
+
+  // One free slot is taken out ahead, so a store never waits on the search.
+  logic [SLOTS-1:0]  free_q;
+  logic              spare_valid_q;
+  logic [SLOT_W-1:0] spare_slot_q;
+  logic              spare_need;
+  logic              found;
+  logic [SLOT_W-1:0] first_free;
+
+  assign store_slot = spare_slot_q;
+  assign spare_need = !spare_valid_q || store_valid;
+  assign free_valid = grant_valid;
+  assign free_vc    = grant_vc;
+
+  // Lowest free slot, searched in groups of 16
+  logic [7:0]       group_any;
+  logic [7:0][3:0]  group_first;
+  logic [2:0]       group_pick;
+
+  always_comb begin
+    for (int g = 0; g < 8; g++) begin
+      group_any[g]   = |free_q[16*g +: 16];
+      group_first[g] = 4'd0;
+      for (int b = 15; b >= 0; b--) begin
+        if (free_q[16*g + b]) begin
+          group_first[g] = 4'(b);
+        end
+      end
+    end
+    group_pick = 3'd0;
+    for (int g = 7; g >= 0; g--) begin
+      if (group_any[g]) begin
+        group_pick = 3'(g);
+      end
+    end
+    found      = |group_any;
+    first_free = {group_pick, group_first[group_pick]};
+  end
+
+  logic [SLOTS-1:0] taken_hit;
+  logic [SLOTS-1:0] freed_hit;
+
+  assign taken_hit = (spare_need && found) ? slot_onehot(first_free) : '0;
+  assign freed_hit = grant_valid ? slot_onehot(grant_slot) : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      free_q        <= '1;
+      spare_valid_q <= 1'b0;
+      spare_slot_q  <= '0;
+    end else begin
+      free_q <= (free_q & ~taken_hit) | freed_hit;
+      if (spare_need) begin
+        spare_valid_q <= found;
+        spare_slot_q  <= first_free;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Lists
+  // ==========================================================================
+
+  logic [SLOTS-1:0][SLOT_W-1:0] next_q;
+  meta_t [SLOTS-1:0]            meta_q;
+
+  logic [VCS-1:0][SLOT_W-1:0]   head_q;
+  logic [VCS-1:0][SLOT_W-1:0]   tail_q;
+  logic [VCS-1:0][7:0]          length_q;
+
+  logic [VCS-1:0][7:0]          pick_length_q;
+  logic [VCS-1:0][SLOT_W-1:0]   pick_slot_q;
+  logic [VCS-1:0][SLOT_W-1:0]   pick_next_q;
+  meta_t [VCS-1:0]              pick_meta_q;
+
+  logic [SLOT_W-1:0]            grant_next;
+  logic [7:0]                   store_length;
+  logic                         link;
+  logic [SLOT_W-1:0]            link_slot;
+
+  // The granted flit is always the oldest of its VC
+  assign grant_next = next_q[grant_slot];
+
+  // Length of the store's VC once this cycle's grant is taken out
+  assign store_length = length_q[store_vc]
+                      - 8'(grant_valid && (grant_vc == store_vc));
+  assign link         = store_valid && (store_length != 8'd0);
+  assign link_slot    = tail_q[store_vc];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_q   <= '0;
+      tail_q   <= '0;
+      length_q <= '0;
+    end else begin
+      for (int v = 0; v < VCS; v++) begin
+        logic is_store;
+        logic is_grant;
+
+        is_store = store_valid && (store_vc == 3'(v));
+        is_grant = grant_valid && (grant_vc == 3'(v));
+
+        length_q[v] <= length_q[v] - 8'(is_grant) + 8'(is_store);
+        if (is_store && (store_length == 8'd0)) begin
+          head_q[v] <= spare_slot_q;
+        end else if (is_grant) begin
+          head_q[v] <= grant_next;
+        end
+        if (is_store) begin
+          tail_q[v] <= spare_slot_q;
+        end
+      end
+    end
+  end
+
+  // Grants come in list order, and a store always finds a slot
+  always @(posedge clk) begin
+    if (rst_n && grant_valid) begin
+      assert ((length_q[grant_vc] != 8'd0) && (grant_slot == head_q[grant_vc]));
+    end
+    if (rst_n && store_valid) begin
+      assert (spare_valid_q);
+    end
+  end
+
+  // ==========================================================================
+  // Slot metadata
+  // ==========================================================================
+
+  logic [SLOTS-1:0] stored_hit;
+  logic [SLOTS-1:0] routed_hit;
+  logic [SLOTS-1:0] picked_hit;
+  logic [SLOTS-1:0] presented_hit;
+  logic [SLOTS-1:0] linked_hit;
+
+  assign stored_hit    = store_valid ? slot_onehot(spare_slot_q) : '0;
+  assign routed_hit    = result_valid ? slot_onehot(result_slot) : '0;
+  assign picked_hit    = evaluated_valid ? slot_onehot(evaluated_slot) : '0;
+  assign presented_hit = present_valid ? slot_onehot(present_slot) : '0;
+  assign linked_hit    = link ? slot_onehot(link_slot) : '0;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : g_slot
+    meta_t             meta;
+    logic [SLOT_W-1:0] next;
+    logic              stored;
+    logic              routed;
+
+    assign stored = stored_hit[s];
+    assign routed = routed_hit[s];
+
+    // A store and a route result never meet on one slot, so each field has
+    // one writer apart from the kind and the two flags.
+    always_ff @(posedge clk) begin
+      if (stored) begin
+        meta.head       <= store_meta.head;
+        meta.tail       <= store_meta.tail;
+        meta.poison     <= store_meta.poison;
+        meta.phase      <= store_meta.phase;
+        meta.route.dest <= store_meta.route.dest;
+      end
+
+      if (stored) begin
+        meta.route.kind <= store_meta.route.kind;
+      end else if (routed) begin
+        meta.route.kind <= result_route.kind;
+      end
+
+      if (routed) begin
+        meta.route.hops    <= result_route.hops;
+        meta.route.p1_next <= result_route.p1_next;
+        meta.route.p1_port <= result_route.p1_port;
+        meta.route.p0_next <= result_route.p0_next;
+        meta.route.p0_port <= result_route.p0_port;
+      end
+
+      if (stored) begin
+        meta.evaluated <= 1'b0;
+      end else if (picked_hit[s]) begin
+        meta.evaluated <= 1'b1;
+      end
+
+      if (stored) begin
+        meta.presented <= 1'b0;
+      end else if (presented_hit[s]) begin
+        meta.presented <= 1'b1;
+      end
+
+      if (linked_hit[s]) begin
+        next <= spare_slot_q;
+      end
+    end
+
+    assign meta_q[s] = meta;
+    assign next_q[s] = next;
+  end
+
+  // ==========================================================================
+  // Pick pointers
+  // ==========================================================================
+
+  // Each VC keeps its next unpicked flit (P) and that flit's successor (F) in
+  // registers, so a pick never waits on the metadata read. The read port
+  // refills F of the VC picked in the cycle before, whose address is already
+  // in a register. A rewind reloads P from the oldest flit in a cycle with no
+  // refill and no pick.
+  localparam logic [1:0] F_ABSENT  = 2'd0;
+  localparam logic [1:0] F_VALID   = 2'd1;
+  localparam logic [1:0] F_PENDING = 2'd2;
+
+  logic                         owner_valid_q;
+  logic [2:0]                   owner_vc_q;
+  logic [VCS-1:0]               owner_next;
+
+  logic [SLOT_W-1:0]            read_slot;
+  meta_t                        read_meta;
+  logic [SLOT_W-1:0]            read_next;
+
+  assign refill_busy = owner_valid_q;
+  assign read_slot   = rewind_valid ? head_q[rewind_vc] : pick_next_q[owner_vc_q];
+
+  // Read with this cycle's writes forwarded
+  always_comb begin
+    read_meta = meta_q[read_slot];
+    if (result_valid && (result_slot == read_slot)) begin
+      read_meta.route = result_route;
+    end
+    if (evaluated_valid && (evaluated_slot == read_slot)) begin
+      read_meta.evaluated = 1'b1;
+    end
+    if (present_valid && (present_slot == read_slot)) begin
+      read_meta.presented = 1'b1;
+    end
+    read_next = next_q[read_slot];
+    if (link && (link_slot == read_slot)) begin
+      read_next = spare_slot_q;
+    end
+  end
+
+  for (genvar v = 0; v < VCS; v++) begin : g_pick
+    logic              is_store;
+    logic              is_pick;
+    logic              is_rewind;
+    logic              is_owner;
+    logic              added;
+    logic [7:0]        length;
+    logic [SLOT_W-1:0] slot;
+    logic [SLOT_W-1:0] next;
+    meta_t             meta;
+    logic [1:0]        follow_state;
+    logic [SLOT_W-1:0] follow_slot;
+    logic [SLOT_W-1:0] follow_next;
+    meta_t             follow_meta;
+    meta_t             follow_routed;
+
+    assign is_store  = store_valid && (store_vc == 3'(v));
+    assign is_pick   = pick_take && (pick_vc == 3'(v));
+    assign is_rewind = rewind_valid && (rewind_vc == 3'(v));
+    assign is_owner  = owner_valid_q && (owner_vc_q == 3'(v));
+    assign added     = is_store && !store_bypass;
+
+    // F with a route result of this cycle applied
+    always_comb begin
+      follow_routed = follow_meta;
+      if (result_valid && (result_slot == follow_slot)) begin
+        follow_routed.route = result_route;
+      end
+    end
+
+    assign owner_next[v] = (is_pick && (length >= 8'd3))
+                        || (is_rewind && (length_q[v] >= 8'd2));
+
+    // A VC whose F is on its way is picked only while the read is on the port
+    always @(posedge clk) begin
+      if (rst_n && is_pick && (length >= 8'd2) && (follow_state != F_VALID)) begin
+        assert (is_owner);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        length       <= '0;
+        slot         <= '0;
+        next         <= '0;
+        meta         <= '0;
+        follow_state <= F_ABSENT;
+        follow_slot  <= '0;
+        follow_next  <= '0;
+        follow_meta  <= '0;
+      end else if (is_rewind) begin
+        length <= length_q[v] + 8'(is_store);
+        slot   <= head_q[v];
+        meta   <= read_meta;
+        next   <= read_next;
+        if (length_q[v] >= 8'd2) begin
+          follow_state <= F_PENDING;
+        end else if (is_store) begin
+          follow_state <= F_VALID;
+          follow_slot  <= spare_slot_q;
+          follow_meta  <= store_meta;
+        end else begin
+          follow_state <= F_ABSENT;
+        end
+      end else if (is_pick) begin
+        length <= length - 8'd1 + 8'(added);
+        if (length >= 8'd2) begin
+          if (follow_state == F_VALID) begin
+            slot <= follow_slot;
+            meta <= follow_routed;
+            next <= follow_next;
+          end else begin
+            slot <= pick_next_q[v];
+            meta <= read_meta;
+            next <= read_next;
+          end
+          if (length >= 8'd3) begin
+            follow_state <= F_PENDING;
+          end else if (added) begin
+            follow_state <= F_VALID;
+            follow_slot  <= spare_slot_q;
+            follow_meta  <= store_meta;
+            next         <= spare_slot_q;
+          end else begin
+            follow_state <= F_ABSENT;
+          end
+        end else if (added) begin
+          slot         <= spare_slot_q;
+          meta         <= store_meta;
+          follow_state <= F_ABSENT;
+        end
+      end else begin
+        length <= length + 8'(added);
+        if (is_owner) begin
+          follow_state <= F_VALID;
+          follow_slot  <= pick_next_q[v];
+          follow_meta  <= read_meta;
+          follow_next  <= read_next;
+        end else if (added && (length == 8'd0)) begin
+          slot         <= spare_slot_q;
+          meta         <= store_meta;
+          follow_state <= F_ABSENT;
+        end else if (added && (length == 8'd1)) begin
+          next         <= spare_slot_q;
+          follow_state <= F_VALID;
+          follow_slot  <= spare_slot_q;
+          follow_meta  <= store_meta;
+        end else begin
+          if (added && (follow_state == F_VALID) && (link_slot == follow_slot)) begin
+            follow_next <= spare_slot_q;
+          end
+          follow_meta <= follow_routed;
+        end
+        if (!(added && (length == 8'd0)) && result_valid && (result_slot == slot)) begin
+          meta.route <= result_route;
+        end
+      end
+    end
+
+    assign pick_length_q[v] = length;
+    assign pick_slot_q[v]   = slot;
+    assign pick_next_q[v]   = next;
+    assign pick_meta_q[v]   = meta;
+  end
+
+  // The refill owner is the VC picked or reloaded in the cycle before
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      owner_valid_q <= 1'b0;
+      owner_vc_q    <= 3'd0;
+    end else begin
+      owner_valid_q <= |owner_next;
+      owner_vc_q    <= rewind_valid ? rewind_vc : pick_vc;
+    end
+  end
+
+  // A rewind never takes the port from a refill, and only one refill waits
+  always @(posedge clk) begin
+    if (rst_n && rewind_valid) begin
+      assert (!owner_valid_q);
+    end
+    if (rst_n) begin
+      assert ((owner_next & (owner_next - 8'd1)) == 8'd0);
+    end
+  end
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      pick_valid[v] = pick_length_q[v] != 8'd0;
+    end
+  end
+
+  assign pick_slot = pick_slot_q;
+  assign pick_meta = pick_meta_q;
+
+  // ==========================================================================
+  // Open-packet records
+  // ==========================================================================
+
+  // These survive a core reset alone, so the port can close every packet
+  // whose head has left.
+  always_ff @(posedge clk) begin
+    if (!rst_both_n) begin
+      open_valid  <= '0;
+      open_port   <= '0;
+      open_out_vc <= '0;
+    end else if (sent_valid) begin
+      if (sent_tail) begin
+        open_valid[sent_vc] <= 1'b0;
+      end else if (sent_head) begin
+        open_valid[sent_vc]  <= 1'b1;
+        open_port[sent_vc]   <= sent_port;
+        open_out_vc[sent_vc] <= sent_out_vc;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,808 @@
+// ============================================================================
+// irp_sel.sv
+// Request scheduler, adaptive choice and allocator interface
+// ============================================================================
+
+module irp_sel
+  import irp_pkg::*;
+#(
+  parameter int N_INT = 2
+) (
+  input  logic                         clk,
+  input  logic                         rst_n,
+  input  logic                         rst_early_n,
+
+  // Configuration
+  input  logic                         cfg_adaptive,
+  input  logic                         cfg_terminal,
+  input  logic [5:0]                   cfg_err_port,
+
+  // Next flit to pick, per VC
+  input  logic [VCS-1:0]               pick_valid,
+  input  logic [VCS-1:0][SLOT_W-1:0]   pick_slot,
+  input  meta_t [VCS-1:0]              pick_meta,
+  input  logic                         refill_busy,
+  output logic                         pick_take,
+  output logic [2:0]                   pick_vc,
+  output logic                         evaluated_valid,
+  output logic [SLOT_W-1:0]            evaluated_slot,
+  output logic                         present_valid,
+  output logic [SLOT_W-1:0]            present_slot,
+
+  // Answers to the lists
+  output logic                         grant_valid,
+  output logic [2:0]                   grant_vc,
+  output logic [SLOT_W-1:0]            grant_slot,
+  output logic                         rewind_valid,
+  output logic [2:0]                   rewind_vc,
+
+  // Route result of this cycle
+  input  logic                         result_valid,
+  input  logic [SLOT_W-1:0]            result_slot,
+  input  route_t                       result_route,
+
+  // Write-through bypass, cycle 1
+  input  logic                         ir_store,
+  input  logic [2:0]                   ir_vc,
+  input  logic                         ir_head,
+  input  logic                         ir_tail,
+  input  logic                         ir_poison,
+  input  logic                         ir_phase,
+  input  logic [SLOT_W-1:0]            store_slot,
+  output logic                         store_bypass,
+
+  // Intermediates and estimates
+  input  inter_t [N_INT-1:0]           inter,
+  output logic                         steer_class,
+  output logic [N_INT+1:0][5:0]        steer_port,
+  output logic [N_INT+1:0][2:0]        steer_factor,
+  input  logic [N_INT+1:0][7:0]        weight_q,
+
+  // Open-packet records
+  input  logic [VCS-1:0]               open_valid,
+  input  logic [VCS-1:0][5:0]          open_port,
+  input  logic [VCS-1:0][2:0]          open_out_vc,
+  output logic                         hold_ready,
+
+  // Switch allocator
+  output logic                         sa_req_valid_o,
+  output logic [5:0]                   sa_req_port_o,
+  output logic [2:0]                   sa_req_vc_o,
+  output logic [2:0]                   sa_req_ivc_o,
+  output logic                         sa_req_head_o,
+  output logic                         sa_req_tail_o,
+  output logic                         sa_req_rpt_o,
+  input  logic                         sa_gnt_i,
+
+  // Buffer read and the request being answered
+  output logic                         read_valid,
+  output logic [SLOT_W-1:0]            read_slot,
+  output request_t                     answer,
+
+  output logic [N_INT-1:0]             ev_parity_inter
+);
+
+  localparam int CANDIDATES = N_INT + 2;
+  localparam int PAIR_W     = (CANDIDATES * CANDIDATES > 16) ? 5 : 4;
+
+  // ==========================================================================
+  // Answer registers
+  // ==========================================================================
+
+  request_t       request_q;
+  request_t       answer_q;
+  request_t       result_q;
+  logic           result_grant_q;
+  logic           result_current_q;
+
+  logic [VCS-1:0] epoch_q;
+  logic [VCS-1:0] epoch_next;
+  logic           refusal_now;
+  logic           grant_now;
+
+  assign answer = answer_q;
+
+  // A refusal of the current epoch rewinds its VC. Older requests of the VC
+  // that the allocator refused by its first rule are already covered by it.
+  // The epoch test is made a cycle early to keep it off the pick path.
+  assign grant_now   = result_q.valid && !result_q.drain && result_grant_q;
+  assign refusal_now = result_q.valid && !result_q.drain && !result_grant_q && result_current_q;
+
+  always_comb begin
+    epoch_next = epoch_q;
+    if (refusal_now) begin
+      epoch_next[result_q.vc] = !epoch_q[result_q.vc];
+    end
+  end
+
+  assign grant_valid = grant_now;
+  assign grant_vc    = result_q.vc;
+  assign grant_slot  = result_q.slot;
+
+  // ==========================================================================
+  // Pick
+  // ==========================================================================
+
+  // The pick is made one cycle ahead of the evaluation, from registers only,
+  // except that a head whose route arrives this cycle at the front of its VC
+  // takes the pick at once.
+  request_t            pick_q;
+  logic                pick_first_q;
+  route_t              pick_route_q;
+  inter_t [N_INT-1:0]  pick_source_q;
+
+  logic [VCS-1:0]      reload_q;
+  logic [2:0]          rotate_q;
+  logic [VCS-1:0]      late_q;
+  logic [VCS-1:0][4:0] age_q;
+
+  logic [VCS-1:0]      stale;
+  logic [VCS-1:0]      eligible;
+  logic [VCS-1:0]      first_eval;
+  logic [VCS-1:0]      aged;
+  logic [VCS-1:0]      contenders;
+  logic [VCS-1:0]      fresh_match;
+
+  // A head that was presented before is not presented in the cycle right
+  // after another request of its VC, to keep clear of the allocator's rule
+  // on repeats.
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      meta_t meta;
+      logic  waiting;
+      logic  adjacent;
+
+      meta     = pick_meta[v];
+      stale[v] = reload_q[v] || (refusal_now && (result_q.vc == 3'(v)));
+      waiting  = meta.head && (meta.route.kind == KIND_PENDING);
+      adjacent = meta.head && meta.presented && pick_q.valid && (pick_q.vc == 3'(v));
+      eligible[v]    = pick_valid[v] && !waiting && !adjacent && !stale[v];
+      first_eval[v]  = eligible[v] && meta.head && !meta.evaluated;
+      aged[v]        = eligible[v] && (age_q[v] >= 5'd16);
+      fresh_match[v] = pick_valid[v] && waiting && !stale[v] && (pick_slot[v] == result_slot);
+    end
+
+    // Heads in their first evaluation go oldest first, so one lost cycle
+    // delays each following head by one cycle and no more.
+    if (|(first_eval & late_q)) begin
+      contenders = first_eval & late_q;
+    end else if (|first_eval) begin
+      contenders = first_eval;
+    end else if (|aged) begin
+      contenders = aged;
+    end else begin
+      contenders = eligible;
+    end
+  end
+
+  // A rewound VC reloads its oldest flit through the list read port in a
+  // cycle with no refill, and no other flit is picked in that cycle or in the
+  // one that frees the port for it. Heads in their first evaluation go first.
+  logic       reload_wait;
+  logic       reload_take;
+  logic       reload_clear;
+  logic [2:0] reload_vc;
+
+  always_comb begin
+    reload_vc = 3'd0;
+    for (int v = VCS - 1; v >= 0; v--) begin
+      if (reload_q[v]) begin
+        reload_vc = 3'(v);
+      end
+    end
+  end
+
+  assign reload_wait  = (|reload_q) && !(|first_eval);
+  assign reload_take  = reload_wait && !refill_busy;
+  assign rewind_valid = reload_take;
+  assign rewind_vc    = reload_vc;
+
+  // Round robin from the VC after the last one picked
+  logic       normal_take;
+  logic [2:0] normal_vc;
+  logic       fresh;
+  logic [2:0] fresh_vc;
+
+  always_comb begin
+    normal_take = 1'b0;
+    normal_vc   = 3'd0;
+    for (int offset = VCS; offset >= 1; offset--) begin
+      logic [2:0] v;
+
+      v = rotate_q + 3'(offset);
+      if (contenders[v]) begin
+        normal_take = !reload_wait;
+        normal_vc   = v;
+      end
+    end
+
+    fresh_vc = 3'd0;
+    for (int v = VCS - 1; v >= 0; v--) begin
+      if (fresh_match[v]) begin
+        fresh_vc = 3'(v);
+      end
+    end
+  end
+
+  assign fresh     = result_valid && (|fresh_match);
+  assign pick_take = fresh || normal_take;
+  assign pick_vc   = fresh ? fresh_vc : normal_vc;
+
+  meta_t             picked;
+  logic [SLOT_W-1:0] picked_slot;
+
+  assign picked      = pick_meta[pick_vc];
+  assign picked_slot = pick_slot[pick_vc];
+
+  assign reload_clear = reload_take;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rotate_q <= 3'd7;
+      late_q   <= '0;
+      age_q    <= '0;
+      reload_q <= '0;
+    end else begin
+      if (normal_take && !fresh) begin
+        rotate_q <= normal_vc;
+      end
+      for (int v = 0; v < VCS; v++) begin
+        late_q[v] <= first_eval[v] && !(pick_take && (pick_vc == 3'(v)));
+        if (refusal_now && (result_q.vc == 3'(v))) begin
+          reload_q[v] <= 1'b1;
+        end else if (reload_clear && (reload_vc == 3'(v))) begin
+          reload_q[v] <= 1'b0;
+        end
+        if ((pick_take && (pick_vc == 3'(v))) || !eligible[v]) begin
+          age_q[v] <= 5'd0;
+        end else if (!aged[v]) begin
+          age_q[v] <= age_q[v] + 5'd1;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Intermediates kept per VC
+  // ==========================================================================
+
+  // A head keeps the intermediates of its first evaluation until it is
+  // granted. One set is kept per VC, and a later head of the VC that is
+  // evaluated before the owner's grant uses fresh reads without keeping them.
+  logic [VCS-1:0]              kept_valid_q;
+  logic [VCS-1:0][SLOT_W-1:0]  kept_slot_q;
+  inter_t [VCS-1:0][N_INT-1:0] kept_q;
+
+  logic                        kept_release;
+  logic                        use_kept;
+  logic                        capture;
+  inter_t [N_INT-1:0]          source;
+
+  assign kept_release = grant_now && result_q.head
+                     && kept_valid_q[result_q.vc] && (kept_slot_q[result_q.vc] == result_q.slot);
+  assign use_kept     = kept_valid_q[pick_vc] && (kept_slot_q[pick_vc] == picked_slot);
+  assign capture      = pick_take && picked.head && !use_kept
+                     && (!kept_valid_q[pick_vc] || (kept_release && (result_q.vc == pick_vc)));
+  assign source       = use_kept ? kept_q[pick_vc] : inter;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kept_valid_q <= '0;
+    end else begin
+      if (kept_release) begin
+        kept_valid_q[result_q.vc] <= 1'b0;
+      end
+      if (capture) begin
+        kept_valid_q[pick_vc] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (capture) begin
+      kept_slot_q[pick_vc] <= picked_slot;
+      kept_q[pick_vc]      <= inter;
+    end
+  end
+
+  // ==========================================================================
+  // Evaluation register
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_q.valid <= 1'b0;
+    end else begin
+      pick_q.valid <= pick_take;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pick_q.drain         <= 1'b0;
+    pick_q.vc            <= pick_vc;
+    pick_q.slot          <= picked_slot;
+    pick_q.epoch         <= epoch_q[pick_vc];
+    pick_q.head          <= picked.head;
+    pick_q.tail          <= picked.tail;
+    pick_q.rpt           <= picked.head && picked.presented;
+    pick_q.port          <= '0;
+    pick_q.out_vc        <= '0;
+    pick_q.poison        <= picked.poison;
+    pick_q.packet_poison <= 1'b0;
+    pick_q.hop_err       <= 1'b0;
+    pick_q.choice        <= CHOICE_FIXED;
+    pick_q.la_port       <= '0;
+    pick_q.la_valid      <= 1'b0;
+    pick_q.inter         <= '0;
+    pick_q.phase         <= picked.phase;
+    pick_first_q         <= picked.head && !picked.evaluated;
+    pick_route_q         <= fresh ? result_route : picked.route;
+    pick_source_q        <= source;
+  end
+
+  assign evaluated_valid = pick_q.valid;
+  assign evaluated_slot  = pick_q.slot;
+
+  // ==========================================================================
+  // Steering
+  // ==========================================================================
+
+  logic                  nonmin_allowed;
+  logic [CANDIDATES-1:0] candidate_valid;
+
+  assign nonmin_allowed = cfg_terminal && cfg_adaptive && (pick_route_q.kind == KIND_TABLE);
+  assign steer_class    = pick_q.vc[2];
+
+  always_comb begin
+    steer_port[0]      = pick_route_q.p0_port;
+    steer_port[1]      = pick_route_q.p1_port;
+    steer_factor[0]    = {1'b0, pick_route_q.hops};
+    steer_factor[1]    = {1'b0, pick_route_q.hops};
+    candidate_valid[0] = pick_route_q.kind == KIND_TABLE;
+    candidate_valid[1] = pick_route_q.kind == KIND_TABLE;
+    for (int i = 0; i < N_INT; i++) begin
+      steer_port[i+2]      = pick_source_q[i].port;
+      steer_factor[i+2]    = {1'b0, pick_source_q[i].hops} + 3'd2;
+      candidate_valid[i+2] = nonmin_allowed && pick_source_q[i].usable
+                          && (pick_source_q[i].switch_id != pick_route_q.dest);
+    end
+  end
+
+  // Failed intermediate entries taken at a first evaluation
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < N_INT; i++) begin
+      if (!rst_n) begin
+        ev_parity_inter[i] <= 1'b0;
+      end else begin
+        ev_parity_inter[i] <= pick_q.valid && pick_q.head && pick_first_q
+                           && nonmin_allowed && pick_source_q[i].parity_err;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Compare stage registers
+  // ==========================================================================
+
+  logic                        b_valid_q;
+  logic [2:0]                  b_vc_q;
+  logic [SLOT_W-1:0]           b_slot_q;
+  logic                        b_epoch_q;
+  logic                        b_head_q;
+  logic                        b_tail_q;
+  logic                        b_poison_q;
+  logic                        b_phase_q;
+  logic                        b_rpt_q;
+  logic [1:0]                  b_kind_q;
+  logic [1:0]                  b_hops_q;
+  logic [CANDIDATES-1:0]       b_cand_valid_q;
+  logic [CANDIDATES-1:0][5:0]  b_cand_port_q;
+  logic [CANDIDATES-1:0][5:0]  b_cand_next_q;
+  logic [N_INT-1:0][1:0]       b_inter_hops_q;
+  logic [N_INT-1:0][8:0]       b_inter_switch_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b_valid_q <= 1'b0;
+    end else begin
+      b_valid_q <= pick_q.valid && !(refusal_now && (pick_q.vc == result_q.vc));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b_vc_q           <= pick_q.vc;
+    b_slot_q         <= pick_q.slot;
+    b_epoch_q        <= pick_q.epoch;
+    b_head_q         <= pick_q.head;
+    b_tail_q         <= pick_q.tail;
+    b_poison_q       <= pick_q.poison;
+    b_phase_q        <= pick_q.phase;
+    b_rpt_q          <= pick_q.rpt;
+    b_kind_q         <= pick_route_q.kind;
+    b_hops_q         <= pick_route_q.hops;
+    b_cand_valid_q   <= candidate_valid;
+    b_cand_port_q[0] <= pick_route_q.p0_port;
+    b_cand_port_q[1] <= pick_route_q.p1_port;
+    b_cand_next_q[0] <= pick_route_q.p0_next;
+    b_cand_next_q[1] <= pick_route_q.p1_next;
+    for (int i = 0; i < N_INT; i++) begin
+      b_cand_port_q[i+2]  <= pick_source_q[i].port;
+      b_cand_next_q[i+2]  <= pick_source_q[i].next;
+      b_inter_hops_q[i]   <= pick_source_q[i].hops;
+      b_inter_switch_q[i] <= pick_source_q[i].switch_id;
+    end
+  end
+
+  // ==========================================================================
+  // Compare tree
+  // ==========================================================================
+
+  // Every pair is compared at once and the tree nodes only select among the
+  // results, so one comparator sits on this one-cycle path. Entry a*C+b
+  // holds the second operand b against the first operand a.
+  logic [CANDIDATES*CANDIDATES-1:0] pair_less;
+  logic [CANDIDATES*CANDIDATES-1:0] pair_equal;
+  logic [CANDIDATES*CANDIDATES-1:0] pair_lower;
+
+  always_comb begin
+    pair_less  = '0;
+    pair_equal = '0;
+    pair_lower = '0;
+    for (int a = 0; a < CANDIDATES; a++) begin
+      for (int b = 0; b < CANDIDATES; b++) begin
+        if (b > a) begin
+          pair_less[a*CANDIDATES+b]  = weight_q[b] < weight_q[a];
+          pair_equal[a*CANDIDATES+b] = weight_q[b] == weight_q[a];
+          pair_lower[a*CANDIDATES+b] = b_cand_port_q[b] < b_cand_port_q[a];
+        end
+      end
+    end
+  end
+
+  // Minimal pair
+  logic       minimal_second;
+  logic       minimal_valid;
+  logic [2:0] minimal_index;
+
+  irp_sel_tie u_tie_minimal (
+    .first_valid  (b_cand_valid_q[0]),
+    .second_valid (b_cand_valid_q[1]),
+    .weight_less  (pair_less[1]),
+    .weight_equal (pair_equal[1]),
+    .port_lower   (pair_lower[1]),
+    .take_second  (minimal_second)
+  );
+
+  assign minimal_valid = b_cand_valid_q[0] || b_cand_valid_q[1];
+  assign minimal_index = minimal_second ? 3'd1 : 3'd0;
+
+  // Non-minimal chain, lower generator first
+  logic [N_INT-1:0]      chain_valid;
+  logic [N_INT-1:0][2:0] chain_index;
+
+  assign chain_valid[0] = b_cand_valid_q[2];
+  assign chain_index[0] = 3'd2;
+
+  for (genvar i = 1; i < N_INT; i++) begin : g_chain
+    logic take;
+
+    irp_sel_tie u_tie_nonmin (
+      .first_valid  (chain_valid[i-1]),
+      .second_valid (b_cand_valid_q[i+2]),
+      .weight_less  (pair_less[PAIR_W'(chain_index[i-1] * CANDIDATES) + PAIR_W'(i + 2)]),
+      .weight_equal (pair_equal[PAIR_W'(chain_index[i-1] * CANDIDATES) + PAIR_W'(i + 2)]),
+      .port_lower   (pair_lower[PAIR_W'(chain_index[i-1] * CANDIDATES) + PAIR_W'(i + 2)]),
+      .take_second  (take)
+    );
+
+    assign chain_valid[i] = chain_valid[i-1] || b_cand_valid_q[i+2];
+    assign chain_index[i] = take ? 3'(i + 2) : chain_index[i-1];
+  end
+
+  // Minimal winner against non-minimal winner
+  logic       take_nonmin;
+  logic [PAIR_W-1:0] final_pair;
+  logic [2:0] nonmin_index;
+
+  assign nonmin_index = chain_index[N_INT-1];
+  assign final_pair   = PAIR_W'(minimal_index * CANDIDATES) + PAIR_W'(nonmin_index);
+
+  irp_sel_tie u_tie_final (
+    .first_valid  (minimal_valid),
+    .second_valid (chain_valid[N_INT-1]),
+    .weight_less  (pair_less[final_pair]),
+    .weight_equal (pair_equal[final_pair]),
+    .port_lower   (pair_lower[final_pair]),
+    .take_second  (take_nonmin)
+  );
+
+  // ==========================================================================
+  // Head route and VC assignment
+  // ==========================================================================
+
+  logic [1:0] in_hop;
+  logic [1:0] out_hop;
+  logic       overflow;
+  request_t   head_item;
+
+  assign in_hop = b_vc_q[1:0];
+
+  always_comb begin
+    overflow = 1'b0;
+    if (cfg_terminal) begin
+      out_hop = 2'd0;
+    end else if (b_kind_q == KIND_EJECT) begin
+      out_hop = in_hop;
+    end else if (in_hop == 2'd3) begin
+      out_hop  = 2'd3;
+      overflow = 1'b1;
+    end else begin
+      out_hop = in_hop + 2'd1;
+    end
+  end
+
+  always_comb begin
+    head_item         = '0;
+    head_item.valid   = b_valid_q;
+    head_item.vc      = b_vc_q;
+    head_item.slot    = b_slot_q;
+    head_item.epoch   = b_epoch_q;
+    head_item.head    = 1'b1;
+    head_item.tail    = b_tail_q;
+    head_item.rpt     = b_rpt_q;
+    head_item.out_vc  = {b_vc_q[2], out_hop};
+    head_item.phase   = b_phase_q;
+    head_item.hop_err = overflow;
+    case (b_kind_q)
+      KIND_EJECT: begin
+        head_item.port   = b_cand_port_q[0];
+        head_item.choice = CHOICE_FIXED;
+      end
+      KIND_TABLE: begin
+        if (take_nonmin) begin
+          head_item.port     = b_cand_port_q[nonmin_index];
+          head_item.choice   = CHOICE_NONMIN;
+          head_item.la_port  = b_cand_next_q[nonmin_index];
+          head_item.la_valid = b_inter_hops_q[nonmin_index - 3'd2] == 2'd2;
+          head_item.inter    = b_inter_switch_q[nonmin_index - 3'd2];
+        end else begin
+          head_item.port     = b_cand_port_q[minimal_index];
+          head_item.choice   = CHOICE_MIN;
+          head_item.la_port  = b_cand_next_q[minimal_index];
+          head_item.la_valid = b_hops_q == 2'd2;
+        end
+      end
+      default: begin
+        head_item.port          = cfg_err_port;
+        head_item.choice        = CHOICE_FIXED;
+        head_item.packet_poison = 1'b1;
+      end
+    endcase
+    if (overflow) begin
+      head_item.packet_poison = 1'b1;
+    end
+    head_item.poison = b_poison_q || head_item.packet_poison;
+  end
+
+  // ==========================================================================
+  // Body, bypass and drain items
+  // ==========================================================================
+
+  path_t [VCS-1:0] speculative_q;
+  path_t [VCS-1:0] committed_q;
+  path_t           presented_path;
+  path_t           granted_path;
+
+  always_comb begin
+    presented_path.valid  = 1'b1;
+    presented_path.port   = request_q.port;
+    presented_path.out_vc = request_q.out_vc;
+    presented_path.poison = request_q.packet_poison;
+    granted_path.valid    = 1'b1;
+    granted_path.port     = result_q.port;
+    granted_path.out_vc   = result_q.out_vc;
+    granted_path.poison   = result_q.packet_poison;
+  end
+
+  // Route of a VC for its next body flit. A head on the ports this cycle is
+  // taken from the request register, which updates the per-VC copy only at
+  // the next edge.
+  function automatic path_t body_path(input logic [2:0] vc);
+    if (request_q.valid && request_q.head && (request_q.vc == vc)
+        && (request_q.epoch == epoch_q[vc])) begin
+      return presented_path;
+    end
+    return speculative_q[vc];
+  endfunction
+
+  function automatic request_t body_request(input path_t      path,
+                                            input logic [5:0] error_port,
+                                            input logic [2:0] vc);
+    request_t item;
+
+    item        = '0;
+    item.vc     = vc;
+    item.choice = CHOICE_FIXED;
+    if (path.valid) begin
+      item.port          = path.port;
+      item.out_vc        = path.out_vc;
+      item.packet_poison = path.poison;
+    end else begin
+      item.port          = error_port;
+      item.out_vc        = vc;
+      item.packet_poison = 1'b1;
+    end
+    return item;
+  endfunction
+
+  request_t body_item;
+  request_t bypass_item;
+  request_t drain_item;
+  path_t    bypass_path;
+
+  always_comb begin
+    body_item        = body_request(body_path(b_vc_q), cfg_err_port, b_vc_q);
+    body_item.valid  = b_valid_q;
+    body_item.slot   = b_slot_q;
+    body_item.epoch  = b_epoch_q;
+    body_item.tail   = b_tail_q;
+    body_item.phase  = b_phase_q;
+    body_item.poison = b_poison_q || body_item.packet_poison;
+  end
+
+  // A body flit whose VC has nothing left to pick or evaluate goes straight
+  // from the input register to the request, when the compare stage is empty.
+  assign bypass_path  = body_path(ir_vc);
+  assign store_bypass = ir_store && !ir_head && !pick_valid[ir_vc] && !b_valid_q
+                     && !(pick_q.valid && (pick_q.vc == ir_vc))
+                     && bypass_path.valid && !stale[ir_vc];
+
+  always_comb begin
+    bypass_item        = body_request(bypass_path, cfg_err_port, ir_vc);
+    bypass_item.valid  = store_bypass;
+    bypass_item.slot   = store_slot;
+    bypass_item.epoch  = epoch_q[ir_vc];
+    bypass_item.tail   = ir_tail;
+    bypass_item.phase  = ir_phase;
+    bypass_item.poison = ir_poison || bypass_item.packet_poison;
+  end
+
+  // Poisoned tails after a core reset, one request at a time
+  logic       drain_active_q;
+  logic       drain_wait_q;
+  logic [2:0] drain_vc;
+
+  assign hold_ready = drain_active_q;
+
+  always_comb begin
+    drain_vc = 3'd0;
+    for (int v = VCS - 1; v >= 0; v--) begin
+      if (open_valid[v]) begin
+        drain_vc = 3'(v);
+      end
+    end
+    drain_item               = '0;
+    drain_item.valid         = drain_active_q && !drain_wait_q && (|open_valid);
+    drain_item.drain         = 1'b1;
+    drain_item.vc            = drain_vc;
+    drain_item.tail          = 1'b1;
+    drain_item.port          = open_port[drain_vc];
+    drain_item.out_vc        = open_out_vc[drain_vc];
+    drain_item.poison        = 1'b1;
+    drain_item.packet_poison = 1'b1;
+    drain_item.choice        = CHOICE_FIXED;
+  end
+
+  // ==========================================================================
+  // Request register
+  // ==========================================================================
+
+  request_t item;
+  logic     refused_now;
+  logic     kill;
+  logic     accepted;
+  request_t request_d;
+
+  always_comb begin
+    if (b_valid_q) begin
+      item = b_head_q ? head_item : body_item;
+    end else if (store_bypass) begin
+      item = bypass_item;
+    end else begin
+      item = drain_item;
+    end
+  end
+
+  // A refusal seen this cycle stops the next request of the same VC and
+  // epoch. The request already on the ports is refused by the allocator
+  // under its first rule.
+  assign refused_now = answer_q.valid && !answer_q.drain && !sa_gnt_i;
+
+  assign kill = !item.drain
+             && ((refused_now && (item.vc == answer_q.vc) && (item.epoch == answer_q.epoch))
+              || (refusal_now && (item.vc == result_q.vc)));
+
+  // Only the valid bit waits for the grant input
+  assign accepted = item.valid && rst_early_n;
+
+  always_comb begin
+    request_d = '0;
+    if (accepted) begin
+      request_d = item;
+    end
+    request_d.valid = accepted && !kill;
+  end
+
+  assign present_valid = answer_q.valid && answer_q.head;
+  assign present_slot  = answer_q.slot;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_q        <= '0;
+      answer_q         <= '0;
+      result_q         <= '0;
+      result_grant_q   <= 1'b0;
+      result_current_q <= 1'b0;
+    end else begin
+      request_q        <= request_d;
+      answer_q         <= request_q;
+      result_q         <= answer_q;
+      result_grant_q   <= sa_gnt_i;
+      result_current_q <= answer_q.epoch == epoch_next[answer_q.vc];
+    end
+  end
+
+  assign sa_req_valid_o = request_q.valid;
+  assign sa_req_port_o  = request_q.port;
+  assign sa_req_vc_o    = request_q.out_vc;
+  assign sa_req_ivc_o   = request_q.vc;
+  assign sa_req_head_o  = request_q.head;
+  assign sa_req_tail_o  = request_q.tail;
+  assign sa_req_rpt_o   = request_q.rpt;
+
+  assign read_valid = request_q.valid && !request_q.drain;
+  assign read_slot  = request_q.slot;
+
+  // A grant never answers a request that a rewind has already replaced
+  always @(posedge clk) begin
+    if (rst_n && grant_now) begin
+      assert (result_current_q);
+    end
+  end
+
+  // ==========================================================================
+  // Per-VC route, epoch and drain state
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      speculative_q  <= '0;
+      committed_q    <= '0;
+      epoch_q        <= '0;
+      drain_active_q <= 1'b1;
+      drain_wait_q   <= 1'b0;
+    end else begin
+      epoch_q <= epoch_next;
+      for (int v = 0; v < VCS; v++) begin
+        if (refusal_now && (result_q.vc == 3'(v))) begin
+          speculative_q[v] <= committed_q[v];
+        end else if (request_q.valid && request_q.head && (request_q.vc == 3'(v))) begin
+          speculative_q[v] <= presented_path;
+        end
+        if (grant_now && result_q.head && (result_q.vc == 3'(v))) begin
+          committed_q[v] <= granted_path;
+        end
+      end
+
+      if (accepted && item.drain) begin
+        drain_wait_q <= 1'b1;
+      end else if (answer_q.valid && answer_q.drain) begin
+        drain_wait_q <= 1'b0;
+      end
+      if (!(|open_valid) && !drain_wait_q && !answer_q.valid) begin
+        drain_active_q <= 1'b0;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,1605 @@
+// ============================================================================
+// irp_tb.sv
+// Self-checking testbench of the input port
+// ============================================================================
+
+// Runs, in the form of bench.plusargs
+//   "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
+//                "+test=reset_core", "+test=reset_apb", "+test=table", "+test=ecc",
+//                "+test=parity", "+test=credit", "+test=nonmin", "+test=refuse",
+//                "+test=latency"]
+
+// The scoreboard checks an adaptive choice as a set. It cannot see which
+// generator samples a head took, so with nonzero seeds it cannot tell whether
+// a minimal choice should have lost to a non-minimal candidate. Every choice
+// it does check must be a valid candidate, and with the estimates held for the
+// head's evaluation window the winner of the minimal pair and any non-minimal
+// winner are checked against the compare tree. With every seed at zero the
+// generators sample switch 0 only, and the choice is decided completely.
+
+`timescale 1ns / 1ps
+
+module irp_tb;
+
+  import irp_ref_pkg::*;
+  import irp_link_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [11:0] CTRL       = 12'h000;
+  localparam logic [11:0] SWITCH     = 12'h004;
+  localparam logic [11:0] ERRPORT    = 12'h008;
+  localparam logic [11:0] CREDIT0    = 12'h010;
+  localparam logic [11:0] CREDIT1    = 12'h014;
+  localparam logic [11:0] SEED0      = 12'h020;
+  localparam logic [11:0] TBL_INDEX  = 12'h030;
+  localparam logic [11:0] TBL_DATA0  = 12'h034;
+  localparam logic [11:0] TBL_CMD    = 12'h044;
+  localparam logic [11:0] STATUS     = 12'h050;
+  localparam logic [11:0] FLITS_IN   = 12'h080;
+  localparam logic [11:0] FLITS_OUT  = 12'h084;
+  localparam logic [11:0] HEADS      = 12'h088;
+  localparam logic [11:0] NONMIN     = 12'h08C;
+  localparam logic [11:0] ECC_CORR   = 12'h090;
+  localparam logic [11:0] ECC_UNCORR = 12'h094;
+  localparam logic [11:0] PARITY     = 12'h098;
+  localparam logic [11:0] DROPS      = 12'h09C;
+  localparam logic [11:0] HOP_ERR    = 12'h0A0;
+  localparam logic [11:0] ID         = 12'h0FC;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  clk_period = 1.0;
+  logic clk        = 1'b0;
+  logic pclk       = 1'b0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period)) begin
+      clk_period = 1.0;
+    end
+    forever begin
+      #(clk_period / 2.0) clk = ~clk;
+    end
+  end
+
+  // pclk starts at an odd phase so its edges never line up with clk
+  initial begin
+    #1.37;
+    forever begin
+      #2.5 pclk = ~pclk;
+    end
+  end
+
+  // ==========================================================================
+  // Design under test
+  // ==========================================================================
+
+  logic         rst_n          = 1'b0;
+  logic         presetn        = 1'b0;
+  logic         lnk_valid_i    = 1'b0;
+  logic [511:0] lnk_flit_i     = '0;
+  logic [15:0]  lnk_side_i     = '0;
+  logic [7:0]   lnk_crd_o;
+  logic         lnk_rdy_o;
+  logic [767:0] est_i          = '0;
+  logic         sa_req_valid_o;
+  logic [5:0]   sa_req_port_o;
+  logic [2:0]   sa_req_vc_o;
+  logic [2:0]   sa_req_ivc_o;
+  logic         sa_req_head_o;
+  logic         sa_req_tail_o;
+  logic         sa_req_rpt_o;
+  logic         sa_gnt_i;
+  logic         xb_valid_o;
+  logic [511:0] xb_flit_o;
+  logic [15:0]  xb_side_o;
+  logic         apb_psel_i     = 1'b0;
+  logic         apb_penable_i  = 1'b0;
+  logic         apb_pwrite_i   = 1'b0;
+  logic [11:0]  apb_paddr_i    = '0;
+  logic [31:0]  apb_pwdata_i   = '0;
+  logic [31:0]  apb_prdata_o;
+  logic         apb_pready_o;
+  logic         apb_pslverr_o;
+  logic         scan_en        = 1'b0;
+  logic         scan_mode      = 1'b0;
+  logic [15:0]  scan_in        = '0;
+  logic [15:0]  scan_out;
+
+  irp dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .lnk_valid_i    (lnk_valid_i),
+    .lnk_flit_i     (lnk_flit_i),
+    .lnk_side_i     (lnk_side_i),
+    .lnk_crd_o      (lnk_crd_o),
+    .lnk_rdy_o      (lnk_rdy_o),
+    .est_i          (est_i),
+    .sa_req_valid_o (sa_req_valid_o),
+    .sa_req_port_o  (sa_req_port_o),
+    .sa_req_vc_o    (sa_req_vc_o),
+    .sa_req_ivc_o   (sa_req_ivc_o),
+    .sa_req_head_o  (sa_req_head_o),
+    .sa_req_tail_o  (sa_req_tail_o),
+    .sa_req_rpt_o   (sa_req_rpt_o),
+    .sa_gnt_i       (sa_gnt_i),
+    .xb_valid_o     (xb_valid_o),
+    .xb_flit_o      (xb_flit_o),
+    .xb_side_o      (xb_side_o),
+    .pclk           (pclk),
+    .presetn        (presetn),
+    .apb_psel_i     (apb_psel_i),
+    .apb_penable_i  (apb_penable_i),
+    .apb_pwrite_i   (apb_pwrite_i),
+    .apb_paddr_i    (apb_paddr_i),
+    .apb_pwdata_i   (apb_pwdata_i),
+    .apb_prdata_o   (apb_prdata_o),
+    .apb_pready_o   (apb_pready_o),
+    .apb_pslverr_o  (apb_pslverr_o),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  irp_alloc u_alloc (
+    .clk       (clk),
+    .req_valid (sa_req_valid_o),
+    .req_ivc   (sa_req_ivc_o),
+    .req_head  (sa_req_head_o),
+    .req_rpt   (sa_req_rpt_o),
+    .gnt       (sa_gnt_i)
+  );
+
+  // ==========================================================================
+  // Scoreboard and random numbers
+  // ==========================================================================
+
+  irp_ref  sb   = new();
+  irp_link link = new(sb, 1);
+
+  string test_name = "workload";
+  int    seed      = 1;
+
+  // ==========================================================================
+  // Link partner
+  // ==========================================================================
+
+  bit           drive_valid     = 0;
+  int           drive_vc        = 0;
+  tx_t          drive_item;
+  int           closed_flits    = 0;
+  int           dest_flip_timer = 0;
+  logic [127:0] dest_flip_word  = '0;
+
+  always @(negedge clk) begin
+    int chosen;
+
+    // Destination copy fault, armed one cycle after the head is driven
+    if (dest_flip_timer > 0) begin
+      dest_flip_timer--;
+      if (dest_flip_timer == 5) begin
+        irp_fault_pkg::rt_read_flip[0] = dest_flip_word;
+      end
+      if (dest_flip_timer == 0) begin
+        irp_fault_pkg::rt_read_flip[0] = '0;
+      end
+    end
+
+    chosen      = link.choose(rst_n && lnk_rdy_o);
+    drive_valid = (chosen >= 0);
+    if (drive_valid) begin
+      drive_vc    = chosen;
+      drive_item  = link.tx[chosen][0];
+      lnk_valid_i = 1'b1;
+      lnk_flit_i  = drive_item.data;
+      lnk_side_i  = drive_item.side;
+      if (drive_item.ecc_single || drive_item.ecc_double) begin
+        for (int m = 0; m < 9; m++) begin
+          irp_fault_pkg::buf_write_flip[m] = drive_item.ecc_mask[64 * m +: 64];
+        end
+      end
+      if (drive_item.dest_flip) begin
+        dest_flip_timer = 6;
+        dest_flip_word  = drive_item.dest_mask;
+      end
+    end else if (closed_flits > 0) begin
+      // A flit offered while the port is closed must be ignored
+      closed_flits--;
+      lnk_valid_i = 1'b1;
+      lnk_flit_i  = link.rand512();
+      lnk_side_i  = 16'h0030;
+    end else begin
+      lnk_valid_i = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Estimates
+  // ==========================================================================
+
+  int est_mode     = 0;
+  int est_hold_min = 8;
+  int est_hold_max = 8;
+  int est_top      = 63;
+  int est_left     = 0;
+
+  function automatic void set_estimate(int port, int cls, int value);
+    est_i[(2 * port + cls) * 6 +: 6] = value[5:0];
+  endfunction
+
+  always @(negedge clk) begin
+    if (est_mode != 0) begin
+      if (est_left > 0) begin
+        est_left--;
+      end else begin
+        est_i    = link.random_estimates(est_top);
+        est_left = link.rand_range(est_hold_min, est_hold_max) - 1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Monitor
+  // ==========================================================================
+
+  longint out_flits = 0;
+  longint out_heads = 0;
+  bit     capture   = 0;
+  logic [511:0] captured_flit[$];
+  logic [15:0]  captured_side[$];
+  logic [5:0]   captured_port[$];
+
+  always @(posedge clk) begin
+    pins_t p;
+    p.rst_n          = rst_n;
+    p.lnk_valid      = lnk_valid_i;
+    p.lnk_flit       = lnk_flit_i;
+    p.lnk_side       = lnk_side_i;
+    p.lnk_ecc_single = drive_valid && drive_item.ecc_single;
+    p.lnk_ecc_double = drive_valid && drive_item.ecc_double;
+    p.lnk_dest_flip  = drive_valid && drive_item.dest_flip;
+    p.lnk_crd        = lnk_crd_o;
+    p.lnk_rdy        = lnk_rdy_o;
+    p.est            = est_i;
+    p.req_valid      = sa_req_valid_o;
+    p.req_port       = sa_req_port_o;
+    p.req_vc         = sa_req_vc_o;
+    p.req_ivc        = sa_req_ivc_o;
+    p.req_head       = sa_req_head_o;
+    p.req_tail       = sa_req_tail_o;
+    p.req_rpt        = sa_req_rpt_o;
+    p.gnt            = sa_gnt_i;
+    p.xb_valid       = xb_valid_o;
+    p.xb_flit        = xb_flit_o;
+    p.xb_side        = xb_side_o;
+
+    if (drive_valid && lnk_valid_i && lnk_rdy_o) begin
+      void'(link.tx[drive_vc].pop_front());
+    end
+    if (!rst_n && !presetn) begin
+      sb.both_resets_low();
+    end
+
+    if (xb_valid_o && rst_n) begin
+      out_flits++;
+      if (xb_side_o[4]) begin
+        out_heads++;
+      end
+      if (capture) begin
+        captured_flit.push_back(xb_flit_o);
+        captured_side.push_back(xb_side_o);
+        captured_port.push_back(sb.leaving.port[5:0]);
+      end
+    end
+
+    sb.step(p);
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  int          apb_phase       = 0;
+  bit          apb_pending     = 0;
+  bit          apb_req_write   = 0;
+  logic [11:0] apb_req_addr    = '0;
+  logic [31:0] apb_req_wdata   = '0;
+  logic [31:0] apb_rsp_rdata   = '0;
+  bit          apb_rsp_error   = 0;
+  bit          apb_rsp_aborted = 0;
+  int          apb_rsp_waits   = 0;
+  bit          apb_release     = 0;
+
+  // One process carries every access, so the access sequence is built once.
+  // It drives at the falling edge of pclk, samples at the rising edge, and
+  // abandons an access when presetn falls. With apb_release set it also
+  // raises presetn together with psel, so the setup phase is the first pclk
+  // cycle after the reset.
+  initial begin
+    forever begin
+      @(negedge pclk);
+      if (apb_pending) begin
+        if (apb_release) begin
+          presetn     = 1'b1;
+          apb_release = 0;
+        end
+        apb_rsp_rdata   = '0;
+        apb_rsp_error   = 0;
+        apb_rsp_aborted = 0;
+        apb_rsp_waits   = 0;
+        apb_psel_i      = 1'b1;
+        apb_penable_i   = 1'b0;
+        apb_pwrite_i    = apb_req_write;
+        apb_paddr_i     = apb_req_addr;
+        apb_pwdata_i    = apb_req_write ? apb_req_wdata : link.rand32();
+        apb_phase       = 1;
+        @(negedge pclk);
+        apb_penable_i   = 1'b1;
+        apb_phase       = 2;
+        forever begin
+          @(posedge pclk);
+          if (!presetn) begin
+            apb_rsp_aborted = 1;
+            break;
+          end
+          if (apb_pready_o) begin
+            apb_rsp_rdata = apb_prdata_o;
+            apb_rsp_error = apb_pslverr_o;
+            break;
+          end
+          apb_rsp_waits++;
+          if (apb_rsp_waits > 400) begin
+            sb.fail($sformatf("APB access to %h never completed", apb_req_addr));
+            break;
+          end
+        end
+        @(negedge pclk);
+        apb_psel_i    = 1'b0;
+        apb_penable_i = 1'b0;
+        apb_phase     = 0;
+        apb_pending   = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Test sequences
+  // ==========================================================================
+
+  // Kept in a class so that each sequence is built once and not copied
+  // into every caller.
+  class irp_runs;
+
+    function void fail(string message);
+      sb.fail(message);
+    endfunction
+
+    task apb_access(input bit write, input logic [11:0] addr, input logic [31:0] wdata,
+                    output logic [31:0] rdata, output bit error, output bit aborted,
+                    output int waits);
+      apb_req_write = write;
+      apb_req_addr  = addr;
+      apb_req_wdata = wdata;
+      apb_pending   = 1;
+      while (apb_pending) begin
+        @(posedge pclk);
+      end
+      rdata   = apb_rsp_rdata;
+      error   = apb_rsp_error;
+      aborted = apb_rsp_aborted;
+      waits   = apb_rsp_waits;
+    endtask
+
+    task apb_write(logic [11:0] addr, logic [31:0] data, output bit error);
+      logic [31:0] unused;
+      bit          aborted;
+      int          waits;
+      apb_access(1, addr, data, unused, error, aborted, waits);
+    endtask
+
+    task write_reg(logic [11:0] addr, logic [31:0] data);
+      bit error;
+      apb_write(addr, data, error);
+      if (error) begin
+        fail($sformatf("write of %h to %h returned an error", data, addr));
+      end
+    endtask
+
+    task write_expect_error(logic [11:0] addr, logic [31:0] data);
+      bit error;
+      apb_write(addr, data, error);
+      if (!error) begin
+        fail($sformatf("write of %h to %h was accepted, expected an error", data, addr));
+      end
+    endtask
+
+    task read_reg(logic [11:0] addr, output logic [31:0] data);
+      bit error;
+      bit aborted;
+      int waits;
+      apb_access(0, addr, 32'h0, data, error, aborted, waits);
+      if (error) begin
+        fail($sformatf("read of %h returned an error", addr));
+      end
+    endtask
+
+    task expect_reg(logic [11:0] addr, logic [31:0] value, logic [31:0] mask = 32'hffff_ffff);
+      logic [31:0] data;
+      read_reg(addr, data);
+      if ((data & mask) != (value & mask)) begin
+        fail($sformatf("register %h reads %h, expected %h (mask %h)", addr, data, value, mask));
+      end
+    endtask
+
+    // ==========================================================================
+    // Configuration
+    // ==========================================================================
+
+    task set_ctrl(bit enable, bit adaptive, bit terminal);
+      write_reg(CTRL, {29'b0, terminal, adaptive, enable});
+      sb.enable   = enable;
+      sb.adaptive = adaptive;
+      sb.terminal = terminal;
+    endtask
+
+    task set_switch(int own, int count);
+      write_reg(SWITCH, {6'b0, count[9:0], 7'b0, own[8:0]});
+      sb.own   = own;
+      sb.count = count;
+    endtask
+
+    task set_errport(int port);
+      write_reg(ERRPORT, {26'b0, port[5:0]});
+      sb.errport = port;
+    endtask
+
+    task set_seed(int g, logic [15:0] value);
+      write_reg(SEED0 + 12'(4 * g), {16'b0, value});
+      if (g < sb.n_int) begin
+        sb.seed_written(g, value);
+      end
+    endtask
+
+    // The eight fields must sum to 128 or less after each write, so the
+    // register that shrinks is written first.
+    task set_credits(int c0, int c1, int c2, int c3, int c4, int c5, int c6, int c7);
+      logic [31:0] low;
+      logic [31:0] high;
+      low  = {c3[7:0], c2[7:0], c1[7:0], c0[7:0]};
+      high = {c7[7:0], c6[7:0], c5[7:0], c4[7:0]};
+      if (c4 + c5 + c6 + c7 + sb.credit[0] + sb.credit[1] + sb.credit[2] + sb.credit[3] <= 128) begin
+        write_reg(CREDIT1, high);
+        write_reg(CREDIT0, low);
+      end else begin
+        write_reg(CREDIT0, low);
+        write_reg(CREDIT1, high);
+      end
+      sb.credit = '{c0, c1, c2, c3, c4, c5, c6, c7};
+    endtask
+
+    task stage_word(int word, logic [63:0] low, logic [63:0] high);
+      logic [127:0] value;
+      value = {high, low};
+      write_reg(TBL_INDEX, 32'(word));
+      for (int i = 0; i < 4; i++) begin
+        write_reg(TBL_DATA0 + 12'(4 * i), value[32 * i +: 32]);
+      end
+    endtask
+
+    // A table write is visible from its command until BUSY is seen clear
+    task table_write(int word, logic [63:0] low, logic [63:0] high);
+      bit error;
+      stage_word(word, low, high);
+      error = 1;
+      for (int attempt = 0; attempt < 50 && error; attempt++) begin
+        sb.table_started(word, low, high, sb.cyc);
+        apb_write(TBL_CMD, 32'h1, error);
+        if (error) begin
+          sb.table_cancel(word);
+        end
+      end
+      if (error) begin
+        sb.fail($sformatf("table write of word %0d never accepted", word));
+      end
+      wait_table_idle();
+      sb.table_done(word, sb.cyc);
+    endtask
+
+    task wait_table_idle();
+      logic [31:0] data;
+      for (int attempt = 0; attempt < 100; attempt++) begin
+        read_reg(TBL_CMD, data);
+        if (!data[0]) begin
+          return;
+        end
+      end
+      fail("TBL_CMD.BUSY never cleared");
+    endtask
+
+    task fill_table(int count, int bad_permille);
+      for (int word = 0; word < (count + 1) / 2; word++) begin
+        table_write(word, link.random_entry(bad_permille), link.random_entry(bad_permille));
+      end
+    endtask
+
+    task read_id();
+      logic [31:0] data;
+      read_reg(ID, data);
+      if (data[31:8] != 24'h495250 || data[3:0] < 1 || data[3:0] > 3) begin
+        fail($sformatf("ID reads %h", data));
+      end
+      sb.n_int = int'(data[3:0]);
+    endtask
+
+    task wait_sent(int v, int remaining);
+      while (link.tx[v].size() > remaining) begin
+        @(negedge clk);
+      end
+    endtask
+
+    task wait_cycles(int cycles);
+      repeat (cycles) begin
+        @(negedge clk);
+      end
+    endtask
+
+    function bit settled();
+      return link.tx_empty() && sb.drained() && (!lnk_rdy_o || sb.credits_home());
+    endfunction
+
+    function void report_stuck();
+      string held;
+      held = "";
+      for (int v = 0; v < 8; v++) begin
+        held = {held, $sformatf(" %0d/%0d/%0d", link.tx[v].size(), sb.queue[v].size(), sb.partner[v])};
+      end
+      sb.fail($sformatf("traffic did not drain (unsent/stored/credits per VC:%s)", held));
+    endfunction
+
+    // Stops when every flit has left, and with the port enabled every credit
+    // is back with the partner
+    task drain(int limit = 4000);
+      int quiet;
+      int waited;
+      quiet   = 0;
+      waited  = 0;
+      link.feed_on = 0;
+      while (quiet < 6 && waited <= limit) begin
+        @(negedge clk);
+        quiet = settled() ? quiet + 1 : 0;
+        waited++;
+      end
+      if (quiet < 6) begin
+        report_stuck();
+      end
+    endtask
+
+    task bring_up(bit terminal, bit adaptive, int own, int count, int errport, int bad_permille);
+      read_id();
+      set_ctrl(0, adaptive, terminal);
+      set_switch(own, count);
+      set_errport(errport);
+      fill_table(count, bad_permille);
+      set_ctrl(1, adaptive, terminal);
+      drain();
+    endtask
+
+    // ==========================================================================
+    // Counters and status
+    // ==========================================================================
+
+    function void compare_counters(logic [31:0] value[11]);
+      longint expected[9];
+      string  names[9];
+      expected = '{sb.flits_in, sb.flits_out, sb.heads, sb.nonmin, sb.ecc_corr, sb.ecc_uncorr, 0,
+                   sb.drops, sb.hop_err};
+      names    = '{"FLITS_IN", "FLITS_OUT", "HEADS", "NONMIN", "ECC_CORR", "ECC_UNCORR", "PARITY",
+                   "DROPS", "HOP_ERR"};
+      for (int i = 0; i < 9; i++) begin
+        if (i == 1 && value[i] == 32'(sb.flits_out + sb.filler_tails)) begin
+          continue;
+        end
+        if (i == 6) begin
+          if (value[i] < 32'(sb.parity_min) || value[i] > 32'(sb.parity_max)) begin
+            sb.fail($sformatf("PARITY reads %0d, expected %0d to %0d", value[i], sb.parity_min, sb.parity_max));
+          end
+        end else if (value[i] != 32'(expected[i])) begin
+          sb.fail($sformatf("%s reads %0d, expected %0d", names[i], value[i], expected[i]));
+        end
+      end
+      if (value[9][2:0] != {sb.status_hop, sb.status_ecc, sb.status_drop} || value[9][8] || value[9][9] != lnk_rdy_o) begin
+        sb.fail($sformatf("STATUS reads %h, expected DROP %0d ECC_UNCORR %0d HOP %0d READY %0d",
+                          value[9], sb.status_drop, sb.status_ecc, sb.status_hop, lnk_rdy_o));
+      end
+      if (sb.parity_max == 0 && value[9][3]) begin
+        sb.fail("STATUS bit 3 set with no table parity error");
+      end
+      if (value[10] != value[9]) begin
+        sb.fail($sformatf("STATUS changed at rest: %h then %h", value[9], value[10]));
+      end
+    endfunction
+
+    // Counters are read at rest, so each must equal the model exactly
+    task check_counters();
+      logic [31:0] value[11];
+      logic [11:0] addr[11];
+      addr = '{FLITS_IN, FLITS_OUT, HEADS, NONMIN, ECC_CORR, ECC_UNCORR, PARITY, DROPS, HOP_ERR,
+               STATUS, STATUS};
+      for (int i = 0; i < 11; i++) begin
+        read_reg(addr[i], value[i]);
+      end
+      compare_counters(value);
+    endtask
+
+    task clear_counters();
+      for (logic [11:0] addr = FLITS_IN; addr <= HOP_ERR; addr += 4) begin
+        write_reg(addr, 32'hffff_ffff);
+      end
+      write_reg(STATUS, 32'h7);
+      sb.clear_counters();
+      sb.status_drop = 0;
+      sb.status_ecc  = 0;
+      sb.status_hop  = 0;
+    endtask
+
+    // ==========================================================================
+    // Resets
+    // ==========================================================================
+
+    task core_reset_on();
+      rst_n = 1'b0;
+      sb.core_reset_fall();
+      link.feed_on = 0;
+      for (int v = 0; v < 8; v++) begin
+        link.tx[v].delete();
+      end
+    endtask
+
+    task core_reset_off();
+      if (sb.cyc < sb.reset_fall + 9) begin
+        fail("bench error: core reset released too early");
+      end
+      rst_n = 1'b1;
+      sb.core_reset_rise();
+    endtask
+
+    task power_on_reset();
+      rst_n   = 1'b0;
+      presetn = 1'b0;
+      wait_cycles(24);
+      @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge clk);
+      core_reset_off();
+      wait_cycles(40);
+    endtask
+
+    // ==========================================================================
+    // Workload run
+    // ==========================================================================
+
+    // Each measure is printed as the lower of its two phases (all VCs, then a
+    // single VC), counted on the crossbar over a window of steady traffic.
+    task measure(logic [7:0] mask, int min_length, int max_length, output int flits_k,
+                 output int heads_k);
+      longint first_flits;
+      longint first_heads;
+      link.feed_mask = mask;
+      link.feed_min  = min_length;
+      link.feed_max  = max_length;
+      link.feed_on   = 1;
+      wait_cycles(300);
+      first_flits = out_flits;
+      first_heads = out_heads;
+      wait_cycles(2000);
+      flits_k = int'((out_flits - first_flits) / 2);
+      heads_k = int'((out_heads - first_heads) / 2);
+      drain();
+    endtask
+
+    task run_workload();
+      int flits_all;
+      int flits_one;
+      int routes_all;
+      int routes_one;
+      int unused;
+
+      bring_up(1, 1, 5, 64, 63, 0);
+      est_mode     = 1;
+      est_hold_min = 8;
+      est_hold_max = 8;
+
+      measure(8'hff, 1, 8, flits_all, unused);
+      measure(8'h04, 1, 8, flits_one, unused);
+      measure(8'hff, 1, 1, unused, routes_all);
+      measure(8'h80, 1, 1, unused, routes_one);
+
+      $display("workload: flits per kcycle %0d on all VCs, %0d on VC 2", flits_all, flits_one);
+      $display("workload: routes per kcycle %0d on all VCs, %0d on VC 7", routes_all, routes_one);
+      $display("FIGURE flits_per_kcycle %0d", flits_all < flits_one ? flits_all : flits_one);
+      $display("FIGURE routes_per_kcycle %0d", routes_all < routes_one ? routes_all : routes_one);
+      if (flits_all < 990 || flits_one < 990) begin
+        fail("flit throughput below 990 per kcycle");
+      end
+      if (routes_all < 990 || routes_one < 990) begin
+        fail("route throughput below 990 per kcycle");
+      end
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Random runs
+    // ==========================================================================
+
+    task random_phase(int cycles);
+      u_alloc.refuse_permille   = link.rand_range(0, 250);
+      u_alloc.spurious_permille = 100;
+      link.link_permille   = link.rand_range(400, 1000);
+      link.feed_min        = 1;
+      link.feed_max        = link.rand_range(1, 8);
+      link.feed_mask       = 8'hff;
+      link.poison_permille = 20;
+      link.eject_permille  = 80;
+      est_mode        = 1;
+      est_top         = link.chance(500) ? 63 : 3;
+      est_hold_min    = 1;
+      est_hold_max    = link.rand_range(1, 40);
+      $display("random: phase with refusals %0d, link rate %0d, packets up to %0d flits",
+               u_alloc.refuse_permille, link.link_permille, link.feed_max);
+      link.feed_on = 1;
+      for (int i = 0; i < cycles / 500; i++) begin
+        wait_cycles(500);
+        est_hold_max = link.rand_range(1, 40);
+        u_alloc.refuse_permille = link.rand_range(0, 250);
+      end
+      drain(8000);
+      u_alloc.clear_refusals();
+      link.link_permille = 1000;
+      check_counters();
+    endtask
+
+    task run_random();
+      int c[8];
+
+      bring_up(1, link.chance(800), link.rand_range(1, 30), link.rand_range(32, 96), link.rand_range(0, 63), 40);
+      if (seed % 2 == 0) begin
+        for (int g = 0; g < 3; g++) begin
+          set_seed(g, 16'(link.rand32()));
+        end
+      end
+      random_phase(5000);
+
+      // Network-facing with a random credit partition
+      set_ctrl(0, sb.adaptive, 0);
+      for (int v = 0; v < 8; v++) begin
+        c[v] = link.rand_range(4, 16);
+      end
+      set_credits(c[0], c[1], c[2], c[3], c[4], c[5], c[6], c[7]);
+      set_switch(link.rand_range(1, sb.count - 1), sb.count);
+      set_ctrl(1, link.chance(500), 0);
+      drain();
+      random_phase(5000);
+    endtask
+
+    // ==========================================================================
+    // Core reset run
+    // ==========================================================================
+
+    task expect_reset_values();
+      expect_reg(SWITCH, 32'h0200_0000);
+      expect_reg(ERRPORT, 32'h0);
+      expect_reg(CREDIT0, 32'h1010_1010);
+      expect_reg(CREDIT1, 32'h1010_1010);
+      expect_reg(SEED0, 32'h0000_ACE1);
+      expect_reg(FLITS_IN, 32'h0);
+      expect_reg(HEADS, 32'h0);
+      expect_reg(DROPS, 32'h0);
+      expect_reg(STATUS, 32'h0, 32'h0000_010f);
+    endtask
+
+    // The allocator holds every VC from the reset onwards, so the poisoned
+    // tails are still waiting when ENABLE is written.
+    task reset_mid_packet(bit with_apb);
+      int          tails;
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          waits;
+
+      link.feed_mask = 8'b1011_0111;
+      link.feed_min  = 8;
+      link.feed_max  = 20;
+      u_alloc.refuse_permille = 60;
+      link.feed_on   = 1;
+      wait_cycles(400);
+
+      // An access in flight as the core enters reset ends normally or with
+      // an error reply, and never hangs
+      if (!with_apb) begin
+        fork
+          begin
+            apb_access(0, ID, 32'h0, data, error, aborted, waits);
+            if (error ? (data != 0) : (data[31:8] != 24'h495250)) begin
+              fail($sformatf("access across the core reset: error %0d data %h", error, data));
+            end
+          end
+          begin
+            while (apb_phase != 2) begin
+              @(posedge pclk);
+            end
+            @(negedge clk);
+            core_reset_on();
+            u_alloc.block_vc = 8'hff;
+          end
+        join
+      end else begin
+        @(negedge clk);
+        core_reset_on();
+        u_alloc.block_vc = 8'hff;
+        presetn = 1'b0;
+      end
+      wait_cycles(12);
+      tails = 0;
+      for (int v = 0; v < 8; v++) begin
+        tails += sb.tail_due[v];
+      end
+      $display("reset_core: reset with APB %0d, %0d packets open", with_apb, tails);
+      if (!with_apb && tails < 2) begin
+        fail("fewer than two packets were open at the core reset");
+      end
+
+      // An access during the core reset completes at once with an error
+      if (!with_apb) begin
+        apb_access(0, FLITS_IN, 32'h0, data, error, aborted, waits);
+        if (!error || data != 0 || waits != 0) begin
+          fail($sformatf("access in core reset: error %0d data %h waits %0d", error, data, waits));
+        end
+      end
+      wait_cycles(30);
+
+      // Link traffic and ENABLE in the first cycle after the reset ends. The
+      // core may still be leaving reset, so an error reply is retried.
+      @(negedge clk);
+      if (with_apb) begin
+        presetn = 1'b1;
+      end
+      core_reset_off();
+      closed_flits = 3;
+      error = 1;
+      for (int attempt = 0; attempt < 8 && error; attempt++) begin
+        apb_access(1, CTRL, 32'h3, data, error, aborted, waits);
+        if (error && data != 0) begin
+          fail($sformatf("error reply after reset carries data %h", data));
+        end
+      end
+      if (error) begin
+        fail("CTRL write still refused long after the core reset");
+      end
+      sb.enable = 1;
+      sb.adaptive = 1;
+      sb.terminal = 0;
+      wait_cycles(60);
+      if (tails != 0 && lnk_rdy_o) begin
+        fail("lnk_rdy_o high while poisoned tails wait");
+      end
+      u_alloc.clear_refusals();
+      drain();
+      for (int v = 0; v < 8; v++) begin
+        if (sb.tail_due[v]) begin
+          fail($sformatf("no poisoned tail for VC %0d", v));
+        end
+      end
+      if (!lnk_rdy_o) begin
+        fail("lnk_rdy_o low after the poisoned tails left");
+      end
+      expect_reg(CTRL, 32'h3);
+      expect_reset_values();
+      if (with_apb) begin
+        fill_table(64, 0);
+      end
+    endtask
+
+    task run_reset_core();
+      bring_up(0, 1, 3, 64, 62, 0);
+      reset_mid_packet(0);
+      set_switch(3, 64);
+      set_errport(62);
+      link.feed_on = 1;
+      wait_cycles(300);
+      drain();
+      check_counters();
+
+      // Both resets together clear the open-packet records
+      reset_mid_packet(1);
+      set_switch(3, 64);
+      set_errport(62);
+      set_ctrl(1, 1, 0);
+      link.feed_on = 1;
+      wait_cycles(300);
+      drain();
+      check_counters();
+      $display("reset_core: %0d poisoned tails checked", sb.stat_filler_seen);
+    endtask
+
+    // ==========================================================================
+    // APB reset run
+    // ==========================================================================
+
+    // presetn falls in the enable phase of the given access and rises with
+    // the setup phase of the next access.
+    task apb_reset_during(bit write, logic [11:0] addr, logic [31:0] wdata);
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          waits;
+      fork
+        apb_access(write, addr, wdata, data, error, aborted, waits);
+        begin
+          while (apb_phase != 2) begin
+            @(posedge pclk);
+          end
+          #1.0;
+          presetn = 1'b0;
+        end
+      join
+      if (!aborted) begin
+        fail($sformatf("access to %h completed before presetn fell", addr));
+      end
+      repeat (2) begin
+        @(negedge pclk);
+      end
+      apb_release = 1;
+    endtask
+
+    // Unmapped words, unlisted bits, byte offsets and unused seeds
+    task register_rules();
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          waits;
+      logic [11:0] unmapped[4];
+      unmapped = '{12'h00C, 12'h04C, 12'h0A4, 12'hFF8};
+      foreach (unmapped[k]) begin
+        apb_access(0, unmapped[k], 32'h0, data, error, aborted, waits);
+        if (!error || data != 0) begin
+          fail($sformatf("read of unmapped %h: error %0d data %h", unmapped[k], error, data));
+        end
+        write_expect_error(unmapped[k], 32'hffff_ffff);
+      end
+      write_reg(ERRPORT, 32'hffff_ffe9);
+      expect_reg(ERRPORT, 32'h0000_0029);
+      expect_reg(ERRPORT + 12'h3, 32'h0000_0029);
+      expect_reg(CTRL + 12'h2, 32'h0000_0007);
+      for (int g = sb.n_int; g < 3; g++) begin
+        write_reg(SEED0 + 12'(4 * g), 32'h0000_1234);
+        expect_reg(SEED0 + 12'(4 * g), 32'h0);
+      end
+      expect_reg(ID, 32'h4952_5000 | 32'(sb.n_int), 32'hffff_ff0f);
+    endtask
+
+    task run_reset_apb();
+      logic [63:0] new_low;
+      logic [63:0] new_high;
+      logic [31:0] data;
+
+      bring_up(1, 1, 9, 64, 40, 0);
+      u_alloc.refuse_permille = 50;
+      link.link_permille = 700;
+      link.feed_on = 1;
+      wait_cycles(200);
+
+      // presetn during a table write
+      new_low  = link.random_entry(0);
+      new_high = link.random_entry(0);
+      stage_word(6, new_low, new_high);
+      sb.table_started(6, new_low, new_high, sb.cyc);
+      apb_reset_during(1, TBL_CMD, 32'h1);
+      expect_reg(TBL_DATA0 + 12, new_high[63:32]);
+      wait_table_idle();
+      expect_reg(TBL_INDEX, 32'd6);
+      expect_reg(SWITCH, {6'b0, 10'd64, 7'b0, 9'd9});
+      expect_reg(CTRL, 32'h7);
+      wait_cycles(300);
+
+      // A clean write settles the word again
+      table_write(6, link.random_entry(0), link.random_entry(0));
+
+      // presetn during a counter read
+      apb_reset_during(0, FLITS_IN, 32'h0);
+      expect_reg(SWITCH, {6'b0, 10'd64, 7'b0, 9'd9});
+      wait_cycles(200);
+
+      // presetn while idle, then a write in the first cycle
+      @(negedge pclk);
+      #1.0;
+      presetn = 1'b0;
+      repeat (2) begin
+        @(negedge pclk);
+      end
+      apb_release = 1;
+      write_reg(ERRPORT, 32'd41);
+      sb.errport = 41;
+      expect_reg(ERRPORT, 32'd41);
+      wait_cycles(200);
+      register_rules();
+
+      drain();
+      u_alloc.clear_refusals();
+      link.link_permille = 1000;
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Table writes under traffic
+    // ==========================================================================
+
+    task run_table();
+      int          busy_refusals = 0;
+      bit          error;
+      logic [63:0] low;
+      logic [63:0] high;
+
+      bring_up(1, 1, 2, 64, 50, 0);
+      est_mode     = 1;
+      est_hold_min = 6;
+      est_hold_max = 20;
+      link.feed_min     = 1;
+      link.feed_max     = 1;
+      link.feed_depth   = 2;
+      link.dest_low     = 8;
+      link.dest_high    = 15;
+      link.eject_permille = 0;
+      link.feed_on = 1;
+      wait_cycles(100);
+
+      for (int k = 0; k < 12; k++) begin
+        table_write(4 + k % 4, link.random_entry(0), link.random_entry(0));
+        wait_cycles(link.rand_range(5, 40));
+      end
+
+      // A command while BUSY is refused and changes nothing
+      for (int k = 0; k < 4; k++) begin
+        low  = link.random_entry(0);
+        high = link.random_entry(0);
+        stage_word(5, low, high);
+        sb.table_started(5, low, high, sb.cyc);
+        apb_write(TBL_CMD, 32'h1, error);
+        if (error) begin
+          sb.fail("first table command refused");
+        end
+        sb.table_started(5, low, high, sb.cyc);
+        apb_write(TBL_CMD, 32'h1, error);
+        if (error) begin
+          sb.table_cancel(5);
+          busy_refusals++;
+        end
+        wait_table_idle();
+        sb.table_done(5, sb.cyc);
+        wait_cycles(20);
+      end
+
+      drain();
+      check_counters();
+      link.dest_low  = 0;
+      link.dest_high = -1;
+      $display("table: %0d of 4 commands refused while BUSY", busy_refusals);
+    endtask
+
+    // ==========================================================================
+    // Buffer ECC run
+    // ==========================================================================
+
+    task ecc_packet(int v, int length, logic [575:0] mask, bit single, bit double);
+      wait_cycles(30);
+      link.queue_packet(v, length, link.rand_range(0, 31), link.rand_range(0, 63), 0, 0);
+      link.tx[v][0].ecc_mask   = mask;
+      link.tx[v][0].ecc_single = single;
+      link.tx[v][0].ecc_double = double;
+      drain();
+    endtask
+
+    task run_ecc();
+      logic [575:0] mask;
+      int           v;
+
+      bring_up(1, 1, 4, 32, 60, 0);
+      link.eject_permille = 0;
+
+      // Single errors in words 0, 4 and 7
+      mask = '0;
+      mask[3] = 1'b1;
+      ecc_packet(0, 1, mask, 1, 0);
+      mask = '0;
+      mask[71] = 1'b1;
+      ecc_packet(5, 3, mask, 1, 0);
+      mask = '0;
+      mask[296] = 1'b1;
+      ecc_packet(2, 1, mask, 1, 0);
+      mask = '0;
+      mask[575] = 1'b1;
+      ecc_packet(7, 1, mask, 1, 0);
+
+      // Double errors in words 7 and 0
+      mask = '0;
+      mask[513:512] = 2'b11;
+      ecc_packet(1, 1, mask, 0, 1);
+      mask = '0;
+      mask[1:0] = 2'b11;
+      ecc_packet(4, 2, mask, 0, 1);
+
+      // Both kinds in one flit count only as uncorrectable
+      mask = '0;
+      mask[5] = 1'b1;
+      mask[513:512] = 2'b11;
+      ecc_packet(3, 1, mask, 0, 1);
+
+      // A body flit that waits in the buffer behind a refused head
+      v = 6;
+      wait_cycles(30);
+      u_alloc.head_refusals[v] = 1;
+      u_alloc.rpt_refusals[v]  = 24;
+      link.queue_packet(v, 2, 9, 5, 0, 0);
+      link.tx[v][1].ecc_mask[200] = 1'b1;
+      link.tx[v][1].ecc_single    = 1;
+      link.link_mask = 8'h00;
+      link.link_mask[v] = 1'b1;
+      wait_sent(v, 1);
+      link.link_mask = 8'h00;
+      wait_cycles(8);
+      link.link_mask = 8'hff;
+      drain();
+      u_alloc.clear_refusals();
+
+      check_counters();
+      write_reg(STATUS, 32'h2);
+      sb.status_ecc = 0;
+      check_counters();
+      $display("ecc: %0d flits with injected errors checked", sb.stat_ecc_seen);
+    endtask
+
+    // ==========================================================================
+    // Table parity run
+    // ==========================================================================
+
+    task run_parity();
+      logic [63:0]  good;
+      logic [127:0] flip;
+
+      bring_up(1, 1, 6, 32, 61, 0);
+      link.eject_permille = 0;
+      for (int g = 0; g < 3; g++) begin
+        set_seed(g, 16'h0);
+      end
+      table_write(0, make_entry(20, 1, 21, 2, 2, 0), make_entry(22, 3, 23, 4, 1, 0));
+      est_mode = 0;
+      for (int port = 0; port < 64; port++) begin
+        set_estimate(port, 0, 10 + port % 7);
+        set_estimate(port, 1, 12 + port % 5);
+      end
+      clear_counters();
+
+      // Bad parity, HOPS 0 and HOPS 3 at the destination
+      table_write(4, make_entry(30, 1, 31, 2, 2, 1), make_entry(32, 1, 33, 2, 0, 0));
+      table_write(5, make_entry(34, 1, 35, 2, 3, 0), make_entry(36, 1, 37, 2, 1, 0));
+      for (int k = 0; k < 4; k++) begin
+        link.queue_packet(k, 3, 8, 1, 0, 0);
+        link.queue_packet(k + 4, 2, 9 + k % 3, 1, 0, 0);
+      end
+      drain();
+      check_counters();
+
+      // A single failed read of copy 0 is retried from copy 1
+      for (int k = 0; k < 3; k++) begin
+        wait_cycles(20);
+        link.queue_packet(k, 2, 14, 3, 0, 0);
+        flip = '0;
+        flip[64 * 0 + 7] = 1'b1;
+        link.tx[k][0].dest_flip = 1;
+        link.tx[k][0].dest_mask = flip;
+        drain();
+      end
+      check_counters();
+
+      // Failed intermediate entry taken by every head
+      table_write(0, make_entry(20, 1, 21, 2, 2, 1), make_entry(22, 3, 23, 4, 1, 0));
+      link.feed_mask = 8'hff;
+      link.feed_min  = 1;
+      link.feed_max  = 3;
+      link.dest_low  = 12;
+      link.dest_high = 31;
+      link.feed_on   = 1;
+      wait_cycles(400);
+      drain();
+      check_counters();
+
+      // A good, cheap intermediate wins over every minimal path
+      table_write(0, make_entry(20, 1, 21, 2, 1, 0), make_entry(22, 3, 23, 4, 1, 0));
+      set_estimate(20, 0, 0);
+      set_estimate(20, 1, 0);
+      link.feed_on = 1;
+      wait_cycles(400);
+      drain();
+      check_counters();
+      if (sb.nonmin == 0) begin
+        fail("no head took the non-minimal path through switch 0");
+      end
+
+      // Random intermediates among a few bad entries
+      for (int g = 0; g < 3; g++) begin
+        set_seed(g, 16'(link.rand_range(1, 65535)));
+      end
+      good = make_entry(24, 1, 25, 2, 2, 0);
+      table_write(8, make_entry(26, 1, 27, 2, 2, 1), good);
+      table_write(9, good, make_entry(28, 1, 29, 2, 1, 1));
+      table_write(12, make_entry(26, 1, 27, 2, 2, 1), good);
+      est_mode = 1;
+      est_hold_min = 6;
+      est_hold_max = 30;
+      link.feed_on = 1;
+      wait_cycles(600);
+      drain();
+      check_counters();
+      link.dest_low  = 0;
+      link.dest_high = -1;
+      $display("parity: %0d heads, %0d non-minimal", sb.stat_heads_checked, sb.stat_nonmin_seen);
+    endtask
+
+    // ==========================================================================
+    // Credit run
+    // ==========================================================================
+
+    task run_credit();
+      logic [31:0] data;
+
+      bring_up(1, 1, 7, 32, 59, 0);
+      link.eject_permille = 0;
+
+      // Overflow on VC 2 while its slots are held
+      u_alloc.block_vc = 8'h04;
+      for (int k = 0; k < 16; k++) begin
+        link.queue_packet(2, 1, link.rand_range(0, 31), 0, 0, 0);
+      end
+      link.feed_mask = 8'hfb;
+      link.feed_max  = 4;
+      link.link_permille = 500;
+      link.feed_on = 1;
+      wait_sent(2, 0);
+      wait_cycles(10);
+      for (int k = 0; k < 2; k++) begin
+        link.queue_packet(2, 1, link.rand_range(0, 31), 0, 0, 0);
+        link.tx[2][k].ignore_credit = 1;
+      end
+      wait_sent(2, 0);
+      wait_cycles(40);
+      u_alloc.block_vc = 8'h00;
+      drain();
+      link.link_permille = 1000;
+      check_counters();
+      if (sb.drops != 2) begin
+        fail($sformatf("%0d flits dropped, expected 2", sb.drops));
+      end
+      write_reg(STATUS, 32'h1);
+      sb.status_drop = 0;
+      expect_reg(STATUS, 32'h200, 32'h20f);
+
+      // CREDIT write rules
+      write_expect_error(CREDIT0, 32'h0808_0808);
+      expect_reg(CREDIT0, 32'h1010_1010);
+      set_ctrl(0, 1, 1);
+      wait_cycles(10);
+      if (lnk_rdy_o) begin
+        fail("lnk_rdy_o still high after ENABLE was cleared");
+      end
+      write_expect_error(CREDIT1, 32'h4114_0c10);
+      expect_reg(CREDIT1, 32'h1010_1010);
+      set_credits(40, 8, 24, 4, 16, 12, 20, 4);
+      expect_reg(CREDIT0, 32'h0418_0828);
+      expect_reg(CREDIT1, 32'h0414_0c10);
+      write_expect_error(CREDIT0, 32'h0418_0829);
+      set_ctrl(1, 1, 1);
+      drain();
+      link.feed_mask = 8'hff;
+      u_alloc.refuse_permille = 100;
+      link.feed_on = 1;
+      wait_cycles(1500);
+      drain();
+      u_alloc.clear_refusals();
+      check_counters();
+
+      // ENABLE cleared while VC 0 holds slots
+      u_alloc.block_vc = 8'h01;
+      for (int k = 0; k < 10; k++) begin
+        link.queue_packet(0, 2, link.rand_range(0, 31), 0, 0, 0);
+      end
+      wait_sent(0, 0);
+      wait_cycles(10);
+      set_ctrl(0, 1, 1);
+      wait_cycles(20);
+      set_ctrl(1, 1, 1);
+      wait_cycles(60);
+      if (sb.partner[0] != 20) begin
+        fail($sformatf("partner holds %0d credits of VC 0 with 20 slots occupied, expected 20", sb.partner[0]));
+      end
+      u_alloc.block_vc = 8'h00;
+      drain();
+
+      // A core reset returns the default partition, but only after ENABLE
+      @(negedge clk);
+      core_reset_on();
+      wait_cycles(20);
+      @(negedge clk);
+      core_reset_off();
+      wait_cycles(200);
+      if (lnk_rdy_o) begin
+        fail("lnk_rdy_o rose after a core reset without ENABLE");
+      end
+      expect_reg(CREDIT0, 32'h1010_1010);
+      set_switch(7, 32);
+      set_errport(59);
+      set_credits(8, 8, 8, 8, 32, 32, 16, 16);
+      set_ctrl(1, 1, 1);
+      drain();
+      link.feed_on = 1;
+      wait_cycles(1000);
+      drain();
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Non-minimal path run
+    // ==========================================================================
+
+    // Packets from switch 1 to switch 4 through intermediate 0 (seeds at zero)
+    // cross switches 1, 2, 0, 3 and 4, with the port configured as the input
+    // port of each in turn and fed with the flits of the previous hop.
+    task hop_step(int own, bit terminal, int expect_hop, bit expect_poison,
+                  logic [63:0] entry0, logic [63:0] entry4);
+      int flits;
+
+      set_ctrl(0, 1, terminal);
+      set_switch(own, 8);
+      table_write(0, entry0, make_entry(40, 1, 41, 2, 1, 0));
+      table_write(2, entry4, make_entry(42, 1, 43, 2, 1, 0));
+      set_ctrl(1, 1, terminal);
+      drain();
+
+      flits = captured_flit.size();
+      capture = 1;
+      if (flits == 0) begin
+        for (int k = 0; k < 4; k++) begin
+          link.queue_packet(4 * (k % 2), 1 + 2 * k, 4, 17 + k, 5, 1);
+        end
+      end else begin
+        for (int k = 0; k < flits; k++) begin
+          link.queue_flit(captured_flit.pop_front(), captured_side.pop_front());
+          void'(captured_port.pop_front());
+        end
+      end
+      drain();
+      capture = 0;
+
+      foreach (captured_side[k]) begin
+        if (int'(captured_side[k][1:0]) != expect_hop || captured_side[k][6] != expect_poison) begin
+          fail($sformatf("switch %0d sent flit %0d on VC %0d poison %0d, expected hop %0d poison %0d",
+                         own, k, captured_side[k][2:0], captured_side[k][6], expect_hop, expect_poison));
+        end
+      end
+      $display("nonmin: switch %0d sent %0d flits on hop %0d", own, captured_side.size(), expect_hop);
+    endtask
+
+    task run_nonmin();
+      logic [63:0] unused;
+
+      bring_up(1, 1, 1, 8, 58, 0);
+      for (int g = 0; g < 3; g++) begin
+        set_seed(g, 16'h0);
+      end
+      est_mode = 0;
+      est_i    = '0;
+      for (int cls = 0; cls < 2; cls++) begin
+        set_estimate(10, cls, 30);
+        set_estimate(11, cls, 31);
+        set_estimate(12, cls, 1);
+      end
+      clear_counters();
+      unused = make_entry(50, 1, 51, 2, 1, 0);
+
+      // Source, intermediate hop, intermediate, last hop, ejection
+      hop_step(1, 1, 0, 0, make_entry(12, 22, 13, 23, 2, 0), make_entry(10, 20, 11, 21, 2, 0));
+      if (sb.nonmin != 4) begin
+        fail($sformatf("%0d heads left the source on the non-minimal path, expected 4", sb.nonmin));
+      end
+      foreach (captured_port[k]) begin
+        if (captured_port[k] != 12) begin
+          fail($sformatf("source sent flit %0d to port %0d, expected 12", k, captured_port[k]));
+        end
+      end
+      hop_step(2, 0, 1, 0, make_entry(14, 24, 15, 25, 1, 0), unused);
+      hop_step(0, 0, 2, 0, unused, make_entry(16, 26, 17, 27, 2, 0));
+      hop_step(3, 0, 3, 0, unused, make_entry(18, 28, 19, 29, 1, 0));
+      hop_step(4, 0, 3, 0, unused, unused);
+
+      // Hop 3 arriving away from its destination
+      hop_step(3, 0, 3, 1, unused, make_entry(18, 28, 19, 29, 1, 0));
+      check_counters();
+      if (sb.hop_err != 4) begin
+        fail($sformatf("hop overflow expected on 4 heads, model counted %0d", sb.hop_err));
+      end
+
+      // Ties between the minimal winner and the intermediate go by port
+      captured_flit.delete();
+      captured_side.delete();
+      captured_port.delete();
+      for (int cls = 0; cls < 2; cls++) begin
+        set_estimate(12, cls, 15);
+        set_estimate(9, cls, 15);
+      end
+      hop_step(1, 1, 0, 0, make_entry(12, 22, 13, 23, 2, 0), make_entry(10, 20, 11, 21, 2, 0));
+      captured_flit.delete();
+      captured_side.delete();
+      captured_port.delete();
+      hop_step(1, 1, 0, 0, make_entry(9, 22, 13, 23, 2, 0), make_entry(10, 20, 11, 21, 2, 0));
+      check_counters();
+    endtask
+
+    // ==========================================================================
+    // Allocator refusal run
+    // ==========================================================================
+
+    task run_refuse();
+      bring_up(1, 1, 3, 32, 57, 0);
+      link.eject_permille = 0;
+
+      // One refusal mid-packet on a single VC
+      link.feed_mask = 8'h20;
+      link.feed_min  = 12;
+      link.feed_max  = 12;
+      link.feed_on   = 1;
+      for (int k = 0; k < 40; k++) begin
+        wait_cycles(link.rand_range(20, 45));
+        u_alloc.body_refusals[5] = 1;
+      end
+      drain();
+
+      // Refused heads on a single VC of single-flit packets
+      link.feed_mask = 8'h02;
+      link.feed_min  = 1;
+      link.feed_max  = 1;
+      link.feed_on   = 1;
+      for (int k = 0; k < 60; k++) begin
+        wait_cycles(link.rand_range(5, 20));
+        u_alloc.head_refusals[1] = link.rand_range(1, 2);
+        if (k % 3 == 0) begin
+          u_alloc.rpt_refusals[1] = 1;
+        end
+      end
+      drain();
+
+      // Random refusals on one VC with mixed packets
+      link.feed_mask = 8'h10;
+      link.feed_min  = 1;
+      link.feed_max  = 5;
+      u_alloc.refuse_permille = 300;
+      link.feed_on   = 1;
+      wait_cycles(1500);
+      drain();
+      u_alloc.clear_refusals();
+      check_counters();
+      $display("refuse: %0d chosen refusals, %0d forced by rule 1, %0d repeats ignored by rule 2",
+               u_alloc.refused_chosen, u_alloc.refused_forced, u_alloc.refused_repeat);
+      if (u_alloc.refused_forced == 0) begin
+        fail("no refusal was forced by rule 1");
+      end
+    endtask
+
+    // ==========================================================================
+    // Head latency run
+    // ==========================================================================
+
+    task run_latency();
+      bring_up(1, 1, 3, 32, 56, 0);
+      link.eject_permille = 0;
+      est_mode = 1;
+      est_hold_min = 1;
+      est_hold_max = 10;
+
+      // Seven VCs stream bodies while a head arrives on the eighth
+      for (int round = 0; round < 2; round++) begin
+        u_alloc.refuse_permille = round * 100;
+        for (int k = 0; k < 48; k++) begin
+          int h;
+          h = k % 8;
+          link.feed_mask    = 8'hff;
+          link.feed_mask[h] = 1'b0;
+          link.feed_min     = 16;
+          link.feed_max     = 32;
+          link.feed_on      = 1;
+          wait_cycles(30);
+          if (sb.queue[h].size() == 0 && link.tx[h].size() == 0) begin
+            link.queue_packet(h, 1, link.rand_range(0, 31), 0, 0, 0);
+          end
+        end
+        drain();
+      end
+      u_alloc.clear_refusals();
+
+      // Body on an idle VC after its head's grant
+      sb.body_watch = 1;
+      for (int k = 0; k < 16; k++) begin
+        int v;
+        v = k % 8;
+        link.queue_packet(v, 2, link.rand_range(0, 31), 0, 0, 0);
+        link.link_mask = 8'h00;
+        link.link_mask[v] = 1'b1;
+        wait_sent(v, 1);
+        link.link_mask = 8'h00;
+        wait_cycles(20);
+        link.link_mask = 8'hff;
+        drain();
+      end
+      sb.body_watch = 0;
+      check_counters();
+      $display("latency: longest head-to-request %0d cycles, %0d body flits cut through",
+               sb.stat_max_latency, sb.stat_body_watched);
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  irp_runs runs;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    link = new(sb, seed);
+    u_alloc.set_seed(seed);
+    sb.test_name = test_name;
+    $display("test %s seed %0d clk period %0.3f ns", test_name, seed, clk_period);
+
+    runs = new();
+    runs.power_on_reset();
+    case (test_name)
+      "workload":   runs.run_workload();
+      "random":     runs.run_random();
+      "reset_core": runs.run_reset_core();
+      "reset_apb":  runs.run_reset_apb();
+      "table":      runs.run_table();
+      "ecc":        runs.run_ecc();
+      "parity":     runs.run_parity();
+      "credit":     runs.run_credit();
+      "nonmin":     runs.run_nonmin();
+      "refuse":     runs.run_refuse();
+      "latency":    runs.run_latency();
+      default:      sb.fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    runs.wait_cycles(20);
+    $display("%s: %0d heads checked, %0d choices decided, %0d non-minimal, %0d refusals, %0d cycles",
+             test_name, sb.stat_heads_checked, sb.stat_choices_decided, sb.stat_nonmin_seen,
+             sb.stat_refused, sb.cyc);
+    if (sb.errors != 0) begin
+      $display("BENCH FAIL");
+      $error("%0d errors", sb.errors);
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+  // Watchdog
+  initial begin
+    #200000;
+    $display("BENCH FAIL watchdog at cycle %0d", sb.cyc);
+    $error("watchdog");
+    $finish;
+  end
+
+endmodule
