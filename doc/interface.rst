@@ -284,10 +284,26 @@ The allocator must follow two rules.
    presented. The allocator ignores it (no grant) in the cycle in which it
    grants ``v``'s previous request.
 
-A refused head is re-evaluated and presented again with ``sa_req_rpt_o`` = 1
-until it is granted. Ready VCs are served round-robin. A head in its first
-evaluation takes the request slot ahead of other VCs, and any VC that has
-waited 16 cycles takes it next.
+A head is marked repeat (``sa_req_rpt_o`` = 1) on every presentation after its
+first. The port never presents such a head in the cycle right after another
+request of the same VC, so the exemption of rule 1 can never let a head pass an
+earlier flit of its VC that was refused. A refused head is re-evaluated every
+cycle and may take the request slot in any cycle until it is granted.
+
+The port keeps these rules of its own:
+
+- On a refusal it rewinds the VC to the refused flit and no further, and it
+  never presents a flit again once that flit has been granted.
+- An answer to a repeat that rule 2 ignored is discarded, because its head has
+  already been granted.
+- A poisoned tail of section 7.2 is presented again only after the answer to
+  its previous presentation.
+
+The request slot of each cycle goes to the first of these that has a flit
+ready: a head in its first evaluation that is in its cycle 6, any other head in
+its first evaluation, a VC that has waited 16 cycles, and then the ready VCs in
+round-robin order. A link that sends a new head on an empty VC in every cycle
+can hold a waiting VC off for as long as it does so.
 
 6.3 Head latency
 ----------------
@@ -320,7 +336,9 @@ table. Packets whose head has left on ``xb_*`` and whose tail has not are
 recorded per input VC. After a core reset alone the port sends, for each such
 packet, one tail flit with poison set, zero payload and the recorded output port
 and VC, through the allocator, before ``lnk_rdy_o`` can rise. These records are
-cleared only when ``rst_n`` and ``presetn`` are low together.
+cleared only when ``rst_n`` and ``presetn`` are low together. The link partner
+must also drop the rest of a packet that a core reset cut, and start new
+packets with a head after ``lnk_rdy_o`` rises.
 
 While the core is in reset, ``lnk_rdy_o``, ``lnk_crd_o``, ``sa_req_valid_o`` and
 ``xb_valid_o`` are 0, and an APB access completes in its first enable cycle

@@ -134,26 +134,22 @@ The port presents at most one request per cycle. A new head is one that
 arrives on a VC whose earlier flits have all been granted. The slot of each
 cycle goes to the first of these that has a flit ready:
 
-1. a new head that was not requested in its cycle 5, because of a parity retry
-   or one deferral, now in its cycle 6,
-2. a VC that has waited 16 cycles or more,
-3. a head in its first evaluation,
+1. a head in its first evaluation that was not requested in its cycle 5,
+   because of a parity retry or one deferral, now in its cycle 6,
+2. any other head in its first evaluation,
+3. a VC that has waited 16 cycles or more,
 4. the other ready VCs, in round-robin order.
 
 At most one head arrives per cycle, so no two new heads reach cycle 6 in the
 same cycle and a new head is deferred at most once. A new head is requested in
 cycle 5 when uncontended and in cycle 6 at the latest, which is the bound set
-by the switch's port-to-port latency. This is how the ordering of the Mistle-IRP
-interface datasheet, section 6.2, is implemented, where a first-evaluation head
-takes the slot ahead of other VCs and an aged VC takes the next slot.
+by the switch's port-to-port latency.
 
-An aged VC takes the first slot that no new head at its bound needs. Such slots
-are missing only during a run of deferred heads, which starts when a retry or
-an aged VC defers a new head and lasts while another new head arrives in each
-cycle. Note that a link that keeps this up, for example with seven VCs carrying
-single-flit packets in rotation, can hold a second waiting VC off for as long
-as it does. One slot per cycle cannot serve that VC without breaking the
-latency bound of some head, and the bound takes priority.
+An aged VC takes the first slot that no head in its first evaluation needs.
+Note that a link that sends a new head on an empty VC in every cycle, for
+example seven VCs carrying single-flit packets in rotation, can hold a waiting
+VC off for as long as it does so. One slot per cycle cannot serve that VC
+without breaking the latency bound of some head, and the bound takes priority.
 
 The selectors of cycle 4 are steered one cycle ahead to the VC that takes the
 next slot. A waiting head is thus compared against estimates registered in the

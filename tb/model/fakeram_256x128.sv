@@ -3,9 +3,7 @@
 // Simulation model of the 256x128 single-port RAM macro
 // ============================================================================
 
-module fakeram_256x128
-  import irp_fault_pkg::*;
-(
+module fakeram_256x128 (
   input  logic         clk,
   input  logic         ce_in,
   input  logic         we_in,
@@ -13,6 +11,8 @@ module fakeram_256x128
   input  logic [127:0] wd_in,
   output logic [127:0] rd_out
 );
+
+  import irp_fault_pkg::*;
 
   logic [127:0] mem [256];
 

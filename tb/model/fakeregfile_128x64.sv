@@ -3,9 +3,7 @@
 // Simulation model of the 128x64 1R1W register file macro
 // ============================================================================
 
-module fakeregfile_128x64
-  import irp_fault_pkg::*;
-(
+module fakeregfile_128x64 (
   input  logic        rclk,
   input  logic        ren_in,
   input  logic [6:0]  raddr_in,
@@ -16,6 +14,8 @@ module fakeregfile_128x64
   input  logic [63:0] wdata_in,
   input  logic [63:0] wmask_in
 );
+
+  import irp_fault_pkg::*;
 
   logic [63:0] mem [128];
 
