@@ -145,12 +145,25 @@ module irp_apb (
     .q   (req_clk)
   );
 
-  // The request fields come straight from pclk flops and the response is read
-  // straight from clk flops. Each is stable two synchronizer stages before it
-  // is used, so these paths take a max-delay bound instead of a period check.
-  assign reg_write = request_write;
-  assign reg_addr  = request_addr;
-  assign reg_wdata = request_wdata;
+  // The request fields are captured into clk flops when the synchronized
+  // request is taken, so the register decode never starts from a pclk flop.
+  // They have been stable for two synchronizer stages by then, and the
+  // crossing itself takes a max-delay bound.
+  logic        core_write;
+  logic [11:0] core_addr;
+  logic [31:0] core_wdata;
+
+  always_ff @(posedge clk) begin
+    if ((core_state == CORE_IDLE) && req_clk && rst_n) begin
+      core_write <= request_write;
+      core_addr  <= request_addr;
+      core_wdata <= request_wdata;
+    end
+  end
+
+  assign reg_write = core_write;
+  assign reg_addr  = core_addr;
+  assign reg_wdata = core_wdata;
 
   // An access ends with the register response, or with an error when the core
   // is in reset, so the handshake never waits on a block that cannot answer.
