@@ -1,0 +1,57 @@
+# ============================================================================
+# irp_func.sdc
+# Functional mode constraints of irp
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 1000 [get_ports clk]
+create_clock -name pclk -period 5000 [get_ports pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Scan shift is off in functional operation, so every flop loads D
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off, so the resets pass through their synchronizers
+set_case_analysis 0 [get_ports scan_mode]
+
+source constraints/irp_common.sdc
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The core half returns read data and the acknowledge through a two-stage
+# synchronizer in pclk, and the data is held until the acknowledge is seen.
+# One clk period bounds it so the first stage sees a change within a cycle.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check between edges of unrelated clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Address, write data and direction are held from before the request rises
+# until the acknowledge returns, and the core acts on them only after the
+# request has passed both synchronizer stages and its edge detector. They
+# have two clk periods, and the request itself is bounded alike.
+set_max_delay 2000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check between edges of unrelated clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# Both resets are asserted asynchronously at the pin and enter through reset
+# synchronizers. The wire to the first stage is bounded to one clk period.
+set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# An asynchronous edge has no hold requirement
+set_false_path -hold -from [get_ports {rst_n presetn}]

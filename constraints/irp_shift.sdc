@@ -1,0 +1,54 @@
+# ============================================================================
+# irp_shift.sdc
+# Scan shift mode constraints of irp
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+set_clock_uncertainty -setup 30 [all_clocks]
+set_clock_uncertainty -hold  10 [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Test controls
+# ----------------------------------------------------------------------------
+
+# Shift loads every flop from its scan input and opens every clock gate
+set_case_analysis 1 [get_ports scan_en]
+# Test mode takes the resets around their synchronizers
+set_case_analysis 1 [get_ports scan_mode]
+
+source constraints/irp_common.sdc
+
+# ----------------------------------------------------------------------------
+# Clock domain crossings
+# ----------------------------------------------------------------------------
+
+# The functional crossings keep their bound in shift, relaxed to one shift
+# period, because the tester runs the two clocks without a fixed phase.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# No hold check between edges of unrelated clocks
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+# Same bound for the request direction
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# No hold check between edges of unrelated clocks
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------------
+# Resets
+# ----------------------------------------------------------------------------
+
+# With scan_mode high the reset pins reach the core through the synchronizer
+# bypass. They stay asynchronous to the shift clocks and are bounded to one
+# shift period.
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# An asynchronous edge has no hold requirement
+set_false_path -hold -from [get_ports {rst_n presetn}]
