@@ -29,6 +29,18 @@ name = "shift"
 sdc  = ["constraints/irp_shift.sdc"]
 
 # ----------------------------------------------------------------------------
+# Port budgets in shift
+# ----------------------------------------------------------------------------
+
+# The specification budgets the functional ports in func and the scan ports in
+# shift. In shift every other port takes the scan ports' share of the period.
+[[timing.port]]
+name       = "*"
+modes      = ["shift"]
+input_pct  = [0, 30]
+output_pct = [0, 30]
+
+# ----------------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------------
 
