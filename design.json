@@ -84,8 +84,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/irp_func.sdc",
-      "constraints/irp_shift.sdc"
+      "constraints/irp_func.sdc"
     ]
   },
   "goal": {
