@@ -24,6 +24,8 @@ module irp_alloc (
   int          head_refusals[8]  = '{default: 0};
   int          body_refusals[8]  = '{default: 0};
   int          rpt_refusals[8]   = '{default: 0};
+  bit          alternate         = 0;
+  bit          odd_cycle         = 0;
   longint unsigned random_state  = 64'h2545_f491_4f6c_dd1d;
 
   // ==========================================================================
@@ -63,6 +65,7 @@ module irp_alloc (
     refuse_permille   = 0;
     spurious_permille = 0;
     block_vc          = '0;
+    alternate         = 0;
     for (int v = 0; v < 8; v++) begin
       head_refusals[v] = 0;
       body_refusals[v] = 0;
@@ -81,6 +84,7 @@ module irp_alloc (
     next_forced = 0;
     v           = int'(req_ivc);
     decision    = 0;
+    odd_cycle   = !odd_cycle;
 
     if (req_valid) begin
       // Rule 1 refuses v's next request after a chosen refusal
@@ -104,6 +108,9 @@ module irp_alloc (
         end
         if (!refuse && req_rpt && rpt_refusals[v] > 0) begin
           rpt_refusals[v]--;
+          refuse = 1;
+        end
+        if (!refuse && alternate && odd_cycle) begin
           refuse = 1;
         end
         if (!refuse && refuse_permille != 0 && draw() % 1000 < refuse_permille) begin

@@ -169,6 +169,7 @@ package irp_ref_pkg;
     bit     watch[8];
     longint watch_arrival[8];
     bit     body_watch;
+    longint last_latency[8];
     bit     body_waiting[8];
     longint body_arrival[8];
 
@@ -309,10 +310,15 @@ package irp_ref_pkg;
     // Core reset, told by the bench as rst_n changes
     // ------------------------------------------------------------------------
 
+    // Requests stop as the reset falls, so heads still waiting are not timed
     function void core_reset_fall();
       in_reset        = 1;
       reset_fall      = cyc;
       records_cleared = 0;
+      for (int v = 0; v < 8; v++) begin
+        watch[v]        = 0;
+        body_waiting[v] = 0;
+      end
     endfunction
 
     function void core_reset_rise();
@@ -563,6 +569,11 @@ package irp_ref_pkg;
         expect_data[31:25] = '0;
         matched = (item.port == dest_port) && (xb_data == expect_data || f.ecc_double);
         what    = "eject";
+
+        // Whether a failed read of the own entry counts is not stated
+        if (versions[target].size() != 0 && !parity_ok(table_current(target))) begin
+          parity_max += 2;
+        end
       end else begin
         table_versions(target, f.arrival - 2, f.arrival + 8, dest_entries);
         if (dest_entries.size() == 0) begin
@@ -642,9 +653,10 @@ package irp_ref_pkg;
               candidate[31]    = (hops_of(entry) == 2);
               if (!matched && item.port == port && (xb_data == candidate || f.ecc_double)) begin
                 if (stable && (path != winner || nonmin_better)) begin
-                  rejection = $sformatf("head of VC %0d took path %0d (port %0d, weight %0d) over path %0d (weight %0d)%s",
-                                        item.ivc, path, port, path ? w1 : w0, winner, w_min,
-                                        nonmin_better ? " and a better non-minimal candidate" : "");
+                  rejection = {$sformatf("head of VC %0d took path %0d (port %0d, weight %0d)",
+                                         item.ivc, path, port, path ? w1 : w0),
+                               $sformatf(" over path %0d (weight %0d)%s", winner, w_min,
+                                         nonmin_better ? " and a better non-minimal candidate" : "")};
                 end else begin
                   matched = 1;
                   what    = "minimal";
@@ -679,8 +691,9 @@ package irp_ref_pkg;
                       fail($sformatf("intermediate %0d taken while every seed is zero", r));
                     end
                     if (stable && !nonmin_wins(w_nonmin, int'(r_entry[5:0]), w_min, p_min)) begin
-                      rejection = $sformatf("head of VC %0d took intermediate %0d (port %0d, weight %0d) over minimal port %0d (weight %0d)",
-                                            item.ivc, r, int'(r_entry[5:0]), w_nonmin, p_min, w_min);
+                      rejection = {$sformatf("head of VC %0d took intermediate %0d (port %0d, weight %0d)",
+                                             item.ivc, r, int'(r_entry[5:0]), w_nonmin),
+                                   $sformatf(" over minimal port %0d (weight %0d)", p_min, w_min)};
                       continue;
                     end
 
@@ -730,8 +743,9 @@ package irp_ref_pkg;
       if (!matched && rejection != "") begin
         fail(rejection);
       end else if (!matched) begin
-        fail($sformatf("head of VC %0d (dest %0d, inter %0d, phase %0d, class %0d) left on port %0d as %h, no valid route explains it",
-                       item.ivc, dest, inter, phase, cls, item.port, xb_data[31:0]));
+        fail({$sformatf("head of VC %0d (dest %0d, inter %0d, phase %0d, class %0d)",
+                        item.ivc, dest, inter, phase, cls),
+              $sformatf(" left on port %0d as %h, and no valid route explains it", item.port, xb_data[31:0])});
       end
       if (overflow) begin
         hop_err++;
@@ -851,8 +865,9 @@ package irp_ref_pkg;
         leaving.filler     = 0;
         if (tail_due[v]) begin
           if (last_req_head || !last_req_tail || last_req_port != tail_port[v] || last_req_vc != tail_vc[v]) begin
-            fail($sformatf("poisoned tail of VC %0d requested port %0d VC %0d head %0d tail %0d, expected port %0d VC %0d",
-                           v, last_req_port, last_req_vc, last_req_head, last_req_tail, tail_port[v], tail_vc[v]));
+            fail({$sformatf("poisoned tail of VC %0d requested port %0d VC %0d head %0d tail %0d,",
+                            v, last_req_port, last_req_vc, last_req_head, last_req_tail),
+                  $sformatf(" expected port %0d VC %0d", tail_port[v], tail_vc[v])});
           end
           leaving.filler = 1;
           tail_due[v]    = 0;
@@ -904,11 +919,11 @@ package irp_ref_pkg;
           f.refused        = 0;
           f.first_marked   = -1;
           f.first_definite = -1;
-          if (f.side[4] && queue[v].size() == 0 && !tail_due[v]) begin
+          if (f.side[4] && queue[v].size() == 0 && !tail_due[v] && !in_reset) begin
             watch[v]         = 1;
             watch_arrival[v] = cyc;
           end
-          if (body_watch && !f.side[4] && queue[v].size() == 0 && open_packet[v]) begin
+          if (body_watch && !f.side[4] && queue[v].size() == 0 && open_packet[v] && !in_reset) begin
             body_waiting[v] = 1;
             body_arrival[v] = cyc;
           end
@@ -956,13 +971,19 @@ package irp_ref_pkg;
         if (p.req_rpt && !p.req_head) begin
           fail($sformatf("repeat request of VC %0d is not a head", v));
         end
+        if (p.req_rpt && last_req_valid && last_req_ivc == v) begin
+          fail($sformatf("repeat head of VC %0d presented right after another request of its VC", v));
+        end
+        if (tail_due[v] && last_req_valid && last_req_ivc == v) begin
+          fail($sformatf("poisoned tail of VC %0d presented again before its answer", v));
+        end
 
         // The request names the oldest flit of v unless v's previous request,
         // just refused, was presented ahead of the refusal being known.
         front = !(last_req_valid && last_req_ivc == v && !last_granted_valid) && queue[v].size() != 0;
         if (front && p.req_head && queue[v][0].side[4]) begin
-          if (queue[v][0].refused && !p.req_rpt) begin
-            fail($sformatf("refused head of VC %0d presented again without the repeat bit", v));
+          if ((queue[v][0].refused || queue[v][0].first_definite >= 0) && !p.req_rpt) begin
+            fail($sformatf("head of VC %0d presented again without the repeat bit", v));
           end
           if (!queue[v][0].presented && p.req_rpt) begin
             fail($sformatf("head of VC %0d marked repeat on its first presentation", v));
@@ -982,6 +1003,19 @@ package irp_ref_pkg;
             end
           end
         end
+        // A flit already granted is never presented again, so the request
+        // names the oldest flit, or the one after it when presented early
+        if (!tail_due[v] && queue[v].size() != 0) begin
+          bit named;
+          named = (queue[v][0].side[5:4] == {p.req_tail, p.req_head});
+          if (!front && queue[v].size() > 1) begin
+            named |= (queue[v][1].side[5:4] == {p.req_tail, p.req_head});
+          end
+          if (!named) begin
+            fail($sformatf("request of VC %0d (head %0d tail %0d) names no flit that may be presented",
+                           v, p.req_head, p.req_tail));
+          end
+        end
         last_req_front = front;
         if (!tail_due[v] && queue[v].size() == 0
             && !(p.req_rpt && last_granted_valid && last_granted_ivc == v)) begin
@@ -995,6 +1029,7 @@ package irp_ref_pkg;
           longint latency;
           latency = cyc - watch_arrival[v];
           watch[v] = 0;
+          last_latency[v] = latency;
           if (latency > stat_max_latency) begin
             stat_max_latency = latency;
           end

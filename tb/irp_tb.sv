@@ -247,6 +247,18 @@ module irp_tb;
   // Monitor
   // ==========================================================================
 
+  typedef struct {
+    longint cycle;
+    int     vc;
+    bit     head;
+    bit     tail;
+    bit     rpt;
+    bit     granted;
+  } request_t;
+
+  bit       log_requests = 0;
+  request_t request_log[$];
+
   longint out_flits = 0;
   longint out_heads = 0;
   bit     capture   = 0;
@@ -280,6 +292,14 @@ module irp_tb;
 
     if (drive_valid && lnk_valid_i && lnk_rdy_o) begin
       void'(link.tx[drive_vc].pop_front());
+    end
+    if (log_requests) begin
+      if (request_log.size() != 0 && request_log[$].cycle == sb.cyc - 1) begin
+        request_log[$].granted = sa_gnt_i;
+      end
+      if (sa_req_valid_o) begin
+        request_log.push_back('{sb.cyc, int'(sa_req_ivc_o), sa_req_head_o, sa_req_tail_o, sa_req_rpt_o, 1'b0});
+      end
     end
     if (!rst_n && !presetn) begin
       sb.both_resets_low();
@@ -436,9 +456,9 @@ module irp_tb;
       end
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Configuration
-    // ==========================================================================
+    // ========================================================================
 
     task set_ctrl(bit enable, bit adaptive, bit terminal);
       write_reg(CTRL, {29'b0, terminal, adaptive, enable});
@@ -589,9 +609,9 @@ module irp_tb;
       drain();
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Counters and status
-    // ==========================================================================
+    // ========================================================================
 
     function void compare_counters(logic [31:0] value[11]);
       longint expected[9];
@@ -647,9 +667,9 @@ module irp_tb;
       sb.status_hop  = 0;
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Resets
-    // ==========================================================================
+    // ========================================================================
 
     task core_reset_on();
       rst_n = 1'b0;
@@ -679,9 +699,9 @@ module irp_tb;
       wait_cycles(40);
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Workload run
-    // ==========================================================================
+    // ========================================================================
 
     // Each measure is printed as the lower of its two phases (all VCs, then a
     // single VC), counted on the crossbar over a window of steady traffic.
@@ -732,9 +752,9 @@ module irp_tb;
       check_counters();
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Random runs
-    // ==========================================================================
+    // ========================================================================
 
     task random_phase(int cycles);
       u_alloc.refuse_permille   = link.rand_range(0, 250);
@@ -763,6 +783,26 @@ module irp_tb;
       check_counters();
     endtask
 
+    // Case C6. A two-flit packet on an idle VC with its tail 2 to 6 cycles
+    // behind the head, then a long packet whose bodies stream in after its
+    // head is granted. The scoreboard checks every payload on xb_flit_o.
+    task cut_through_cases();
+      for (int k = 0; k < 24; k++) begin
+        int v;
+        int length;
+        v      = k % 8;
+        length = (k < 16) ? 2 : 16;
+        link.queue_packet(v, length, link.rand_range(0, sb.count - 1), link.rand_range(0, 63), 0, 0);
+        link.link_mask    = 8'h00;
+        link.link_mask[v] = 1'b1;
+        wait_sent(v, length - 1);
+        link.link_mask = 8'h00;
+        wait_cycles((k < 16) ? 1 + k % 5 : 12);
+        link.link_mask = 8'hff;
+        drain();
+      end
+    endtask
+
     task run_random();
       int c[8];
 
@@ -773,6 +813,7 @@ module irp_tb;
         end
       end
       random_phase(5000);
+      cut_through_cases();
 
       // Network-facing with a random credit partition
       set_ctrl(0, sb.adaptive, 0);
@@ -786,9 +827,9 @@ module irp_tb;
       random_phase(5000);
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Core reset run
-    // ==========================================================================
+    // ========================================================================
 
     task expect_reset_values();
       expect_reg(SWITCH, 32'h0200_0000);
@@ -904,6 +945,45 @@ module irp_tb;
       end
     endtask
 
+    // Cases C8 and C9. The core reset falls while the allocator grants every
+    // request. Every granted flit must leave, and each open packet gets
+    // exactly one poisoned tail.
+    task reset_under_grants();
+      int tails;
+
+      for (int round = 0; round < 3; round++) begin
+        link.feed_mask = 8'hff;
+        link.feed_min  = 4;
+        link.feed_max  = 16;
+        link.feed_on   = 1;
+        wait_cycles(200 + 37 * round);
+        @(negedge clk);
+        core_reset_on();
+        wait_cycles(12);
+        tails = 0;
+        for (int v = 0; v < 8; v++) begin
+          tails += sb.tail_due[v];
+        end
+        if (tails < 2) begin
+          fail($sformatf("C9: %0d packets open at the core reset, expected at least 2", tails));
+        end
+        wait_cycles(20);
+        @(negedge clk);
+        core_reset_off();
+        wait_cycles(40);
+        set_switch(3, 64);
+        set_errport(62);
+        set_ctrl(1, 1, 0);
+        drain();
+        for (int v = 0; v < 8; v++) begin
+          if (sb.tail_due[v]) begin
+            fail($sformatf("C9: no poisoned tail for VC %0d", v));
+          end
+        end
+        check_counters();
+      end
+    endtask
+
     task run_reset_core();
       bring_up(0, 1, 3, 64, 62, 0);
       reset_mid_packet(0);
@@ -923,12 +1003,80 @@ module irp_tb;
       wait_cycles(300);
       drain();
       check_counters();
+      reset_under_grants();
       $display("reset_core: %0d poisoned tails checked", sb.stat_filler_seen);
+      scan_bypass();
     endtask
 
-    // ==========================================================================
+    // With scan_mode at 1 the synchronizers are bypassed, so each reset acts
+    // on the first clock edge after its pin changes.
+    task scan_bypass();
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          waits;
+
+      drain();
+      @(negedge clk);
+      scan_mode = 1'b1;
+      wait_cycles(4);
+      expect_reg(ID, 32'h4952_5000, 32'hffff_ff00);
+      expect_reg(CTRL, 32'h3);
+
+      // Core reset follows the pin. Requests stop at the first edge and the
+      // sequencer still holds the rest of the core two cycles longer.
+      @(negedge clk);
+      core_reset_on();
+      wait_cycles(3);
+      if (lnk_rdy_o || sa_req_valid_o || xb_valid_o) begin
+        fail($sformatf("scan mode: port still active three cycles into rst_n (rdy %0d req %0d xb %0d)",
+                       lnk_rdy_o, sa_req_valid_o, xb_valid_o));
+      end
+      wait_cycles(12);
+      apb_access(0, CTRL, 32'h0, data, error, aborted, waits);
+      if (!error || data != 0 || waits != 0) begin
+        fail($sformatf("scan mode: access in core reset: error %0d data %h waits %0d", error, data, waits));
+      end
+      @(negedge clk);
+      core_reset_off();
+      wait_cycles(20);
+      expect_reg(CTRL, 32'h2);
+      expect_reg(SWITCH, 32'h0200_0000);
+
+      // APB reset follows the pin
+      @(negedge pclk);
+      presetn = 1'b0;
+      repeat (3) begin
+        @(negedge pclk);
+      end
+      presetn = 1'b1;
+      expect_reg(ID, 32'h4952_5000, 32'hffff_ff00);
+      write_reg(ERRPORT, 32'h0000_0015);
+      expect_reg(ERRPORT, 32'h0000_0015);
+
+      // Back to functional mode through a normal reset of both domains
+      @(negedge clk);
+      scan_mode = 1'b0;
+      core_reset_on();
+      presetn = 1'b0;
+      wait_cycles(24);
+      @(negedge pclk);
+      presetn = 1'b1;
+      @(negedge clk);
+      core_reset_off();
+      wait_cycles(40);
+      set_switch(3, 64);
+      set_errport(62);
+      set_ctrl(1, 1, 0);
+      link.feed_on = 1;
+      wait_cycles(300);
+      drain();
+      check_counters();
+    endtask
+
+    // ========================================================================
     // APB reset run
-    // ==========================================================================
+    // ========================================================================
 
     // presetn falls in the enable phase of the given access and rises with
     // the setup phase of the next access.
@@ -1034,9 +1182,9 @@ module irp_tb;
       check_counters();
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Table writes under traffic
-    // ==========================================================================
+    // ========================================================================
 
     task run_table();
       int          busy_refusals = 0;
@@ -1090,9 +1238,9 @@ module irp_tb;
       $display("table: %0d of 4 commands refused while BUSY", busy_refusals);
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Buffer ECC run
-    // ==========================================================================
+    // ========================================================================
 
     task ecc_packet(int v, int length, logic [575:0] mask, bit single, bit double);
       wait_cycles(30);
@@ -1162,9 +1310,9 @@ module irp_tb;
       $display("ecc: %0d flits with injected errors checked", sb.stat_ecc_seen);
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Table parity run
-    // ==========================================================================
+    // ========================================================================
 
     task run_parity();
       logic [63:0]  good;
@@ -1193,6 +1341,14 @@ module irp_tb;
       drain();
       check_counters();
 
+      // An ejecting head ignores its own entry, even with bad parity
+      table_write(3, make_entry(38, 1, 39, 2, 2, 1), make_entry(44, 1, 45, 2, 1, 0));
+      for (int k = 0; k < 4; k++) begin
+        link.queue_packet(2 * k, 2, 6, 20 + k, 0, 0);
+      end
+      drain();
+      check_counters();
+
       // A single failed read of copy 0 is retried from copy 1
       for (int k = 0; k < 3; k++) begin
         wait_cycles(20);
@@ -1202,6 +1358,31 @@ module irp_tb;
         link.tx[k][0].dest_flip = 1;
         link.tx[k][0].dest_mask = flip;
         drain();
+      end
+      check_counters();
+
+      // Case C5. A retried head on VC 1 and a new head on VC 0 one cycle
+      // later become ready together, and the retried head is in its cycle 6,
+      // so each is requested in its own cycle 6. Switch 15 lies in the high
+      // half of its word, which the flipped bit 7 does not touch. A packet on
+      // VC k first moves the round-robin pointer to every position in turn.
+      for (int k = 0; k < 8; k++) begin
+        wait_cycles(20);
+        link.queue_packet(k, 1, 15, 5, 0, 0);
+        drain();
+        wait_cycles(10);
+        flip = '0;
+        flip[7] = 1'b1;
+        link.next_vc = 1;
+        link.queue_packet(1, 1, 14, 3, 0, 0);
+        link.tx[1][0].dest_flip = 1;
+        link.tx[1][0].dest_mask = flip;
+        link.queue_packet(0, 1, 15, 4, 0, 0);
+        drain();
+        if (sb.last_latency[1] != 6 || sb.last_latency[0] != 6) begin
+          fail($sformatf("C5: retried head of VC 1 requested in cycle %0d, head of VC 0 in cycle %0d, expected 6 and 6",
+                         sb.last_latency[1], sb.last_latency[0]));
+        end
       end
       check_counters();
 
@@ -1215,6 +1396,21 @@ module irp_tb;
       link.feed_on   = 1;
       wait_cycles(400);
       drain();
+      check_counters();
+
+      // The same with refusals on one VC, so that heads are picked behind
+      // refused tails and count only at their first evaluation
+      u_alloc.refuse_permille = 400;
+      link.feed_mask = 8'h10;
+      link.feed_min  = 2;
+      link.feed_max  = 2;
+      link.feed_on   = 1;
+      wait_cycles(600);
+      drain();
+      u_alloc.clear_refusals();
+      link.feed_mask = 8'hff;
+      link.feed_min  = 1;
+      link.feed_max  = 3;
       check_counters();
 
       // A good, cheap intermediate wins over every minimal path
@@ -1249,9 +1445,9 @@ module irp_tb;
       $display("parity: %0d heads, %0d non-minimal", sb.stat_heads_checked, sb.stat_nonmin_seen);
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Credit run
-    // ==========================================================================
+    // ========================================================================
 
     task run_credit();
       logic [31:0] data;
@@ -1328,6 +1524,27 @@ module irp_tb;
       u_alloc.block_vc = 8'h00;
       drain();
 
+      // Every slot held, then released while new flits take the freed slots
+      for (int round = 0; round < 3; round++) begin
+        u_alloc.block_vc = 8'hff;
+        for (int v = 0; v < 8; v++) begin
+          for (int k = 0; k < sb.credit[v] / 4; k++) begin
+            link.queue_packet(v, 4, link.rand_range(0, 31), 0, 0, 0);
+          end
+        end
+        for (int v = 0; v < 8; v++) begin
+          wait_sent(v, 0);
+        end
+        wait_cycles(10);
+        link.feed_mask = 8'hff;
+        link.feed_min  = 1 + round;
+        link.feed_max  = 6 + 4 * round;
+        link.feed_on   = 1;
+        u_alloc.block_vc = 8'h00;
+        wait_cycles(200);
+        drain();
+      end
+
       // A core reset returns the default partition, but only after ENABLE
       @(negedge clk);
       core_reset_on();
@@ -1350,9 +1567,9 @@ module irp_tb;
       check_counters();
     endtask
 
-    // ==========================================================================
+    // ========================================================================
     // Non-minimal path run
-    // ==========================================================================
+    // ========================================================================
 
     // Packets from switch 1 to switch 4 through intermediate 0 (seeds at zero)
     // cross switches 1, 2, 0, 3 and 4, with the port configured as the input
@@ -1445,11 +1662,58 @@ module irp_tb;
       captured_port.delete();
       hop_step(1, 1, 0, 0, make_entry(9, 22, 13, 23, 2, 0), make_entry(10, 20, 11, 21, 2, 0));
       check_counters();
+
+      // Switch 0 has HOPS 0 and switches 16 to 31 are cheap but above COUNT
+      set_ctrl(0, 1, 1);
+      set_switch(1, 16);
+      table_write(0, make_entry(12, 22, 13, 23, 0, 0), make_entry(12, 22, 13, 23, 1, 0));
+      table_write(1, make_entry(10, 20, 11, 21, 2, 0), make_entry(10, 20, 11, 21, 2, 0));
+      for (int word = 2; word < 16; word++) begin
+        table_write(word, make_entry(12, 22, 13, 23, 1, 0), make_entry(12, 22, 13, 23, 1, 0));
+      end
+      est_i = '0;
+      for (int cls = 0; cls < 2; cls++) begin
+        set_estimate(10, cls, 5);
+        set_estimate(11, cls, 6);
+        set_estimate(12, cls, 1);
+      end
+      set_ctrl(1, 1, 1);
+      drain();
+      link.eject_permille = 0;
+      link.dest_low       = 2;
+      link.dest_high      = 3;
+      lone_generator(0, 16'hACE1);
+      lone_generator(1, 16'h5EED);
+      link.dest_low  = 0;
+      link.dest_high = -1;
+      check_counters();
     endtask
 
-    // ==========================================================================
+    // One generator samples at random while the other holds at switch 0. A
+    // cheap intermediate weighs 3 against 10 for the minimal winner, so every
+    // sample below COUNT must turn its head non-minimal.
+    task lone_generator(int g, logic [15:0] value);
+      longint taken;
+
+      set_seed(g, value);
+      set_seed(1 - g, 16'h0);
+      taken = sb.stat_nonmin_seen;
+      link.feed_mask = 8'hff;
+      link.feed_min  = 1;
+      link.feed_max  = 1;
+      link.feed_on   = 1;
+      wait_cycles(600);
+      drain();
+      taken = sb.stat_nonmin_seen - taken;
+      $display("nonmin: generator %0d alone turned %0d heads non-minimal", g, taken);
+      if (taken == 0) begin
+        fail($sformatf("no head took an intermediate of generator %0d", g));
+      end
+    endtask
+
+    // ========================================================================
     // Allocator refusal run
-    // ==========================================================================
+    // ========================================================================
 
     task run_refuse();
       bring_up(1, 1, 3, 32, 57, 0);
@@ -1490,6 +1754,11 @@ module irp_tb;
       drain();
       u_alloc.clear_refusals();
       check_counters();
+
+      refused_tail_cases();
+      refused_head_cases();
+      alternate_refusals();
+      check_counters();
       $display("refuse: %0d chosen refusals, %0d forced by rule 1, %0d repeats ignored by rule 2",
                u_alloc.refused_chosen, u_alloc.refused_forced, u_alloc.refused_repeat);
       if (u_alloc.refused_forced == 0) begin
@@ -1497,9 +1766,154 @@ module irp_tb;
       end
     endtask
 
-    // ==========================================================================
+    // Case C2 (tail refused once) and case C1 (tail refused twice). VC 0
+    // holds a two-flit packet A and then a single-flit packet B, so B's head
+    // is picked early behind A's tail and is refused by rule 1.
+    task refused_tail_cases();
+      int forced_c2;
+      int forced_c1;
+
+      forced_c2 = 0;
+      forced_c1 = 0;
+      for (int k = 0; k < 24; k++) begin
+        int refusals;
+        int tail_at;
+        int head_count;
+        refusals = 1 + k % 2;
+        request_log.delete();
+        log_requests = 1;
+        link.queue_packet(0, 2, link.rand_range(0, 31), 1, 0, 0);
+        link.queue_packet(0, 1, link.rand_range(0, 31), 2, 0, 0);
+        u_alloc.body_refusals[0] = refusals;
+        drain();
+        log_requests = 0;
+        u_alloc.body_refusals[0] = 0;
+
+        // B's head is repeat on every presentation after its first
+        head_count = 0;
+        foreach (request_log[i]) begin
+          if (request_log[i].vc == 0 && request_log[i].head && request_log[i].tail) begin
+            if (request_log[i].rpt != (head_count != 0)) begin
+              fail($sformatf("C%0d: presentation %0d of the head of B has repeat %0d",
+                             refusals == 1 ? 2 : 1, head_count, request_log[i].rpt));
+            end
+            head_count++;
+          end
+        end
+
+        // After the forced refusal the tail comes next and is granted
+        tail_at = -1;
+        foreach (request_log[i]) begin
+          if (i + 2 < request_log.size() && request_log[i].tail && !request_log[i].head
+              && !request_log[i].granted && request_log[i + 1].cycle == request_log[i].cycle + 1
+              && request_log[i + 1].head && !request_log[i + 1].granted) begin
+            tail_at = i;
+          end
+        end
+        if (tail_at >= 0 && refusals == 1) begin
+          forced_c2++;
+          if (request_log[tail_at + 2].head || !request_log[tail_at + 2].granted) begin
+            fail($sformatf("C2: after the forced refusal VC 0 presented head %0d, granted %0d",
+                           request_log[tail_at + 2].head, request_log[tail_at + 2].granted));
+          end
+        end
+        if (tail_at >= 0 && refusals == 2) begin
+          forced_c1++;
+        end
+      end
+      $display("refuse: C2 reached %0d times, C1 %0d times", forced_c2, forced_c1);
+      if (forced_c2 == 0 || forced_c1 == 0) begin
+        fail("a head was never refused by rule 1 behind a refused tail");
+      end
+    endtask
+
+    // Case C3. A single-flit head refused once leaves exactly once, and VC 0
+    // presents nothing after its grant while no other flit is stored.
+    task refused_head_cases();
+      for (int k = 0; k < 12; k++) begin
+        int granted;
+        request_log.delete();
+        log_requests = 1;
+        link.queue_packet(0, 1, link.rand_range(0, 31), 3, 0, 0);
+        u_alloc.head_refusals[0] = 1;
+        drain();
+        wait_cycles(10);
+        log_requests = 0;
+        granted = 0;
+        foreach (request_log[i]) begin
+          if (granted != 0) begin
+            fail($sformatf("C3: VC %0d presented in cycle %0d after its only flit was granted",
+                           request_log[i].vc, request_log[i].cycle));
+          end
+          granted += request_log[i].granted;
+        end
+        if (granted != 1) begin
+          fail($sformatf("C3: single-flit packet granted %0d times", granted));
+        end
+      end
+    endtask
+
+    // Case C7. Three-flit packets on one VC with every other cycle refused.
+    // The scoreboard fails a request that names a flit already granted.
+    task alternate_refusals();
+      u_alloc.alternate = 1;
+      for (int k = 0; k < 8; k++) begin
+        link.queue_packet(0, 3, link.rand_range(0, 31), 4, 0, 0);
+      end
+      drain();
+      u_alloc.clear_refusals();
+    endtask
+
+    // ========================================================================
     // Head latency run
-    // ==========================================================================
+    // ========================================================================
+
+    // Case C4. VC 1's head is refused once while VC 0 receives a single-flit
+    // packet in every cycle, all granted. Heads in their first evaluation may
+    // keep the slot, so only the cycles that none of them uses are counted,
+    // and VC 1's repeat must come within 16 of those.
+    task aged_repeat_cases();
+      for (int k = 0; k < 4; k++) begin
+        int refused_at;
+        int repeat_at;
+        int free_cycles;
+        request_log.delete();
+        log_requests = 1;
+        u_alloc.head_refusals[1] = 1;
+        link.queue_packet(1, 1, link.rand_range(0, 31), 5, 0, 0);
+        wait_cycles(4 + k);
+        for (int i = 0; i < 40; i++) begin
+          link.queue_packet(0, 1, link.rand_range(0, 31), 6, 0, 0);
+        end
+        drain();
+        log_requests = 0;
+
+        refused_at = -1;
+        repeat_at  = -1;
+        foreach (request_log[i]) begin
+          if (request_log[i].vc == 1 && refused_at < 0 && !request_log[i].granted) begin
+            refused_at = i;
+          end else if (request_log[i].vc == 1 && refused_at >= 0 && repeat_at < 0) begin
+            repeat_at = i;
+          end
+        end
+        if (refused_at < 0 || repeat_at < 0) begin
+          fail("C4: VC 1 head was not refused and presented again");
+          continue;
+        end
+        free_cycles = int'(request_log[repeat_at].cycle - request_log[refused_at].cycle) - 1;
+        for (int i = refused_at + 1; i < repeat_at; i++) begin
+          if (request_log[i].vc == 0 && request_log[i].head && !request_log[i].rpt) begin
+            free_cycles--;
+          end
+        end
+        $display("latency: C4 repeat of VC 1 after %0d cycles, %0d not taken by new heads",
+                 request_log[repeat_at].cycle - request_log[refused_at].cycle, free_cycles);
+        if (free_cycles > 16) begin
+          fail($sformatf("C4: VC 1 repeat waited %0d cycles that no new head used", free_cycles));
+        end
+      end
+    endtask
 
     task run_latency();
       bring_up(1, 1, 3, 32, 56, 0);
@@ -1527,6 +1941,7 @@ module irp_tb;
         drain();
       end
       u_alloc.clear_refusals();
+      aged_repeat_cases();
 
       // Body on an idle VC after its head's grant
       sb.body_watch = 1;
