@@ -30,7 +30,7 @@ passes.
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
 | id   | failing case                         | severity    | fix (specification section)      | covering test or run             | status |
 +======+======================================+=============+==================================+==================================+========+
-| DR1  | A packet on the four-link            | high        | An ejecting head keeps its input | ``+test=nonmin``: two-plus-two   | open   |
+| DR1  | A packet on the four-link            | high        | An ejecting head keeps its input | ``+test=nonmin``: two-plus-two   | passed |
 |      | non-minimal path S, X1, I, X3, D     |             | VC's hop. Hop overflow applies   | paths through intermediate and   |        |
 |      | travels on hops 0 to 3. The          |             | only to network outputs (3.4,    | ejection, no poison, expected    |        |
 |      | network-facing input at D computed   |             | 7.4).                            | VCs, hop overflow on a network   |        |
@@ -38,50 +38,50 @@ passes.
 |      | hop overflow, so most non-minimal    |             |                                  |                                  |        |
 |      | packets arrived poisoned.            |             |                                  |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR2  | One VC is active. B1 is refused, the | high        | A refusal forced by rule 1       | ``make model`` (pipeline and     | open   |
+| DR2  | One VC is active. B1 is refused, the | high        | A refusal forced by rule 1       | ``make model`` (pipeline and     | passed |
 |      | speculative B2 is refused by rule 1, |             | forces nothing further, and      | message models, progress),       |        |
 |      | then B1 is refused by rule 1 because |             | repeats are exempt (5).          | ``+test=refuse``                 |        |
 |      | B2 was refused, and the pattern      |             |                                  |                                  |        |
 |      | repeats without end.                 |             |                                  |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR3  | H1 is refused while the speculative  | high        | Speculation across heads with    | ``+test=workload`` (both figures | open   |
+| DR3  | H1 is refused while the speculative  | high        | Speculation across heads with    | ``+test=workload`` (both figures | passed |
 |      | H2 of the same VC is granted, which  |             | rewind. Rule 1 covers heads, and | at least 990, with single-VC     |        |
 |      | reorders the VC, or H2 is dropped as |             | the repeat bit marks true        | phases), ``+test=refuse``,       |        |
 |      | a repeat. Without speculation,       |             | repeats (5).                     | ``+test=random`` with seeds 1    |        |
 |      | single-flit packets on one VC run at |             |                                  | and 2, ``make model`` (order,    |        |
 |      | 500 per kcycle.                      |             |                                  | duplication)                     |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR4  | A head arrives on VC 0 while seven   | medium      | Selectors steered one cycle      | ``+test=latency``, the head      | open   |
+| DR4  | A head arrives on VC 0 while seven   | medium      | Selectors steered one cycle      | ``+test=latency``, the head      | passed |
 |      | VCs stream bodies. Under plain       |             | ahead, first-evaluation heads    | latency assertion of every run,  |        |
 |      | round-robin its request can fall in  |             | take the slot, aging at 16       | ``make model`` (starvation)      |        |
 |      | cycle 11, past the bound of 6.       |             | cycles, bound of 6 kept under    |                                  |        |
 |      |                                      |             | contention, the residual case of |                                  |        |
 |      |                                      |             | a waiting VC stated (2.3).       |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR5  | Under back-to-back single-flit heads | high        | Parity checked on the macro      | ``+test=table``,                 | open   |
+| DR5  | Under back-to-back single-flit heads | high        | Parity checked on the macro      | ``+test=table``,                 | passed |
 |      | a table write delays every later     |             | output in cycle 2, retry from    | ``+test=parity``, with the head  |        |
 |      | head. A retry after a late parity    |             | copy 1 in cycle 3, table writes  | latency assertion                |        |
 |      | check requests in cycle 7. A second  |             | only in intermediate slots, one  |                                  |        |
 |      | table write can wait without end.    |             | per copy (2.4, 7.2).             |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR6  | presetn falls during a pending table | medium-high | presetn, synchronized into the   | ``+test=reset_apb``: presetn     | open   |
+| DR6  | presetn falls during a pending table | medium-high | presetn, synchronized into the   | ``+test=reset_apb``: presetn     | passed |
 |      | write. The first access after the    |             | core, clears the core half of    | during a table write and a       |        |
 |      | reset takes the stale acknowledge    |             | the handshake, and the slave     | counter read, access in the      |        |
 |      | and returns stale data or loses a    |             | waits for idle before its first  | first pclk cycle after reset     |        |
 |      | write.                               |             | access (6.3).                    |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR7  | A grant in the first reset cycle     | medium-high | Requests stop two cycles before  | ``+test=reset_core``: rst_n      | open   |
+| DR7  | A grant in the first reset cycle     | medium-high | Requests stop two cycles before  | ``+test=reset_core``: rst_n      | passed |
 |      | finds no flit. A packet whose head   |             | the core reset. Open packets are | mid-packet on several VCs, one   |        |
 |      | has left never gets its tail, which  |             | closed by poisoned tails after a | poisoned tail per open packet,   |        |
 |      | blocks its output VC downstream.     |             | core reset alone (6.2).          | traffic in the first cycle after |        |
 |      |                                      |             |                                  | reset                            |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR8  | CREDIT is lowered while the link     | medium      | Credits are returned only after  | ``+test=credit``: non-default    | open   |
+| DR8  | CREDIT is lowered while the link     | medium      | Credits are returned only after  | ``+test=credit``: non-default    | passed |
 |      | partner still holds the old credits, |             | ENABLE, CREDIT is writable only  | partition, core reset,           |        |
 |      | and a core reset returns the default |             | while ENABLE is 0, and lnk_rdy_o | reprogramming, credit count at   |        |
 |      | credits before software can act.     |             | rises first (4.2).               | the link model                   |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR9  | With the table macros 84 um tall, 69 | high        | One upright row of nine in       | Floorplan and global route run   | open   |
+| DR9  | With the table macros 84 um tall, 69 | high        | One upright row of nine in       | Floorplan and global route run   | passed |
 |      | um remain for two rows of buffer     |             | back-to-back pairs with five     | record in runs/: congestion map, |        |
 |      | macros (67.2 um), and only M6 is     |             | channels, 30 um kept free above  | overflow over the buffer row,    |        |
 |      | left for about 1,100 west-to-east    |             | it, slot metadata moved north    | layout picture                   |        |
@@ -99,8 +99,21 @@ passes.
 |      | 2.7% at 1.6 W/mm2.                   |             | strap density raised above 2.5%  |                                  |        |
 |      |                                      |             | (11, 12.4).                      |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR12 | The three table macros and their     | low         | est_i on M5 and M7, allowed      | Floorplan check in CI: pin sides | open   |
+| DR12 | The three table macros and their     | low         | est_i on M5 and M7, allowed      | Floorplan check in CI: pin sides | passed |
 |      | channels leave 78.8 um of north      |             | above the table macros, channels | and layers                       |        |
 |      | edge, and 768 pins at two M5 tracks  |             | fixed at 8 um (9.3).             |                                  |        |
 |      | need 73.7 um.                        |             |                                  |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
+
+3 Results
+=========
+
+A row is marked passed when its covering test or run passed on the current
+RTL. Every bench run passes in ``signoff run signoff/irp.toml --only bench``,
+and both Murphi models pass ``make model`` (doc/models.rst gives their state
+counts and the counterexamples that became bench cases). DR9 rests on run 2
+of runs/runs.rst, whose global route had no overflow on any layer, also over
+the buffer row. DR12 rests on the floorplan check that CI runs on the placed
+database. DR10 stays open until spare cells are inserted and the spare-cell
+script exists. DR11 stays open until the drop check has run with the bumps as
+source points (runs/runs.rst records the attempts).

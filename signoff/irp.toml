@@ -3,9 +3,13 @@
 # Sign-off configuration of base revision A0
 # ============================================================================
 
-include = "signoff/irp.limits.toml"
-design  = "design.json"
+include  = "signoff/irp.limits.toml"
+design   = "design.json"
 patience = 3
+
+# The final database by default; -D stage=3_place judges the placed one
+[vars]
+stage = "6_final"
 
 # ----------------------------------------------------------------------------
 # Built files
@@ -13,7 +17,7 @@ patience = 3
 
 [files]
 synth = "build/irp/1_synth.v"
-odb   = "build/irp/6_final.odb"
+odb   = "build/irp/$stage.odb"
 gds   = "build/irp/6_final.gds"
 
 # ----------------------------------------------------------------------------
