@@ -12,26 +12,26 @@ CONFIG      ?= signoff/irp.toml
 include flow/flow.mk
 -include model/model.mk
 
-.PHONY: check function early floorplan-check own-checks lint
+.PHONY: check function early
 
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-check: function place early floorplan-check own-checks
+check: function place early floorplan-check
 
 # ----------------------------------------------------------------------------
-# Function: lock, design.json and every bench run on the RTL
+# Function: lock, design.json, bench, coverage and mutants on the RTL
 # ----------------------------------------------------------------------------
 
-FUNCTION_CHECKS ?= lock,design,bench
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
 function:
-	$(SIGNOFF) run $(CONFIG) --only $(FUNCTION_CHECKS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_THREADS) --only $(FUNCTION_CHECKS) --out build/signoff/function
 
 # ----------------------------------------------------------------------------
 # Constraints and taps on the placed database
 # ----------------------------------------------------------------------------
 
 early: place
-	$(SIGNOFF) run $(CONFIG) --early $(IRP_BUILD)/3_place.odb --out build/signoff/early
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_THREADS) --early $(IRP_BUILD)/3_place.odb --out build/signoff/early
