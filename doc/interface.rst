@@ -217,6 +217,7 @@ The output VC is ``4*class + hop``. At a terminal-facing port hop is 0. At a
 network-facing port hop is the input VC's hop plus one, except for an ejecting
 head, which keeps the input VC's hop. A network output that would need hop 4
 is sent on hop 3 with poison set; HOP_ERR is incremented and STATUS.HOP is set.
+A head sent to the error port takes the hop of a network output.
 Body flits use the route of their head.
 
 4.6 Head rewrite
@@ -287,8 +288,10 @@ The allocator must follow two rules.
 A head is marked repeat (``sa_req_rpt_o`` = 1) on every presentation after its
 first. The port never presents such a head in the cycle right after another
 request of the same VC, so the exemption of rule 1 can never let a head pass an
-earlier flit of its VC that was refused. A refused head is re-evaluated every
-cycle and may take the request slot in any cycle until it is granted.
+earlier flit of its VC that was refused. A refusal rewinds the VC to the
+refused flit, which is presented again seven cycles after the refused request,
+and other VCs may use the cycles between. A refused head is re-evaluated at
+each presentation until it is granted.
 
 The port keeps these rules of its own:
 
@@ -312,7 +315,8 @@ A head that arrives on a VC with no flit waiting (every earlier flit of that VC
 already granted) is first presented at most 6 cycles after the cycle in which it
 was on the link pins: in cycle 5 normally, or in cycle 6 after a destination
 parity retry or when a retried head takes cycle 5. A body flit that arrives on
-an empty VC whose head is already granted is presented in cycle 2.
+an empty VC whose head is already granted is presented in cycle 2 when no head
+is in the compare stage, and otherwise from the buffer in a later cycle.
 
 7 Resets
 ========

@@ -164,19 +164,19 @@ copies 1 to ``N_INT`` are read each cycle at the random switch numbers of
 their generators (section 3.2). The access of each copy goes to the first
 request in this order:
 
-1. the destination read (copy 0, or copy 1 while copy 0 is written),
+1. the destination read (copy 0, or another copy while copy 0 is written),
 2. the parity retry of a destination read (copy 1),
 3. a table write,
 4. the intermediate read.
 
 A table write carries a whole 128-bit word and takes one slot on each copy,
-always in place of an intermediate read. Copy 0 is written together with copies
-2 to ``N_INT`` while copy 1 serves the destination read, and copy 1 is written
-in a later cycle. Copy 0 is written only in a cycle in which copy 1 serves no
-retry, so that the destination read and a retry never meet on copy 1. A write
-completes in two core cycles unless retries hold copy 1, which delays it only
-while a head fails parity in every cycle. A lookup during a write returns the
-old or the new word, each a consistent pair of entries.
+always in place of an intermediate read. Copies 1 to ``N_INT`` are written
+first, in one cycle, and copy 0 in a later cycle, while the destination read
+goes to copy 1. If a retry holds copy 1 in that cycle, the destination read
+goes to copy 2, and with ``N_INT`` = 1 the write of copy 0 waits instead. A
+write therefore completes in two core cycles unless retries hold copy 1 in
+every cycle. A lookup during a write returns the old or the new word, each a
+consistent pair of entries.
 
 3 Routing
 =========
@@ -328,13 +328,18 @@ in order. Two rules of the allocator make this safe.
 2. A request marked repeat presents a head that was already presented. The
    allocator ignores it in the cycle in which it grants v's previous request.
 
-A refused head is re-evaluated and presented in each cycle, marked repeat after
-its first presentation, until it is granted.
+A head is marked repeat on every presentation after its first, and is never
+presented in the cycle right after another request of its own VC, so the
+exemption of rule 1 cannot let it pass an earlier flit. A refusal rewinds the
+VC to the refused flit, which is reloaded through the list read port and
+presented again seven cycles after the refused request. Other VCs use the
+cycles between. The odd period keeps a VC out of step with an allocator that
+refuses in alternate cycles, which an even period did not. A refused head is
+re-evaluated against the current estimates at each presentation until it is
+granted.
 
 ``sa_gnt_i`` arrives 500 ps into the cycle and decides the request of the next
-cycle. The scheduler therefore prepares both outcomes (previous request
-granted, previous request refused) and the grant only selects between them at
-the request register and the VC pointers.
+cycle, so the grant acts only at the request register and the VC pointers.
 
 The table below shows a refusal in the middle of a packet on a single active
 VC, with the allocator free again from cycle t+1.
@@ -344,8 +349,8 @@ cycle  request           answer in         reason
 =====  ================  ================  =======================================
 t      B1                refused (t+1)     lack of resources
 t+1    B2, speculative   refused (t+2)     rule 1, forced
-t+2    B1, rewound       granted (t+3)     the forced refusal forces nothing
-t+3    B2                granted (t+4)
+t+7    B1, rewound       granted (t+8)     the forced refusal forces nothing
+t+8    B2                granted (t+9)
 =====  ================  ================  =======================================
 
 6 Resets
@@ -443,7 +448,8 @@ incremented and ``STATUS.DROP`` is set.
 
 A network output that would need hop 4 is sent on hop 3 with poison set on
 all flits of the packet. ``HOP_ERR`` is incremented and ``STATUS.HOP`` is set.
-An ejecting head keeps its hop and cannot overflow.
+A head sent to the error port takes the hop of a network output, overflow
+included. An ejecting head keeps its hop and cannot overflow.
 
 8 Clock domains and test
 ========================
@@ -783,8 +789,9 @@ driven by a tie cell. If synthesis folds it away, the flag has no path to
 Two Murphi models check the protocol before the RTL: a message-level model of
 credit-based VC flow control through the shared buffer with both allocator
 rules, and a pipeline-level model of the buffer and request pipeline, cycle by
-cycle. They are described, with their results, in their own section once they
-are written.
+cycle. They are described, with their sizes, decisions, results and
+counterexamples, in "Mistle-IRP flow control and pipeline models", and each
+counterexample is a case of the testbench.
 
 15 Verification and sign-off
 ============================

@@ -243,6 +243,7 @@ module irp
 
   logic               store_bypass;
   logic [SLOT_W-1:0]  store_slot;
+  logic               result_expected;
   logic               result_valid;
   logic [SLOT_W-1:0]  result_slot;
   route_t             result_route;
@@ -265,6 +266,7 @@ module irp
     .lookup_dest      (ir_dest),
     .lookup_dest_port (ir_dest_port),
     .lookup_slot      (store_slot),
+    .result_expected  (result_expected),
     .result_valid     (result_valid),
     .result_slot      (result_slot),
     .result_route     (result_route),
@@ -280,9 +282,8 @@ module irp
   logic [VCS-1:0]             pick_valid;
   logic [VCS-1:0][SLOT_W-1:0] pick_slot;
   meta_t [VCS-1:0]            pick_meta;
-  logic                       pick_take;
+  logic [VCS-1:0]             pick_onehot;
   logic [2:0]                 pick_vc;
-  logic                       refill_busy;
   logic                       evaluated_valid;
   logic [SLOT_W-1:0]          evaluated_slot;
   logic                       present_valid;
@@ -323,9 +324,8 @@ module irp
     .pick_valid      (pick_valid),
     .pick_slot       (pick_slot),
     .pick_meta       (pick_meta),
-    .pick_take       (pick_take),
+    .pick_onehot     (pick_onehot),
     .pick_vc         (pick_vc),
-    .refill_busy     (refill_busy),
     .evaluated_valid (evaluated_valid),
     .evaluated_slot  (evaluated_slot),
     .present_valid   (present_valid),
@@ -378,9 +378,8 @@ module irp
     .pick_valid      (pick_valid),
     .pick_slot       (pick_slot),
     .pick_meta       (pick_meta),
-    .pick_take       (pick_take),
+    .pick_onehot     (pick_onehot),
     .pick_vc         (pick_vc),
-    .refill_busy     (refill_busy),
     .evaluated_valid (evaluated_valid),
     .evaluated_slot  (evaluated_slot),
     .present_valid   (present_valid),
@@ -390,6 +389,7 @@ module irp
     .grant_slot      (grant_slot),
     .rewind_valid    (rewind_valid),
     .rewind_vc       (rewind_vc),
+    .result_expected (result_expected),
     .result_valid    (result_valid),
     .result_slot     (result_slot),
     .result_route    (result_route),

@@ -28,9 +28,8 @@ module irp_list
   output meta_t [VCS-1:0]              pick_meta,
 
   // Pick, evaluation and presentation
-  input  logic                         pick_take,
+  input  logic [VCS-1:0]               pick_onehot,
   input  logic [2:0]                   pick_vc,
-  output logic                         refill_busy,
   input  logic                         evaluated_valid,
   input  logic [SLOT_W-1:0]            evaluated_slot,
   input  logic                         present_valid,
@@ -191,13 +190,13 @@ module irp_list
 
   logic [SLOTS-1:0] stored_hit;
   logic [SLOTS-1:0] routed_hit;
-  logic [SLOTS-1:0] picked_hit;
+  logic [SLOTS-1:0] evaluated_hit;
   logic [SLOTS-1:0] presented_hit;
   logic [SLOTS-1:0] linked_hit;
 
   assign stored_hit    = store_valid ? slot_onehot(spare_slot_q) : '0;
   assign routed_hit    = result_valid ? slot_onehot(result_slot) : '0;
-  assign picked_hit    = evaluated_valid ? slot_onehot(evaluated_slot) : '0;
+  assign evaluated_hit = evaluated_valid ? slot_onehot(evaluated_slot) : '0;
   assign presented_hit = present_valid ? slot_onehot(present_slot) : '0;
   assign linked_hit    = link ? slot_onehot(link_slot) : '0;
 
@@ -237,7 +236,7 @@ module irp_list
 
       if (stored) begin
         meta.evaluated <= 1'b0;
-      end else if (picked_hit[s]) begin
+      end else if (evaluated_hit[s]) begin
         meta.evaluated <= 1'b1;
       end
 
@@ -277,8 +276,7 @@ module irp_list
   meta_t                        read_meta;
   logic [SLOT_W-1:0]            read_next;
 
-  assign refill_busy = owner_valid_q;
-  assign read_slot   = rewind_valid ? head_q[rewind_vc] : pick_next_q[owner_vc_q];
+  assign read_slot = rewind_valid ? head_q[rewind_vc] : pick_next_q[owner_vc_q];
 
   // Read with this cycle's writes forwarded
   always_comb begin
@@ -298,12 +296,9 @@ module irp_list
     end
   end
 
-  for (genvar v = 0; v < VCS; v++) begin : g_pick
-    logic              is_store;
-    logic              is_pick;
-    logic              is_rewind;
-    logic              is_owner;
-    logic              added;
+  // Per VC the state after a pick and the state without one are formed in
+  // parallel, and the pick selects between them last.
+  typedef struct packed {
     logic [7:0]        length;
     logic [SLOT_W-1:0] slot;
     logic [SLOT_W-1:0] next;
@@ -312,115 +307,141 @@ module irp_list
     logic [SLOT_W-1:0] follow_slot;
     logic [SLOT_W-1:0] follow_next;
     meta_t             follow_meta;
-    meta_t             follow_routed;
+  } pointer_t;
+
+  for (genvar v = 0; v < VCS; v++) begin : g_pick
+    logic     is_store;
+    logic     is_pick;
+    logic     is_rewind;
+    logic     is_owner;
+    logic     added;
+    pointer_t state;
+    pointer_t after_pick;
+    pointer_t after_hold;
+    pointer_t after_rewind;
+    meta_t    follow_routed;
+    meta_t    held_routed;
 
     assign is_store  = store_valid && (store_vc == 3'(v));
-    assign is_pick   = pick_take && (pick_vc == 3'(v));
+    assign is_pick   = pick_onehot[v];
     assign is_rewind = rewind_valid && (rewind_vc == 3'(v));
     assign is_owner  = owner_valid_q && (owner_vc_q == 3'(v));
     assign added     = is_store && !store_bypass;
 
-    // F with a route result of this cycle applied
+    // Route results of this cycle applied to P and F
     always_comb begin
-      follow_routed = follow_meta;
-      if (result_valid && (result_slot == follow_slot)) begin
+      follow_routed = state.follow_meta;
+      if (result_valid && (result_slot == state.follow_slot)) begin
         follow_routed.route = result_route;
+      end
+      held_routed = state.meta;
+      if (result_valid && (result_slot == state.slot)) begin
+        held_routed.route = result_route;
       end
     end
 
-    assign owner_next[v] = (is_pick && (length >= 8'd3))
+    // Picked: P moves to its successor
+    always_comb begin
+      after_pick        = state;
+      after_pick.length = state.length - 8'd1 + 8'(added);
+      if (state.length >= 8'd2) begin
+        if (state.follow_state == F_VALID) begin
+          after_pick.slot = state.follow_slot;
+          after_pick.meta = follow_routed;
+          after_pick.next = state.follow_next;
+        end else begin
+          after_pick.slot = state.next;
+          after_pick.meta = read_meta;
+          after_pick.next = read_next;
+        end
+        if (state.length >= 8'd3) begin
+          after_pick.follow_state = F_PENDING;
+        end else if (added) begin
+          after_pick.follow_state = F_VALID;
+          after_pick.follow_slot  = spare_slot_q;
+          after_pick.follow_meta  = store_meta;
+          after_pick.next         = spare_slot_q;
+        end else begin
+          after_pick.follow_state = F_ABSENT;
+        end
+      end else if (added) begin
+        after_pick.slot         = spare_slot_q;
+        after_pick.meta         = store_meta;
+        after_pick.follow_state = F_ABSENT;
+      end
+    end
+
+    // Not picked: F fills from the read port or from a store
+    always_comb begin
+      after_hold        = state;
+      after_hold.length = state.length + 8'(added);
+      after_hold.meta   = held_routed;
+      if (is_owner) begin
+        after_hold.follow_state = F_VALID;
+        after_hold.follow_slot  = state.next;
+        after_hold.follow_meta  = read_meta;
+        after_hold.follow_next  = read_next;
+      end else if (added && (state.length == 8'd0)) begin
+        after_hold.slot         = spare_slot_q;
+        after_hold.meta         = store_meta;
+        after_hold.follow_state = F_ABSENT;
+      end else if (added && (state.length == 8'd1)) begin
+        after_hold.next         = spare_slot_q;
+        after_hold.follow_state = F_VALID;
+        after_hold.follow_slot  = spare_slot_q;
+        after_hold.follow_meta  = store_meta;
+      end else begin
+        after_hold.follow_meta = follow_routed;
+        if (added && (state.follow_state == F_VALID) && (link_slot == state.follow_slot)) begin
+          after_hold.follow_next = spare_slot_q;
+        end
+      end
+    end
+
+    // Rewound: P reloads the oldest flit
+    always_comb begin
+      after_rewind        = state;
+      after_rewind.length = length_q[v] + 8'(is_store);
+      after_rewind.slot   = head_q[v];
+      after_rewind.meta   = read_meta;
+      after_rewind.next   = read_next;
+      if (length_q[v] >= 8'd2) begin
+        after_rewind.follow_state = F_PENDING;
+      end else if (is_store) begin
+        after_rewind.follow_state = F_VALID;
+        after_rewind.follow_slot  = spare_slot_q;
+        after_rewind.follow_meta  = store_meta;
+      end else begin
+        after_rewind.follow_state = F_ABSENT;
+      end
+    end
+
+    assign owner_next[v] = (is_pick && (state.length >= 8'd3))
                         || (is_rewind && (length_q[v] >= 8'd2));
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state <= '0;
+      end else if (is_rewind) begin
+        state <= after_rewind;
+      end else if (is_pick) begin
+        state <= after_pick;
+      end else begin
+        state <= after_hold;
+      end
+    end
 
     // A VC whose F is on its way is picked only while the read is on the port
     always @(posedge clk) begin
-      if (rst_n && is_pick && (length >= 8'd2) && (follow_state != F_VALID)) begin
+      if (rst_n && is_pick && (state.length >= 8'd2) && (state.follow_state != F_VALID)) begin
         assert (is_owner);
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (!rst_n) begin
-        length       <= '0;
-        slot         <= '0;
-        next         <= '0;
-        meta         <= '0;
-        follow_state <= F_ABSENT;
-        follow_slot  <= '0;
-        follow_next  <= '0;
-        follow_meta  <= '0;
-      end else if (is_rewind) begin
-        length <= length_q[v] + 8'(is_store);
-        slot   <= head_q[v];
-        meta   <= read_meta;
-        next   <= read_next;
-        if (length_q[v] >= 8'd2) begin
-          follow_state <= F_PENDING;
-        end else if (is_store) begin
-          follow_state <= F_VALID;
-          follow_slot  <= spare_slot_q;
-          follow_meta  <= store_meta;
-        end else begin
-          follow_state <= F_ABSENT;
-        end
-      end else if (is_pick) begin
-        length <= length - 8'd1 + 8'(added);
-        if (length >= 8'd2) begin
-          if (follow_state == F_VALID) begin
-            slot <= follow_slot;
-            meta <= follow_routed;
-            next <= follow_next;
-          end else begin
-            slot <= pick_next_q[v];
-            meta <= read_meta;
-            next <= read_next;
-          end
-          if (length >= 8'd3) begin
-            follow_state <= F_PENDING;
-          end else if (added) begin
-            follow_state <= F_VALID;
-            follow_slot  <= spare_slot_q;
-            follow_meta  <= store_meta;
-            next         <= spare_slot_q;
-          end else begin
-            follow_state <= F_ABSENT;
-          end
-        end else if (added) begin
-          slot         <= spare_slot_q;
-          meta         <= store_meta;
-          follow_state <= F_ABSENT;
-        end
-      end else begin
-        length <= length + 8'(added);
-        if (is_owner) begin
-          follow_state <= F_VALID;
-          follow_slot  <= pick_next_q[v];
-          follow_meta  <= read_meta;
-          follow_next  <= read_next;
-        end else if (added && (length == 8'd0)) begin
-          slot         <= spare_slot_q;
-          meta         <= store_meta;
-          follow_state <= F_ABSENT;
-        end else if (added && (length == 8'd1)) begin
-          next         <= spare_slot_q;
-          follow_state <= F_VALID;
-          follow_slot  <= spare_slot_q;
-          follow_meta  <= store_meta;
-        end else begin
-          if (added && (follow_state == F_VALID) && (link_slot == follow_slot)) begin
-            follow_next <= spare_slot_q;
-          end
-          follow_meta <= follow_routed;
-        end
-        if (!(added && (length == 8'd0)) && result_valid && (result_slot == slot)) begin
-          meta.route <= result_route;
-        end
-      end
-    end
-
-    assign pick_length_q[v] = length;
-    assign pick_slot_q[v]   = slot;
-    assign pick_next_q[v]   = next;
-    assign pick_meta_q[v]   = meta;
+    assign pick_length_q[v] = state.length;
+    assign pick_slot_q[v]   = state.slot;
+    assign pick_next_q[v]   = state.next;
+    assign pick_meta_q[v]   = state.meta;
   end
 
   // The refill owner is the VC picked or reloaded in the cycle before

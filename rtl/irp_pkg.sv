@@ -118,6 +118,33 @@ package irp_pkg;
   endfunction
 
   // ==========================================================================
+  // Compare
+  // ==========================================================================
+
+  // Magnitude compare as a tree of bit pairs, three levels for eight bits,
+  // to keep the choice within its one cycle.
+  function automatic logic below(input logic [7:0] first, input logic [7:0] second);
+    logic [7:0] less;
+    logic [7:0] same;
+    logic [3:0] less_pair;
+    logic [3:0] same_pair;
+    logic [1:0] less_quad;
+    logic [1:0] same_quad;
+
+    less = ~first & second;
+    same = ~(first ^ second);
+    for (int i = 0; i < 4; i++) begin
+      less_pair[i] = less[2*i+1] || (same[2*i+1] && less[2*i]);
+      same_pair[i] = same[2*i+1] && same[2*i];
+    end
+    for (int i = 0; i < 2; i++) begin
+      less_quad[i] = less_pair[2*i+1] || (same_pair[2*i+1] && less_pair[2*i]);
+      same_quad[i] = same_pair[2*i+1] && same_pair[2*i];
+    end
+    return less_quad[1] || (same_quad[1] && less_quad[0]);
+  endfunction
+
+  // ==========================================================================
   // SEC-DED (72,64)
   // ==========================================================================
 

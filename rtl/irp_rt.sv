@@ -32,6 +32,7 @@ module irp_rt
   input  logic [SLOT_W-1:0]      lookup_slot,
 
   // Route result, stored at the next edge
+  output logic                   result_expected,
   output logic                   result_valid,
   output logic [SLOT_W-1:0]      result_slot,
   output route_t                 result_route,
@@ -95,7 +96,7 @@ module irp_rt
 
   logic              s2_valid_q;
   logic              s2_eject_q;
-  logic              s2_copy_q;
+  logic [1:0]        s2_copy_q;
   logic [8:0]        s2_target_q;
   logic [8:0]        s2_dest_q;
   logic [5:0]        s2_dest_port_q;
@@ -108,9 +109,24 @@ module irp_rt
   logic              first_valid;
   route_t            first_route;
 
-  assign s2_word      = s2_copy_q ? copy_data[1] : copy_data[0];
+  // Parity of each half of each copy is taken at once, so only a select
+  // follows the macro output on the way to the retry decision.
+  localparam int DEST_COPIES = (N_INT >= 2) ? 3 : 2;
+
+  logic [5:0] half_parity_ok;
+
+  for (genvar c = 0; c < 3; c++) begin : g_half_parity
+    if (c < DEST_COPIES) begin : g_used
+      assign half_parity_ok[2*c]   = entry_parity_ok(copy_data[c][63:0]);
+      assign half_parity_ok[2*c+1] = entry_parity_ok(copy_data[c][127:64]);
+    end else begin : g_unused
+      assign half_parity_ok[2*c+1:2*c] = 2'b11;
+    end
+  end
+
+  assign s2_word      = copy_data[s2_copy_q];
   assign s2_entry     = s2_target_q[0] ? s2_word[127:64] : s2_word[63:0];
-  assign s2_parity_ok = entry_parity_ok(s2_entry);
+  assign s2_parity_ok = half_parity_ok[{s2_copy_q, s2_target_q[0]}];
   assign retry_now    = s2_valid_q && !s2_eject_q && !s2_parity_ok;
   assign first_valid  = s2_valid_q && (s2_eject_q || s2_parity_ok);
 
@@ -175,8 +191,9 @@ module irp_rt
   route_t            skid_route_q;
   logic              older_valid;
 
-  assign older_valid  = skid_valid_q || s3_valid_q;
-  assign result_valid = older_valid || first_valid;
+  assign older_valid     = skid_valid_q || s3_valid_q;
+  assign result_valid    = older_valid || first_valid;
+  assign result_expected = older_valid || s2_valid_q;
 
   always_comb begin
     if (skid_valid_q) begin
@@ -217,11 +234,14 @@ module irp_rt
   // ==========================================================================
 
   // Copies 1 and up are written in place of an intermediate read, copy 1
-  // giving way to a retry. Copy 0 is written last, in a cycle in which copy 1
-  // is free to take the destination read.
+  // giving way to a retry. Copy 0 is written last, while the destination read
+  // goes to copy 1, or to copy 2 when a retry holds copy 1. With a single
+  // generator there is no copy 2, and the copy 0 write waits instead.
   logic [COPIES-1:0] pending_q;
   logic              need_dest;
   logic              redirect;
+  logic              redirect_near;
+  logic              redirect_far;
   logic [N_INT-1:0]  inter_issue;
   logic [N_INT-1:0][7:0] random_address;
 
@@ -235,14 +255,17 @@ module irp_rt
   assign tbl_busy  = |pending_q;
 
   always_comb begin
-    copy_write[0] = pending_q[0] && !(|pending_q[COPIES-1:1]) && !(retry_now && need_dest);
+    copy_write[0] = pending_q[0] && !(|pending_q[COPIES-1:1])
+                 && ((N_INT >= 2) || !(retry_now && need_dest));
     copy_write[1] = pending_q[1] && !retry_now;
     for (int c = 2; c < COPIES; c++) begin
       copy_write[c] = pending_q[c];
     end
   end
 
-  assign redirect = need_dest && copy_write[0];
+  assign redirect      = need_dest && copy_write[0];
+  assign redirect_near = redirect && !retry_now;
+  assign redirect_far  = redirect && retry_now;
 
   always_comb begin
     copy_enable[0]  = copy_write[0] || need_dest;
@@ -254,7 +277,7 @@ module irp_rt
       copy_address[1] = tbl_index;
     end else if (retry_now) begin
       copy_address[1] = s2_target_q[8:1];
-    end else if (redirect) begin
+    end else if (redirect_near) begin
       copy_address[1] = lookup_target[8:1];
     end else begin
       copy_address[1] = random_address[0];
@@ -265,6 +288,8 @@ module irp_rt
       copy_enable[c] = 1'b1;
       if (copy_write[c]) begin
         copy_address[c] = tbl_index;
+      end else if ((c == 2) && redirect_far) begin
+        copy_address[c] = lookup_target[8:1];
       end else begin
         copy_address[c]  = random_address[c-1];
         inter_issue[c-1] = 1'b1;
@@ -298,7 +323,7 @@ module irp_rt
 
   always_ff @(posedge clk) begin
     s2_eject_q     <= lookup_eject;
-    s2_copy_q      <= redirect;
+    s2_copy_q      <= redirect_far ? 2'd2 : {1'b0, redirect_near};
     s2_target_q    <= lookup_target;
     s2_dest_q      <= lookup_dest;
     s2_dest_port_q <= lookup_dest_port;

@@ -21,8 +21,7 @@ module irp_sel
   input  logic [VCS-1:0]               pick_valid,
   input  logic [VCS-1:0][SLOT_W-1:0]   pick_slot,
   input  meta_t [VCS-1:0]              pick_meta,
-  input  logic                         refill_busy,
-  output logic                         pick_take,
+  output logic [VCS-1:0]               pick_onehot,
   output logic [2:0]                   pick_vc,
   output logic                         evaluated_valid,
   output logic [SLOT_W-1:0]            evaluated_slot,
@@ -37,6 +36,7 @@ module irp_sel
   output logic [2:0]                   rewind_vc,
 
   // Route result of this cycle
+  input  logic                         result_expected,
   input  logic                         result_valid,
   input  logic [SLOT_W-1:0]            result_slot,
   input  route_t                       result_route,
@@ -123,16 +123,21 @@ module irp_sel
   // Pick
   // ==========================================================================
 
-  // The pick is made one cycle ahead of the evaluation, from registers only,
-  // except that a head whose route arrives this cycle at the front of its VC
-  // takes the pick at once.
+  // The pick is made one cycle ahead of the evaluation, from registers only.
+  // A head at the front of its VC whose route is due this cycle takes the
+  // pick at once. Its route is loaded straight into the evaluation register,
+  // and when the parity check sends it to a retry the register waits one
+  // cycle for the second read instead.
   request_t            pick_q;
+  logic                awaiting_q;
   logic                pick_first_q;
   route_t              pick_route_q;
   inter_t [N_INT-1:0]  pick_source_q;
 
   logic [VCS-1:0]      reload_q;
-  logic [2:0]          rotate_q;
+  logic                reload_go_q;
+  logic [2:0]          reload_vc_q;
+  logic [VCS-1:0]      after_q;
   logic [VCS-1:0]      late_q;
   logic [VCS-1:0][4:0] age_q;
 
@@ -153,7 +158,8 @@ module irp_sel
       logic  adjacent;
 
       meta     = pick_meta[v];
-      stale[v] = reload_q[v] || (refusal_now && (result_q.vc == 3'(v)));
+      stale[v] = reload_q[v] || (reload_go_q && (reload_vc_q == 3'(v)))
+              || (refusal_now && (result_q.vc == 3'(v)));
       waiting  = meta.head && (meta.route.kind == KIND_PENDING);
       adjacent = meta.head && meta.presented && pick_q.valid && (pick_q.vc == 3'(v));
       eligible[v]    = pick_valid[v] && !waiting && !adjacent && !stale[v];
@@ -175,85 +181,107 @@ module irp_sel
     end
   end
 
-  // A rewound VC reloads its oldest flit through the list read port in a
-  // cycle with no refill, and no other flit is picked in that cycle or in the
-  // one that frees the port for it. Heads in their first evaluation go first.
-  logic       reload_wait;
-  logic       reload_take;
-  logic       reload_clear;
-  logic [2:0] reload_vc;
+  // A rewound VC reloads its oldest flit through the list read port. A
+  // refusal seen this cycle is scheduled at once, so a refused VC is presented
+  // again seven cycles after its refused request. The odd period keeps clear
+  // of an allocator that refuses on alternate cycles.
+  logic           reload_wait;
+  logic           reload_take;
+  logic [2:0]     reload_vc;
+  logic [VCS-1:0] reload_pending;
 
   always_comb begin
+    reload_pending = reload_q;
+    if (refusal_now) begin
+      reload_pending[result_q.vc] = 1'b1;
+    end
     reload_vc = 3'd0;
     for (int v = VCS - 1; v >= 0; v--) begin
-      if (reload_q[v]) begin
+      if (reload_pending[v]) begin
         reload_vc = 3'(v);
       end
     end
   end
 
-  assign reload_wait  = (|reload_q) && !(|first_eval);
-  assign reload_take  = reload_wait && !refill_busy;
-  assign rewind_valid = reload_take;
-  assign rewind_vc    = reload_vc;
+  // The reload is scheduled a cycle ahead so that the read port address
+  // leaves a register. Normal picks stop in the scheduling cycle and in the
+  // reload cycle, so no refill meets the reload on the port, and heads in
+  // their first evaluation go before a reload.
+  assign reload_wait  = (|reload_pending) && !(|first_eval);
+  assign reload_take  = reload_wait && !reload_go_q;
+  assign rewind_valid = reload_go_q;
+  assign rewind_vc    = reload_vc_q;
 
-  // Round robin from the VC after the last one picked
-  logic       normal_take;
-  logic [2:0] normal_vc;
-  logic       fresh;
-  logic [2:0] fresh_vc;
+  // Round robin from the VC after the last one picked, as a one-hot grant
+  function automatic logic [VCS-1:0] lowest_one(input logic [VCS-1:0] bits);
+    logic [VCS-1:0] taken;
+
+    taken = '0;
+    for (int v = 1; v < VCS; v++) begin
+      taken[v] = taken[v-1] || bits[v-1];
+    end
+    return bits & ~taken;
+  endfunction
+
+  logic           pick_take;
+  logic [VCS-1:0] masked;
+  logic [VCS-1:0] normal_grant;
+  logic [VCS-1:0] fresh_onehot;
+  logic           fresh;
+
+  assign masked       = contenders & after_q;
+  assign normal_grant = (reload_wait || reload_go_q || awaiting_q) ? '0
+                      : (|masked) ? lowest_one(masked) : lowest_one(contenders);
+  assign fresh_onehot = (result_expected && !awaiting_q) ? fresh_match : '0;
+  assign fresh        = |fresh_onehot;
+  assign pick_onehot  = fresh ? fresh_onehot : normal_grant;
+  assign pick_take    = |pick_onehot;
 
   always_comb begin
-    normal_take = 1'b0;
-    normal_vc   = 3'd0;
-    for (int offset = VCS; offset >= 1; offset--) begin
-      logic [2:0] v;
-
-      v = rotate_q + 3'(offset);
-      if (contenders[v]) begin
-        normal_take = !reload_wait;
-        normal_vc   = v;
-      end
-    end
-
-    fresh_vc = 3'd0;
-    for (int v = VCS - 1; v >= 0; v--) begin
-      if (fresh_match[v]) begin
-        fresh_vc = 3'(v);
+    pick_vc = 3'd0;
+    for (int v = 0; v < VCS; v++) begin
+      if (pick_onehot[v]) begin
+        pick_vc = 3'(v);
       end
     end
   end
 
-  assign fresh     = result_valid && (|fresh_match);
-  assign pick_take = fresh || normal_take;
-  assign pick_vc   = fresh ? fresh_vc : normal_vc;
-
   meta_t             picked;
   logic [SLOT_W-1:0] picked_slot;
 
-  assign picked      = pick_meta[pick_vc];
-  assign picked_slot = pick_slot[pick_vc];
-
-  assign reload_clear = reload_take;
+  always_comb begin
+    picked      = '0;
+    picked_slot = '0;
+    for (int v = 0; v < VCS; v++) begin
+      if (pick_onehot[v]) begin
+        picked      = picked | pick_meta[v];
+        picked_slot = picked_slot | pick_slot[v];
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rotate_q <= 3'd7;
-      late_q   <= '0;
-      age_q    <= '0;
-      reload_q <= '0;
+      after_q     <= '0;
+      reload_go_q <= 1'b0;
+      reload_vc_q <= 3'd0;
+      late_q      <= '0;
+      age_q       <= '0;
+      reload_q    <= '0;
     end else begin
-      if (normal_take && !fresh) begin
-        rotate_q <= normal_vc;
+      reload_go_q <= reload_take;
+      reload_vc_q <= reload_vc;
+      if (!fresh && (|normal_grant)) begin
+        after_q <= ~(normal_grant | (normal_grant - 8'd1));
       end
       for (int v = 0; v < VCS; v++) begin
-        late_q[v] <= first_eval[v] && !(pick_take && (pick_vc == 3'(v)));
-        if (refusal_now && (result_q.vc == 3'(v))) begin
-          reload_q[v] <= 1'b1;
-        end else if (reload_clear && (reload_vc == 3'(v))) begin
+        late_q[v] <= first_eval[v] && !pick_onehot[v];
+        if (reload_take && (reload_vc == 3'(v))) begin
           reload_q[v] <= 1'b0;
+        end else if (refusal_now && (result_q.vc == 3'(v))) begin
+          reload_q[v] <= 1'b1;
         end
-        if ((pick_take && (pick_vc == 3'(v))) || !eligible[v]) begin
+        if (pick_onehot[v] || !eligible[v]) begin
           age_q[v] <= 5'd0;
         end else if (!aged[v]) begin
           age_q[v] <= age_q[v] + 5'd1;
@@ -267,41 +295,83 @@ module irp_sel
   // ==========================================================================
 
   // A head keeps the intermediates of its first evaluation until it is
-  // granted. One set is kept per VC, and a later head of the VC that is
-  // evaluated before the owner's grant uses fresh reads without keeping them.
-  logic [VCS-1:0]              kept_valid_q;
-  logic [VCS-1:0][SLOT_W-1:0]  kept_slot_q;
-  inter_t [VCS-1:0][N_INT-1:0] kept_q;
+  // granted. Heads of a VC are evaluated and granted in list order, so each
+  // VC keeps its sets in a small queue: a first evaluation appends, a grant
+  // of a head removes the oldest, and a rewind restarts the reading at the
+  // oldest. Five sets cover every head that can be evaluated and not yet
+  // granted: the oldest one and the four picked before its refusal is seen.
+  localparam int KEEP = 5;
 
-  logic                        kept_release;
-  logic                        use_kept;
-  logic                        capture;
-  inter_t [N_INT-1:0]          source;
+  logic [VCS-1:0]     kept_has;
+  logic [VCS-1:0]     kept_room;
+  logic [VCS-1:0]     head_pick;
+  logic [VCS-1:0]     kept_pop;
+  inter_t [VCS-1:0][N_INT-1:0] kept_out;
 
-  assign kept_release = grant_now && result_q.head
-                     && kept_valid_q[result_q.vc] && (kept_slot_q[result_q.vc] == result_q.slot);
-  assign use_kept     = kept_valid_q[pick_vc] && (kept_slot_q[pick_vc] == picked_slot);
-  assign capture      = pick_take && picked.head && !use_kept
-                     && (!kept_valid_q[pick_vc] || (kept_release && (result_q.vc == pick_vc)));
-  assign source       = use_kept ? kept_q[pick_vc] : inter;
+  logic               use_kept;
+  inter_t [N_INT-1:0] kept_picked;
+  inter_t [N_INT-1:0] source;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      kept_valid_q <= '0;
-    end else begin
-      if (kept_release) begin
-        kept_valid_q[result_q.vc] <= 1'b0;
+  function automatic logic [2:0] wrap(input logic [3:0] index);
+    return (index >= 4'(KEEP)) ? 3'(index - 4'(KEEP)) : 3'(index);
+  endfunction
+
+  for (genvar v = 0; v < VCS; v++) begin : g_keep
+    inter_t [KEEP-1:0][N_INT-1:0] sets;
+    logic [2:0]                   base;
+    logic [2:0]                   count;
+    logic [2:0]                   read;
+    logic                         rewind_here;
+    logic                         append;
+
+    assign head_pick[v]  = pick_onehot[v] && pick_meta[v].head;
+    assign kept_pop[v]   = grant_now && result_q.head && (result_q.vc == 3'(v)) && (count != 3'd0);
+    assign rewind_here   = reload_go_q && (reload_vc_q == 3'(v));
+    assign kept_has[v]   = read < count;
+    assign kept_room[v]  = (count < 3'(KEEP)) || kept_pop[v];
+    assign kept_out[v]   = sets[wrap({1'b0, base} + {1'b0, read})];
+    assign append        = head_pick[v] && !kept_has[v] && kept_room[v];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        base  <= '0;
+        count <= '0;
+        read  <= '0;
+      end else begin
+        base  <= kept_pop[v] ? wrap({1'b0, base} + 4'd1) : base;
+        count <= count + 3'(append) - 3'(kept_pop[v]);
+        if (rewind_here) begin
+          read <= '0;
+        end else begin
+          read <= read + 3'(head_pick[v] && (kept_has[v] || append)) - 3'(kept_pop[v] && (read != 3'd0));
+        end
       end
-      if (capture) begin
-        kept_valid_q[pick_vc] <= 1'b1;
+    end
+
+    always_ff @(posedge clk) begin
+      if (append) begin
+        sets[wrap({1'b0, base} + {1'b0, count})] <= inter;
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      kept_slot_q[pick_vc] <= picked_slot;
-      kept_q[pick_vc]      <= inter;
+  always_comb begin
+    kept_picked = '0;
+    for (int v = 0; v < VCS; v++) begin
+      if (pick_onehot[v]) begin
+        kept_picked = kept_picked | kept_out[v];
+      end
+    end
+  end
+
+  assign use_kept = |(head_pick & kept_has);
+  assign source   = use_kept ? kept_picked : inter;
+
+  // The queue never runs full, since at most five heads of a VC are between
+  // their first evaluation and their grant
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert ((head_pick & ~kept_has & ~kept_room) == '0);
     end
   end
 
@@ -309,35 +379,60 @@ module irp_sel
   // Evaluation register
   // ==========================================================================
 
+  logic awaited;
+
+  assign awaited = awaiting_q && result_valid && (result_slot == pick_q.slot) && !stale[pick_q.vc];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pick_q.valid <= 1'b0;
+      awaiting_q   <= 1'b0;
+    end else if (awaiting_q) begin
+      pick_q.valid <= awaited;
+      awaiting_q   <= 1'b0;
     end else begin
-      pick_q.valid <= pick_take;
+      pick_q.valid <= pick_take && (!fresh || result_valid);
+      awaiting_q   <= fresh && !result_valid;
+    end
+  end
+
+  // The retried read always follows one cycle after the failed one
+  always @(posedge clk) begin
+    if (rst_n && awaiting_q && !stale[pick_q.vc]) begin
+      assert (result_valid && (result_slot == pick_q.slot));
     end
   end
 
   always_ff @(posedge clk) begin
-    pick_q.drain         <= 1'b0;
-    pick_q.vc            <= pick_vc;
-    pick_q.slot          <= picked_slot;
-    pick_q.epoch         <= epoch_q[pick_vc];
-    pick_q.head          <= picked.head;
-    pick_q.tail          <= picked.tail;
-    pick_q.rpt           <= picked.head && picked.presented;
-    pick_q.port          <= '0;
-    pick_q.out_vc        <= '0;
-    pick_q.poison        <= picked.poison;
-    pick_q.packet_poison <= 1'b0;
-    pick_q.hop_err       <= 1'b0;
-    pick_q.choice        <= CHOICE_FIXED;
-    pick_q.la_port       <= '0;
-    pick_q.la_valid      <= 1'b0;
-    pick_q.inter         <= '0;
-    pick_q.phase         <= picked.phase;
-    pick_first_q         <= picked.head && !picked.evaluated;
-    pick_route_q         <= fresh ? result_route : picked.route;
-    pick_source_q        <= source;
+    if (awaiting_q) begin
+      pick_route_q <= result_route;
+    end else begin
+      pick_route_q <= fresh ? result_route : picked.route;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!awaiting_q) begin
+      pick_q.drain         <= 1'b0;
+      pick_q.vc            <= pick_vc;
+      pick_q.slot          <= picked_slot;
+      pick_q.epoch         <= |(pick_onehot & epoch_q);
+      pick_q.head          <= picked.head;
+      pick_q.tail          <= picked.tail;
+      pick_q.rpt           <= picked.head && picked.presented;
+      pick_q.port          <= '0;
+      pick_q.out_vc        <= '0;
+      pick_q.poison        <= picked.poison;
+      pick_q.packet_poison <= 1'b0;
+      pick_q.hop_err       <= 1'b0;
+      pick_q.choice        <= CHOICE_FIXED;
+      pick_q.la_port       <= '0;
+      pick_q.la_valid      <= 1'b0;
+      pick_q.inter         <= '0;
+      pick_q.phase         <= picked.phase;
+      pick_first_q         <= picked.head && !picked.evaluated;
+      pick_source_q        <= source;
+    end
   end
 
   assign evaluated_valid = pick_q.valid;
@@ -451,9 +546,9 @@ module irp_sel
     for (int a = 0; a < CANDIDATES; a++) begin
       for (int b = 0; b < CANDIDATES; b++) begin
         if (b > a) begin
-          pair_less[a*CANDIDATES+b]  = weight_q[b] < weight_q[a];
+          pair_less[a*CANDIDATES+b]  = below(weight_q[b], weight_q[a]);
           pair_equal[a*CANDIDATES+b] = weight_q[b] == weight_q[a];
-          pair_lower[a*CANDIDATES+b] = b_cand_port_q[b] < b_cand_port_q[a];
+          pair_lower[a*CANDIDATES+b] = below({2'b00, b_cand_port_q[b]}, {2'b00, b_cand_port_q[a]});
         end
       end
     end
