@@ -10,21 +10,24 @@ Flow runs
 1 Runs
 ======
 
-Every run below was made with ``make`` on eight threads at ``N_INT`` = 2. The
-timing figures are at the SS corner with ideal clocks, 30 ps setup
-uncertainty and 5% derates, and the SRAM arcs rest on typical-only views, so
-they are estimates. Overflow is the total of global route. DRC is not counted
-before detailed routing.
+Every run below was made with ``make`` at ``N_INT`` = 2, on eight threads for
+runs 1 and 2 and on seven from run 3 on. The timing figures are at the SS
+corner with ideal clocks, 30 ps setup uncertainty and 5% derates, and the
+SRAM arcs rest on typical-only views, so they are estimates. Overflow is the
+total of global route. DRC is not counted before detailed routing.
 
-The table lists the stage each run reached and its figures.
+The table lists the stage each run reached and its figures. WNS is given at
+placement and at global route, TNS and hold at placement.
 
-===  ===========  ==========  ============  =======  ========  =====  ==========  =====================
-run  stage        WNS (ps)    TNS (ps)      hold     overflow  DRC    area (um2)  record
-                                            (ps)
-===  ===========  ==========  ============  =======  ========  =====  ==========  =====================
-1    place        -1016.4     -1,603,946    +9.3     not run   --     10,367      01_first_placement
-2    global route -553.1      -758,421      +9.4     RUN2_OF   --     10,884      02_prefix_adders
-===  ===========  ==========  ============  =======  ========  =====  ==========  =====================
+===  ============  =========  =========  ============  =====  ========  ===  ==========  ====================
+run  stage         WNS place  WNS route  TNS place     hold   overflow  DRC  cell area   record
+                   (ps)       (ps)       (ps)          (ps)                  (um2)
+===  ============  =========  =========  ============  =====  ========  ===  ==========  ====================
+1    place         -1016.4    --         -1,603,946    +9.3   --        --   10,367      01_first_placement
+2    global route  -553.1     -667.4     -758,421      +9.4   0         --   10,884      02_prefix_adders
+3    global route  -233.5     -317.2     -531,883      +9.4   0         --   11,371      03_crossing_bound
+4    global route  -75.9      -150.5     -282,087      +9.5   0         --   11,392      04_no_routability
+===  ============  =========  =========  ============  =====  ========  ===  ==========  ====================
 
 2 Layout
 ========
