@@ -1,6 +1,6 @@
 # ============================================================================
 # irp_common.sdc
-# Drivers, derates and port budgets of both modes
+# Drivers, derates, resets and scan budgets of both modes
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -41,41 +41,6 @@ set_input_delay {*}$outside     -max 0 [get_ports rst_n]
 set_input_delay {*}$outside     -min 0 [get_ports rst_n]
 set_input_delay {*}$apb_outside -max 0 [get_ports presetn]
 set_input_delay {*}$apb_outside -min 0 [get_ports presetn]
-
-# ----------------------------------------------------------------------------
-# Core clock interfaces
-# ----------------------------------------------------------------------------
-
-# Link receive and credit return
-set_input_delay  {*}$outside -max 400 [get_ports {lnk_valid_i lnk_flit_i[*] lnk_side_i[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {lnk_valid_i lnk_flit_i[*] lnk_side_i[*]}]
-set_output_delay {*}$outside -max 400 [get_ports {lnk_crd_o[*] lnk_rdy_o}]
-set_output_delay {*}$outside -min 0   [get_ports {lnk_crd_o[*] lnk_rdy_o}]
-
-# Estimate bus
-set_input_delay  {*}$outside -max 550 [get_ports {est_i[*]}]
-set_input_delay  {*}$outside -min 0   [get_ports {est_i[*]}]
-
-# Switch allocator
-set_input_delay  {*}$outside -max 500 [get_ports sa_gnt_i]
-set_input_delay  {*}$outside -min 0   [get_ports sa_gnt_i]
-set_output_delay {*}$outside -max 550 [get_ports {sa_req_*}]
-set_output_delay {*}$outside -min 0   [get_ports {sa_req_*}]
-
-# Crossbar
-set_output_delay {*}$outside -max 550 [get_ports {xb_valid_o xb_flit_o[*] xb_side_o[*]}]
-set_output_delay {*}$outside -min 0   [get_ports {xb_valid_o xb_flit_o[*] xb_side_o[*]}]
-
-# ----------------------------------------------------------------------------
-# APB interface
-# ----------------------------------------------------------------------------
-
-set apb_budget [expr {0.5 * [get_property [get_clocks pclk] period]}]
-
-set_input_delay  {*}$apb_outside -max $apb_budget [get_ports {apb_*_i apb_*_i[*]}]
-set_input_delay  {*}$apb_outside -min 0           [get_ports {apb_*_i apb_*_i[*]}]
-set_output_delay {*}$apb_outside -max $apb_budget [get_ports {apb_*_o apb_*_o[*]}]
-set_output_delay {*}$apb_outside -min 0           [get_ports {apb_*_o apb_*_o[*]}]
 
 # ----------------------------------------------------------------------------
 # Scan chains

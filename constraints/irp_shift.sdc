@@ -34,12 +34,18 @@ source constraints/irp_common.sdc
 
 # Only the chains carry data in shift. Every other port takes the scan budget,
 # 30% of the shift period each way, in place of its functional budget.
-set shift_budget [expr {0.3 * [get_property [get_clocks clk] period]}]
+set core_inputs  [get_ports {lnk_valid_i lnk_flit_i[*] lnk_side_i[*] est_i[*] sa_gnt_i}]
+set core_outputs [get_ports {lnk_crd_o[*] lnk_rdy_o sa_req_* xb_valid_o xb_flit_o[*] xb_side_o[*]}]
 
-set_input_delay  {*}$outside     -max $shift_budget [get_ports {lnk_valid_i lnk_flit_i[*] lnk_side_i[*] est_i[*] sa_gnt_i}]
-set_output_delay {*}$outside     -max $shift_budget [get_ports {lnk_crd_o[*] lnk_rdy_o sa_req_* xb_valid_o xb_flit_o[*] xb_side_o[*]}]
-set_input_delay  {*}$apb_outside -max $shift_budget [get_ports {apb_*_i apb_*_i[*]}]
-set_output_delay {*}$apb_outside -max $shift_budget [get_ports {apb_*_o apb_*_o[*]}]
+set_input_delay  {*}$outside -max $scan_budget $core_inputs
+set_input_delay  {*}$outside -min 0            $core_inputs
+set_output_delay {*}$outside -max $scan_budget $core_outputs
+set_output_delay {*}$outside -min 0            $core_outputs
+
+set_input_delay  {*}$apb_outside -max $scan_budget [get_ports {apb_*_i apb_*_i[*]}]
+set_input_delay  {*}$apb_outside -min 0            [get_ports {apb_*_i apb_*_i[*]}]
+set_output_delay {*}$apb_outside -max $scan_budget [get_ports {apb_*_o apb_*_o[*]}]
+set_output_delay {*}$apb_outside -min 0            [get_ports {apb_*_o apb_*_o[*]}]
 
 # ----------------------------------------------------------------------------
 # Clock domain crossings

@@ -36,8 +36,8 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The side is rounded up to 1.08 um, a whole number of rows and of sites.
 set utilization 0.52
-set row_height  0.270
 set site_width  0.054
 set margin      2.160
 set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
@@ -88,7 +88,9 @@ if {[llength $table_copies] < 2 || [llength $table_copies] > 4} {
 }
 
 # Table copies flush against the north and west core edges, mirrored so the
-# pins face the 8 um channel to the east of each.
+# pins face the 8 um channel to the east of each. They are asked for 0.3 um
+# below the edge, because place_macro puts the pins on tracks and can move a
+# macro up by a fraction of an M4 pitch.
 set table_width   16.72
 set table_height  84.0
 set table_channel 8.0

@@ -27,11 +27,16 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 
 buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
 
+# A fanout limit for repair only, not for sign-off. Without it the class
+# select of the estimate muxes went through a chain of four buffers with 80
+# loads each, 420 ps in all.
+set_max_fanout 24 [current_design]
+
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 
-# The target density is the cell utilization of the rows plus a margin, so
+# The target density is the cell utilization of the rows plus 0.15, so
 # cells spread over the free rows instead of packing beside the macros.
 set row_area 0.0
 foreach row [$block getRows] {
@@ -48,7 +53,10 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.75, double(round(100 * ($cell_area / $row_area + 0.15))) / 100)}]
 puts [format "Rows %.0f um2, cells %.0f um2, placement density %.2f" $row_area $cell_area $density]
 
-global_placement -density $density -timing_driven -routability_driven
+# Routability mode is off. Its own estimate kept it iterating on about 190
+# overflowed tiles, while global route of the same placement found none and
+# used 22% of the tracks.
+global_placement -density $density -timing_driven
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -8,8 +8,8 @@
 # while SE is high), so D and QN keep their nets.
 #
 # Until the chains are stitched, SI takes the flop's own QN. A tie cell for
-# every flop would add some 12,000 instances that stitching removes again,
-# and one shared tie net would span the die.
+# every flop would add one instance a flop that stitching removes again, and
+# one shared tie net would span the die.
 
 set block [ord::get_db_block]
 set db    [ord::get_db]

@@ -47,6 +47,7 @@ read_liberty -overwrite -setattr liberty_cell -lib {*}$liberty {*}$macro_liberty
 # Read and elaborate
 # ----------------------------------------------------------------------------
 
+# The ECC functions unroll past the front end's default limit of 4000 steps.
 read_slang --keep-hierarchy --ignore-assertions --unroll-limit 100000 --top irp \
     -G N_INT=$::env(IRP_N_INT) {*}$::env(IRP_RTL)
 hierarchy -check -top irp
@@ -83,13 +84,12 @@ yosys rename -wire -suffix _reg {t:$_*DFF*}
 
 # Each flop's source file names its unit in the timing reports, because a
 # register that drives a module output takes the name of the top-level net.
-set units [open $build/1_synth_units.tsv w]
+set units {}
 foreach cell [tee -q -s result.string select -list {irp/t:$_*DFF*}] {
     set name [string range $cell 4 end]
     set source [lindex [split [rtlil::get_attr -string irp $name src] |] 0]
-    puts $units "$name\t[file rootname [file tail [lindex [split $source :] 0]]]"
+    lappend units "$name\t[file rootname [file tail [lindex [split $source :] 0]]]"
 }
-close $units
 
 # ----------------------------------------------------------------------------
 # Technology mapping
@@ -121,3 +121,7 @@ foreach lib $macro_liberty {
 tee -o $reports/synth_stat.txt stat {*}$stat_args
 
 write_verilog -noattr -noexpr -nohex -nodec $build/1_synth.v
+
+set file [open $build/1_synth_units.tsv w]
+puts $file [join $units \n]
+close $file

@@ -3,10 +3,6 @@
 # Floorplan, pin, scan and layer targets of irp
 # ============================================================================
 
-# Run from the project root:
-#   openroad -no_init -exit scripts/check_floorplan.tcl
-# CHECK_DB names another database (default build/irp/3_place.odb).
-
 set database build/irp/3_place.odb
 if {[info exists ::env(IRP_BUILD)]} {
     set database $::env(IRP_BUILD)/3_place.odb
