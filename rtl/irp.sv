@@ -318,6 +318,7 @@ module irp
     .store_bypass    (store_bypass),
     .store_meta      (store_meta),
     .store_slot      (store_slot),
+    .result_expected (result_expected),
     .result_valid    (result_valid),
     .result_slot     (result_slot),
     .result_route    (result_route),
@@ -352,7 +353,7 @@ module irp
   // Estimates and scheduler
   // ==========================================================================
 
-  logic                    steer_class;
+  logic [3:0]              steer_class;
   logic [N_INT+1:0][5:0]   steer_port;
   logic [N_INT+1:0][2:0]   steer_factor;
   logic [N_INT+1:0][7:0]   weight_q;

@@ -120,15 +120,18 @@ module irp_buf
 
   assign stored = through_q ? wt_data_q : sram_data;
 
+  // The write-through word comes straight from the encoder and never holds
+  // an error, so the flags are decoded from the macro word alone. This keeps
+  // through_q, with its wide fanout, at the last gate of the flags.
   always_comb begin
     for (int w = 0; w < WORDS; w++) begin
       read_flit[64*w +: 64] = ecc_data(stored[CODE_W*w +: CODE_W]);
-      single[w]             = ecc_single(stored[CODE_W*w +: CODE_W]);
-      double[w]             = ecc_double(stored[CODE_W*w +: CODE_W]);
+      single[w]             = ecc_single(sram_data[CODE_W*w +: CODE_W]);
+      double[w]             = ecc_double(sram_data[CODE_W*w +: CODE_W]);
     end
   end
 
-  assign read_uncorrectable = |double;
-  assign read_corrected     = |single && !read_uncorrectable;
+  assign read_uncorrectable = !through_q && (|double);
+  assign read_corrected     = !through_q && (|single) && !(|double);
 
 endmodule

@@ -18,6 +18,7 @@ module irp_list
   output logic [SLOT_W-1:0]            store_slot,
 
   // Route result
+  input  logic                         result_expected,
   input  logic                         result_valid,
   input  logic [SLOT_W-1:0]            result_slot,
   input  route_t                       result_route,
@@ -130,6 +131,7 @@ module irp_list
   logic [VCS-1:0][7:0]          length_q;
 
   logic [VCS-1:0][7:0]          pick_length_q;
+  logic [VCS-1:0]               pick_nonempty_q;
   logic [VCS-1:0][SLOT_W-1:0]   pick_slot_q;
   logic [VCS-1:0][SLOT_W-1:0]   pick_next_q;
   meta_t [VCS-1:0]              pick_meta_q;
@@ -194,8 +196,24 @@ module irp_list
   logic [SLOTS-1:0] presented_hit;
   logic [SLOTS-1:0] linked_hit;
 
+  // Route writes are enabled by result_expected, which leaves out the table
+  // parity. A first read that fails parity writes its slot with the kind
+  // still pending, and the retry overwrites the route in a later cycle.
+  // Nothing reads the other route fields of a pending head.
+  logic   route_write;
+  route_t route_written;
+
+  assign route_write = result_expected;
+
+  always_comb begin
+    route_written = result_route;
+    if (!result_valid) begin
+      route_written.kind = KIND_PENDING;
+    end
+  end
+
   assign stored_hit    = store_valid ? slot_onehot(spare_slot_q) : '0;
-  assign routed_hit    = result_valid ? slot_onehot(result_slot) : '0;
+  assign routed_hit    = route_write ? slot_onehot(result_slot) : '0;
   assign evaluated_hit = evaluated_valid ? slot_onehot(evaluated_slot) : '0;
   assign presented_hit = present_valid ? slot_onehot(present_slot) : '0;
   assign linked_hit    = link ? slot_onehot(link_slot) : '0;
@@ -223,15 +241,15 @@ module irp_list
       if (stored) begin
         meta.route.kind <= store_meta.route.kind;
       end else if (routed) begin
-        meta.route.kind <= result_route.kind;
+        meta.route.kind <= route_written.kind;
       end
 
       if (routed) begin
-        meta.route.hops    <= result_route.hops;
-        meta.route.p1_next <= result_route.p1_next;
-        meta.route.p1_port <= result_route.p1_port;
-        meta.route.p0_next <= result_route.p0_next;
-        meta.route.p0_port <= result_route.p0_port;
+        meta.route.hops    <= route_written.hops;
+        meta.route.p1_next <= route_written.p1_next;
+        meta.route.p1_port <= route_written.p1_port;
+        meta.route.p0_next <= route_written.p0_next;
+        meta.route.p0_port <= route_written.p0_port;
       end
 
       if (stored) begin
@@ -281,8 +299,8 @@ module irp_list
   // Read with this cycle's writes forwarded
   always_comb begin
     read_meta = meta_q[read_slot];
-    if (result_valid && (result_slot == read_slot)) begin
-      read_meta.route = result_route;
+    if (route_write && (result_slot == read_slot)) begin
+      read_meta.route = route_written;
     end
     if (evaluated_valid && (evaluated_slot == read_slot)) begin
       read_meta.evaluated = 1'b1;
@@ -331,12 +349,12 @@ module irp_list
     // Route results of this cycle applied to P and F
     always_comb begin
       follow_routed = state.follow_meta;
-      if (result_valid && (result_slot == state.follow_slot)) begin
-        follow_routed.route = result_route;
+      if (route_write && (result_slot == state.follow_slot)) begin
+        follow_routed.route = route_written;
       end
       held_routed = state.meta;
-      if (result_valid && (result_slot == state.slot)) begin
-        held_routed.route = result_route;
+      if (route_write && (result_slot == state.slot)) begin
+        held_routed.route = route_written;
       end
     end
 
@@ -419,15 +437,23 @@ module irp_list
     assign owner_next[v] = (is_pick && (state.length >= 8'd3))
                         || (is_rewind && (length_q[v] >= 8'd2));
 
+    // A copy of length != 0 is kept for the scheduler, with the compare made
+    // before the pick select, so that the pick starts from a register.
+    logic nonempty;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        state <= '0;
+        state    <= '0;
+        nonempty <= 1'b0;
       end else if (is_rewind) begin
-        state <= after_rewind;
+        state    <= after_rewind;
+        nonempty <= after_rewind.length != 8'd0;
       end else if (is_pick) begin
-        state <= after_pick;
+        state    <= after_pick;
+        nonempty <= after_pick.length != 8'd0;
       end else begin
-        state <= after_hold;
+        state    <= after_hold;
+        nonempty <= after_hold.length != 8'd0;
       end
     end
 
@@ -438,7 +464,8 @@ module irp_list
       end
     end
 
-    assign pick_length_q[v] = state.length;
+    assign pick_length_q[v]   = state.length;
+    assign pick_nonempty_q[v] = nonempty;
     assign pick_slot_q[v]   = state.slot;
     assign pick_next_q[v]   = state.next;
     assign pick_meta_q[v]   = state.meta;
@@ -465,9 +492,13 @@ module irp_list
     end
   end
 
-  always_comb begin
-    for (int v = 0; v < VCS; v++) begin
-      pick_valid[v] = pick_length_q[v] != 8'd0;
+  assign pick_valid = pick_nonempty_q;
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int v = 0; v < VCS; v++) begin
+        assert (pick_nonempty_q[v] == (pick_length_q[v] != 8'd0));
+      end
     end
   end
 

@@ -53,7 +53,7 @@ module irp_sel
 
   // Intermediates and estimates
   input  inter_t [N_INT-1:0]           inter,
-  output logic                         steer_class,
+  output logic [3:0]                   steer_class,
   output logic [N_INT+1:0][5:0]        steer_port,
   output logic [N_INT+1:0][2:0]        steer_factor,
   input  logic [N_INT+1:0][7:0]        weight_q,
@@ -98,6 +98,8 @@ module irp_sel
   logic [VCS-1:0] epoch_q;
   logic [VCS-1:0] epoch_next;
   logic           refusal_now;
+  logic [VCS-1:0] refused_vc_q;
+  logic           refusal_next;
   logic           grant_now;
 
   assign answer = answer_q;
@@ -107,6 +109,11 @@ module irp_sel
   // The epoch test is made a cycle early to keep it off the pick path.
   assign grant_now   = result_q.valid && !result_q.drain && result_grant_q;
   assign refusal_now = result_q.valid && !result_q.drain && !result_grant_q && result_current_q;
+
+  // The refused VC is also kept as a one-hot register, since the pick reads
+  // it for every VC and a decode of result_q.vc there cost three gate levels.
+  assign refusal_next = answer_q.valid && !answer_q.drain && !sa_gnt_i
+                     && (answer_q.epoch == epoch_next[answer_q.vc]);
 
   always_comb begin
     epoch_next = epoch_q;
@@ -158,8 +165,7 @@ module irp_sel
       logic  adjacent;
 
       meta     = pick_meta[v];
-      stale[v] = reload_q[v] || (reload_go_q && (reload_vc_q == 3'(v)))
-              || (refusal_now && (result_q.vc == 3'(v)));
+      stale[v] = reload_q[v] || (reload_go_q && (reload_vc_q == 3'(v))) || refused_vc_q[v];
       waiting  = meta.head && (meta.route.kind == KIND_PENDING);
       adjacent = meta.head && meta.presented && pick_q.valid && (pick_q.vc == 3'(v));
       eligible[v]    = pick_valid[v] && !waiting && !adjacent && !stale[v];
@@ -191,10 +197,7 @@ module irp_sel
   logic [VCS-1:0] reload_pending;
 
   always_comb begin
-    reload_pending = reload_q;
-    if (refusal_now) begin
-      reload_pending[result_q.vc] = 1'b1;
-    end
+    reload_pending = reload_q | refused_vc_q;
     reload_vc = 3'd0;
     for (int v = VCS - 1; v >= 0; v--) begin
       if (reload_pending[v]) begin
@@ -446,7 +449,36 @@ module irp_sel
   logic [CANDIDATES-1:0] candidate_valid;
 
   assign nonmin_allowed = cfg_terminal && cfg_adaptive && (pick_route_q.kind == KIND_TABLE);
-  assign steer_class    = pick_q.vc[2];
+
+  // Copies of the class bit for the estimate select. Two hold the inverse
+  // and two are reset, so that synthesis keeps four distinct registers.
+  logic [1:0] class_plain_q;
+  logic [1:0] class_inverse_q;
+
+  always_ff @(posedge clk) begin
+    if (!awaiting_q) begin
+      class_plain_q[0]   <= pick_vc[2];
+      class_inverse_q[0] <= !pick_vc[2];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      class_plain_q[1]   <= 1'b0;
+      class_inverse_q[1] <= 1'b0;
+    end else if (!awaiting_q) begin
+      class_plain_q[1]   <= pick_vc[2];
+      class_inverse_q[1] <= !pick_vc[2];
+    end
+  end
+
+  assign steer_class = {!class_inverse_q[1], class_plain_q[1], !class_inverse_q[0], class_plain_q[0]};
+
+  always @(posedge clk) begin
+    if (rst_n && pick_q.valid) begin
+      assert (steer_class == {4{pick_q.vc[2]}});
+    end
+  end
 
   always_comb begin
     steer_port[0]      = pick_route_q.p0_port;
@@ -495,6 +527,19 @@ module irp_sel
   logic [CANDIDATES-1:0][5:0]  b_cand_next_q;
   logic [N_INT-1:0][1:0]       b_inter_hops_q;
   logic [N_INT-1:0][8:0]       b_inter_switch_q;
+  logic [CANDIDATES*CANDIDATES-1:0] b_port_lower_q;
+  logic [CANDIDATES*CANDIDATES-1:0] port_lower;
+
+  // The port order needs no weight, so it is compared in stage 4 from the
+  // steering ports and only the result enters the compare stage.
+  always_comb begin
+    port_lower = '0;
+    for (int a = 0; a < CANDIDATES; a++) begin
+      for (int b = a + 1; b < CANDIDATES; b++) begin
+        port_lower[a*CANDIDATES+b] = below({2'b00, steer_port[b]}, {2'b00, steer_port[a]});
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -516,6 +561,7 @@ module irp_sel
     b_kind_q         <= pick_route_q.kind;
     b_hops_q         <= pick_route_q.hops;
     b_cand_valid_q   <= candidate_valid;
+    b_port_lower_q   <= port_lower;
     b_cand_port_q[0] <= pick_route_q.p0_port;
     b_cand_port_q[1] <= pick_route_q.p1_port;
     b_cand_next_q[0] <= pick_route_q.p0_next;
@@ -542,17 +588,17 @@ module irp_sel
   always_comb begin
     pair_less  = '0;
     pair_equal = '0;
-    pair_lower = '0;
     for (int a = 0; a < CANDIDATES; a++) begin
       for (int b = 0; b < CANDIDATES; b++) begin
         if (b > a) begin
           pair_less[a*CANDIDATES+b]  = below(weight_q[b], weight_q[a]);
           pair_equal[a*CANDIDATES+b] = weight_q[b] == weight_q[a];
-          pair_lower[a*CANDIDATES+b] = below({2'b00, b_cand_port_q[b]}, {2'b00, b_cand_port_q[a]});
         end
       end
     end
   end
+
+  assign pair_lower = b_port_lower_q;
 
   // Minimal pair
   logic       minimal_second;
@@ -619,6 +665,11 @@ module irp_sel
   logic [1:0] out_hop;
   logic       overflow;
   request_t   head_item;
+  logic       nonmin_head;
+  logic [5:0] nonmin_port;
+  logic [5:0] nonmin_next;
+  logic       nonmin_la_valid;
+  logic [8:0] nonmin_inter;
 
   assign in_hop = b_vc_q[1:0];
 
@@ -654,18 +705,10 @@ module irp_sel
         head_item.choice = CHOICE_FIXED;
       end
       KIND_TABLE: begin
-        if (take_nonmin) begin
-          head_item.port     = b_cand_port_q[nonmin_index];
-          head_item.choice   = CHOICE_NONMIN;
-          head_item.la_port  = b_cand_next_q[nonmin_index];
-          head_item.la_valid = b_inter_hops_q[nonmin_index - 3'd2] == 2'd2;
-          head_item.inter    = b_inter_switch_q[nonmin_index - 3'd2];
-        end else begin
-          head_item.port     = b_cand_port_q[minimal_index];
-          head_item.choice   = CHOICE_MIN;
-          head_item.la_port  = b_cand_next_q[minimal_index];
-          head_item.la_valid = b_hops_q == 2'd2;
-        end
+        head_item.port     = b_cand_port_q[minimal_index];
+        head_item.choice   = CHOICE_MIN;
+        head_item.la_port  = b_cand_next_q[minimal_index];
+        head_item.la_valid = b_hops_q == 2'd2;
       end
       default: begin
         head_item.port          = cfg_err_port;
@@ -678,6 +721,14 @@ module irp_sel
     end
     head_item.poison = b_poison_q || head_item.packet_poison;
   end
+
+  // The non-minimal fields of a table head go into the request after every
+  // other select, so take_nonmin sees only the last mux before the register.
+  assign nonmin_head     = b_valid_q && b_head_q && (b_kind_q == KIND_TABLE) && rst_early_n;
+  assign nonmin_port     = b_cand_port_q[nonmin_index];
+  assign nonmin_next     = b_cand_next_q[nonmin_index];
+  assign nonmin_la_valid = b_inter_hops_q[nonmin_index - 3'd2] == 2'd2;
+  assign nonmin_inter    = b_inter_switch_q[nonmin_index - 3'd2];
 
   // ==========================================================================
   // Body, bypass and drain items
@@ -826,6 +877,13 @@ module irp_sel
       request_d = item;
     end
     request_d.valid = accepted && !kill;
+    if (nonmin_head && take_nonmin) begin
+      request_d.port     = nonmin_port;
+      request_d.choice   = CHOICE_NONMIN;
+      request_d.la_port  = nonmin_next;
+      request_d.la_valid = nonmin_la_valid;
+      request_d.inter    = nonmin_inter;
+    end
   end
 
   assign present_valid = answer_q.valid && answer_q.head;
@@ -838,12 +896,16 @@ module irp_sel
       result_q         <= '0;
       result_grant_q   <= 1'b0;
       result_current_q <= 1'b0;
+      refused_vc_q     <= '0;
     end else begin
       request_q        <= request_d;
       answer_q         <= request_q;
       result_q         <= answer_q;
       result_grant_q   <= sa_gnt_i;
       result_current_q <= answer_q.epoch == epoch_next[answer_q.vc];
+      for (int v = 0; v < VCS; v++) begin
+        refused_vc_q[v] <= refusal_next && (answer_q.vc == 3'(v));
+      end
     end
   end
 
@@ -858,10 +920,14 @@ module irp_sel
   assign read_valid = request_q.valid && !request_q.drain;
   assign read_slot  = request_q.slot;
 
-  // A grant never answers a request that a rewind has already replaced
+  // A grant never answers a request that a rewind has already replaced, and
+  // the refusal register always matches the result register
   always @(posedge clk) begin
     if (rst_n && grant_now) begin
       assert (result_current_q);
+    end
+    if (rst_n) begin
+      assert (refused_vc_q == (refusal_now ? VCS'(1) << result_q.vc : '0));
     end
   end
 
