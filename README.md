@@ -13,7 +13,7 @@ table and the counters. The design is revision A0 (level `irp`, `N_INT` = 2,
 twelve macros). A metal-only respin A1 (level `irp_a1`) is planned on its
 routed database.
 
-![Placement of run 4](runs/irp_layout.png)
+![Cell density of the placed run 5](runs/irp_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings and their
@@ -22,26 +22,27 @@ Murphi models in [doc/models.rst](doc/models.rst).
 
 ## Targets and results
 
-The figures below come from commit `c48d576` (RTL and bench) and from flow
-run 4 of [runs/runs.rst](runs/runs.rst), whose RTL was the working copy just
-before that commit. The design has not been routed yet, so it is not signed
-off. Timing figures are at SS with ideal clocks and rest on typical-only SRAM
-views, so they are estimates.
+The figures below come from commit `f08fb29` (RTL, bench and sign-off
+function checks) and from flow run 6 of [runs/runs.rst](runs/runs.rst), which
+placed that RTL with the flow of commit `3861a23`. The design has not been
+routed yet, so it is not signed off. Timing figures are at SS with ideal
+clocks and rest on typical-only SRAM views, so they are estimates.
 
 | target | specification | result | source |
 |---|---|---|---|
 | flits per 1000 cycles | at least 990 | 1000 | `+test=workload` |
 | route decisions per 1000 cycles | at least 990 | 1000 | `+test=workload` |
-| head to first request | at most 6 cycles | asserted in every run, 5 measured | bench |
+| head to first request | at most 6 cycles | asserted in every run | bench |
 | bench runs | all pass | 12 of 12 | `signoff --only bench` |
 | line and branch coverage | at least 90% | passed | `signoff --only coverage` |
-| mutants caught | 26 of 30, 14 of 20 control | passed | `signoff --only mutants` |
-| placed setup WNS at SS | no worse than -50 ps | -75.9 ps | run 4 |
-| stage-5 compare slack, placed | at least +100 ps | +55.5 ps | run 4 |
-| global-route overflow | 0 | 0 | run 4 |
-| SLVT share | at most 35% | 4.3% | run 4 |
-| instances | about 48,000 | 85,223 after placement | run 4 |
-| constraints and taps | sign-off early checks | passed | `signoff --early` on run 4 |
+| mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | `signoff --only mutants` |
+| placed setup WNS at SS | no worse than -50 ps | -2.2 ps (TNS -11.7 ps) | run 6 |
+| stage-5 compare slack, placed | at least +100 ps | +98.2 ps | run 6 |
+| global-route overflow | 0 | 0 (global route of run 6 not run) | run 5 |
+| SLVT share | at most 35% | 1.4% | run 6 |
+| instances | about 48,000 | 85,570 cells at synthesis, 95,421 after placement | run 6 |
+| core | square, 52% at synthesis | 186.84 um square, 51.5% | run 6 |
+| constraints and taps | sign-off early checks | passed | `signoff --early` on run 6 |
 | static IR drop | at most 3% per rail | not measured | needs a routed database |
 | clock insertion delay | at most 350 ps | not measured | no clock tree yet |
 | spare cells, scan chains | 2%, 16 chains under 650 flops | not built yet | |
@@ -55,15 +56,18 @@ modes, and the flow through placement and global route with a floorplan check.
 
 Open:
 
-- Placed setup timing misses the 5% target by 26 ps, and the stage-5 compare
-  has +55 ps of the +100 ps kept for the respin (runs 1 to 4 record the
-  causes and fixes so far).
-- Size. Synthesis gives about 75,000 cells and placement 85,000 instances
-  against the planned 48,000, mainly from slot metadata held in flops
-  (about 7,800 flops in the list manager). The 14,700 `clk` flops also exceed
+- The stage-5 compare has +98.2 ps of the +100 ps kept for the respin, and
+  global route has read 20 to 110 ps worse than placement in every run, so
+  the placed margin is thin (runs 1 to 6 record the causes and fixes).
+- Size. Synthesis gives 85,570 cells and placement 95,421 instances against
+  the planned 48,000, mainly from slot metadata and pick state held in flops
+  (about 7,800 flops in the list manager). The 14,736 scan flops also exceed
   what 15 scan chains of under 650 flops can hold, so the RTL has to shrink
-  before scan stitching. `N_INT` stays at 2 (runs/runs.rst gives the counts
-  at 1, 2 and 3).
+  before scan stitching, and the core is 186.84 um on a side against the
+  planned 153 um. `N_INT` stays at 2 (runs/00_sizing.rst gives the counts at
+  1, 2 and 3). The locked `cells` setting of 96,000 is twice the planned
+  size, so the sign-off size bar would pass this netlist; signoff/pending
+  lists it.
 - Clock tree, scan stitching, spare cells, routing, GDS and the whole sign-off
   run have not been made. The drop check (DR11) needs routed nets and has not
   run. The spare-cell check (DR10) does not exist yet.
