@@ -11,9 +11,9 @@ Run 6: list pick, stage-5 compare and ECC flags
 =====
 
 Run 6 took the RTL of commit ``f08fb29`` through the flow of run 5 (commit
-``3861a23``) with ``make place`` on three threads, in its own build folder.
-Global route was not run. The SRAM figures rest on typical-only views and are
-estimates.
+``3861a23``) with ``make place`` on three threads, in its own build folder, and global
+route then ran on the placed database with ``flow/groute.tcl``. The SRAM
+figures rest on typical-only views and are estimates.
 
 2 Changes
 =========
@@ -46,6 +46,10 @@ setup WNS, placement           -53.1 ps        -2.2 ps
 setup TNS, placement           -6,160 ps       -11.7 ps
 failing endpoints              728             10
 stage 5 compare slack, place   +31.6 ps        +98.2 ps
+setup WNS, global route        -74.2 ps        -36.9 ps
+setup TNS, global route        -41,549 ps      -6,767 ps
+stage 5 compare slack, route   +12.2 ps        +80.7 ps
+overflow, block and buffer row 0 / 0           0 / 0
 instances after placement      94,507          95,421
 cell area after placement      12,781 um2      12,922 um2
 SLVT share                     2.0%            1.4%
@@ -73,10 +77,11 @@ read-port refill (``owner_vc_q`` to ``read_slot``, a 128-slot decode and the
 metadata read multiplexer) is the worst remaining path and needs the read
 slot registered a cycle earlier.
 
+At global route the worst units are ``irp_list`` (-36.9 ps, 481 endpoints),
+``irp_regs`` (-16.1 ps), ``irp_xb_tx`` (-10.3 ps) and ``irp_sel`` (-9.8 ps).
 5 Not checked
 =============
 
-Global route was not run on this database, and earlier runs read 20 to 110 ps
-worse there than at placement. Hold was looked at only at SS with ideal
+No repair ran after global route. Hold was looked at only at SS with ideal
 clocks. The floorplan check passed its 17 items and the early sign-off run
 passed on this database.

@@ -28,13 +28,13 @@ run  stage         WNS place  WNS route  TNS place     hold   overflow  DRC  cel
 3    global route  -233.5     -317.2     -531,883      +9.4   0         --   11,371      03_crossing_bound
 4    global route  -75.9      -150.5     -282,087      +9.5   0         --   11,392      04_no_routability
 5    global route  -53.1      -74.2      -6,160        +9.4   0         --   12,781      05_fanout_limit
-6    place         -2.2       --         -11.7         +9.5   --        --   12,922      06_pick_and_compare
+6    global route  -2.2       -36.9      -11.7         +9.5   0         --   12,922      06_pick_and_compare
 ===  ============  =========  =========  ============  =====  ========  ===  ==========  ====================
 
 2 Layout
 ========
 
-The picture ``irp_layout.png`` shows the placement of run 5 as a cell density
+The picture ``irp_layout.png`` shows the placement of run 6 as a cell density
 map, without the supply straps. The three table macros stand in the
 north-west corner with a channel east of each, and the nine buffer macros in
 one row in the south band. The densest areas are the channels of the table

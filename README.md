@@ -13,7 +13,7 @@ table and the counters. The design is revision A0 (level `irp`, `N_INT` = 2,
 twelve macros). A metal-only respin A1 (level `irp_a1`) is planned on its
 routed database.
 
-![Cell density of the placed run 5](runs/irp_layout.png)
+![Cell density of the placed run 6](runs/irp_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings and their
@@ -38,7 +38,8 @@ clocks and rest on typical-only SRAM views, so they are estimates.
 | mutants caught | 26 of 30, 14 of 20 control | 28 of 30, 14 of 20 | `signoff --only mutants` |
 | placed setup WNS at SS | no worse than -50 ps | -2.2 ps (TNS -11.7 ps) | run 6 |
 | stage-5 compare slack, placed | at least +100 ps | +98.2 ps | run 6 |
-| global-route overflow | 0 | 0 (global route of run 6 not run) | run 5 |
+| setup WNS at SS, global route | (judged at sign-off) | -36.9 ps, compare slack +80.7 ps | run 6 |
+| global-route overflow | 0 | 0, also over the buffer row | run 6 |
 | SLVT share | at most 35% | 1.4% | run 6 |
 | instances | about 48,000 | 85,570 cells at synthesis, 95,421 after placement | run 6 |
 | core | square, 52% at synthesis | 186.84 um square, 51.5% | run 6 |
@@ -56,9 +57,10 @@ modes, and the flow through placement and global route with a floorplan check.
 
 Open:
 
-- The stage-5 compare has +98.2 ps of the +100 ps kept for the respin, and
-  global route has read 20 to 110 ps worse than placement in every run, so
-  the placed margin is thin (runs 1 to 6 record the causes and fixes).
+- The stage-5 compare has +98.2 ps of the +100 ps kept for the respin at
+  placement, and global route reads about 35 ps worse than placement with no
+  repair after it (-36.9 ps, compare +80.7 ps). Runs 1 to 6 record the causes
+  and fixes.
 - Size. Synthesis gives 85,570 cells and placement 95,421 instances against
   the planned 48,000, mainly from slot metadata and pick state held in flops
   (about 7,800 flops in the list manager). The 14,736 scan flops also exceed
