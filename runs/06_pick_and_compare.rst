@@ -79,6 +79,7 @@ slot registered a cycle earlier.
 
 At global route the worst units are ``irp_list`` (-36.9 ps, 481 endpoints),
 ``irp_regs`` (-16.1 ps), ``irp_xb_tx`` (-10.3 ps) and ``irp_sel`` (-9.8 ps).
+
 5 Not checked
 =============
 
