@@ -3,9 +3,9 @@
 .. Cell counts at the first synthesis and the choice of N_INT
 .. ============================================================================
 
-=========================================
+==========================================
 Run 0: first synthesis and choice of N_INT
-=========================================
+==========================================
 
 1 Run
 =====

@@ -49,7 +49,7 @@ stage 5 compare slack, place   +31.6 ps        +98.2 ps
 setup WNS, global route        -74.2 ps        -36.9 ps
 setup TNS, global route        -41,549 ps      -6,767 ps
 stage 5 compare slack, route   +12.2 ps        +80.7 ps
-overflow, block and buffer row 0 / 0           0 / 0
+overflow, block and row        0 / 0           0 / 0
 instances after placement      94,507          95,421
 cell area after placement      12,781 um2      12,922 um2
 SLVT share                     2.0%            1.4%
