@@ -370,6 +370,16 @@ While the core is in reset, ``lnk_rdy_o``, ``lnk_crd_o``, ``sa_req_valid_o`` and
 ``xb_valid_o`` are 0, and an APB access completes in its first enable cycle
 with ``apb_pslverr_o`` = 1 and ``apb_prdata_o`` = 0.
 
+An APB access that began while the core was out of reset also completes when
+``rst_n`` falls during it. If ``rst_n`` falls after the ``pclk`` rising edge
+that ends the setup phase, the access completes normally, with its read data
+and ``apb_pslverr_o`` as section 8 gives. If ``rst_n`` falls one ``clk`` cycle
+or more before that edge, the access completes with ``apb_pslverr_o`` = 1 and
+``apb_prdata_o`` = 0. Within that one cycle either reply can occur. The normal
+reply is certain only when at least two idle ``pclk`` cycles precede the setup
+phase. A back-to-back access, and the first access after ``presetn`` rises,
+can reach the core later and may then end with the error reply.
+
 8 Registers
 ===========
 

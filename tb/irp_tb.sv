@@ -268,6 +268,7 @@ module irp_tb;
   logic [511:0] captured_flit[$];
   logic [15:0]  captured_side[$];
   logic [5:0]   captured_port[$];
+  longint       captured_arrival[$];
 
   always @(posedge clk) begin
     pins_t p;
@@ -317,6 +318,7 @@ module irp_tb;
         captured_flit.push_back(xb_flit_o);
         captured_side.push_back(xb_side_o);
         captured_port.push_back(sb.leaving.port[5:0]);
+        captured_arrival.push_back(sb.leaving.flit.arrival);
       end
     end
 
@@ -337,6 +339,7 @@ module irp_tb;
   bit          apb_rsp_aborted = 0;
   int          apb_rsp_waits   = 0;
   bit          apb_release     = 0;
+  longint      apb_setup_cycle = 0;
 
   // One process carries every access, so the access sequence is built once.
   // It drives at the falling edge of pclk, samples at the rising edge, and
@@ -361,6 +364,7 @@ module irp_tb;
         apb_paddr_i     = apb_req_addr;
         apb_pwdata_i    = apb_req_write ? apb_req_wdata : link.rand32();
         apb_phase       = 1;
+        apb_setup_cycle = sb.cyc;
         @(negedge pclk);
         apb_penable_i   = 1'b1;
         apb_phase       = 2;
@@ -868,13 +872,12 @@ module irp_tb;
       link.feed_on   = 1;
       wait_cycles(400);
 
-      // An access in flight as the core enters reset ends normally or with
-      // an error reply, and never hangs
+      // An access in its enable phase as the core reset falls ends normally
       if (!with_apb) begin
         fork
           begin
             apb_access(0, ID, 32'h0, data, error, aborted, waits);
-            if (error ? (data != 0) : (data[31:8] != 24'h495250)) begin
+            if (error || data[31:8] != 24'h495250) begin
               fail($sformatf("access across the core reset: error %0d data %h", error, data));
             end
           end
@@ -1105,8 +1108,9 @@ module irp_tb;
 
     // The core reset falls 0 to 23 core cycles after the setup phase of a
     // read begins, so that it meets the request on its way in, the register
-    // access and the answer on its way out. Every access must complete, with
-    // the register's value or with an error and zero data.
+    // access and the answer on its way out. A reset after the edge that ends
+    // the setup phase must leave the read its value, and one a clk cycle or
+    // more before that edge must end it with an error and zero data.
     task apb_at_reset_entry();
       logic [31:0] data;
       bit          error;
@@ -1115,19 +1119,35 @@ module irp_tb;
       int          errors_seen;
 
       drain();
+      wait_cycles(12);
       errors_seen = 0;
       for (int offset = 0; offset < 24; offset++) begin
+        realtime setup_end;
+        realtime reset_fall;
+
         fork
           apb_access(0, ID, 32'h0, data, error, aborted, waits);
+          begin
+            wait (apb_phase == 1);
+            @(posedge pclk);
+            setup_end = $realtime;
+          end
           begin
             while (apb_phase != 1) begin
               @(negedge clk);
             end
             wait_cycles(offset);
+            reset_fall = $realtime;
             core_reset_on();
           end
         join
-        if (error ? (data != 0) : (data[31:8] != 24'h495250)) begin
+        if (reset_fall > setup_end && (error || data[31:8] != 24'h495250)) begin
+          fail($sformatf("read with the core reset %0.2f ns after its setup phase: error %0d data %h",
+                         reset_fall - setup_end, error, data));
+        end else if (reset_fall <= setup_end - clk_period && (!error || data != 0)) begin
+          fail($sformatf("read with the core reset %0.2f ns before the end of its setup phase: error %0d data %h",
+                         setup_end - reset_fall, error, data));
+        end else if (error ? (data != 0) : (data[31:8] != 24'h495250)) begin
           fail($sformatf("read across the core reset, %0d cycles in: error %0d data %h", offset, error, data));
         end
         errors_seen += error;
@@ -2133,6 +2153,7 @@ module irp_tb;
       refused_head_cases();
       alternate_refusals();
       kept_set_cases();
+      slot_dest_cases();
       check_counters();
       $display("refuse: %0d chosen refusals, %0d forced by rule 1, %0d repeats ignored by rule 2",
                u_alloc.refused_chosen, u_alloc.refused_forced, u_alloc.refused_repeat);
@@ -2383,6 +2404,146 @@ module irp_tb;
         drain();
         u_alloc.clear_refusals();
       end
+      est_i = '0;
+    endtask
+
+    // Waits until the VCs of the mask have nothing to send, nothing stored and
+    // every credit back
+    task wait_vcs_idle(logic [7:0] mask);
+      for (int waited = 0; waited < 1000; waited++) begin
+        bit idle;
+        idle = 1;
+        for (int v = 0; v < 8; v++) begin
+          if (mask[v] && (link.tx[v].size() != 0 || sb.queue[v].size() != 0 || sb.partner[v] != sb.credit[v])) begin
+            idle = 0;
+          end
+        end
+        if (idle) begin
+          return;
+        end
+        @(negedge clk);
+      end
+      report_stuck();
+    endtask
+
+    // Stored destination of every slot. A refused head is evaluated again
+    // from its slot, and the scoreboard fails a head that changes its port
+    // between presentations. A slot that never loaded DEST shows only when
+    // the kept intermediate equals its power-up value, which can be all ones,
+    // so every probe here keeps switch 511, the one cheap intermediate.
+    // Seed FB3A puts generator 0 48 steps ahead of its run of sixteen ones,
+    // where it samples 511 for eight cycles. The other generators hold at
+    // switch 0, which has no route.
+    task slot_dest_cases();
+      longint window_first;
+      longint window_last;
+      longint start;
+
+      drain();
+      u_alloc.clear_refusals();
+
+      // Port 9 is the one cheap port, and switch 511 leads to it
+      est_mode = 0;
+      est_i    = '1;
+      for (int cls = 0; cls < 2; cls++) begin
+        set_estimate(9, cls, 0);
+      end
+      table_write(255, sb.table_current(510), make_entry(9, 10, 9, 10, 1, 0));
+      table_write(0, make_entry(0, 0, 0, 0, 0, 0), sb.table_current(1));
+      table_write(2, make_entry(20, 21, 22, 23, 1, 0), sb.table_current(5));
+      for (int g = 1; g < sb.n_int; g++) begin
+        set_seed(g, 16'h0);
+      end
+
+      // Arrival cycles whose heads take the samples of 511, one head a cycle
+      wait_cycles(12);
+      set_seed(0, 16'hFB3A);
+      captured_flit.delete();
+      captured_side.delete();
+      captured_port.delete();
+      captured_arrival.delete();
+      capture = 1;
+      for (int k = 0; k < 96; k++) begin
+        link.queue_packet(k % 8, 1, 4, k % 64, 0, 1);
+      end
+      drain();
+      capture = 0;
+      window_first = -1;
+      window_last  = -1;
+      foreach (captured_flit[k]) begin
+        if (captured_flit[k][24] == 1'b0 && captured_flit[k][23:15] == 9'd511) begin
+          if (window_first < 0) begin
+            window_first = captured_arrival[k] - apb_setup_cycle;
+          end
+          window_last = captured_arrival[k] - apb_setup_cycle;
+        end
+      end
+      $display("refuse: intermediate 511 taken by heads arriving %0d to %0d cycles after the seed write",
+               window_first, window_last);
+      if (window_first < 0 || window_last - window_first < 5) begin
+        fail("bench error: no window of intermediate 511 found");
+        return;
+      end
+      start = window_first + (window_last - window_first - 3) / 2;
+
+      // VCs 0 to 3 carry the probes, VCs 4 to 7 the held heads
+      set_ctrl(0, 1, 1);
+      set_credits(1, 1, 1, 1, 31, 31, 31, 31);
+      set_ctrl(1, 1, 1);
+      drain();
+      u_alloc.block_vc = 8'hf0;
+
+      // Each round fills four more slots from the bottom. The passing flit
+      // takes the slot that the port reserved ahead for the next store, so
+      // the held heads go where the probes were and the next probes above.
+      for (int round = 0; round < 32; round++) begin
+        int taken;
+
+        wait_cycles(12);
+        set_seed(0, 16'hFB3A);
+        for (int v = 0; v < 4; v++) begin
+          u_alloc.head_refusals[v] = 1;
+        end
+        if (sb.cyc >= apb_setup_cycle + start - 1) begin
+          fail("bench error: seed write ended after the window of intermediate 511");
+        end
+        while (sb.cyc < apb_setup_cycle + start - 1) begin
+          @(negedge clk);
+        end
+        captured_flit.delete();
+        captured_side.delete();
+        captured_port.delete();
+        captured_arrival.delete();
+        capture = 1;
+        for (int v = 0; v < 4; v++) begin
+          link.queue_packet(v, 1, 4, v, 0, 1);
+        end
+        wait_vcs_idle(8'h0f);
+        capture = 0;
+        taken = 0;
+        foreach (captured_flit[k]) begin
+          taken += (captured_flit[k][24] == 1'b0 && captured_flit[k][23:15] == 9'd511);
+        end
+        if (taken != 4) begin
+          fail($sformatf("round %0d: %0d of 4 probes left through intermediate 511", round, taken));
+        end
+
+        link.queue_packet(0, 1, 4, 0, 0, 1);
+        wait_vcs_idle(8'h01);
+        if (round < 31) begin
+          for (int v = 4; v < 8; v++) begin
+            link.queue_packet(v, 1, 4, v, 0, 1);
+            wait_sent(v, 0);
+          end
+        end
+      end
+      u_alloc.block_vc = 8'h00;
+      drain();
+
+      set_ctrl(0, 1, 1);
+      set_credits(16, 16, 16, 16, 16, 16, 16, 16);
+      set_ctrl(1, 1, 1);
+      drain();
       est_i = '0;
     endtask
 
