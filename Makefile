@@ -44,13 +44,14 @@ early: place
 # The command and the project's own checks all run on the final database,
 # and every failure is printed before the target fails.
 FINAL_DB   = $(IRP_BUILD)/6_final.odb
+FINAL_SPEF = $(IRP_BUILD)/5_route.spef
 OWN_CHECKS = insertion-check spares-check scan-shift vt-check util-check xcheck
-OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) SPARES_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CHECK_DATABASE=$(FINAL_DB)
+OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(FINAL_SPEF) SPARES_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CHECK_DATABASE=$(FINAL_DB)
 
 signoff: final
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_THREADS) --out build/signoff/irp || status=1; \
+	$(SIGNOFF) run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irp || status=1; \
 	for check in $(OWN_CHECKS); do \
 	    if $(MAKE) --no-print-directory $$check $(OWN_ON_FINAL) > build/signoff/$$check.log 2>&1; then \
 	        echo "PASS  $$check"; \

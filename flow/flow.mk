@@ -159,10 +159,11 @@ gds-check:
 
 .PHONY: insertion-check insertion-check-bad
 
-INSERTION_DB ?= $(IRP_BUILD)/4_cts.odb
+INSERTION_DB   ?= $(IRP_BUILD)/4_cts.odb
+INSERTION_SPEF ?=
 
 insertion-check: cts
-	CHECK_DB=$(INSERTION_DB) timeout 1200 $(OPENROAD) -no_init -exit scripts/check_insertion.tcl
+	CHECK_DB=$(INSERTION_DB) CHECK_SPEF=$(INSERTION_SPEF) timeout 1200 $(OPENROAD) -no_init -exit scripts/check_insertion.tcl
 
 # The check must fail on a tree with one register clocked 300 ps late, and
 # on the database before the tree, where it must not read the port's own

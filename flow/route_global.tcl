@@ -30,17 +30,55 @@ file delete $congestion
 
 # The router keeps going on overflow so that the congestion file is written,
 # and the stage then stops on the total from its final report.
+proc overflow_of {log report} {
+    if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> max_h max_v overflow]} {
+        error "no final congestion report from global_route"
+    }
+    if {$overflow > 0} {
+        error "global route overflows by $overflow (at most $max_h on a horizontal and $max_v on a vertical edge), see $report"
+    }
+    return $overflow
+}
+
 utl::redirectStringBegin
 global_route -congestion_report_file $congestion -allow_congestion -verbose
 set log [utl::redirectStringEnd]
 puts -nonewline $log
+set overflow [overflow_of $log $congestion]
 
-if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> max_h max_v overflow]} {
-    error "no final congestion report from global_route"
-}
-if {$overflow > 0} {
-    error "global route overflows by $overflow (at most $max_h on a horizontal and $max_v on a vertical edge), see $congestion"
-}
+estimate_parasitics -global_routing
+set stage 5_groute_unrepaired
+source flow/report_timing.tcl
+
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Run 9 met setup after the tree and read -43.5 ps here, on 1,544 endpoints
+# in the list pick and the selector, so setup is repaired again on the
+# routed estimates. Hold follows, as in the tree stage, because the setup
+# fixes move data paths. Scan enable is freed first, so that its slew
+# (445 ps at the flops in run 7) is repaired as well.
+unset_case_analysis [get_ports scan_en]
+repair_design
+repair_timing -setup -skip_last_gasp
+
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+repair_timing -hold -hold_margin 10
+set_case_analysis 0 [get_ports scan_en]
+
+global_route -start_incremental
+detailed_placement
+check_placement -verbose
+
+set congestion_repair $reports/5_groute_congestion_repair.rpt
+file delete $congestion_repair
+utl::redirectStringBegin
+global_route -end_incremental -congestion_report_file $congestion_repair -verbose
+set log [utl::redirectStringEnd]
+puts -nonewline $log
+set overflow_repair [overflow_of $log $congestion_repair]
+global_connect
 
 # ----------------------------------------------------------------------------
 # Antennas
@@ -72,6 +110,7 @@ source flow/report_timing.tcl
 
 set summary [open $reports/5_groute_summary.txt a]
 puts $summary "overflow          $overflow"
+puts $summary "overflow_repair   $overflow_repair"
 puts $summary "antennas_before   $antennas_before"
 puts $summary "antennas_after    $antennas_after"
 puts $summary "runtime_s         [expr {[clock seconds] - $start}]"
