@@ -178,8 +178,12 @@ foreach iterm $sinks {
 # the gated flops arrived 45 to 70 ps after the free ones. The gate is
 # therefore cloned for every grid square that holds its flops, and each
 # clone takes the place of a tap buffer on the branch net of its square.
+# Gate and clones are ICGx4, strong enough to drive the first level of
+# their trees without the builder's root buffer.
+set gate_master [$db findMaster ICGx4_ASAP7_75t_L]
 set gated_nets {}
 foreach gate $gates {
+    $gate swapMaster $gate_master
     set gated_net [[$gate findITerm GCLK] getNet]
     set groups {}
     foreach iterm [$gated_net getITerms] {
@@ -192,7 +196,7 @@ foreach gate $gates {
         lassign [split $square ,] column row
         set loads [dict get $groups $square]
         if {$gated_net in $gated_nets} {
-            set clone [odb::dbInst_create $block [$gate getMaster] [$gate getName]_${column}_$row]
+            set clone [odb::dbInst_create $block $gate_master [$gate getName]_${column}_$row]
             foreach pin_name {ENA SE} {
                 [$clone findITerm $pin_name] connect [[$gate findITerm $pin_name] getNet]
             }
@@ -266,11 +270,13 @@ clock_tree_synthesis -clk_nets $leaf_roots \
     -dont_use_dummy_load \
     -apply_ndr none
 
-# The builder puts a root buffer on each tap net, in series with the tap
-# buffer, which cost 35 ps. It is removed, so the tap drives the first
-# level of its tree. The clock gates keep theirs.
+# The builder puts a root buffer on each tap and gate net, in series with
+# the tap buffer or gate, which cost 35 ps. It is removed, so the tap or
+# gate drives the first level of its tree. With the buffers kept below
+# ICGx1 gates, the write-through flops were the latest sinks in their own
+# run, at 373.5 ps against the limit of 350.
 set root_buffers {}
-foreach net $tap_nets {
+foreach net [concat $tap_nets $gated_nets] {
     set loads {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
