@@ -116,19 +116,27 @@ ROUTE_GLOBAL_INPUTS = $(IRP_BUILD)/4_cts.odb flow/setup.tcl flow/route_global.tc
                       constraints/irp_func.sdc constraints/irp_common.sdc
 ROUTE_DETAIL_INPUTS = $(IRP_BUILD)/5_groute.odb flow/setup.tcl flow/route_detail.tcl \
                       constraints/irp_func.sdc constraints/irp_common.sdc
-FINAL_INPUTS        = $(IRP_BUILD)/5_route.odb flow/setup.tcl flow/final.tcl flow/gds.py \
+ECO_INPUTS          = $(IRP_BUILD)/5_route.odb $(IRP_BUILD)/5_route.spef flow/setup.tcl flow/eco.tcl \
+                      constraints/irp_func.sdc constraints/irp_common.sdc
+FINAL_INPUTS        = $(IRP_BUILD)/5_eco.odb flow/setup.tcl flow/final.tcl flow/gds.py \
                       constraints/irp_func.sdc constraints/irp_common.sdc
 
-.PHONY: route final gds-check route-check
+.PHONY: route-global route eco final gds-check route-check
 
 # Global and detailed route are separate stages, so a failed detailed route
 # starts again from the stored global route.
-route: cts
+route-global: cts
 	$(call stage,$(IRP_BUILD)/5_groute.odb,$(ROUTE_GLOBAL_INPUTS),$(OPENROAD) -no_init -exit flow/route_global.tcl,5_groute)
+
+route: route-global
 	$(call stage,$(IRP_BUILD)/5_route.odb,$(ROUTE_DETAIL_INPUTS),$(OPENROAD) -no_init -exit flow/route_detail.tcl,5_route)
 
+# Timing repair on the routed database, with extracted parasitics
+eco: route
+	$(call stage,$(IRP_BUILD)/5_eco.odb,$(ECO_INPUTS),$(OPENROAD) -no_init -exit flow/eco.tcl,5_eco)
+
 # The GDS is written last, so its hash stands for the whole stage
-final: route
+final: eco
 	$(call stage,$(IRP_BUILD)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD) -no_init -exit flow/final.tcl,6_final)
 
 # ----------------------------------------------------------------------------

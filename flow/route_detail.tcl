@@ -23,11 +23,13 @@ if {![grt::have_routes]} {
 # ----------------------------------------------------------------------------
 
 set drc_report $reports/5_route_drc.rpt
-# The router stops after iteration 1, its first two iterations. At 4 threads
-# the first iteration took 67 minutes and left 28,966 markers, mostly on M2,
-# and the second was half done after 45 more, so the markers left then go to
-# the sign-off routing and drc checks.
-set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 1]
+# Iteration 0 routes every net and the later ones repair only around the
+# markers left. In run 10, at eight threads, iteration 0 took 25 minutes and
+# left 30,031 markers (10,074 of them end-of-line keep-outs on M2), and
+# iteration 1 took 20 minutes and left 4,044. Later iterations cost time in
+# proportion to the markers, so the router runs to iteration 15 or until
+# none are left.
+set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 15]
 
 # A missing report counts as -1 and stops the stage once the database is
 # written, so that the routing is not lost.
