@@ -93,16 +93,16 @@ passes.
 |      | left for about 1,100 west-to-east    |             | it, slot metadata moved north    | layout picture                   |        |
 |      | wires.                               |             | (9.2).                           |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR10 | 25 groups of ten cells give 250      | medium      | About 40 cells a group with AO22 | ``make spares-check``: count,    | open   |
+| DR10 | 25 groups of ten cells give 250      | medium      | About 40 cells a group with AO22 | ``make spares-check``: count,    | passed |
 |      | spare cells against about 960        |             | in place of MUX2, at least 25    | mix, reach, clock leaves,        |        |
 |      | required, and the mix names a MUX2,  |             | groups (12.7).                   | chains, ties; passed on the      |        |
-|      | which the ASAP7 library lacks.       |             |                                  | clock-tree database of run 7,    |        |
-|      |                                      |             |                                  | not yet on a final one           |        |
+|      | which the ASAP7 library lacks.       |             |                                  | final database of run 10         |        |
+|      |                                      |             |                                  |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR11 | 13.5 mW of buffer macros in about 66 | medium      | Bumps modelled as points on the  | Sign-off ir check on the placed  | open   |
-|      | x 69 um is about 3 W/mm2, and one    |             | straps under each pad, buffer    | and routed database, with the    |        |
-|      | source point per bump already gives  |             | macros spread along one row,     | stated macro powers              |        |
-|      | 2.7% at 1.6 W/mm2.                   |             | strap density raised above 2.5%  |                                  |        |
+| DR11 | 13.5 mW of buffer macros in about 66 | medium      | Bumps modelled as points on the  | Sign-off ir check on the routed  | failed |
+|      | x 69 um is about 3 W/mm2, and one    |             | straps under each pad, buffer    | database with the stated macro   |        |
+|      | source point per bump already gives  |             | macros spread along one row,     | powers; run 10 reads VDD 15.0%   |        |
+|      | 2.7% at 1.6 W/mm2.                   |             | strap density raised above 2.5%  | and VSS 5.5%                     |        |
 |      |                                      |             | (11, 12.4).                      |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
 | DR12 | The three table macros and their     | low         | est_i on M5 and M7, allowed      | Floorplan check in CI: pin sides | passed |
@@ -163,7 +163,8 @@ and both Murphi models pass ``make model`` (doc/models.rst gives their state
 counts and the counterexamples that became bench cases). DR9 rests on run 2
 of runs/runs.rst, whose global route had no overflow on any layer, also over
 the buffer row. DR12 rests on the floorplan check that CI runs on the placed
-database. DR10 stays open until the spare-cell check passes on a final
-database. It passed all items on the clock-tree database of run 7. DR11 stays
-open until the drop check has run with the bumps as source points
-(runs/runs.rst records the attempts).
+database. DR10 passed on the final database of run 10. DR11 failed there:
+the static drop reached 15.0% on VDD and 5.5% on VSS against 3%, at 123 mW
+of workload power, about twice the density that the finding assumed, and
+with 3 of the 9 VDD bumps over no VDD strap (runs/10_routed_signoff.rst).
+The straps must be denser and aligned to the bumps.

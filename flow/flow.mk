@@ -82,8 +82,10 @@ picture: groute
 PICTURE_FINAL_INPUTS = $(IRP_BUILD)/6_final.gds flow/setup.tcl flow/picture_final.tcl
 
 .PHONY: picture-final
+# The copy for runs/ is cut to 320 pixels and 32 colours (ImageMagick)
 picture-final: final
 	$(call stage,$(IRP_BUILD)/irp_final.png,$(PICTURE_FINAL_INPUTS),QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/picture_final.tcl,picture_final)
+	convert $(IRP_BUILD)/irp_final.png -resize 320x320 -colors 32 PNG8:$(IRP_BUILD)/irp_final_small.png
 
 # ----------------------------------------------------------------------------
 # Floorplan check

@@ -22,30 +22,31 @@ spare cells, the scan chains and the clock tree, and its global route
 overflowed, so it has no routed timing (its record gives the clock-tree
 figures). Runs 8 and 9 restarted from run 7's stitched database with a
 changed clock-tree stage, so their placement figures are run 7's. Run 9's
-cell area is at global route.
+cell area is at global route. Run 10 ran on eight threads to GDS; its route
+WNS is after detailed route with extracted parasitics, its DRC figure is the
+router's marker count, and its cell area is the sign-off figure.
 
-===  ============  =========  =========  ============  =====  ========  ===  ==========  ====================
-run  stage         WNS place  WNS route  TNS place     hold   overflow  DRC  cell area   record
-                   (ps)       (ps)       (ps)          (ps)                  (um2)
-===  ============  =========  =========  ============  =====  ========  ===  ==========  ====================
-1    place         -1016.4    --         -1,603,946    +9.3   --        --   10,367      01_first_placement
-2    global route  -553.1     -667.4     -758,421      +9.4   0         --   10,884      02_prefix_adders
-3    global route  -233.5     -317.2     -531,883      +9.4   0         --   11,371      03_crossing_bound
-4    global route  -75.9      -150.5     -282,087      +9.5   0         --   11,392      04_no_routability
-5    global route  -53.1      -74.2      -6,160        +9.4   0         --   12,781      05_fanout_limit
-6    global route  -2.2       -36.9      -11.7         +9.5   0         --   12,922      06_pick_and_compare
-7    global route  -3.3       --         -67.5         +9.7   1,192     --   12,877      07_first_full_pass
-8    clock tree    --         --         --            --     --        --   --          08_estimate_leaves
-9    global route  -3.3       -43.5      -67.5         +9.7   0         --   14,701      09_delay_cells
-===  ============  =========  =========  ============  =====  ========  ===  ==========  ====================
+===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
+run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
+                   (ps)       (ps)       (ps)        (ps)                   (um2)
+===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
+1    place         -1016.4    --         -1,603,946  +9.3  --        --     10,367     01_first_placement
+2    global route  -553.1     -667.4     -758,421    +9.4  0         --     10,884     02_prefix_adders
+3    global route  -233.5     -317.2     -531,883    +9.4  0         --     11,371     03_crossing_bound
+4    global route  -75.9      -150.5     -282,087    +9.5  0         --     11,392     04_no_routability
+5    global route  -53.1      -74.2      -6,160      +9.4  0         --     12,781     05_fanout_limit
+6    global route  -2.2       -36.9      -11.7       +9.5  0         --     12,922     06_pick_and_compare
+7    global route  -3.3       --         -67.5       +9.7  1,192     --     12,877     07_first_full_pass
+8    clock tree    --         --         --          --    --        --     --         08_estimate_leaves
+9    global route  -3.3       -43.5      -67.5       +9.7  0         --     14,701     09_delay_cells
+10   sign-off      -1.3       -0.9       -2.9        +9.6  0         4,044  14,604     10_routed_signoff
+===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
 ========
 
-The picture ``irp_layout.png`` shows run 9 at global route as a cell density
-map, without the supply straps. It is drawn by ``PICTURE_STAGE=5_groute``
-with ``flow/picture.tcl``. The three table macros
-stand in the north-west corner with a channel east of each, and the nine
-buffer macros in one row in the south band. The densest area is the north
-edge east of the table macros, where the hold cells of the estimate inputs
-sit, and the west edge behind the link pins.
+The picture ``irp_layout.png`` shows the routed layout of run 10 without the
+supply straps and fill. It is drawn by ``flow/picture_final.tcl`` (``make
+picture-final``) and reduced to 320 pixels and 32 colours. The three table
+macros stand in the north-west corner, and the nine buffer macros in one
+row in the south band, with the flit path running west to east above them.

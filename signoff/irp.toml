@@ -46,15 +46,56 @@ modes      = ["shift"]
 input_pct  = [0, 30]
 output_pct = [0, 30]
 
+# The functional SDC also budgets the scan ports, at 0.3 ns against the mean
+# arrival, because scan_out is timed from its last flop in func as well.
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "constant_output"
+names  = ["xb_side_o[7]", "xb_side_o[8]", "xb_side_o[9]", "xb_side_o[10]", "xb_side_o[11]",
+          "xb_side_o[12]", "xb_side_o[13]", "xb_side_o[14]", "xb_side_o[15]"]
+reason = "reserved sideband bits, driven 0 (interface section 2.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lnk_side_i[7]", "lnk_side_i[8]", "lnk_side_i[9]", "lnk_side_i[10]", "lnk_side_i[11]",
+          "lnk_side_i[12]", "lnk_side_i[13]", "lnk_side_i[14]", "lnk_side_i[15]"]
+reason = "reserved sideband bits, ignored on input (interface section 2.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["lnk_side_i[3]"]
+reason = "the class is taken from VC[2], which carries the same bit (interface section 2.2)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr_i[0]", "apb_paddr_i[1]"]
+reason = "registers sit at word addresses and the byte offset is ignored (interface section 8)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["apb_penable_i"]
+reason = "pready rises no earlier than the cycle after psel, so it always falls in the access phase and penable adds nothing"
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 # The chains are stitched in the layout, so scan_out is rewired after
-# synthesis. The netlists are compared with the RTL with both test controls
-# low, and the shift itself is covered by the project's shift simulation.
+# synthesis. The netlists are compared with the RTL with scan_en low, and the
+# shift itself is covered by the project's shift simulation. scan_mode stays
+# free, because the reset bypass that it selects is in the RTL and the bench
+# tests it.
 [[inserted]]
-hold   = { scan_en = 0, scan_mode = 0 }
+hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are stitched by flow/dft.tcl after synthesis"

@@ -13,7 +13,7 @@ table and the counters. The design is revision A0 (level `irp`, `N_INT` = 2,
 twelve macros). A metal-only respin A1 (level `irp_a1`) is planned on its
 routed database.
 
-![Cell density of run 9 at global route](runs/irp_layout.png)
+![Routed layout of run 10, without supply straps and fill](runs/irp_layout.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the review findings and their
@@ -22,94 +22,89 @@ Murphi models in [doc/models.rst](doc/models.rst).
 
 ## Targets and results
 
-The function figures come from commit `662d957` (`make check` from a clean
-clone); the bench and the four-state check also pass at `11798ac`. The layout
-figures come from flow runs 7 and 9 of [runs/runs.rst](runs/runs.rst). Run 7
-took the RTL of commit `b375eb7` through the flow of commit `0ec14d8` to
-global route, where it overflowed. Run 9 restarted from its stitched
-database with the clock-tree stage of commit `654b996` (delay cells for hold
-repair) and passed global route with no overflow. Its detailed route was
-still running when these figures were taken, so the design has not been
-routed, no whole sign-off run has been made and it is not signed off. Timing
-figures are at SS with estimated parasitics and rest on typical-only SRAM
-views, so they are estimates.
+The layout figures come from run 10 of [runs/runs.rst](runs/runs.rst): the
+RTL of commit `11798ac` (unchanged since) through the flow of commit
+`3e431d6` to GDS, and one whole `signoff run signoff/irp.toml` in both modes
+on its final database, which ended in SIGNOFF FAIL
+([runs/10_routed_signoff.rst](runs/10_routed_signoff.rst)). The design is
+not signed off. The function figures come from commit `92a21d6`. Timing
+rests on typical-only SRAM views, so it is an estimate.
 
 | target | specification | result | source |
 |---|---|---|---|
 | flits per 1000 cycles | at least 990 | 1000 | `+test=workload` |
 | route decisions per 1000 cycles | at least 990 | 1000 | `+test=workload` |
 | head to first request | at most 6 cycles | asserted in every run | bench |
-| bench runs | all pass | 12 of 12 | `signoff --only bench` |
-| line and branch coverage | at least 90% | 99.2% and 99.0% | `signoff --only coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 18 of 20 | `signoff --only mutants` |
-| placed setup WNS at SS | no worse than -50 ps | 0.0 ps at `662d957`, -3.3 ps in run 7 | `make place`, run 7 |
-| stage-5 compare slack, placed | at least +100 ps | +163.2 ps at `662d957`, +85.7 ps in run 7 | `make place`, run 7 |
-| setup and hold after the clock tree | no violation | setup 0.0 ps, hold +31.5 ps SS and +14.1 ps FF | run 9 |
-| setup WNS at global route | (judged at sign-off) | -43.5 ps (TNS -17,278 ps), compare +52.9 ps | run 9 |
-| core clock insertion delay | at most 350 ps at SS | 348.5 ps (placement parasitics) | `make insertion-check`, run 9 |
-| global-route overflow | 0 | 0 (run 7: 1,192) | run 9 |
-| SLVT share | at most 35% of cells | 0.32% | `make vt-check`, run 9 |
-| spare cells | 2% in fixed-mix groups, 25 um reach | 2,560 in 64 groups, 2.27%, 14.7 um | `make spares-check`, run 9 |
-| scan chains | 16 chains, under 650 flops | 15 of 997 or 998 flops, 1 of 215; shift simulation passes on all 16 | `make scan-shift`, run 9 |
-| starting utilization | 52% at synthesis, square | 51.98%, core 185.76 um, die 190.08 um | `make util-check`, run 7 |
-| instances | about 48,000 | 86,763 cells at synthesis, 112,583 at global route | runs 7 and 9 |
-| four-state reset check | no control output unknown | none unknown, RTL assertions quiet | `make xcheck` |
-| static IR drop | at most 3% per rail | not measured | needs a routed database |
-| DRC, LVS, routed timing, power | sign-off | not run | needs a routed database |
+| bench runs | all pass | 12 of 12 | sign-off `bench`, run 10 |
+| line and branch coverage | at least 90% | 99.2% and 99.0% | sign-off `coverage`, run 10 |
+| mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants`, run 10 |
+| gate-level bench | all runs on both netlists | 22 of 24, reset_core fails (configuration held scan_mode at 0) | sign-off `gatesim`, run 10 |
+| equivalence, netlist to RTL | proved | passed (989 of 47,031 points by random cycles in `rtl`) | sign-off `equiv`, `rtl`, run 10 |
+| placed setup WNS at SS | no worse than -50 ps | -1.3 ps | run 10 |
+| stage-5 compare slack | at least +100 ps | +131.3 ps placed, +115.7 ps routed | run 10 |
+| setup and hold, extracted, both modes | no violation | setup -0.9 ps (1 endpoint), hold -7.2 ps at FF (1 endpoint) | sign-off `slack`, run 10 |
+| port skew at port registers | at most 50 ps | 57.9 ps, 4 of 1,959 registers over | sign-off `clocks`, run 10 |
+| slew | at most 320 ps | 322.1 ps on 9 pins | sign-off `electrical`, run 10 |
+| core clock insertion delay | at most 350 ps at SS | 359.2 ps with the routed SPEF | `make insertion-check`, run 10 |
+| global-route overflow | 0 | 0 | run 10 |
+| routing and DRC | clean | 4,044 router markers; DRC 52 markers in 7 rules; LVS 145 shorts | sign-off, run 10 |
+| antenna | none | none | sign-off `antenna`, run 10 |
+| static IR drop | at most 3% per rail | VDD 15.0%, VSS 5.5% at 123 mW | sign-off `ir`, run 10 |
+| SLVT share | at most 35% of cells | 0.39% | `make vt-check`, run 10 |
+| spare cells | 2% in fixed-mix groups, 25 um reach | 2,560 in 64 groups, 2.26%, 14.6 um | `make spares-check`, run 10 |
+| scan chains | 16 chains, under 650 flops | 15 of 997 or 998 flops, 1 of 215; shift simulation passes on all 16 | `make scan-shift`, run 10 |
+| starting utilization | 52% at synthesis, square | 51.43%, core 185.76 um, die 190.08 um; 61.6% final | `make util-check`, run 10 |
+| instances | about 48,000 | 86,991 cells at synthesis, 113,342 final | run 10 |
+| four-state reset check | no control output unknown | none unknown | `make xcheck`, run 10 |
 
-The outline follows from 52% starting utilization: 11,194 um2 of standard
-cells at synthesis and 6,741.5 um2 of macros over a square core of 185.76 um,
-with a die of 190.08 um. It is to be fixed as a limit at RTL freeze.
+The outline follows from 52% starting utilization of the earlier synthesis:
+11,194 um2 of standard cells and 6,741.5 um2 of macros over a square core of
+185.76 um, with a die of 190.08 um. It is to be fixed as a limit at RTL
+freeze.
 
 ## What is closed and what is open
 
-Closed: the specification and interface datasheet with the six cases of the
-second review (DR13 to DR18), the two Murphi models with the RTL's repeat and
-request-order choices (`make model`), the full-size RTL, the testbench with its
-reference model, coverage and mutants in CI, constraints for both modes, the
-four-state reset check (which found a continuous assignment of a
-register-reading function in `irp_sel`, now in `always_comb`), and the flow
-stages from synthesis to global route with their own checks, each seen to
-fail on a planted bad input. The detailed-route and final-stage scripts
-exist but have not yet completed on this design.
+Closed: the specification and interface datasheet, the two Murphi models
+(`make model`), the full-size RTL, the testbench with its reference model,
+coverage and mutants in CI (every drawn mutant caught), constraints for both
+modes, the flow from synthesis to GDS with repair after global route and a
+timing ECO stage, the own checks, each seen to fail on a planted bad input,
+and one whole sign-off run on a routed GDS in both modes (run 10).
 
-Open:
+Open, each with its figure in signoff/pending:
 
-- Routing. Run 7 stopped at global route with 1,192 overflowed edges behind
-  the `est_i` pins, where hold repair placed 2,767 two-input buffers because
-  the estimate register is clocked 40 ps after the mean arrival. Run 8 gave
-  that register its own leaves, which clocked it later still (run 8 record),
-  and was taken out. Run 9 freed the delay cells for hold repair: 10,200 hold
-  cells in place of 16,569, and no overflow. Its setup at global route is
-  -43.5 ps with no repair after global route yet. Detailed route, fill, GDS
-  and the whole sign-off run in both modes have not been completed, so DRC,
-  LVS, antenna, routed timing, power and the drop check (DR11) are not
-  measured. Run 9's detailed route took 24 minutes on eight threads for its
-  first iteration and left 30,681 markers; the route stage stops after its
-  second iteration for now, which had not ended at landing.
-- Hold repair still adds 10,200 cells, many on scan links between flops of
-  different leaves. The stitching does not yet order chains by leaf.
-- Supply sources. With bumps on a 50 um grid for each rail and M9 straps on a
-  21.6 um pitch, three of the nine VDD pads cover no VDD strap and feed
-  nothing in the drop analysis. The strap pitch and the bump grid are not yet
-  aligned, and the points (signoff/irp.toml) must be written again whenever the
-  die changes.
-- Size. Synthesis gives 86,763 cells against the planned 48,000, and the
+- Static drop (DR11). VDD drops 15.0% and VSS 5.5% against 3%. The
+  workload draws 123 mW, about 3.4 W/mm2, and with bumps on a 50 um grid for
+  each rail and M9 straps on a 21.6 um pitch, three of the nine VDD pads lie
+  over no VDD strap. The straps must be denser and aligned with the bumps,
+  which changes the floorplan stage.
+- Routing. Run 10's router stopped after two iterations with 4,044 markers,
+  which gave the routing, DRC and LVS misses. The stage now runs to
+  iteration 15; on the clock tree of commit `ed6f249` it reached 7 markers.
+- Timing. Setup -0.9 ps and hold -7.2 ps at FF on one endpoint each, port
+  skew 57.9 ps and 9 slews of 322 ps in run 10. The ECO stage
+  (`flow/eco.tcl`) repaired both slack misses on run 10's database in a
+  trial; it has not yet passed a whole run.
+- Clock insertion delay 359.2 ps (limit 350) behind the clock gate clone of
+  the write-through data. The gate clones are now ICGx4 without the
+  builder's root buffer (commit `ed6f249`), which gave 349.1 ps on placement
+  parasitics; not yet measured routed.
+- Configuration. The `[[allow]]` entries for reserved and unread pins, the
+  functional scan port budget and the scan_mode hold change were added after
+  run 10 and have not been judged. `runs/signoff.csv` needs a run with
+  `--record`.
+- Size. Synthesis gives 86,991 cells against the planned 48,000, and the
   14,856 flops need 16 chains of about 1,000 flops, not under 650. The locked
   `cells` setting of 96,000 is twice the planned size, so the sign-off size
-  bar would pass this netlist; signoff/pending lists it. `N_INT` stays at 2
-  (runs/00_sizing.rst).
+  bar passes this netlist; signoff/pending keeps the row, so `size` reports a
+  pending row with no miss. `N_INT` stays at 2 (runs/00_sizing.rst).
+- Hold repair adds about 10,400 cells, many on scan links between flops of
+  different leaves. The stitching does not yet order chains by leaf.
 - The four-state check's own top does not compare a body's route with its
   head's, so a wrong route shows only through the RTL assertions.
 - The stage-5 compare slack moved between +58.9 and +163.2 ps over five
   syntheses of nearly the same RTL, because ABC maps the weight comparator as
   a ripple or a tree, so the +100 ps margin is not held by the RTL alone.
-- Two control mutants survive: the APB finish condition at core-reset entry
-  (the specification leaves the reply in that window open) and one slot's
-  DEST load enable, which only an intermediate equal to that slot's power-up
-  value would show.
-- signoff/pending lists every open sign-off item and own check with its
-  figure.
 
 ## Building and testing
 
@@ -126,9 +121,9 @@ planted-fault case. Other targets:
 | target | what it does |
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis, floorplan with the scan flop swap, placement into `build/irp/` |
-| `make dft`, `cts`, `route`, `final` | spare cells and scan stitching, clock tree with repair, global and detailed route, fill, netlists, DEF and GDS |
+| `make dft`, `cts`, `route-global`, `route`, `eco`, `final` | spare cells and scan stitching, clock tree with repair, global route with repair, detailed route, timing ECO on the routed database, fill, netlists, DEF and GDS |
 | `make groute`, `picture`, `picture-final` | global route of the placed database, layout and congestion pictures |
-| `make signoff` | the flow to GDS, then `signoff run signoff/irp.toml` and every own check on the final database |
+| `make signoff` | the flow to GDS, then `signoff run signoff/irp.toml` (extra flags in `SIGNOFF_FLAGS`) and every own check on the final database |
 | `make spares-check`, `insertion-check`, `scan-shift`, `vt-check`, `util-check`, `xcheck` | own checks: spare cells, core clock insertion delay, scan shift simulation through every chain, SLVT share, starting utilization, four-state reset simulation in Icarus |
 | `make <check>-bad`, `gds-check`, `route-check`, `model-bad` | the same checks on planted bad inputs from `tests/cases/`, each of which must fail |
 | `make model` | both Murphi models (needs the Debian package `rumur`) |
