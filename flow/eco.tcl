@@ -74,13 +74,50 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# A cell beside a changed one can lose every access point of a pin while its
+# old wires stand (DRT-1231 in the first trial of run 11, on a flop next to a
+# hold buffer), so the nets of cells within 1 um on the same row go too.
+set changed_boxes {}
+foreach inst [$block getInsts] {
+    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    set name [$inst getName]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+        set box [$inst getBBox]
+        dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
     }
 }
-puts "ECO: $changed_cells cells new, moved or resized, [dict size $touched] nets to route again"
+set margin [ord::microns_to_dbu 1.0]
+set neighbours 0
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {![dict exists $changed_boxes [$box yMin]] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach span [dict get $changed_boxes [$box yMin]] {
+        lassign $span left right
+        if {[$box xMax] >= $left - $margin && [$box xMin] <= $right + $margin} {
+            incr neighbours
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial]} {
+                    dict set touched [$net getName] $net
+                }
+            }
+            break
+        }
+    }
+}
+
+proc destroy_wires {nets} {
+    foreach {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+destroy_wires $touched
+puts "ECO: $changed_cells cells new, moved or resized, $neighbours beside them, [dict size $touched] nets to route again"
 
 # Nothing to route: the routed database and its SPEF pass on unchanged
 if {$changed_cells == 0} {
@@ -115,7 +152,36 @@ global_connect
 
 set drc_report $reports/5_eco_drc.rpt
 file delete $drc_report
-detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 1
+
+# A pin that still has no access point stops the router. Its net loses its
+# wires and the router runs again, at most three times.
+set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 1]
+for {set attempt 1} {1} {incr attempt} {
+    utl::redirectStringBegin
+    set failed [catch {detailed_route {*}$route_arguments} message]
+    set log [utl::redirectStringEnd]
+    puts -nonewline $log
+    if {!$failed} {
+        break
+    }
+    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || ![llength $pins]} {
+        error "detailed_route failed: $message"
+    }
+    set blocked {}
+    foreach {match pin} $pins {
+        set iterm [$block findITerm $pin]
+        if {$iterm eq "NULL"} {
+            set iterm [$block findITerm [string map {\\ {}} $pin]]
+        }
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            error "detailed_route failed on $pin, which is not found in the database"
+        }
+        dict set blocked [[$iterm getNet] getName] [$iterm getNet]
+    }
+    puts "ECO: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $blocked] nets lose their wires"
+    destroy_wires $blocked
+}
 if {![file exists $drc_report]} {
     error "detailed_route wrote no $drc_report"
 }
