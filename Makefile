@@ -44,7 +44,7 @@ early: place
 # The command and the project's own checks all run on the final database,
 # and every failure is printed before the target fails.
 FINAL_DB   = $(IRP_BUILD)/6_final.odb
-FINAL_SPEF = $(IRP_BUILD)/5_eco.spef
+FINAL_SPEF = $(IRP_BUILD)/5_route.spef
 OWN_CHECKS = insertion-check spares-check scan-shift vt-check util-check xcheck
 OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(FINAL_SPEF) SPARES_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CHECK_DATABASE=$(FINAL_DB)
 

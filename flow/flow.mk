@@ -120,7 +120,7 @@ ROUTE_DETAIL_INPUTS = $(IRP_BUILD)/5_groute.odb flow/setup.tcl flow/route_detail
                       constraints/irp_func.sdc constraints/irp_common.sdc
 ECO_INPUTS          = $(IRP_BUILD)/5_route.odb $(IRP_BUILD)/5_route.spef flow/setup.tcl flow/eco.tcl \
                       constraints/irp_func.sdc constraints/irp_common.sdc
-FINAL_INPUTS        = $(IRP_BUILD)/5_eco.odb flow/setup.tcl flow/final.tcl flow/gds.py \
+FINAL_INPUTS        = $(IRP_BUILD)/5_route.odb flow/setup.tcl flow/final.tcl flow/gds.py \
                       constraints/irp_func.sdc constraints/irp_common.sdc
 
 .PHONY: route-global route eco final gds-check route-check
@@ -133,12 +133,14 @@ route-global: cts
 route: route-global
 	$(call stage,$(IRP_BUILD)/5_route.odb,$(ROUTE_DETAIL_INPUTS),$(OPENROAD) -no_init -exit flow/route_detail.tcl,5_route)
 
-# Timing repair on the routed database, with extracted parasitics
+# Timing repair on the routed database, with extracted parasitics. It is
+# not yet in the chain to final: on run 11 its detailed route stopped twice
+# on scan-enable pins that had no access point left (DRT-1231).
 eco: route
 	$(call stage,$(IRP_BUILD)/5_eco.odb,$(ECO_INPUTS),$(OPENROAD) -no_init -exit flow/eco.tcl,5_eco)
 
 # The GDS is written last, so its hash stands for the whole stage
-final: eco
+final: route
 	$(call stage,$(IRP_BUILD)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD) -no_init -exit flow/final.tcl,6_final)
 
 # ----------------------------------------------------------------------------
