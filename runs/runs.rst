@@ -24,7 +24,10 @@ figures). Runs 8 and 9 restarted from run 7's stitched database with a
 changed clock-tree stage, so their placement figures are run 7's. Run 9's
 cell area is at global route. Run 10 ran on eight threads to GDS; its route
 WNS is after detailed route with extracted parasitics, its DRC figure is the
-router's marker count, and its cell area is the sign-off figure.
+router's marker count, and its cell area is the sign-off figure. Run 11
+restarted from run 10's stitched database, so its placement figures are run
+10's. Its cell area is given as run 10's sign-off figure, because the flow
+reports 14,767.4 um2 at detailed route against 14,767.2 um2 in run 10.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -40,12 +43,13 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 8    clock tree    --         --         --          --    --        --     --         08_estimate_leaves
 9    global route  -3.3       -43.5      -67.5       +9.7  0         --     14,701     09_delay_cells
 10   sign-off      -1.3       -0.9       -2.9        +9.6  0         4,044  14,604     10_routed_signoff
+11   sign-off      -1.3       -10.3      -2.9        +9.6  0         7      14,604     11_gate_trees
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
 ========
 
-The picture ``irp_layout.png`` shows the routed layout of run 10 without the
+The picture ``irp_layout.png`` shows the routed layout of run 11 without the
 supply straps and fill. It is drawn by ``flow/picture_final.tcl`` (``make
 picture-final``) and reduced to 320 pixels and 32 colours. The three table
 macros stand in the north-west corner, and the nine buffer macros in one
