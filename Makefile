@@ -12,6 +12,7 @@ CONFIG      ?= signoff/irp.toml
 include flow/flow.mk
 include scripts/checks.mk
 -include model/model.mk
+include eco/eco.mk
 
 .PHONY: check function early signoff
 
@@ -19,7 +20,7 @@ include scripts/checks.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-check: function place early floorplan-check
+check: function place early floorplan-check a1-function
 
 # ----------------------------------------------------------------------------
 # Function: lock, design.json, bench, coverage and mutants on the RTL
@@ -44,9 +45,9 @@ early: place
 # The command and the project's own checks all run on the final database,
 # and every failure is printed before the target fails.
 FINAL_DB   = $(IRP_BUILD)/6_final.odb
-FINAL_SPEF = $(IRP_BUILD)/5_route.spef
+FINAL_SPEF = $(IRP_BUILD)/5_eco.spef
 OWN_CHECKS = insertion-check spares-check scan-shift vt-check util-check xcheck
-OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(FINAL_SPEF) SPARES_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) CHECK_DATABASE=$(FINAL_DB)
+OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(FINAL_SPEF) SPARES_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(IRP_BUILD)/4_cts_chains.txt CHECK_DATABASE=$(FINAL_DB)
 
 signoff: final
 	@mkdir -p build/signoff

@@ -220,7 +220,8 @@ tree: path 0 against path 1, the non-minimal candidates against each other
 the lower port number, and with equal ports to the first operand (path 0, the
 lower generator, the minimal winner). The estimates are those registered in the
 cycle before the request, so a waiting head is re-evaluated every cycle until it
-is granted.
+is granted. Revision A1 changes the final node and drops the non-minimal
+candidates of a direct neighbour (section 9.1).
 
 4.5 Output VC
 -------------
@@ -414,7 +415,8 @@ offset   name        access  reset         fields
 0x03C    TBL_DATA2   RW      0x0000_0000   staged word bits [95:64]
 0x040    TBL_DATA3   RW      0x0000_0000   staged word bits [127:96]
 0x044    TBL_CMD     RW      0x0000_0000   write [0] = 1: start a table write; read [0]: BUSY
-0x050    STATUS      RW1C    0x0000_0000   [0] DROP, [1] ECC_UNCORR, [2] HOP, [3] reserved (0),
+0x050    STATUS      RW1C    0x0000_0000   [0] DROP, [1] ECC_UNCORR, [2] HOP, [3] reserved (0)
+                                           in A0 and PARITY in A1 (section 9.2),
                                            [8] TBL_BUSY (RO), [9] READY (RO, ``lnk_rdy_o``)
 0x080    FLITS_IN    RC      0             flits stored
 0x084    FLITS_OUT   RC      0             flits sent on ``xb_*``
@@ -447,7 +449,8 @@ RC counters are 32 bits, wrap at 2^32 and are cleared by a write of any value.
 - PARITY counts each failed read of a destination entry (a retried head that
   fails twice counts 2), and each failed intermediate entry that a head takes
   at its first evaluation.
-- STATUS bits [2:0] are sticky and cleared by writing 1.
+- STATUS bits [2:0], and bit 3 in A1, are sticky and cleared by writing 1.
+  Writing 0 leaves them.
 
 8.4 Outcomes of meeting requests
 --------------------------------
@@ -470,3 +473,60 @@ poisoned tails are pending                         have left; credits follow
 
 Because an access crosses clock domains, the core cycle at which an APB read
 samples a counter lies between the access's setup phase and its completion.
+
+9 Revision A1
+=============
+
+Revision A1 is a metal-only respin of A0. It changes the choice of section
+4.4 and adds one status bit. Ports, timing and every other register are as in
+A0, and ``ID`` reads the same in both revisions.
+
+9.1 Choice
+----------
+
+In A1 a tie at the final node, between the minimal winner and the non-minimal
+winner, goes to the minimal winner whatever their ports. The two other nodes
+keep the rule of section 4.4. A head whose destination entry has HOPS = 1, a
+direct neighbour, takes no non-minimal candidate. It still takes the
+intermediate reads at its first evaluation, so a failed intermediate entry is
+counted in PARITY (section 8.3) as in A0. A waiting head follows the same
+rules at each evaluation.
+
+The outcome at the final node in each revision is listed below, for a head
+that is offered non-minimal candidates (section 4.3).
+
+=============================================  ===============  ===============
+case                                           A0               A1
+=============================================  ===============  ===============
+non-minimal weight lower                       non-minimal      non-minimal if
+                                                                HOPS = 2,
+                                                                else minimal
+equal weights, non-minimal port lower          non-minimal      minimal
+equal weights, non-minimal port not lower      minimal          minimal
+minimal weight lower                           minimal          minimal
+=============================================  ===============  ===============
+
+With ``CTRL.ADAPTIVE`` = 0, or at a network-facing port, no non-minimal
+candidate is offered and both revisions choose alike.
+
+9.2 Table parity flag
+---------------------
+
+``STATUS[3]`` is PARITY in A1. It is set in every core cycle in which PARITY
+counts (section 8.3), that is by each failed read of a destination entry, the
+first read of a retried head included, and by each failed intermediate entry
+that a head takes at its first evaluation. It stays set until a write of 1
+clears it. When that write and a new parity error fall in the same core
+cycle, the bit stays set (section 8.4), so no error is lost between a read of
+STATUS and the clear that follows.
+
+The flag is a core register like the other STATUS bits. Its value after each
+reset is given below.
+
+===========================  ==========================
+reset                        STATUS.PARITY afterwards
+===========================  ==========================
+``rst_n`` and ``presetn``    0
+``rst_n`` alone              0
+``presetn`` alone            unchanged
+===========================  ==========================
