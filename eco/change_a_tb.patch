@@ -48,7 +48,7 @@ index 4f6363b..c5f503c 100644
                                               item.ivc, r, int'(r_entry[5:0]), w_nonmin),
                                     $sformatf(" over minimal port %0d (weight %0d)", p_min, w_min)};
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 1eaedf0..2356d5d 100644
+index 2cbb7fa..55741bd 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -6,7 +6,7 @@
@@ -60,7 +60,7 @@ index 1eaedf0..2356d5d 100644
  //                "+test=latency"]
  
  // The scoreboard checks an adaptive choice as a set. It cannot see which
-@@ -179,6 +179,16 @@ module irp_tb;
+@@ -204,6 +204,16 @@ module irp_tb;
    int           dest_flip_timer = 0;
    logic [127:0] dest_flip_word  = '0;
  
@@ -77,7 +77,7 @@ index 1eaedf0..2356d5d 100644
    always @(negedge clk) begin
      int chosen;
  
-@@ -325,6 +335,19 @@ module irp_tb;
+@@ -352,6 +362,19 @@ module irp_tb;
      sb.step(p);
    end
  
@@ -97,7 +97,7 @@ index 1eaedf0..2356d5d 100644
    // ==========================================================================
    // APB master
    // ==========================================================================
-@@ -2040,7 +2063,8 @@ module irp_tb;
+@@ -2096,7 +2119,8 @@ module irp_tb;
          fail($sformatf("hop overflow expected on 4 heads, model counted %0d", sb.hop_err));
        end
  
@@ -107,7 +107,7 @@ index 1eaedf0..2356d5d 100644
        captured_flit.delete();
        captured_side.delete();
        captured_port.delete();
-@@ -2103,6 +2127,178 @@ module irp_tb;
+@@ -2159,6 +2183,178 @@ module irp_tb;
        end
      endtask
  
@@ -216,8 +216,8 @@ index 1eaedf0..2356d5d 100644
 +      table_write(1, make_entry(20, 32, 21, 33, 2, 0), make_entry(20, 32, 21, 33, 1, 0));
 +      set_ctrl(1, 1, 1);
 +      drain();
-+      est_mode = 0;
-+      est_i    = '0;
++      est_mode  = 0;
++      est_drive = '0;
 +      clear_counters();
 +
 +      // Ties at weight 12, with path 0 and then path 1 winning the minimal pair
@@ -286,17 +286,17 @@ index 1eaedf0..2356d5d 100644
      // ========================================================================
      // Allocator refusal run
      // ========================================================================
-@@ -2442,7 +2638,8 @@ module irp_tb;
+@@ -2498,7 +2694,8 @@ module irp_tb;
        drain();
        u_alloc.clear_refusals();
  
 -      // Port 9 is the one cheap port, and switch 511 leads to it
 +      // Port 9 is the one cheap port, and switch 511 leads to it. Switch 4
 +      // lies two hops away, since a direct neighbour takes no intermediate.
-       est_mode = 0;
-       est_i    = '1;
+       est_mode  = 0;
+       est_drive = '1;
        for (int cls = 0; cls < 2; cls++) begin
-@@ -2450,7 +2647,7 @@ module irp_tb;
+@@ -2506,7 +2703,7 @@ module irp_tb;
        end
        table_write(255, sb.table_current(510), make_entry(9, 10, 9, 10, 1, 0));
        table_write(0, make_entry(0, 0, 0, 0, 0, 0), sb.table_current(1));
@@ -305,7 +305,7 @@ index 1eaedf0..2356d5d 100644
        for (int g = 1; g < sb.n_int; g++) begin
          set_seed(g, 16'h0);
        end
-@@ -2736,6 +2933,10 @@ module irp_tb;
+@@ -2792,6 +2989,10 @@ module irp_tb;
        "parity":     runs.run_parity();
        "credit":     runs.run_credit();
        "nonmin":     runs.run_nonmin();

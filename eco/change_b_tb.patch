@@ -57,7 +57,7 @@ index c5f503c..7d3a373 100644
              if (took_nonmin) begin
                nonmin++;
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 2356d5d..9a43599 100644
+index 55741bd..768b976 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -6,7 +6,7 @@
@@ -69,7 +69,7 @@ index 2356d5d..9a43599 100644
  //                "+test=latency"]
  
  // The scoreboard checks an adaptive choice as a set. It cannot see which
-@@ -666,8 +666,8 @@ module irp_tb;
+@@ -693,8 +693,8 @@ module irp_tb;
          sb.fail($sformatf("STATUS reads %h, expected DROP %0d ECC_UNCORR %0d HOP %0d READY %0d",
                            value[11], sb.status_drop, sb.status_ecc, sb.status_hop, lnk_rdy_o));
        end
@@ -80,7 +80,7 @@ index 2356d5d..9a43599 100644
        end
        if (value[12] != value[11]) begin
          sb.fail($sformatf("STATUS changed at rest: %h then %h", value[11], value[12]));
-@@ -690,11 +690,13 @@ module irp_tb;
+@@ -717,11 +717,13 @@ module irp_tb;
        for (logic [11:0] addr = FLITS_IN; addr <= DISCARDS; addr += 4) begin
          write_reg(addr, 32'hffff_ffff);
        end
@@ -98,7 +98,7 @@ index 2356d5d..9a43599 100644
      endtask
  
      // ========================================================================
-@@ -1799,6 +1801,218 @@ module irp_tb;
+@@ -1855,6 +1857,218 @@ module irp_tb;
        $display("parity: %0d heads, %0d non-minimal", sb.stat_heads_checked, sb.stat_nonmin_seen);
      endtask
  
@@ -222,7 +222,7 @@ index 2356d5d..9a43599 100644
 +    task apb_reset_alone();
 +      @(negedge pclk);
 +      #1.0;
-+      presetn = 1'b0;
++      presetn_drive = 1'b0;
 +      repeat (2) begin
 +        @(negedge pclk);
 +      end
@@ -317,7 +317,7 @@ index 2356d5d..9a43599 100644
      // ========================================================================
      // Credit run
      // ========================================================================
-@@ -2931,6 +3145,11 @@ module irp_tb;
+@@ -2987,6 +3201,11 @@ module irp_tb;
        "table":      runs.run_table();
        "ecc":        runs.run_ecc();
        "parity":     runs.run_parity();

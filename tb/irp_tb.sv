@@ -159,6 +159,31 @@ module irp_tb;
   );
 
   // ==========================================================================
+  // Pin drivers
+  // ==========================================================================
+
+  // Processes and test sequences set these copies, never the pins. Verilator
+  // 5.046 does not re-evaluate a continuous assignment whose operands are
+  // written only from class methods, so a netlist gate fed by pins alone
+  // (scan_mode & ~rst_n) kept its time-0 value. The copy runs in module scope
+  // in the same time step. It stays a process with its own event control,
+  // because Verilator turns always @(x) y = x into a continuous assignment.
+  logic         rst_n_drive     = 1'b0;
+  logic         presetn_drive   = 1'b0;
+  logic         scan_mode_drive = 1'b0;
+  logic [767:0] est_drive       = '0;
+
+  initial begin
+    forever begin
+      @(rst_n_drive or presetn_drive or scan_mode_drive or est_drive);
+      rst_n     = rst_n_drive;
+      presetn   = presetn_drive;
+      scan_mode = scan_mode_drive;
+      est_i     = est_drive;
+    end
+  end
+
+  // ==========================================================================
   // Scoreboard and random numbers
   // ==========================================================================
 
@@ -193,7 +218,9 @@ module irp_tb;
       end
     end
 
-    chosen      = link.choose(rst_n && lnk_rdy_o);
+    // The pin follows rst_n_drive one delta later, and a reset written at
+    // this edge must close the link at once
+    chosen      = link.choose(rst_n_drive && lnk_rdy_o);
     drive_valid = (chosen >= 0);
     if (drive_valid) begin
       drive_vc    = chosen;
@@ -232,7 +259,7 @@ module irp_tb;
   int est_left     = 0;
 
   function automatic void set_estimate(int port, int cls, int value);
-    est_i[(2 * port + cls) * 6 +: 6] = value[5:0];
+    est_drive[(2 * port + cls) * 6 +: 6] = value[5:0];
   endfunction
 
   always @(negedge clk) begin
@@ -240,8 +267,8 @@ module irp_tb;
       if (est_left > 0) begin
         est_left--;
       end else begin
-        est_i    = link.random_estimates(est_top);
-        est_left = link.rand_range(est_hold_min, est_hold_max) - 1;
+        est_drive = link.random_estimates(est_top);
+        est_left  = link.rand_range(est_hold_min, est_hold_max) - 1;
       end
     end
   end
@@ -351,8 +378,8 @@ module irp_tb;
       @(negedge pclk);
       if (apb_pending) begin
         if (apb_release) begin
-          presetn     = 1'b1;
-          apb_release = 0;
+          presetn_drive = 1'b1;
+          apb_release   = 0;
         end
         apb_rsp_rdata   = '0;
         apb_rsp_error   = 0;
@@ -681,7 +708,7 @@ module irp_tb;
     // With keep_partner set the link partner is not reset, and the bench
     // trims its queues to the cut packets two cycles later
     task core_reset_on(bit keep_partner = 0);
-      rst_n = 1'b0;
+      rst_n_drive = 1'b0;
       sb.core_reset_fall();
       link.feed_on = 0;
       if (!keep_partner) begin
@@ -695,16 +722,16 @@ module irp_tb;
       if (sb.cyc < sb.reset_fall + 9) begin
         fail("bench error: core reset released too early");
       end
-      rst_n = 1'b1;
+      rst_n_drive = 1'b1;
       sb.core_reset_rise();
     endtask
 
     task power_on_reset();
-      rst_n   = 1'b0;
-      presetn = 1'b0;
+      rst_n_drive   = 1'b0;
+      presetn_drive = 1'b0;
       wait_cycles(24);
       @(negedge pclk);
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
       @(negedge clk);
       core_reset_off();
       wait_cycles(40);
@@ -894,7 +921,7 @@ module irp_tb;
         @(negedge clk);
         core_reset_on();
         u_alloc.block_vc = 8'hff;
-        presetn = 1'b0;
+        presetn_drive = 1'b0;
       end
       wait_cycles(12);
       tails = 0;
@@ -919,7 +946,7 @@ module irp_tb;
       // core may still be leaving reset, so an error reply is retried.
       @(negedge clk);
       if (with_apb) begin
-        presetn = 1'b1;
+        presetn_drive = 1'b1;
       end
       core_reset_off();
       closed_flits = 3;
@@ -1165,23 +1192,52 @@ module irp_tb;
       bit          error;
       bit          aborted;
       int          waits;
+      int          dest;
+      int          waited;
+      int          gap;
 
       drain();
       @(negedge clk);
-      scan_mode = 1'b1;
+      scan_mode_drive = 1'b1;
       wait_cycles(4);
       expect_reg(ID, 32'h4952_5000, 32'hffff_ff00);
       expect_reg(CTRL, 32'h3);
 
+      // A refused head comes back at a fixed distance. The pin falls in the
+      // cycle before its next presentation, so that the first edge of the
+      // reset meets a request.
+      dest = link.rand_range(4, 63);
+      u_alloc.block_vc = 8'h04;
+      link.queue_packet(2, 1, dest, 0, dest, 1);
+      wait_sent(2, 0);
+      waited = 0;
+      while (!sa_req_valid_o && waited < 40) begin
+        @(negedge clk);
+        waited++;
+      end
+      gap = 0;
+      do begin
+        @(negedge clk);
+        gap++;
+      end while (!sa_req_valid_o && gap < 40);
+      if (waited >= 40 || gap >= 40) begin
+        fail("scan mode: the refused head was not presented twice");
+      end
+
       // Core reset follows the pin. Requests stop at the first edge and the
       // sequencer still holds the rest of the core two cycles longer.
-      @(negedge clk);
+      wait_cycles(gap - 1);
       core_reset_on();
-      wait_cycles(3);
-      if (lnk_rdy_o || sa_req_valid_o || xb_valid_o) begin
-        fail($sformatf("scan mode: port still active three cycles into rst_n (rdy %0d req %0d xb %0d)",
-                       lnk_rdy_o, sa_req_valid_o, xb_valid_o));
+      @(negedge clk);
+      if (sa_req_valid_o) begin
+        fail("scan mode: request presented after the first clk edge of rst_n");
       end
+      wait_cycles(2);
+      if (lnk_rdy_o || lnk_crd_o != 0 || sa_req_valid_o || xb_valid_o) begin
+        fail($sformatf("scan mode: port still active three cycles into rst_n (rdy %0d crd %b req %0d xb %0d)",
+                       lnk_rdy_o, lnk_crd_o, sa_req_valid_o, xb_valid_o));
+      end
+      u_alloc.block_vc = 8'h00;
       wait_cycles(12);
       apb_access(0, CTRL, 32'h0, data, error, aborted, waits);
       if (!error || data != 0 || waits != 0) begin
@@ -1195,23 +1251,23 @@ module irp_tb;
 
       // APB reset follows the pin
       @(negedge pclk);
-      presetn = 1'b0;
+      presetn_drive = 1'b0;
       repeat (3) begin
         @(negedge pclk);
       end
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
       expect_reg(ID, 32'h4952_5000, 32'hffff_ff00);
       write_reg(ERRPORT, 32'h0000_0015);
       expect_reg(ERRPORT, 32'h0000_0015);
 
       // Back to functional mode through a normal reset of both domains
       @(negedge clk);
-      scan_mode = 1'b0;
+      scan_mode_drive = 1'b0;
       core_reset_on();
-      presetn = 1'b0;
+      presetn_drive = 1'b0;
       wait_cycles(24);
       @(negedge pclk);
-      presetn = 1'b1;
+      presetn_drive = 1'b1;
       @(negedge clk);
       core_reset_off();
       wait_cycles(40);
@@ -1242,7 +1298,7 @@ module irp_tb;
             @(posedge pclk);
           end
           #1.0;
-          presetn = 1'b0;
+          presetn_drive = 1'b0;
         end
       join
       if (!aborted) begin
@@ -1315,7 +1371,7 @@ module irp_tb;
       // presetn while idle, then a write in the first cycle
       @(negedge pclk);
       #1.0;
-      presetn = 1'b0;
+      presetn_drive = 1'b0;
       repeat (2) begin
         @(negedge pclk);
       end
@@ -2002,8 +2058,8 @@ module irp_tb;
       for (int g = 0; g < 3; g++) begin
         set_seed(g, 16'h0);
       end
-      est_mode = 0;
-      est_i    = '0;
+      est_mode  = 0;
+      est_drive = '0;
       for (int cls = 0; cls < 2; cls++) begin
         set_estimate(10, cls, 30);
         set_estimate(11, cls, 31);
@@ -2063,7 +2119,7 @@ module irp_tb;
       for (int word = 2; word < 16; word++) begin
         table_write(word, make_entry(12, 22, 13, 23, 1, 0), make_entry(12, 22, 13, 23, 1, 0));
       end
-      est_i = '0;
+      est_drive = '0;
       for (int cls = 0; cls < 2; cls++) begin
         set_estimate(10, cls, 5);
         set_estimate(11, cls, 6);
@@ -2404,7 +2460,7 @@ module irp_tb;
         drain();
         u_alloc.clear_refusals();
       end
-      est_i = '0;
+      est_drive = '0;
     endtask
 
     // Waits until the VCs of the mask have nothing to send, nothing stored and
@@ -2443,8 +2499,8 @@ module irp_tb;
       u_alloc.clear_refusals();
 
       // Port 9 is the one cheap port, and switch 511 leads to it
-      est_mode = 0;
-      est_i    = '1;
+      est_mode  = 0;
+      est_drive = '1;
       for (int cls = 0; cls < 2; cls++) begin
         set_estimate(9, cls, 0);
       end
@@ -2544,7 +2600,7 @@ module irp_tb;
       set_credits(16, 16, 16, 16, 16, 16, 16, 16);
       set_ctrl(1, 1, 1);
       drain();
-      est_i = '0;
+      est_drive = '0;
     endtask
 
     // ========================================================================
