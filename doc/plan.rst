@@ -19,10 +19,10 @@ from hop index and class, and requests the switch allocator. Each cycle it
 accepts one flit, sends one flit to the crossbar and makes one route decision.
 At 1.0 GHz this is 512 Gb/s, which carries a 400G port with headroom.
 
-The block is implemented flat on ASAP7, with twelve SRAM macros and about
-48,000 instances. A flat run to GDS takes under two hours on eight threads,
-one clock tree serves all twelve macros under the insertion-delay cap, and the
-metal-only respin works on one routed database.
+The block is implemented flat on ASAP7, with twelve SRAM macros and 86,991
+cells at synthesis (section 12.3). A flat run to GDS takes under two hours on
+eight threads, one clock tree serves all twelve macros under the
+insertion-delay cap, and the metal-only respin works on one routed database.
 
 Ports, sideband and head fields, the register map, reset outcomes and the
 outcome of requests that meet on one resource are specified in the Mistle-IRP
@@ -48,9 +48,11 @@ resets         ``rst_n``, ``presetn``  core and APB, active low, asserted
 parameter      ``N_INT``               random intermediates per head, 1 to 3
 =============  ======================  ============================================
 
-``N_INT`` is planned at 2, giving three table copies and twelve macros. It is
-chosen between 1 and 3 from the first full synthesis, and throughput does not
-depend on it. The figures below assume ``N_INT`` = 2.
+``N_INT`` is 2, giving three table copies and twelve macros. Throughput does
+not depend on it. At the first full synthesis each step of ``N_INT`` moved the
+cell count by about 3%, too little to bring the block near its first estimate,
+so the parameter stays at 2 and keeps both non-minimal candidates (Run 0:
+first synthesis and choice of N_INT). The figures below assume ``N_INT`` = 2.
 
 1.2 Units
 ---------
@@ -515,9 +517,11 @@ register, write pipeline, crossbar output register). Their test enable is
 ``scan_en``.
 
 Full scan uses 16 chains, 15 on ``clk`` and 1 on ``pclk``, and no chain mixes
-domains. Scan ports are declared in the RTL with ``scan_out`` driven low until
-the chains are stitched in the layout. The scan flops are swapped and stitched
-by the project's own database script, because ``scan_replace`` fails on ASAP7.
+domains. The ``clk`` flops are divided into chains of equal length, within the
+limits of section 12.8. Scan ports are declared in the RTL with ``scan_out``
+driven low until the chains are stitched in the layout. The scan flops are
+swapped and stitched by the project's own database script, because
+``scan_replace`` fails on ASAP7.
 
 9 Floorplan
 ===========
@@ -525,35 +529,42 @@ by the project's own database script, because ``scan_replace`` fails on ASAP7.
 9.1 Outline
 -----------
 
-The core is square, 153 um on a side, fixed at RTL freeze from 52%
-utilization (section 12.3). The flit path runs west to east through the south
-band and does not cross the estimate bus, which ends in the north band. Only the
-route decision, about 30 bits, goes from north to south.
+The core is square, 185.76 um on a side, in a die of 190.08 um. The outline was
+fixed at RTL freeze from 52% utilization (section 12.3). The flit path runs
+west to east through the south band and does not cross the estimate bus, which
+ends in the north band. Only the route decision, about 30 bits, goes from north
+to south.
 
-The first arrangement is sketched below (north up, not to scale).
+The arrangement is sketched below (north up, not to scale). Coordinates are in
+um from the south-west corner of the core, which lies 2.16 um inside the die
+on every side.
 
 ::
 
-           x = 0                 74                                153 um
-   y = 153  +--------------------+-----------------------------------+
-            | RT0  RT1  RT2      | estimate registers, first         |
-            | 84 um tall, flush  | selector levels                   |
-            | west and north,    | final select, weighting, compare, | -> sa_req_*
-            | mirrored, pins     | scheduler                         | <- sa_gnt_i
-            | east, 8 um channel | slot metadata and lists           |
-            | east of each       |                                   |
-   y = 69   +--------------------+-----------------------------------+
-            | receive registers, | free band, about 30 um, all       |
-            | encode             | layers kept for the crossing      |
-   lnk_* -> +--------------------------------------------------------+ -> xb_*
-            | B0 ch B1 B2 ch B3 B4 ch B5 B6 ch B7 B8 ch   crossbar   |
-            | one upright row, about 115 x 33.6 um, with   registers |
-            | write pipeline, write-through and decode in            |
-            | the five channels (ch)                                 |
-   y = 0    +--------------------------------------------------------+
-              APB slave and registers toward the south edge
-              south pins: apb_*, pclk, presetn, clk, rst_n, scan_*
-              north pins: est_i[767:0] on M5 and M7
+              x = 0               74.2                                185.76 um
+  y = 185.76  +-------------------+------------------------------------+
+              | RT0  RT1  RT2     | estimate registers, first          |
+              | 84 um tall, flush | selector levels                    |
+              | west and north,   | final select, weighting, compare,  | -> sa_req_*
+              | mirrored, pins    | scheduler                          | <- sa_gnt_i
+              | east, 8 um        | slot metadata and lists            |
+              | channel east of   |                                    |
+              | each              |                                    |
+  y = 101.5   +-------------------+------------------------------------+
+              | free band above the row, 62.5 um, all layers kept for  |
+              | the crossing                                           |
+  y = 39.0    +---------+--------------------------------+-------------+
+     lnk_* -> | receive | B0 ch B1 B2 ch B3 B4 ch B5 B6  | crossbar    | -> xb_*
+              | regs,   | ch B7 B8, one upright row of   | registers   |
+              | encode  | 115.2 x 33.6 um from x = 35.3  |             |
+              |         | to 150.5, with write pipeline, |             |
+              |         | write-through and decode in    |             |
+              |         | the four channels (ch)         |             |
+  y = 5.4     |         |                                |             |
+  y = 0       +---------+--------------------------------+-------------+
+                APB slave and registers toward the south edge
+                south pins: apb_*, pclk, presetn, clk, rst_n, scan_*
+                north pins: est_i[767:0] on M5 and M7
 
 9.2 Macros
 ----------
@@ -561,17 +572,21 @@ The first arrangement is sketched below (north up, not to scale).
 The three table macros (16.72 x 84 um) stand flush against the west and north
 edges, mirrored so their pins face east, each with an 8 um channel east of it.
 Together they take 3 x (16.72 + 8) = 74.2 um of the north edge and 84 um of
-the west edge, which leaves 69 um for the south band.
+the west edge. They are asked for 0.3 um below the north edge, because the
+macro placer puts their pins on tracks and can move them up by a fraction of a
+pitch, so the south band is 185.76 - 84.3 = 101.5 um tall.
 
-The nine buffer macros (8.36 x 33.6 um) stand upright in one row in the south
-band, B0 alone and then four back-to-back pairs, so that their pins face five
-channels of 8 to 10 um. The row is 9 x 8.36 + 5 x 8 = 115 um wide with 8 um
-channels, and 125 um with 10 um channels. Each channel must hold the pin escape
-and about five hold buffers an input, together with the write pipeline,
-write-through and decode logic of its macros. The row and the 30 um band kept
-free of macros above it take 63.6 um of the 69 um band. The free band keeps
-all routing layers for the west-to-east crossing. The slot metadata and lists
-sit in the north band, beside the scheduler that reads them.
+The nine buffer macros (8.36 x 33.6 um) stand upright in one row near the
+south edge, from 5.4 to 39.0 um. B0 comes first and then four back-to-back
+pairs, so that the pins of B0 to B7 face four channels of 10 um and those of
+B8 face the free rows east of the row. The row is 9 x 8.36 + 4 x 10 = 115.2 um
+wide. It is centred, from 35.3 to 150.5 um, which leaves bands of 35.3 um for
+the receive registers in the west and the crossbar registers in the east. Each
+channel must hold the pin escape and about five hold buffers an input,
+together with the write pipeline, write-through and decode logic of its
+macros. The 62.5 um of the band above the row hold no macro, so the
+west-to-east crossing keeps all routing layers. The slot metadata and lists sit
+in the north band, beside the scheduler that reads them.
 
 The macros block M1 to M4 and carry their supply stripes on M4. Signals cross
 them on M5 to M7, and the M5 straps reach their supply.
@@ -585,8 +600,8 @@ Mistle-IRP interface datasheet, section 2.1.
 ====  ====  ========================================  ==========================================
 edge  pins  ports                                     room
 ====  ====  ========================================  ==========================================
-W     538   ``lnk_*``                                 69 um below the table macros, 52 um needed
-                                                      at two M4 tracks (0.096 um) a pin
+W     538   ``lnk_*``                                 98.5 um below the table macros, 52 um
+                                                      needed at two M4 tracks (0.096 um) a pin
 N     768   ``est_i``                                 M5 and M7, 384 pins each, 37 and 49 um at
                                                       two tracks, allowed above the table macros
 E     546   ``xb_*``, ``sa_*``                        ``xb_*`` in the south band (51 um at two
@@ -595,9 +610,9 @@ S     119   ``apb_*``, ``pclk``, ``presetn``,         ``clk`` at the centre
             ``clk``, ``rst_n``, ``scan_*``
 ====  ====  ========================================  ==========================================
 
-The north edge east of the table channels is 153 - 74.2 = 78.8 um, against
-73.7 um for all of ``est_i`` at two M5 tracks. Splitting the bus over M5 and M7
-and allowing pins above the table macros leaves margin.
+The north edge east of the table channels is 185.76 - 74.2 = 111.6 um, against
+73.7 um for all of ``est_i`` at two M5 tracks. The bus is still split over M5
+and M7 and may also use the edge above the table macros.
 
 9.4 Layers
 ----------
@@ -610,9 +625,10 @@ and is changed where it fails.
 ===========
 
 The core clock enters at the south centre and runs on an H-tree trunk on M6 and
-M7, at double width and spacing, to 16 taps on a 38 um grid. Each tap is
-about 191 um of trunk from the pin (76.5 um to the centre, then 2 x 38.3 and 2 x
-19.1 um). Leaf buffers and clock gates are built below the taps.
+M7, at double width and spacing, to 16 taps on a 46.4 um grid, a quarter of
+the core side. Each tap is about 234 um of trunk from the pin (95.0 um to the
+centre, then 2 x 46.4 and 2 x 23.2 um). Leaf buffers and clock gates are built
+below the taps.
 
 The 21 macro clock pins (``clk`` of the three table copies, ``rclk`` and
 ``wclk`` of the nine buffer macros) join the leaf level after the tree is
@@ -628,14 +644,45 @@ In ``shift`` both clocks run at 10000 ps and each chain stays on one clock.
 11 Power grid
 =============
 
-The grid has M1 and M2 rails along the rows, M5, M6 and M7 straps, and M8 and M9
-straps for power only. Bumps lie on a 50 um pitch. For the drop analysis each
-bump is modelled as source points on the straps under its pad, not as one
-point, because a single point concentrates the current in one via stack.
+Each rail has 16 bumps, on a 4 x 4 grid of 16 um pads at a 50 um pitch. The
+VSS grid is offset from the VDD grid by 25 um in x and in y, and the two grids
+together are centred on the die. The bump map is given in the table below, as
+pad centres in um from the south-west corner of the die.
 
-The buffer row carries the densest macro load (section 12.4). If the first
-placed run reads above 2.5% on either rail, the strap density over the buffer
-row is raised before routing.
+====  ==============================  ==============================  ===========
+rail  x                               y                               pad
+====  ==============================  ==============================  ===========
+VDD   7.54, 57.54, 107.54, 157.54     7.54, 57.54, 107.54, 157.54     16 x 16 um
+VSS   32.54, 82.54, 132.54, 182.54    32.54, 82.54, 132.54, 182.54    16 x 16 um
+====  ==============================  ==============================  ===========
+
+The straps are listed in the table below.
+
+======  ==========  ==========  ====================================================
+layer   width (um)  pitch (um)  arrangement
+======  ==========  ==========  ====================================================
+M1, M2  0.018       0.54        rails along the rows
+M5      0.12        5.4         one VDD and one VSS strap in each pitch
+M6      0.288       5.4         one VDD and one VSS strap in each pitch
+M7      0.544       10.8        one VDD and one VSS strap in each pitch
+M8      2.0         3.125       VDD and VSS in turn, eight pairs to a bump pitch
+M9      2.0         6.25        groups of four straps of one rail, one group
+                                centred under each bump column of that rail
+======  ==========  ==========  ====================================================
+
+The two inner straps of each M9 group lie under the pads of its column, so
+every pad lands on straps of its own rail. Because M8 changes rail every
+3.125 um, no M7 strap carries current more than about 3 um to an M8 strap of
+its rail.
+
+Over every macro M5 and M6 run at a pitch of 1.08 um and M7 at 2.16 um, with
+the widths of the table above, because a buffer macro draws about 5.5 mW on
+281 um2 and its M4 supply pins reach only the M5 straps above it.
+
+For the drop analysis each bump is modelled as source points on the M9 straps
+under its pad, not as one point. A single point concentrates the current in
+one via stack and gave a drop of 2.7% at 1.6 W/mm2 (Mistle-IRP design review,
+DR11).
 
 12 Budgets
 ==========
@@ -718,11 +765,21 @@ flops.
 ---------------------
 
 The buffer macros take 9 x 8.36 x 33.6 = 2,528 um2 and the table copies 3 x
-16.72 x 84 = 4,213 um2, 6,741 um2 in all. With about 5,400 um2 of standard
-cells at synthesis, 12,141 um2 at 52% utilization needs 23,349 um2 of core, a
-square of 152.8 um, rounded to 153 um. Each table copy added or removed changes
-the macro area by 1,405 um2, and the outline is derived again by the same rule
-from the synthesis at RTL freeze.
+16.72 x 84 = 4,213 um2, 6,741.5 um2 in all.
+
+Synthesis at RTL freeze (commit ``11798ac``) gives 86,991 cells, with
+11,212.2 um2 of cell outlines. Without buffers and tie cells they are 81,578
+logic cells, 14,856 of them registers. This count is the planned size of the
+block, against a first estimate of about 48,000 instances. Most of the excess
+is the slot metadata of the list manager, which synthesis keeps in flops, as
+found in run 0 (sizing). The clock tree, repair and the spare cells bring the
+layout to about 113,000 instances (run 11).
+
+At 52% utilization the cells and macros need (11,212.2 + 6,741.5) / 0.52 =
+34,526 um2 of core, a square of 185.81 um. Rounded to the nearest whole row of
+1.08 um this is 172 rows, so the core is 185.76 um square at 52.0%
+utilization. A margin of 2.16 um on each side gives a die of 190.08 um square.
+The outline was frozen at these sizes.
 
 12.4 Static IR drop
 -------------------
@@ -733,12 +790,14 @@ points. For the analysis each 256x128 macro takes 3 mW and each 128x64 macro
 1.5 mW, 22.5 mW in all, and the standard cells take the power of the workload
 run.
 
-The buffer macros draw 13.5 mW, about 19 mA, which spread over the 115 x 69 um
-south band gives 1.7 W/mm2. The design review found a drop of 2.7% at 1.6 W/mm2
-with one source point per bump (Mistle-IRP design review, DR11). The bumps are
-therefore modelled as points on the straps under each pad, and the strap
-density over the row is raised if the first placed run reads above 2.5% (17.5
-mV). This leaves 3.5 mV for the routed database and the respin.
+The workload draws 123 mW (run 10), which is 176 mA on each rail. With 16 bumps
+a rail, each bump carries about 11 mA. The buffer macros are the densest load.
+The power analysis of the workload gives each about 5.5 mW on its 281 um2,
+more than the 1.5 mW above. That is 19.6 W/mm2 against 3.6 W/mm2 for the core
+as a whole, and the straps over the macros are five times as dense as over the
+logic (section 11).
+
+The placed and routed drop figures are given in the run records.
 
 12.5 Clock insertion delay
 --------------------------
@@ -750,15 +809,17 @@ and allocator blocks that share these paths. The target is 300 ps, which leaves
 12.6 Vt mix
 -----------
 
-SLVT cells are at most 35% of the cells, about 16,800 of 48,000. Flops and
-clock buffers are LVT, and SLVT is used only where a path needs it. LVT is
-unrestricted. The respin changes no Vt.
+SLVT cells are at most 35% of the cells, about 39,700 at the 113,000
+instances of the final layout. Flops and clock buffers are LVT, and SLVT is
+used only where a path needs it. LVT is unrestricted. The respin changes no
+Vt.
 
 12.7 Spare cells
 ----------------
 
-Spare cells are at least 2% of instances, 960 at 48,000. Each group holds the
-same mix of 40 cells listed below, with all inputs tied.
+Spare cells are at least 2% of instances, about 2,270 at the 113,000 instances
+of the final layout. Each group holds the same mix of 40 cells listed below,
+with all inputs tied.
 
 ======================================  =====
 cell                                    count
@@ -769,24 +830,34 @@ flop on a ``clk`` leaf, on a chain      3
 flop on a ``pclk`` leaf, on a chain     2
 ======================================  =====
 
-At least 25 groups (1,000 cells) are placed. With groups on a grid of at most
-35 um, no point is more than 35 / 2^0.5 = 24.7 um from a group, which
-meets the requirement that every row point lies within 25 um of a group. On
-the 153 um core a 5 x 5 grid at 30.6 um pitch gives 21.6 um. A grid point that
-falls on a macro moves its group to the nearest free rows, and the 25 um reach
-is then checked on the row points themselves, measured to the nearest cell of a
-complete group. If the final instance count passes 50,000, one group is added
-for each further 2,000 instances.
+At least 25 groups are placed. The groups are added after placement, before
+the clock tree and hold repair, which add about 12,500 instances, so the flow
+sizes them at 2.5% of the instances present at that point. This gives 64
+groups, 2,560 cells, which is 2.26% of the 113,351 instances of run 11.
+
+With groups on a grid of at most 35 um, no point is more than 35 / 2^0.5 =
+24.7 um from a group, which meets the requirement that every row point lies
+within 25 um of a group. On the 185.76 um core a 6 x 6 grid at 30.96 um would
+do. The flow widens the grid until it holds the group count, so the 64 groups
+stand on an 8 x 8 grid at 23.22 um pitch, and no point is more than 16.4 um
+from a grid point. A grid point that falls on a macro moves its group to the
+nearest free rows, and the 25 um reach is then checked on the row points
+themselves, measured to the nearest cell of a complete group.
 
 12.8 Scan
 ---------
 
-The core units of section 1.2 hold 8,886 ``clk`` flops, about 9,100 with the
-table unit and the synchronizers, and the APB slave holds about 120 ``pclk``
-flops. With the 75
-spare ``clk`` flops, 15 chains on ``clk`` carry about 612 flops each, under the
-limit of 650, and the ``clk`` chains hold at most 15 x 649 = 9,735 flops. The
-``pclk`` chain carries about 170 flops with its 50 spares.
+At RTL freeze the netlist holds 14,856 registers, 14,769 on ``clk`` and 87 on
+``pclk``. The 64 spare groups add 192 ``clk`` and 128 ``pclk`` flops. The 15
+``clk`` chains therefore carry 14,961 flops, 997 or 998 each, and the ``pclk``
+chain carries 215 (run 11).
+
+A ``clk`` chain holds at most 1,000 flops, and the ``pclk`` chain at most 250.
+The pin plan gives 15 scan ports to ``clk``, and the longest chain sets the
+load time of a pattern, 1,000 shifts or 10 us at the shift clock. The ``clk``
+chains thus hold at most 15,000 flops, 39 more than they carry. The ``pclk``
+chain shifts beside them and leaves room for the ``pclk`` spare flops of up to
+81 groups next to the 87 functional flops.
 
 13 Provisions for the respin
 ============================

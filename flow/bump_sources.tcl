@@ -3,18 +3,16 @@
 # Supply source points under the bump pads
 # ============================================================================
 
-# Each rail has bumps on a 50 um grid, and the VSS grid is offset from the
-# VDD grid by half a pitch in both directions. The two grids are centred on
-# the die. A pad feeds every M9 strap of its rail that it overlaps, at points
-# 4 um apart along the strap. The lines printed go under [power] in
+# A pad feeds every M9 strap of its rail that it overlaps, at points 4 um
+# apart along the strap. The lines written go under [power] in
 # signoff/irp.toml.
+
+source flow/bumps.tcl
 
 set database [expr {[info exists ::env(BUMP_DB)] ? $::env(BUMP_DB) : "$::env(IRP_BUILD)/2_floorplan.odb"}]
 read_db $database
 set block [ord::get_db_block]
 
-set pitch      50.0
-set pad        16.0
 set step       4.0
 set die        [$block getDieArea]
 set die_width  [ord::dbu_to_microns [$die dx]]
@@ -44,28 +42,19 @@ proc m9_straps {block net_name} {
 # Bumps and source points
 # ----------------------------------------------------------------------------
 
-proc grid_positions {length pitch offset} {
-    set first [expr {fmod($length / 2.0 + $offset, $pitch)}]
-    set positions {}
-    for {set position $first} {$position < $length} {set position [expr {$position + $pitch}]} {
-        lappend positions $position
-    }
-    return $positions
-}
-
 set lines {}
 set unfed {}
-foreach {net_name offset} [list VDD 0.0 VSS [expr {$pitch / 2}]] {
+foreach {net_name offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
     set straps [m9_straps $block $net_name]
     set points {}
     set bumps 0
-    foreach bump_x [grid_positions $die_width $pitch $offset] {
-        foreach bump_y [grid_positions $die_height $pitch $offset] {
+    foreach bump_x [bump_positions $die_width $offset] {
+        foreach bump_y [bump_positions $die_height $offset] {
             incr bumps
-            set pad_left   [expr {$bump_x - $pad / 2}]
-            set pad_right  [expr {$bump_x + $pad / 2}]
-            set pad_bottom [expr {$bump_y - $pad / 2}]
-            set pad_top    [expr {$bump_y + $pad / 2}]
+            set pad_left   [expr {$bump_x - $bump_pad / 2}]
+            set pad_right  [expr {$bump_x + $bump_pad / 2}]
+            set pad_bottom [expr {$bump_y - $bump_pad / 2}]
+            set pad_top    [expr {$bump_y + $bump_pad / 2}]
             set fed 0
             foreach strap $straps {
                 lassign $strap x0 y0 x1 y1
@@ -94,7 +83,16 @@ foreach {net_name offset} [list VDD 0.0 VSS [expr {$pitch / 2}]] {
     lappend lines "sources.$net_name = \[\n    [join $points ",\n    "],\n\]"
 }
 
+# Written to a file, because long console output came back garbled
+file mkdir $::env(IRP_BUILD)/reports
+set output $::env(IRP_BUILD)/reports/bump_sources.toml
+set file [open $output w]
 foreach line $unfed {
-    puts "# $line"
+    puts $file "# $line"
 }
-puts [join $lines \n]
+puts $file [join $lines \n]
+close $file
+puts "Source points written to $output"
+foreach line $unfed {
+    puts "WARNING $line"
+}

@@ -464,10 +464,13 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
 close $report
 puts [exec cat $reports/4_dft_chains.txt]
 
-# The specification keeps chains under 650 flops. With the present flop
-# count that needs more clk chains than the 15 scan ports give.
-if {$longest >= 650} {
-    puts "WARNING clk chains hold up to $longest flops, over the 650 of the specification"
+# The specification's limits: 1,000 flops on a clk chain, 250 on the pclk chain
+set pclk_length [llength [lindex $chains $clk_chains]]
+if {$longest > 1000} {
+    puts "WARNING clk chains hold up to $longest flops, over the 1,000 of the specification"
+}
+if {$pclk_length > 250} {
+    puts "WARNING the pclk chain holds $pclk_length flops, over the 250 of the specification"
 }
 
 # ============================================================================

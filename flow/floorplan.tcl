@@ -36,16 +36,16 @@ foreach inst [$block getInsts] {
     }
 }
 
-# The side is rounded up to 1.08 um, a whole number of rows and of sites.
+# The outline was fixed at RTL freeze. The 52% side of 185.81 um rounds to
+# 172 rows of 1.08 um, a whole number of rows and of sites.
 set utilization 0.52
 set site_width  0.054
 set margin      2.160
-set side [expr {sqrt(($cell_area + $macro_area) / $utilization)}]
-set side [expr {ceil($side / 1.08) * 1.08}]
-set die  [expr {$side + 2 * $margin}]
+set side        185.76
+set die         [expr {$side + 2 * $margin}]
 
-puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f um square" \
-    $cell_area $macro_area $side]
+puts [format "Outline: cells %.1f um2, macros %.1f um2, core %.2f um square, %.1f%% utilization" \
+    $cell_area $macro_area $side [expr {100.0 * ($cell_area + $macro_area) / ($side * $side)}]]
 
 # Kept in the database for the floorplan check
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
@@ -210,8 +210,29 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 1.000
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 2.000
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 0.4   -pitch 21.6 -offset 2.000
+
+# M8 alternates the rails every 3.125 um, eight pairs to a bump pitch, so
+# no M7 strap carries current further than 3 um.
+source flow/bumps.tcl
+set top_width   2.0
+set top_pitch   [expr {$bump_pitch / 8}]
+set top_spacing [expr {$top_pitch / 2 - $top_width}]
+set m8_offset   [expr {fmod([lindex [bump_positions $die 0.0] 0] - $core_bottom + $top_pitch, $top_pitch)}]
+add_pdn_stripe -grid core -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch \
+    -offset $m8_offset -nets {VDD VSS}
+
+# M9 runs in groups of four straps of one rail under each column of bumps
+# of that rail, so every pad lands on two straps of its own rail. Straps of
+# one net closer than 6.25 um were dropped by the grid generator. Offsets
+# give strap centres from the core edge.
+foreach {net_name grid_offset} [list VDD 0.0 VSS [expr {$bump_pitch / 2}]] {
+    set column [lindex [bump_positions $die $grid_offset] 0]
+    foreach strap {-1.5 -0.5 0.5 1.5} {
+        set centre [expr {$column + $strap * $top_pitch - $core_left}]
+        add_pdn_stripe -grid core -layer M9 -width $top_width -pitch $bump_pitch \
+            -offset [expr {fmod($centre + $bump_pitch, $bump_pitch)}] -nets $net_name
+    }
+}
 
 # The default via arrays between M6 and M9 break the cut spacing rules, so
 # the cut pitch is set on those connections.
@@ -222,10 +243,19 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
-# Macro supply pins are M4 rails, reached from the M5 straps above them.
+# Macro supply pins are M4 rails, reached only from the M5 straps above
+# them. A buffer macro draws about 5.5 mW on 281 um2, six times the density
+# of the logic, so M5 and M6 run at 1.08 um and M7 at 2.16 um over the
+# macros to carry it up to M8.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo {0 0 0 0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12  -spacing 0.42  -pitch 1.08
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -spacing 0.252 -pitch 1.08
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -spacing 0.536 -pitch 2.16
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
 
 pdngen
 

@@ -109,3 +109,35 @@ util-check-bad:
 	    || { cat $(CHECKS_BUILD)/logs/check_util_bad.log; echo "FAIL  check_utilization failed for another reason"; exit 1; }
 	@grep "^FAIL" $(CHECKS_BUILD)/logs/check_util_bad.log
 	@echo "check_utilization failed on the widened core as it must"
+
+# ----------------------------------------------------------------------------
+# Static drop on the placed database
+# ----------------------------------------------------------------------------
+
+.PHONY: drop-check drop-check-bad
+
+DROP_POWER ?= build/signoff/irp/power/instances.tsv
+DROP_DB    ?= $(IRP_BUILD)/3_place.odb
+
+# The instance power is the sign-off power report of an earlier whole run
+drop-check: place
+	@mkdir -p $(IRP_BUILD)/drop
+	@status=0; for net in VDD VSS; do \
+	    DROP_DB=$(DROP_DB) DROP_NET=$$net DROP_POWER=$(DROP_POWER) DROP_SOURCES=signoff/irp.toml DROP_OUT=$(IRP_BUILD)/drop \
+	        timeout 1800 $(OPENROAD) -no_init -exit scripts/grid_drop.tcl > $(IRP_BUILD)/drop/$$net.log 2>&1 || status=1; \
+	    grep -h "^PASS\|^FAIL\|^Error" $(IRP_BUILD)/drop/$$net.log || { echo "FAIL  drop $$net: no result"; status=1; }; \
+	done; exit $$status
+
+# With one bump a rail, the check must fail on both rails
+drop-check-bad: place
+	@mkdir -p $(IRP_BUILD)/drop_bad
+	@for net in VDD VSS; do \
+	    if DROP_DB=$(DROP_DB) DROP_NET=$$net DROP_POWER=$(DROP_POWER) DROP_SOURCES=tests/cases/one_bump_sources.toml DROP_OUT=$(IRP_BUILD)/drop_bad \
+	        timeout 1800 $(OPENROAD) -no_init -exit scripts/grid_drop.tcl > $(IRP_BUILD)/drop_bad/$$net.log 2>&1; then \
+	        echo "grid_drop.tcl passed $$net fed from one bump"; exit 1; \
+	    fi; \
+	    grep -q "^FAIL  drop $$net" $(IRP_BUILD)/drop_bad/$$net.log \
+	        || { echo "grid_drop.tcl failed for another reason"; tail -5 $(IRP_BUILD)/drop_bad/$$net.log; exit 1; }; \
+	    grep "^FAIL" $(IRP_BUILD)/drop_bad/$$net.log; \
+	done
+	@echo "grid_drop.tcl failed on one bump a rail as it must"

@@ -150,127 +150,320 @@ model = ["tb/model/irp_fault_pkg.sv", "tb/model/fakeram_256x128.sv"]
 # Power and drop
 # ----------------------------------------------------------------------------
 
-# The sustained workload run of the bench gives the activity. Each bump is fed
-# as points on the M9 straps of its rail under its 16 um pad, on a 50 um grid
-# per rail. The points are written by flow/bump_sources.tcl from the floorplan
-# (die 190.08 um square) and must be written again when the die changes.
-# Three VDD pads cover no VDD strap at the 21.6 um strap pitch, so they feed
-# nothing.
+# The sustained workload run of the bench gives the activity. Each rail has
+# 16 bumps on a 50 um grid, and each bump is fed as points on the M9 straps
+# of its rail under its 16 um pad. The points are written by
+# flow/bump_sources.tcl from the floorplan (die 190.08 um square) and must
+# be written again when the die or the straps change.
 [power]
 workload = "test=workload"
-# VDD: 9 bumps, 30 points
+# VDD: 16 bumps, 152 points
 sources.VDD = [
-    ["M9", 49.360, 37.040],
-    ["M9", 49.360, 41.040],
-    ["M9", 49.360, 45.040],
-    ["M9", 49.360, 49.040],
-    ["M9", 49.360, 53.040],
-    ["M9", 49.360, 87.040],
-    ["M9", 49.360, 91.040],
-    ["M9", 49.360, 95.040],
-    ["M9", 49.360, 99.040],
-    ["M9", 49.360, 103.040],
-    ["M9", 49.360, 137.040],
-    ["M9", 49.360, 141.040],
-    ["M9", 49.360, 145.040],
-    ["M9", 49.360, 149.040],
-    ["M9", 49.360, 153.040],
-    ["M9", 92.560, 37.040],
-    ["M9", 92.560, 41.040],
-    ["M9", 92.560, 45.040],
-    ["M9", 92.560, 49.040],
-    ["M9", 92.560, 53.040],
-    ["M9", 92.560, 87.040],
-    ["M9", 92.560, 91.040],
-    ["M9", 92.560, 95.040],
-    ["M9", 92.560, 99.040],
-    ["M9", 92.560, 103.040],
-    ["M9", 92.560, 137.040],
-    ["M9", 92.560, 141.040],
-    ["M9", 92.560, 145.040],
-    ["M9", 92.560, 149.040],
-    ["M9", 92.560, 153.040],
+    ["M9", 10.665, 2.151],
+    ["M9", 10.665, 6.151],
+    ["M9", 10.665, 10.151],
+    ["M9", 10.665, 14.151],
+    ["M9", 4.415, 2.151],
+    ["M9", 4.415, 6.151],
+    ["M9", 4.415, 10.151],
+    ["M9", 4.415, 14.151],
+    ["M9", 10.665, 49.540],
+    ["M9", 10.665, 53.540],
+    ["M9", 10.665, 57.540],
+    ["M9", 10.665, 61.540],
+    ["M9", 10.665, 65.540],
+    ["M9", 4.415, 49.540],
+    ["M9", 4.415, 53.540],
+    ["M9", 4.415, 57.540],
+    ["M9", 4.415, 61.540],
+    ["M9", 4.415, 65.540],
+    ["M9", 10.665, 99.540],
+    ["M9", 10.665, 103.540],
+    ["M9", 10.665, 107.540],
+    ["M9", 10.665, 111.540],
+    ["M9", 10.665, 115.540],
+    ["M9", 4.415, 99.540],
+    ["M9", 4.415, 103.540],
+    ["M9", 4.415, 107.540],
+    ["M9", 4.415, 111.540],
+    ["M9", 4.415, 115.540],
+    ["M9", 10.665, 149.540],
+    ["M9", 10.665, 153.540],
+    ["M9", 10.665, 157.540],
+    ["M9", 10.665, 161.540],
+    ["M9", 10.665, 165.540],
+    ["M9", 4.415, 149.540],
+    ["M9", 4.415, 153.540],
+    ["M9", 4.415, 157.540],
+    ["M9", 4.415, 161.540],
+    ["M9", 4.415, 165.540],
+    ["M9", 60.665, 2.151],
+    ["M9", 60.665, 6.151],
+    ["M9", 60.665, 10.151],
+    ["M9", 60.665, 14.151],
+    ["M9", 54.415, 2.151],
+    ["M9", 54.415, 6.151],
+    ["M9", 54.415, 10.151],
+    ["M9", 54.415, 14.151],
+    ["M9", 60.665, 49.540],
+    ["M9", 60.665, 53.540],
+    ["M9", 60.665, 57.540],
+    ["M9", 60.665, 61.540],
+    ["M9", 60.665, 65.540],
+    ["M9", 54.415, 49.540],
+    ["M9", 54.415, 53.540],
+    ["M9", 54.415, 57.540],
+    ["M9", 54.415, 61.540],
+    ["M9", 54.415, 65.540],
+    ["M9", 60.665, 99.540],
+    ["M9", 60.665, 103.540],
+    ["M9", 60.665, 107.540],
+    ["M9", 60.665, 111.540],
+    ["M9", 60.665, 115.540],
+    ["M9", 54.415, 99.540],
+    ["M9", 54.415, 103.540],
+    ["M9", 54.415, 107.540],
+    ["M9", 54.415, 111.540],
+    ["M9", 54.415, 115.540],
+    ["M9", 60.665, 149.540],
+    ["M9", 60.665, 153.540],
+    ["M9", 60.665, 157.540],
+    ["M9", 60.665, 161.540],
+    ["M9", 60.665, 165.540],
+    ["M9", 54.415, 149.540],
+    ["M9", 54.415, 153.540],
+    ["M9", 54.415, 157.540],
+    ["M9", 54.415, 161.540],
+    ["M9", 54.415, 165.540],
+    ["M9", 110.665, 2.151],
+    ["M9", 110.665, 6.151],
+    ["M9", 110.665, 10.151],
+    ["M9", 110.665, 14.151],
+    ["M9", 104.415, 2.151],
+    ["M9", 104.415, 6.151],
+    ["M9", 104.415, 10.151],
+    ["M9", 104.415, 14.151],
+    ["M9", 110.665, 49.540],
+    ["M9", 110.665, 53.540],
+    ["M9", 110.665, 57.540],
+    ["M9", 110.665, 61.540],
+    ["M9", 110.665, 65.540],
+    ["M9", 104.415, 49.540],
+    ["M9", 104.415, 53.540],
+    ["M9", 104.415, 57.540],
+    ["M9", 104.415, 61.540],
+    ["M9", 104.415, 65.540],
+    ["M9", 110.665, 99.540],
+    ["M9", 110.665, 103.540],
+    ["M9", 110.665, 107.540],
+    ["M9", 110.665, 111.540],
+    ["M9", 110.665, 115.540],
+    ["M9", 104.415, 99.540],
+    ["M9", 104.415, 103.540],
+    ["M9", 104.415, 107.540],
+    ["M9", 104.415, 111.540],
+    ["M9", 104.415, 115.540],
+    ["M9", 110.665, 149.540],
+    ["M9", 110.665, 153.540],
+    ["M9", 110.665, 157.540],
+    ["M9", 110.665, 161.540],
+    ["M9", 110.665, 165.540],
+    ["M9", 104.415, 149.540],
+    ["M9", 104.415, 153.540],
+    ["M9", 104.415, 157.540],
+    ["M9", 104.415, 161.540],
+    ["M9", 104.415, 165.540],
+    ["M9", 160.665, 2.151],
+    ["M9", 160.665, 6.151],
+    ["M9", 160.665, 10.151],
+    ["M9", 160.665, 14.151],
+    ["M9", 154.415, 2.151],
+    ["M9", 154.415, 6.151],
+    ["M9", 154.415, 10.151],
+    ["M9", 154.415, 14.151],
+    ["M9", 160.665, 49.540],
+    ["M9", 160.665, 53.540],
+    ["M9", 160.665, 57.540],
+    ["M9", 160.665, 61.540],
+    ["M9", 160.665, 65.540],
+    ["M9", 154.415, 49.540],
+    ["M9", 154.415, 53.540],
+    ["M9", 154.415, 57.540],
+    ["M9", 154.415, 61.540],
+    ["M9", 154.415, 65.540],
+    ["M9", 160.665, 99.540],
+    ["M9", 160.665, 103.540],
+    ["M9", 160.665, 107.540],
+    ["M9", 160.665, 111.540],
+    ["M9", 160.665, 115.540],
+    ["M9", 154.415, 99.540],
+    ["M9", 154.415, 103.540],
+    ["M9", 154.415, 107.540],
+    ["M9", 154.415, 111.540],
+    ["M9", 154.415, 115.540],
+    ["M9", 160.665, 149.540],
+    ["M9", 160.665, 153.540],
+    ["M9", 160.665, 157.540],
+    ["M9", 160.665, 161.540],
+    ["M9", 160.665, 165.540],
+    ["M9", 154.415, 149.540],
+    ["M9", 154.415, 153.540],
+    ["M9", 154.415, 157.540],
+    ["M9", 154.415, 161.540],
+    ["M9", 154.415, 165.540],
 ]
-# VSS: 16 bumps, 80 points
+# VSS: 16 bumps, 152 points
 sources.VSS = [
-    ["M9", 25.760, 12.040],
-    ["M9", 25.760, 16.040],
-    ["M9", 25.760, 20.040],
-    ["M9", 25.760, 24.040],
-    ["M9", 25.760, 28.040],
-    ["M9", 25.760, 62.040],
-    ["M9", 25.760, 66.040],
-    ["M9", 25.760, 70.040],
-    ["M9", 25.760, 74.040],
-    ["M9", 25.760, 78.040],
-    ["M9", 25.760, 112.040],
-    ["M9", 25.760, 116.040],
-    ["M9", 25.760, 120.040],
-    ["M9", 25.760, 124.040],
-    ["M9", 25.760, 128.040],
-    ["M9", 25.760, 162.040],
-    ["M9", 25.760, 166.040],
-    ["M9", 25.760, 170.040],
-    ["M9", 25.760, 174.040],
-    ["M9", 25.760, 178.040],
-    ["M9", 68.960, 12.040],
-    ["M9", 68.960, 16.040],
-    ["M9", 68.960, 20.040],
-    ["M9", 68.960, 24.040],
-    ["M9", 68.960, 28.040],
-    ["M9", 68.960, 62.040],
-    ["M9", 68.960, 66.040],
-    ["M9", 68.960, 70.040],
-    ["M9", 68.960, 74.040],
-    ["M9", 68.960, 78.040],
-    ["M9", 68.960, 112.040],
-    ["M9", 68.960, 116.040],
-    ["M9", 68.960, 120.040],
-    ["M9", 68.960, 124.040],
-    ["M9", 68.960, 128.040],
-    ["M9", 68.960, 162.040],
-    ["M9", 68.960, 166.040],
-    ["M9", 68.960, 170.040],
-    ["M9", 68.960, 174.040],
-    ["M9", 68.960, 178.040],
-    ["M9", 112.500, 12.040],
-    ["M9", 112.500, 16.040],
-    ["M9", 112.500, 20.040],
-    ["M9", 112.500, 24.040],
-    ["M9", 112.500, 28.040],
-    ["M9", 112.500, 62.040],
-    ["M9", 112.500, 66.040],
-    ["M9", 112.500, 70.040],
-    ["M9", 112.500, 74.040],
-    ["M9", 112.500, 78.040],
-    ["M9", 112.500, 112.040],
-    ["M9", 112.500, 116.040],
-    ["M9", 112.500, 120.040],
-    ["M9", 112.500, 124.040],
-    ["M9", 112.500, 128.040],
-    ["M9", 112.500, 162.040],
-    ["M9", 112.500, 166.040],
-    ["M9", 112.500, 170.040],
-    ["M9", 112.500, 174.040],
-    ["M9", 112.500, 178.040],
-    ["M9", 176.960, 12.040],
-    ["M9", 176.960, 16.040],
-    ["M9", 176.960, 20.040],
-    ["M9", 176.960, 24.040],
-    ["M9", 176.960, 28.040],
-    ["M9", 176.960, 62.040],
-    ["M9", 176.960, 66.040],
-    ["M9", 176.960, 70.040],
-    ["M9", 176.960, 74.040],
-    ["M9", 176.960, 78.040],
-    ["M9", 176.960, 112.040],
-    ["M9", 176.960, 116.040],
-    ["M9", 176.960, 120.040],
-    ["M9", 176.960, 124.040],
-    ["M9", 176.960, 128.040],
-    ["M9", 176.960, 162.040],
-    ["M9", 176.960, 166.040],
-    ["M9", 176.960, 170.040],
-    ["M9", 176.960, 174.040],
-    ["M9", 176.960, 178.040],
+    ["M9", 35.665, 24.540],
+    ["M9", 35.665, 28.540],
+    ["M9", 35.665, 32.540],
+    ["M9", 35.665, 36.540],
+    ["M9", 35.665, 40.540],
+    ["M9", 29.415, 24.540],
+    ["M9", 29.415, 28.540],
+    ["M9", 29.415, 32.540],
+    ["M9", 29.415, 36.540],
+    ["M9", 29.415, 40.540],
+    ["M9", 35.665, 74.540],
+    ["M9", 35.665, 78.540],
+    ["M9", 35.665, 82.540],
+    ["M9", 35.665, 86.540],
+    ["M9", 35.665, 90.540],
+    ["M9", 29.415, 74.540],
+    ["M9", 29.415, 78.540],
+    ["M9", 29.415, 82.540],
+    ["M9", 29.415, 86.540],
+    ["M9", 29.415, 90.540],
+    ["M9", 35.665, 124.540],
+    ["M9", 35.665, 128.540],
+    ["M9", 35.665, 132.540],
+    ["M9", 35.665, 136.540],
+    ["M9", 35.665, 140.540],
+    ["M9", 29.415, 124.540],
+    ["M9", 29.415, 128.540],
+    ["M9", 29.415, 132.540],
+    ["M9", 29.415, 136.540],
+    ["M9", 29.415, 140.540],
+    ["M9", 35.665, 174.540],
+    ["M9", 35.665, 178.540],
+    ["M9", 35.665, 182.540],
+    ["M9", 35.665, 186.540],
+    ["M9", 29.415, 174.540],
+    ["M9", 29.415, 178.540],
+    ["M9", 29.415, 182.540],
+    ["M9", 29.415, 186.540],
+    ["M9", 85.665, 24.540],
+    ["M9", 85.665, 28.540],
+    ["M9", 85.665, 32.540],
+    ["M9", 85.665, 36.540],
+    ["M9", 85.665, 40.540],
+    ["M9", 79.415, 24.540],
+    ["M9", 79.415, 28.540],
+    ["M9", 79.415, 32.540],
+    ["M9", 79.415, 36.540],
+    ["M9", 79.415, 40.540],
+    ["M9", 85.665, 74.540],
+    ["M9", 85.665, 78.540],
+    ["M9", 85.665, 82.540],
+    ["M9", 85.665, 86.540],
+    ["M9", 85.665, 90.540],
+    ["M9", 79.415, 74.540],
+    ["M9", 79.415, 78.540],
+    ["M9", 79.415, 82.540],
+    ["M9", 79.415, 86.540],
+    ["M9", 79.415, 90.540],
+    ["M9", 85.665, 124.540],
+    ["M9", 85.665, 128.540],
+    ["M9", 85.665, 132.540],
+    ["M9", 85.665, 136.540],
+    ["M9", 85.665, 140.540],
+    ["M9", 79.415, 124.540],
+    ["M9", 79.415, 128.540],
+    ["M9", 79.415, 132.540],
+    ["M9", 79.415, 136.540],
+    ["M9", 79.415, 140.540],
+    ["M9", 85.665, 174.540],
+    ["M9", 85.665, 178.540],
+    ["M9", 85.665, 182.540],
+    ["M9", 85.665, 186.540],
+    ["M9", 79.415, 174.540],
+    ["M9", 79.415, 178.540],
+    ["M9", 79.415, 182.540],
+    ["M9", 79.415, 186.540],
+    ["M9", 135.665, 24.540],
+    ["M9", 135.665, 28.540],
+    ["M9", 135.665, 32.540],
+    ["M9", 135.665, 36.540],
+    ["M9", 135.665, 40.540],
+    ["M9", 129.415, 24.540],
+    ["M9", 129.415, 28.540],
+    ["M9", 129.415, 32.540],
+    ["M9", 129.415, 36.540],
+    ["M9", 129.415, 40.540],
+    ["M9", 135.665, 74.540],
+    ["M9", 135.665, 78.540],
+    ["M9", 135.665, 82.540],
+    ["M9", 135.665, 86.540],
+    ["M9", 135.665, 90.540],
+    ["M9", 129.415, 74.540],
+    ["M9", 129.415, 78.540],
+    ["M9", 129.415, 82.540],
+    ["M9", 129.415, 86.540],
+    ["M9", 129.415, 90.540],
+    ["M9", 135.665, 124.540],
+    ["M9", 135.665, 128.540],
+    ["M9", 135.665, 132.540],
+    ["M9", 135.665, 136.540],
+    ["M9", 135.665, 140.540],
+    ["M9", 129.415, 124.540],
+    ["M9", 129.415, 128.540],
+    ["M9", 129.415, 132.540],
+    ["M9", 129.415, 136.540],
+    ["M9", 129.415, 140.540],
+    ["M9", 135.665, 174.540],
+    ["M9", 135.665, 178.540],
+    ["M9", 135.665, 182.540],
+    ["M9", 135.665, 186.540],
+    ["M9", 129.415, 174.540],
+    ["M9", 129.415, 178.540],
+    ["M9", 129.415, 182.540],
+    ["M9", 129.415, 186.540],
+    ["M9", 185.665, 24.540],
+    ["M9", 185.665, 28.540],
+    ["M9", 185.665, 32.540],
+    ["M9", 185.665, 36.540],
+    ["M9", 185.665, 40.540],
+    ["M9", 179.415, 24.540],
+    ["M9", 179.415, 28.540],
+    ["M9", 179.415, 32.540],
+    ["M9", 179.415, 36.540],
+    ["M9", 179.415, 40.540],
+    ["M9", 185.665, 74.540],
+    ["M9", 185.665, 78.540],
+    ["M9", 185.665, 82.540],
+    ["M9", 185.665, 86.540],
+    ["M9", 185.665, 90.540],
+    ["M9", 179.415, 74.540],
+    ["M9", 179.415, 78.540],
+    ["M9", 179.415, 82.540],
+    ["M9", 179.415, 86.540],
+    ["M9", 179.415, 90.540],
+    ["M9", 185.665, 124.540],
+    ["M9", 185.665, 128.540],
+    ["M9", 185.665, 132.540],
+    ["M9", 185.665, 136.540],
+    ["M9", 185.665, 140.540],
+    ["M9", 179.415, 124.540],
+    ["M9", 179.415, 128.540],
+    ["M9", 179.415, 132.540],
+    ["M9", 179.415, 136.540],
+    ["M9", 179.415, 140.540],
+    ["M9", 185.665, 174.540],
+    ["M9", 185.665, 178.540],
+    ["M9", 185.665, 182.540],
+    ["M9", 185.665, 186.540],
+    ["M9", 179.415, 174.540],
+    ["M9", 179.415, 178.540],
+    ["M9", 179.415, 182.540],
+    ["M9", 179.415, 186.540],
 ]
