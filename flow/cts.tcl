@@ -245,8 +245,14 @@ foreach layer_name {M6 M7} {
     lappend spacings $layer_name [expr {2 * [microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
+
+# The port net stays at the default rule. With double width it left the
+# pin in an M7 jog, and M7 allows neither a bend nor a horizontal width of
+# twice the minimum (M7.AUX.3, M7.W.3).
 foreach net $trunk_nets {
-    assign_ndr -ndr clock_trunk -net [$net getName]
+    if {$net ne $clock_net} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
 
 # ----------------------------------------------------------------------------
@@ -357,6 +363,12 @@ foreach iterm $macro_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Scan chains by leaf
+# ----------------------------------------------------------------------------
+
+source flow/scan_restitch.tcl
+
+# ----------------------------------------------------------------------------
 # Propagated clocks
 # ----------------------------------------------------------------------------
 
@@ -427,8 +439,12 @@ unset_case_analysis [get_ports scan_en]
 # bars with every *xp* cell. With two-input buffers alone it placed 16,569
 # buffers in run 7, 2,767 of them behind the est_i pins, and global route
 # overflowed there.
+#
+# The margin is that of the global-route stage, which repairs hold again on
+# routed estimates. At 15 ps, 4,032 scan links within one leaf got a cell
+# with 10 to 15 ps of slack.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 10
 set_case_analysis 0 [get_ports scan_en]
 
 detailed_placement

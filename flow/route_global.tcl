@@ -59,9 +59,12 @@ source flow/report_timing.tcl
 # routed estimates. Hold follows, as in the tree stage, because the setup
 # fixes move data paths. Scan enable is freed first, so that its slew
 # (445 ps at the flops in run 7) is repaired as well.
+#
+# Setup is repaired with a 15 ps margin, because run 11 read -0.1 ps here
+# and -10.3 ps on the same paths once routed and extracted.
 unset_case_analysis [get_ports scan_en]
 repair_design
-repair_timing -setup -skip_last_gasp
+repair_timing -setup -skip_last_gasp -setup_margin 15
 
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10
