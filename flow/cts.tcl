@@ -377,6 +377,14 @@ set ::clock_tree_built 1
 read_constraints constraints/irp_func.sdc
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------------
+
+source flow/port_balance.tcl
+detailed_placement
+estimate_parasitics -placement
+
 # Insertion delay over every register and macro clock pin of a clock, at SS
 proc insertion_of {clock_name} {
     set arrivals {}

@@ -5,7 +5,7 @@
 
 source flow/setup.tcl
 
-read_db $build/5_route.odb
+read_db $build/5_eco.odb
 set ::clock_tree_built 1
 read_constraints constraints/irp_func.sdc
 

@@ -25,12 +25,12 @@ export IRP_N_INT = $(N_INT)
 # ----------------------------------------------------------------------------
 
 SYNTH_INPUTS     = design.json $(IRP_RTL) flow/synth.tcl flow/abc_speed.script
-FLOORPLAN_INPUTS = $(IRP_BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl \
+FLOORPLAN_INPUTS = $(IRP_BUILD)/1_synth.v flow/setup.tcl flow/floorplan.tcl flow/bumps.tcl flow/scan_swap.tcl \
                    constraints/irp_func.sdc constraints/irp_common.sdc
 PLACE_INPUTS     = $(IRP_BUILD)/2_floorplan.odb flow/setup.tcl flow/place.tcl \
                    constraints/irp_func.sdc constraints/irp_common.sdc
 DFT_INPUTS       = $(IRP_BUILD)/3_place.odb flow/setup.tcl flow/dft.tcl
-CTS_INPUTS       = $(IRP_BUILD)/4_dft.odb flow/setup.tcl flow/cts.tcl \
+CTS_INPUTS       = $(IRP_BUILD)/4_dft.odb flow/setup.tcl flow/cts.tcl flow/scan_restitch.tcl flow/port_balance.tcl \
                    constraints/irp_func.sdc constraints/irp_common.sdc
 GROUTE_INPUTS    = $(IRP_BUILD)/3_place.odb flow/setup.tcl flow/groute.tcl
 PICTURE_INPUTS   = $(IRP_BUILD)/3_place.odb flow/setup.tcl flow/picture.tcl
@@ -82,10 +82,12 @@ picture: groute
 PICTURE_FINAL_INPUTS = $(IRP_BUILD)/6_final.gds flow/setup.tcl flow/picture_final.tcl
 
 .PHONY: picture-final
-# The copy for runs/ is cut to 320 pixels and 32 colours (ImageMagick)
+# The copies for the README and runs/ are cut to 320 pixels and 32 colours
+# (ImageMagick)
 picture-final: final
 	$(call stage,$(IRP_BUILD)/irp_final.png,$(PICTURE_FINAL_INPUTS),QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -gui -exit flow/picture_final.tcl,picture_final)
 	convert $(IRP_BUILD)/irp_final.png -resize 320x320 -colors 32 PNG8:$(IRP_BUILD)/irp_final_small.png
+	convert $(IRP_BUILD)/irp_plan.png -resize 320x320 -colors 32 PNG8:$(IRP_BUILD)/irp_plan_small.png
 
 # ----------------------------------------------------------------------------
 # Floorplan check
@@ -120,7 +122,7 @@ ROUTE_DETAIL_INPUTS = $(IRP_BUILD)/5_groute.odb flow/setup.tcl flow/route_detail
                       constraints/irp_func.sdc constraints/irp_common.sdc
 ECO_INPUTS          = $(IRP_BUILD)/5_route.odb $(IRP_BUILD)/5_route.spef flow/setup.tcl flow/eco.tcl \
                       constraints/irp_func.sdc constraints/irp_common.sdc
-FINAL_INPUTS        = $(IRP_BUILD)/5_route.odb flow/setup.tcl flow/final.tcl flow/gds.py \
+FINAL_INPUTS        = $(IRP_BUILD)/5_eco.odb flow/setup.tcl flow/final.tcl flow/gds.py \
                       constraints/irp_func.sdc constraints/irp_common.sdc
 
 .PHONY: route-global route eco final gds-check route-check
@@ -133,14 +135,12 @@ route-global: cts
 route: route-global
 	$(call stage,$(IRP_BUILD)/5_route.odb,$(ROUTE_DETAIL_INPUTS),$(OPENROAD) -no_init -exit flow/route_detail.tcl,5_route)
 
-# Timing repair on the routed database, with extracted parasitics. It is
-# not yet in the chain to final: on run 11 its detailed route stopped twice
-# on scan-enable pins that had no access point left (DRT-1231).
+# Timing repair on the routed database, with extracted parasitics
 eco: route
 	$(call stage,$(IRP_BUILD)/5_eco.odb,$(ECO_INPUTS),$(OPENROAD) -no_init -exit flow/eco.tcl,5_eco)
 
 # The GDS is written last, so its hash stands for the whole stage
-final: route
+final: eco
 	$(call stage,$(IRP_BUILD)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD) -no_init -exit flow/final.tcl,6_final)
 
 # ----------------------------------------------------------------------------

@@ -20,3 +20,23 @@ foreach option {
     lappend options -display_option $option
 }
 save_image -area $area -width 480 {*}$options $build/irp_final.png
+
+# ----------------------------------------------------------------------------
+# Placement picture
+# ----------------------------------------------------------------------------
+
+# With every net hidden, the macros, the density of the bands and the empty
+# channels show at 320 pixels
+set options {}
+foreach option {
+    {Nets/Signal false}
+    {Nets/Clock false}
+    {Nets/Power false}
+    {Nets/Ground false}
+    {Nets/Reset false}
+    {{Instances/Physical/Fill cell} false}
+    {{Heat Maps/Placement Density} true}
+} {
+    lappend options -display_option $option
+}
+save_image -area $area -width 640 {*}$options $build/irp_plan.png
