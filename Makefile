@@ -10,6 +10,7 @@ SIGNOFF     ?= signoff
 CONFIG      ?= signoff/irp.toml
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 -include model/model.mk
 include eco/eco.mk
