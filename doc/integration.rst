@@ -1,0 +1,285 @@
+.. ============================================================================
+.. integration.rst
+.. Integration notes of irp and irp_a1
+.. ============================================================================
+
+============================
+Mistle-IRP integration notes
+============================
+
+1 Block
+=======
+
+Mistle-IRP is the adaptive-routing input port of one port of the 64-port
+switch, hardened as one flat block on ASAP7 for 1.0 GHz. The die is 190.08 um
+square and holds a core of 185.76 um square, 2.16 um inside each die edge. It
+contains twelve SRAM macros (three 256x128 route table copies in the
+north-west corner, nine 128x64 buffer macros in one row near the south edge)
+and about 113,000 standard-cell instances, with no partition below it.
+Signals use M1 to M7, and M8 and M9 carry the supply only. Two revisions are
+delivered, A0 (level ``irp``) and its metal-only respin A1 (level
+``irp_a1``). Both have the cell name ``irp``, so the top takes one of them by
+its build folder.
+
+2 Pins
+======
+
+Each group of pins lies on the edge that faces the part of the switch it
+connects to. The ``clk`` pin is fixed, and ``place_pins`` places every other
+pin inside the region of its group, so exact positions are read from the LEF
+abstract. Regions are in um along the edge from the south-west corner of the
+die. Pins keep 2 um clear of each corner and at least two tracks apart. The
+groups are listed below.
+
+================  ====================================  ====  ================  ======  ====
+group             ports                                 edge  region (um)       layers  bits
+================  ====================================  ====  ================  ======  ====
+link, receive     ``lnk_*`` inputs                      W     3.16 to 101.62    M4, M6  529
+link, credits     ``lnk_crd_o``, ``lnk_rdy_o``          W     3.16 to 101.62    M4, M6  9
+estimate bus      ``est_i``                             N     whole edge        M5, M7  768
+switch allocator  ``sa_req_*`` (16 out), ``sa_gnt_i``   E     103.62 to 186.92  M4, M6  17
+crossbar          ``xb_*``                              E     3.16 to 101.62    M4, M6  529
+core clock        ``clk``                               S     x = 95.056        M7      1
+core reset        ``rst_n``                             S     whole edge        M5, M7  1
+APB               ``pclk``, ``presetn``, ``apb_*``      S     whole edge        M5, M7  83
+test              ``scan_*``                            S     whole edge        M5, M7  34
+================  ====================================  ====  ================  ======  ====
+
+The ``clk`` pin is 0.032 x 0.256 um on M7 at the south centre, where the
+clock trunk starts. The block does not read ``lnk_side_i[15:7]``,
+``lnk_side_i[3]`` (the class is taken from VC[2]), ``apb_paddr_i[1:0]`` or
+``apb_penable_i``, and it drives ``xb_side_o[15:7]`` at 0. The top still
+drives every input.
+
+3 Clocks
+========
+
+The core clock ``clk`` runs at 1000 ps (1.0 GHz) and the APB clock ``pclk``
+at 5000 ps. In scan shift both run at 10000 ps. The two clocks are
+asynchronous. Every path between them is an APB handshake crossing with
+two-stage synchronizers, bounded by ``set_max_delay -ignore_clock_latency``
+(1000 ps from ``clk`` to ``pclk`` and 2000 ps back, 10000 ps in shift) with no
+hold check. The top must keep the clocks unrelated, and ``pclk`` may have any
+phase. The SDC sets an uncertainty of 30 ps for setup and 10 ps for hold on
+both clocks in both modes.
+
+The insertion delay of ``clk`` is at most 350 ps at SS, the limit shared with
+the crossbar and allocator blocks on the far side of the port paths. The
+target is 300 ps, and run 11 measured 326.6 ps with routed parasitics. The
+``pclk`` tree has no limit. The top must assume that the registers of this
+block are clocked up to 350 ps after the ``clk`` pin at SS, and should bring
+``clk`` to this block and to the crossbar and allocator blocks at the same
+arrival. The budgets of section 5 hold as given only when the registers at
+the far end of each port path are clocked at the mean arrival of this block.
+
+4 Resets
+========
+
+Both resets are active low and may be asserted asynchronously at the pin.
+Each enters every domain that it resets through a two-stage synchronizer. The
+scan library has no flop with an asynchronous reset, so assertion is
+synchronous as well, and a reset takes effect only while the clocks of its
+domains run. The resets are listed below, with the shortest low time that the
+testbench applies.
+
+=================  =================  =================  ==========================================
+reset              clocks running     shortest low time  what is reset
+=================  =================  =================  ==========================================
+``rst_n`` alone    ``clk``            9 ``clk`` cycles   core registers, buffer and credits
+``presetn`` alone  ``pclk``, ``clk``  2 ``pclk`` cycles  APB slave and core half of the handshake
+both together      ``clk``, ``pclk``  24 ``clk`` cycles  both of the above and open-packet records
+=================  =================  =================  ==========================================
+
+Requests stop two ``clk`` edges after ``rst_n`` falls, and the rest of the
+core enters reset two edges later, so every granted flit still leaves. The
+core leaves reset four edges after ``rst_n`` rises, with the route table
+unchanged. While it is in reset, ``lnk_rdy_o``, ``lnk_crd_o``,
+``sa_req_valid_o`` and ``xb_valid_o`` are 0, and an APB access completes at
+once with ``apb_pslverr_o`` = 1. After ``rst_n``
+alone the port sends one poisoned tail for each packet that the reset cut,
+and software must program the credit partition and set ``CTRL.ENABLE`` again.
+After ``presetn`` alone the first access waits with ``apb_pready_o`` low until
+the core half is idle. The outcomes in full are given in the Mistle-IRP
+interface datasheet, section 7. With ``scan_mode`` at 1 both resets bypass
+their synchronizers and the request stop, so the pins act on the flops
+directly. In functional operation ``scan_mode`` and ``scan_en`` are held at 0.
+
+At power-up the top applies the order below, which is the one the testbench
+verifies:
+
+1. hold ``scan_mode`` and ``scan_en`` at 0 and start both clocks,
+2. hold ``rst_n`` and ``presetn`` low together for at least 24 ``clk`` cycles,
+3. release ``presetn``, then ``rst_n``,
+4. program the switch number, error port, credit partition and route table,
+   then set ``CTRL.ENABLE``, repeating any access that ends with the error
+   reply because the core had not yet left reset.
+
+5 Port budgets
+==============
+
+The SDC gives every port delay with ``at_mean_arrival``, which counts it from
+the mean clock arrival at the registers of this block, not from the clock pin.
+After the clock tree the SDC refers each delay to a reference pin at that
+mean, and the SDC views carry the reference pins of the SS tree. The port
+registers must lie within 50 ps of that mean. The maximum delays are listed
+below, and every minimum is 0.
+
+==================================  ========  =========  =========  ==========
+ports                               clock     direction  func (ps)  shift (ps)
+==================================  ========  =========  =========  ==========
+``lnk_*`` inputs                    ``clk``   input      400        3000
+``lnk_*`` outputs                   ``clk``   output     400        3000
+``est_i``                           ``clk``   input      550        3000
+``sa_gnt_i``                        ``clk``   input      500        3000
+``sa_req_*``                        ``clk``   output     550        3000
+``xb_*``                            ``clk``   output     550        3000
+``apb_*`` inputs                    ``pclk``  input      2500       3000
+``apb_*`` outputs                   ``pclk``  output     2500       3000
+``scan_in[14:0]``                   ``clk``   input      300        3000
+``scan_out[14:0]``                  ``clk``   output     300        3000
+``scan_in[15]``                     ``pclk``  input      300        3000
+``scan_out[15]``                    ``pclk``  output     300        3000
+==================================  ========  =========  =========  ==========
+
+The resets have an input delay of 0 against the mean arrival of their own
+clock and a bound of one ``clk`` period (1000 ps in func, 10000 ps in shift)
+with no hold check, so the top need not time their edges.
+
+Every input, clocks included, is driven in the SDC by ``BUFx4_ASAP7_75t_L``
+(pin Y), and every output is loaded with 10 fF. The top must drive each input
+at least as strongly and load each output with no more, or time the ports with
+its own drivers and loads against the Liberty models.
+
+6 Supply and bumps
+==================
+
+The block has one supply domain, VDD at 0.7 V and VSS, and is timed at SS at
+0.63 V. Each rail has 16 bumps on a 4 x 4 grid of 16 um pads at a 50 um
+pitch, with the VSS grid offset by 25 um in x and in y. The pad centres are
+given below in um from the south-west corner of the die.
+
+====  ==============================  ==============================
+rail  x                               y
+====  ==============================  ==============================
+VDD   7.54, 57.54, 107.54, 157.54     7.54, 57.54, 107.54, 157.54
+VSS   32.54, 82.54, 132.54, 182.54    32.54, 82.54, 132.54, 182.54
+====  ==============================  ==============================
+
+The outer pads reach 0.46 um past the die edge, on the south and west for VDD
+and on the north and east for VSS. The supply pins of the block are its M9
+straps, and the top lands the bumps on them. The two upper strap layers are
+listed below.
+
+=====  ==========  ==========  ==================================================
+layer  width (um)  pitch (um)  arrangement
+=====  ==========  ==========  ==================================================
+M8     2.0         3.125       VDD and VSS in turn, eight pairs to a bump pitch
+M9     2.0         6.25        groups of four straps of one rail, one group
+                               centred under each bump column of that rail
+=====  ==========  ==========  ==================================================
+
+The two inner straps of each M9 group lie under the pads of its column, so
+every pad lands on straps of its own rail. The top must not route over the
+block on any layer, because the abstract blocks every layer that holds a
+shape.
+
+The sustained workload of run 10 draws 123 mW, which is 176 mA on each rail
+and about 11 mA a bump. This figure will be updated from the release run. The
+block is flat, so the whole static-drop limit of 3% per rail (21 mV) belongs
+to its own grid, measured from source points on the M9 straps under each pad.
+Any drop above the pads belongs to the top and the package.
+
+.. note:: The routed figures are given in README.md.
+
+7 Views
+=======
+
+The hand-off views are built from the final database of a revision into
+``$(IRP_BUILD)/views/``. They are listed below.
+
+===========  =====================  ======================================================
+view         file                   how it is written
+===========  =====================  ======================================================
+layout       ``irp.gds``            copy of the final GDS
+abstract     ``irp.lef``            ``write_abstract_lef -bloat_occupied_layers``
+netlist      ``irp.v``              ``write_verilog``, without supplies
+netlist      ``irp_pg.v``           ``write_verilog -include_pwr_gnd``
+parasitics   ``irp_ss.spef``        one extraction, copied to ``irp_ff.spef``
+timing, SS   ``irp_ss.lib``         ``write_timing_model``, SS libraries and SPEF alone
+timing, FF   ``irp_ff.lib``         ``write_timing_model``, FF libraries and SPEF alone
+constraints  ``irp_func.sdc``       ``write_sdc`` on propagated clocks and SS parasitics
+constraints  ``irp_shift.sdc``      ``write_sdc`` on propagated clocks and SS parasitics
+===========  =====================  ======================================================
+
+The memory macros are empty in the GDS because the kit has no layout for them.
+The kit has one extraction rule set and no process corners, so both SPEF files
+come from one extraction and are the same. Each timing model is written in a
+session of its own corner from the functional SDC without
+``set_driving_cell``, because ``write_timing_model`` would otherwise count the
+clock port's driver into every arc and hide hold misses at the top. The models
+cover the functional mode only. They rest on typical-only SRAM views with a
+10% derate, so their figures are estimates. The views are built and checked
+with the commands below, after ``make final`` for A0 and ``make a1-eco`` for
+A1 have built the final databases.
+
+::
+
+    make views        IRP_BUILD=build/irp
+    make views-check  IRP_BUILD=build/irp
+    make views        IRP_BUILD=build/irp_a1
+    make views-check  IRP_BUILD=build/irp_a1
+
+``make views-check`` reads every view back and fails on a missing, empty or
+unreadable file. The views are built, never committed.
+
+8 Revision A1
+=============
+
+A1 makes the two changes of the Mistle-IRP interface datasheet, section 9, on
+the routed database of A0. The differences are listed below.
+
+=================================  =====================  =========================
+item                               A0                     A1
+=================================  =====================  =========================
+Change A, tie at the final node    lower port wins        minimal winner wins
+Change A, destination HOPS = 1     non-minimal            no non-minimal candidate
+                                   candidates offered
+Change B, ``STATUS[3]``            reserved, reads 0      PARITY, sticky, cleared
+                                                          by writing 1
+``ID``                             0x4952_50nn            as in A0
+=================================  =====================  =========================
+
+Change A acts only at a terminal-facing port with ``CTRL.ADAPTIVE`` set,
+where non-minimal candidates are offered. Software cannot tell the revisions
+apart by ``ID``. Both changes are wired from spare cells placed in A0, each
+with at most 30 gates. No instance is added, moved, resized or given another
+Vt, and sign-off holds the placement, base layers, pins and outline of A1 to
+those of A0. The abstract, the pins and the bump map are therefore the same
+in both revisions, while the netlists, parasitics, timing models and GDS come
+from the build of each. ``make device-compare`` XORs the device layers, from
+the well up to V0, of ``build/irp/6_final.gds`` and
+``build/irp_a1/6_final.gds`` and must find no difference.
+
+9 Open items
+============
+
+The block is not signed off. The current state is kept in README.md, under
+"What is closed and what is open", and in signoff/pending. The items that bear
+on integration stand there as follows.
+
+- Static drop. Runs 10 and 11 give VDD 15.0% and VSS 5.5% against 3% at
+  123 mW, on the grid of that time, in which 3 of the 9 VDD bumps lay over no
+  VDD strap. The bump grid and straps of section 6 have replaced it.
+- Timing. Run 11 misses setup by 10.3 ps on 7 endpoints (six crossbar output
+  registers and one list register) and hold at FF by 2.0 ps from
+  ``scan_in[15]``. The port skew of run 10 was 57.9 ps against 50 ps and was
+  not judged on run 11. The ECO stage stopped on DRT-1231.
+- Clock pin. Run 11 leaves 3 routing and 2 DRC markers on the M7 jog of the
+  clock trunk beside the ``clk`` pin, at (95.6, 0.2).
+- Scan-mode reset. The scan-mode case of the core reset test fails on both
+  netlists (``lnk_rdy_o`` still 1 three cycles into ``rst_n``) and passes on
+  the RTL. The cause is not found.
+- Scan chains. The 15 ``clk`` chains hold 997 or 998 flops against 650 in the
+  specification, so a pattern loads in about 1,000 shifts.
+- Revision A1. README.md describes A1 as planned on the routed database of A0,
+  and signoff/pending holds no row for ``irp_a1``.
