@@ -57,7 +57,7 @@ index c5f503c..7d3a373 100644
              if (took_nonmin) begin
                nonmin++;
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 55741bd..768b976 100644
+index 55741bd..65e6a55 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -6,7 +6,7 @@
@@ -69,18 +69,42 @@ index 55741bd..768b976 100644
  //                "+test=latency"]
  
  // The scoreboard checks an adaptive choice as a set. It cannot see which
-@@ -693,8 +693,8 @@ module irp_tb;
+@@ -693,14 +693,31 @@ module irp_tb;
          sb.fail($sformatf("STATUS reads %h, expected DROP %0d ECC_UNCORR %0d HOP %0d READY %0d",
                            value[11], sb.status_drop, sb.status_ecc, sb.status_hop, lnk_rdy_o));
        end
 -      if (sb.parity_max == 0 && value[11][3]) begin
 -        sb.fail("STATUS bit 3 set with no table parity error");
-+      if ((sb.status_parity && !value[11][3]) || (!sb.status_parity_may && value[11][3])) begin
-+        sb.fail($sformatf("STATUS.PARITY reads %0d, expected %0d", value[11][3], sb.status_parity));
-       end
+-      end
++      compare_flag(value[11][3]);
        if (value[12] != value[11]) begin
          sb.fail($sformatf("STATUS changed at rest: %h then %h", value[11], value[12]));
-@@ -717,11 +717,13 @@ module irp_tb;
+       end
+     endfunction
+ 
++    // The bench cannot see every failed table read (sampled intermediates,
++    // the own entry at ejection), so after one that may have failed
++    // STATUS.PARITY can read either value.
++    function void compare_flag(logic flag);
++      if ((sb.status_parity && !flag) || (!sb.status_parity_may && flag)) begin
++        sb.fail($sformatf("STATUS.PARITY reads %0d, expected %0d", flag, sb.status_parity));
++      end
++    endfunction
++
++    // The other STATUS bits on mask, then the flag against the model
++    task expect_status(logic [31:0] value, logic [31:0] mask);
++      logic [31:0] data;
++      read_reg(STATUS, data);
++      if ((data & mask & ~32'h8) != (value & mask & ~32'h8)) begin
++        fail($sformatf("STATUS reads %h, expected %h (mask %h, PARITY apart)", data, value, mask));
++      end
++      compare_flag(data[3]);
++    endtask
++
+     // Counters are read at rest, so each must equal the model exactly
+     task check_counters();
+       logic [31:0] value[13];
+@@ -717,11 +734,13 @@ module irp_tb;
        for (logic [11:0] addr = FLITS_IN; addr <= DISCARDS; addr += 4) begin
          write_reg(addr, 32'hffff_ffff);
        end
@@ -98,7 +122,16 @@ index 55741bd..768b976 100644
      endtask
  
      // ========================================================================
-@@ -1855,6 +1857,218 @@ module irp_tb;
+@@ -903,7 +922,7 @@ module irp_tb;
+       expect_reg(DROPS, 32'h0);
+       expect_reg(NO_ROUTE, 32'h0);
+       expect_reg(DISCARDS, 32'h0);
+-      expect_reg(STATUS, 32'h0, 32'h0000_010f);
++      expect_status(32'h0, 32'h0000_0107);
+     endtask
+ 
+     // The allocator holds every VC from the reset onwards, so the poisoned
+@@ -1855,6 +1874,218 @@ module irp_tb;
        $display("parity: %0d heads, %0d non-minimal", sb.stat_heads_checked, sb.stat_nonmin_seen);
      endtask
  
@@ -317,7 +350,16 @@ index 55741bd..768b976 100644
      // ========================================================================
      // Credit run
      // ========================================================================
-@@ -2987,6 +3201,11 @@ module irp_tb;
+@@ -1891,7 +2122,7 @@ module irp_tb;
+       end
+       write_reg(STATUS, 32'h1);
+       sb.status_drop = 0;
+-      expect_reg(STATUS, 32'h200, 32'h20f);
++      expect_status(32'h200, 32'h207);
+ 
+       // CREDIT write rules
+       write_expect_error(CREDIT0, 32'h0808_0808);
+@@ -2987,6 +3218,11 @@ module irp_tb;
        "table":      runs.run_table();
        "ecc":        runs.run_ecc();
        "parity":     runs.run_parity();

@@ -48,6 +48,7 @@ proc measure_clock_arrivals {} {
     }
 }
 
+# Count, mean, worst offset and registers over the band and the limit
 proc report_port_arrivals {stage} {
     dict for {scene mean} $::port_means {
         set worst 0.0
@@ -74,6 +75,7 @@ proc report_port_arrivals {stage} {
 # Tree edits
 # ----------------------------------------------------------------------------
 
+# Pin lookups between the timer and the database
 proc db_pin {name} {
     return [sta::sta_to_db_pin [get_pins $name]]
 }
@@ -157,6 +159,7 @@ proc gate_of {net} {
     }
 }
 
+# Change counts
 set port_buffer_index 0
 set buffers_added     0
 set pins_moved        0
@@ -177,19 +180,20 @@ foreach port [all_inputs -no_clocks] {
     }
 }
 
+# Registers of clk reached from the sources or reaching an output
 set clock_pin_of {}
 dict for {name scenes} $clock_arrivals {
     dict set clock_pin_of [regsub {/[^/]*$} $name {}] $name
 }
-set found {}
+set matched {}
 foreach pin [concat [get_fanout -from $sources -endpoints_only -flat] \
                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
     set register [get_full_name [$pin instance]]
     if {[dict exists $clock_pin_of $register]} {
-        dict set found [dict get $clock_pin_of $register] 1
+        dict set matched [dict get $clock_pin_of $register] 1
     }
 }
-set port_registers [lsort [dict keys $found]]
+set port_registers [lsort [dict keys $matched]]
 report_port_arrivals before
 
 # ----------------------------------------------------------------------------
@@ -282,6 +286,7 @@ dict for {net names} $early {
 # Late registers
 # ----------------------------------------------------------------------------
 
+# Leaves of clk with their sinks
 set leaves      {}
 set leaf_points {}
 dict for {name scenes} $clock_arrivals {
