@@ -37,10 +37,20 @@ puts $before
 # Repair
 # ----------------------------------------------------------------------------
 
-# Each cell's place and master, to find the nets that the repair touches
+# Each cell's place, master and pin nets, to find the nets that the repair
+# touches. A pin swap or a hold buffer put in front of a cell changes only the
+# nets of its pins.
+proc cell_state {inst} {
+    set state [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend state [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return $state
+}
 set placed {}
 foreach inst [$block getInsts] {
-    dict set placed [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set placed [$inst getName] [cell_state $inst]
 }
 
 # Setup repair resizes and swaps pins only. Buffering on the routed database
@@ -56,17 +66,19 @@ set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 
-# New, moved and resized cells lose the wires of all their nets, so that the
-# router joins them afresh. The supplies are special nets and keep theirs.
+# Changed cells lose the wires of all their nets, so that the router joins
+# them afresh. The supplies are special nets and keep theirs.
 set touched {}
 set changed_cells 0
+set changed_boxes {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+    if {[dict exists $placed $name] && [dict get $placed $name] eq [cell_state $inst]} {
         continue
     }
     incr changed_cells
+    set box [$inst getBBox]
+    dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} {
@@ -74,18 +86,9 @@ foreach inst [$block getInsts] {
         }
     }
 }
-# A cell beside a changed one can lose every access point of a pin while its
-# old wires stand (DRT-1231 in the first trial of run 11, on a flop next to a
-# hold buffer), so the nets of cells within 1 um on the same row go too.
-set changed_boxes {}
-foreach inst [$block getInsts] {
-    set now [list {*}[$inst getLocation] [[$inst getMaster] getName]]
-    set name [$inst getName]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
-        set box [$inst getBBox]
-        dict lappend changed_boxes [$box yMin] [list [$box xMin] [$box xMax]]
-    }
-}
+
+# Cells within 1 um on the same row lose the wires of their nets as well, so
+# that the pins next to a moved or new cell are joined afresh.
 set margin [ord::microns_to_dbu 1.0]
 set neighbours 0
 foreach inst [$block getInsts] {
@@ -117,7 +120,7 @@ proc destroy_wires {nets} {
     }
 }
 destroy_wires $touched
-puts "ECO: $changed_cells cells new, moved or resized, $neighbours beside them, [dict size $touched] nets to route again"
+puts "ECO: $changed_cells cells changed, $neighbours beside them, [dict size $touched] nets to route again"
 
 # Nothing to route: the routed database and its SPEF pass on unchanged
 if {$changed_cells == 0} {
@@ -147,41 +150,142 @@ if {$overflow > 0} {
 global_connect
 
 # ----------------------------------------------------------------------------
+# Wire ends on router window edges
+# ----------------------------------------------------------------------------
+
+# The router reads every stored wire again in windows of 7 x 7 gcells, at
+# offset 0 in its first pass and -2 in its second, and at other offsets in
+# its later passes, so every offset is scanned. A stored wire that ends on
+# a window edge inside a pin with no access point in the window on that side
+# stops it with DRT-1231, whatever the ECO changed. In run 11 these were SE,
+# SI and D pins of SDFHx1, whose M2 shape crosses an edge by 5 to 11 nm. Such
+# nets lose their wires and are routed afresh from their guides.
+set grid [$block getGCellGrid]
+set grid_x [lindex [$grid getGridX] 0]
+set grid_y [lindex [$grid getGridY] 0]
+set gcell [expr {[lindex [$grid getGridX] 1] - $grid_x}]
+set window [expr {7 * $gcell}]
+
+# Windows of one pass that hold a coordinate, two where it lies on an edge
+proc window_spans {coordinate origin offset} {
+    set low [expr {$coordinate - ($coordinate - $origin - $offset * $::gcell) % $::window}]
+    set spans [list [list $low [expr {$low + $::window}]]]
+    if {$low == $coordinate} {
+        lappend spans [list [expr {$low - $::window}] $low]
+    }
+    return $spans
+}
+
+# Macro pins have no preferred access point, so all of theirs are read
+set macro_points {}
+foreach point [$block getAccessPoints] {
+    set mpin [$point getMPin]
+    if {$mpin ne "NULL" && [[[$mpin getMTerm] getMaster] isBlock]} {
+        dict lappend macro_points $mpin [$point getPoint]
+    }
+}
+
+set edge_nets {}
+set decoder [odb::dbWireDecoder]
+foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+        continue
+    }
+    set ends {}
+    $decoder begin $wire
+    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
+            set layers [list [$decoder getLayer]]
+        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
+            set via [$decoder getTechVia]
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
+            set via [$decoder getVia]
+            set layers [list [$via getBottomLayer] [$via getTopLayer]]
+        } else {
+            continue
+        }
+        lassign [$decoder getPoint] x y
+        foreach offset {0 -1 -2 -3 -4 -5 -6} {
+            set x_spans [window_spans $x $grid_x $offset]
+            set y_spans [window_spans $y $grid_y $offset]
+            if {[llength $x_spans] > 1 || [llength $y_spans] > 1} {
+                foreach layer $layers {
+                    lappend ends $x $y $layer $x_spans $y_spans
+                }
+            }
+        }
+    }
+    foreach iterm [$net getITerms] {
+        if {![llength $ends]} {
+            break
+        }
+        set shapes [$iterm getGeometries]
+        set points {}
+        lassign [[$iterm getInst] getLocation] origin_x origin_y
+        foreach point [$iterm getPrefAccessPoints] {
+            lassign [$point getPoint] point_x point_y
+            lappend points [expr {$origin_x + $point_x}] [expr {$origin_y + $point_y}]
+        }
+        foreach mpin [[$iterm getMTerm] getMPins] {
+            if {![dict exists $macro_points $mpin]} {
+                continue
+            }
+            foreach point [dict get $macro_points $mpin] {
+                lassign $point point_x point_y
+                set point_x [expr {$origin_x + $point_x}]
+                set point_y [expr {$origin_y + $point_y}]
+                foreach shape $shapes {
+                    set rect [lindex $shape 1]
+                    if {$point_x >= [$rect xMin] && $point_x <= [$rect xMax]
+                        && $point_y >= [$rect yMin] && $point_y <= [$rect yMax]} {
+                        lappend points $point_x $point_y
+                        break
+                    }
+                }
+            }
+        }
+        foreach shape $shapes {
+            lassign $shape layer rect
+            foreach {x y end_layer x_spans y_spans} $ends {
+                if {$end_layer ne $layer || $x < [$rect xMin] || $x > [$rect xMax]
+                    || $y < [$rect yMin] || $y > [$rect yMax]} {
+                    continue
+                }
+                foreach x_span $x_spans {
+                    foreach y_span $y_spans {
+                        set reached 0
+                        foreach {point_x point_y} $points {
+                            if {$point_x >= [lindex $x_span 0] && $point_x <= [lindex $x_span 1]
+                                && $point_y >= [lindex $y_span 0] && $point_y <= [lindex $y_span 1]} {
+                                set reached 1
+                                break
+                            }
+                        }
+                        if {!$reached} {
+                            dict set edge_nets [$net getName] $net
+                        }
+                    }
+                }
+            }
+        }
+    }
+}
+destroy_wires $edge_nets
+puts "ECO: [dict size $edge_nets] nets end on a router window edge without access and lose their wires"
+
+# ----------------------------------------------------------------------------
 # Detailed route
 # ----------------------------------------------------------------------------
 
 set drc_report $reports/5_eco_drc.rpt
 file delete $drc_report
 
-# A pin that still has no access point stops the router. Its net loses its
-# wires and the router runs again, at most three times.
-set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 1]
-for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route {*}$route_arguments} message]
-    set log [utl::redirectStringEnd]
-    puts -nonewline $log
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-    if {$attempt == 3 || ![llength $pins]} {
-        error "detailed_route failed: $message"
-    }
-    set blocked {}
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "detailed_route failed on $pin, which is not found in the database"
-        }
-        dict set blocked [[$iterm getNet] getName] [$iterm getNet]
-    }
-    puts "ECO: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $blocked] nets lose their wires"
-    destroy_wires $blocked
-}
+# Two passes left 12 markers on run 11, two of them M2 shorts, so the
+# router goes on until its markers are cleared or iteration 6
+detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter 6
+
 if {![file exists $drc_report]} {
     error "detailed_route wrote no $drc_report"
 }
@@ -211,7 +315,7 @@ set summary [open $reports/5_eco_summary.txt w]
 puts $summary $before
 puts $summary $after
 puts $summary "changed_cells     $changed_cells"
-puts $summary "rerouted_nets     [dict size $touched]"
+puts $summary "rerouted_nets     [expr {[dict size $touched] + [dict size $edge_nets]}]"
 puts $summary "drc_violations    $violations"
 puts $summary "antennas          $antennas"
 puts $summary "runtime_s         [expr {[clock seconds] - $start}]"
