@@ -5,7 +5,9 @@
 
 include  = "signoff/irp.limits.toml"
 design   = "design.json"
-patience = 3
+
+# The clocks audit of run 10 ran for over an hour on one thread
+patience = 6
 
 # The final database by default; -D stage=3_place judges the placed one,
 # and -D build=build/NAME another build folder

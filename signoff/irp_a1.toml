@@ -7,7 +7,7 @@
 # the patches of eco/ applied (make a1-rtl)
 include  = "signoff/irp_a1.limits.toml"
 design   = "eco/design_a1.json"
-patience = 3
+patience = 6
 
 # The final database by default, and -D stage=NAME another stage
 [vars]
