@@ -14,6 +14,7 @@ include flow/views.mk
 include scripts/checks.mk
 -include model/model.mk
 include eco/eco.mk
+include eco/a1_flow.mk
 
 .PHONY: check function early signoff
 
@@ -43,22 +44,47 @@ early: place
 # Whole sign-off
 # ----------------------------------------------------------------------------
 
-# The command and the project's own checks all run on the final database,
-# and every failure is printed before the target fails.
+# The command and the project's own checks all run on the final database
+# of each level, and every failure is printed before the target fails.
 FINAL_DB   = $(IRP_BUILD)/6_final.odb
 FINAL_SPEF = $(IRP_BUILD)/5_eco.spef
-OWN_CHECKS = insertion-check spares-check scan-shift vt-check util-check xcheck
+OWN_CHECKS = insertion-check spares-check scan-shift vt-check util-check xcheck views views-check
 OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(FINAL_SPEF) SPARES_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(IRP_BUILD)/4_cts_chains.txt CHECK_DATABASE=$(FINAL_DB)
 
-signoff: final
+# A1 keeps A0's chains and cells, so its spares and utilization are A0's,
+# and its RTL differs only in the patched cones
+A1_FINAL_DB   = $(A1_BUILD)/6_final.odb
+A1_OWN_CHECKS = insertion-check scan-shift vt-check a1-count device-compare views-a1
+OWN_ON_A1 = INSERTION_DB=$(A1_FINAL_DB) INSERTION_SPEF=$(A1_BUILD)/5_route.spef SCAN_DB=$(A1_FINAL_DB) \
+            SCAN_CHAINS=$(IRP_BUILD)/4_cts_chains.txt SCAN_WORK=$(A1_BUILD)/scan_shift \
+            CHECK_DATABASE=$(A1_FINAL_DB) CHECKS_BUILD=build/checks_a1
+
+# $(1) configuration, $(2) output name, $(3) own checks, $(4) their settings
+define signoff_level
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(CONFIG) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/irp || status=1; \
-	for check in $(OWN_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check $(OWN_ON_FINAL) > build/signoff/$$check.log 2>&1; then \
-	        echo "PASS  $$check"; \
+	$(SIGNOFF) run $(1) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) || status=1; \
+	for check in $(3); do \
+	    if $(MAKE) --no-print-directory $$check $(4) > build/signoff/$(2)_$$check.log 2>&1; then \
+	        echo "PASS  $(2) $$check"; \
 	    else \
-	        echo "FAIL  $$check, see build/signoff/$$check.log"; status=1; \
+	        echo "FAIL  $(2) $$check, see build/signoff/$(2)_$$check.log"; status=1; \
 	    fi; \
 	done; \
 	exit $$status
+endef
+
+.PHONY: signoff-a0 signoff-a1
+
+signoff: signoff-a0 signoff-a1
+
+signoff-a0: final
+	$(call signoff_level,$(CONFIG),irp,$(OWN_CHECKS),$(OWN_ON_FINAL))
+
+signoff-a1: a1-synth a1-eco
+	$(call signoff_level,signoff/irp_a1.toml,irp_a1,$(A1_OWN_CHECKS),$(OWN_ON_A1))
+
+# The views of A1 are written and read back in its own folder
+.PHONY: views-a1
+views-a1:
+	$(MAKE) --no-print-directory views views-check IRP_BUILD=$(A1_BUILD)

@@ -1,0 +1,72 @@
+# ============================================================================
+# a1_flow.mk
+# Synthesis, spare-cell ECO and gate count of A1
+# ============================================================================
+
+A0_BUILD ?= build/irp
+A1_BUILD ?= build/irp_a1
+A1_RTL    = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design_a1.json"))["files"]))')
+
+export A0_BUILD
+
+# A0 is built first only when it is the project's own build folder, so that
+# a copied base in another folder starts no A0 flow.
+A1_BASE = $(if $(filter $(abspath $(A0_BUILD)),$(abspath $(IRP_BUILD))),final)
+
+# ----------------------------------------------------------------------------
+# Stage inputs
+# ----------------------------------------------------------------------------
+
+A1_SYNTH_INPUTS = eco/design_a1.json $(A1_RTL) flow/synth.tcl flow/abc_speed.script
+A1_ECO_INPUTS   = $(A0_BUILD)/6_final.odb flow/setup.tcl flow/eco_a1.tcl flow/window_edges.tcl flow/gds.py \
+                  constraints/irp_func.sdc constraints/irp_common.sdc
+A1_COUNT_INPUTS = $(A0_BUILD)/6_final.odb $(A1_BUILD)/6_final.odb $(A1_BUILD)/eco_a1_cells.txt \
+                  scripts/count_eco_gates.tcl
+
+# The stage macro of flow.mk keeps its logs and hashes under IRP_BUILD. The
+# A1 targets set it privately, so a prerequisite such as final still builds
+# A0 in its own folder.
+a1-synth a1-eco a1-count a1-count-bad: private IRP_BUILD = $(A1_BUILD)
+a1-synth: private IRP_RTL = $(A1_RTL)
+
+.PHONY: a1-synth a1-eco a1-count a1-count-bad
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+a1-synth: a1-rtl
+	$(call stage,$(A1_BUILD)/1_synth.v,$(A1_SYNTH_INPUTS),$(YOSYS) -c flow/synth.tcl,1_synth)
+
+# The GDS is written last, so its hash stands for the whole stage
+a1-eco: $(A1_BASE)
+	$(call stage,$(A1_BUILD)/6_final.gds,$(A1_ECO_INPUTS),$(OPENROAD) -no_init -exit flow/eco_a1.tcl,eco_a1)
+
+a1-count: a1-eco
+	$(call stage,$(A1_BUILD)/eco_a1_count.txt,$(A1_COUNT_INPUTS),$(OPENROAD) -no_init -exit scripts/count_eco_gates.tcl,eco_a1_count)
+	@cat $(A1_BUILD)/eco_a1_count.txt
+
+# ----------------------------------------------------------------------------
+# Gate count check
+# ----------------------------------------------------------------------------
+
+# The count must fail on a copy of A1 with one spare cell moved, one
+# instance added and one pin outside the ECO rewired
+a1-count-bad: a1-eco
+	@mkdir -p $(A1_BUILD)/cases $(A1_BUILD)/logs
+	ECO_DB=$(A1_BUILD)/6_final.odb ECO_BAD_DB=$(A1_BUILD)/cases/bad_eco.odb \
+	    $(OPENROAD) -no_init -exit tests/cases/bad_eco.tcl > $(A1_BUILD)/logs/bad_eco.log 2>&1 \
+	    || { tail -20 $(A1_BUILD)/logs/bad_eco.log; exit 1; }
+	@if ECO_DB=$(A1_BUILD)/cases/bad_eco.odb ECO_COUNT=$(A1_BUILD)/cases/bad_eco_count.txt \
+	        $(OPENROAD) -no_init -exit scripts/count_eco_gates.tcl > $(A1_BUILD)/logs/count_bad.log 2>&1; then \
+	    echo "count_eco_gates passed a database with a moved spare, an added cell and a rewired pin"; exit 1; \
+	fi
+	@moved=$$(sed -n 's/^moved: //p' $(A1_BUILD)/logs/bad_eco.log); \
+	added=$$(sed -n 's/^added: //p' $(A1_BUILD)/logs/bad_eco.log); \
+	rewired=$$(sed -n 's/^rewired: //p' $(A1_BUILD)/logs/bad_eco.log); \
+	grep -q "^FAIL  moved .*$$moved" $(A1_BUILD)/logs/count_bad.log \
+	    && grep -q "^FAIL  added .*$$added" $(A1_BUILD)/logs/count_bad.log \
+	    && grep "^FAIL  pins" $(A1_BUILD)/logs/count_bad.log | grep -qF "$$rewired" \
+	    || { echo "count_eco_gates missed a planted fault"; cat $(A1_BUILD)/logs/count_bad.log; exit 1; }
+	@grep "^FAIL" $(A1_BUILD)/logs/count_bad.log
+	@echo "count_eco_gates failed on the changed database as it must"
