@@ -99,11 +99,12 @@ passes.
 |      | which the ASAP7 library lacks.       |             |                                  | final database of run 10         |        |
 |      |                                      |             |                                  |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
-| DR11 | 13.5 mW of buffer macros in about 66 | medium      | Bumps modelled as points on the  | Sign-off ir check on the routed  | failed |
+| DR11 | 13.5 mW of buffer macros in about 66 | medium      | Bumps modelled as points on the  | Sign-off ir check on the routed  | passed |
 |      | x 69 um is about 3 W/mm2, and one    |             | straps under each pad, buffer    | database with the stated macro   |        |
-|      | source point per bump already gives  |             | macros spread along one row,     | powers; run 10 reads VDD 15.0%   |        |
-|      | 2.7% at 1.6 W/mm2.                   |             | strap density raised above 2.5%  | and VSS 5.5%                     |        |
-|      |                                      |             | (11, 12.4).                      |                                  |        |
+|      | source point per bump already gives  |             | macros spread along one row,     | powers; run 12 reads VDD 1.85%   |        |
+|      | 2.7% at 1.6 W/mm2.                   |             | grid from the bump map, denser   | and VSS 1.43% (run 10: 15.0% and |        |
+|      |                                      |             | straps over the macros (11,      | 5.5%)                            |        |
+|      |                                      |             | 12.4).                           |                                  |        |
 +------+--------------------------------------+-------------+----------------------------------+----------------------------------+--------+
 | DR12 | The three table macros and their     | low         | est_i on M5 and M7, allowed      | Floorplan check in CI: pin sides | passed |
 |      | channels leave 78.8 um of north      |             | above the table macros, channels | and layers                       |        |
@@ -167,4 +168,6 @@ database. DR10 passed on the final database of run 10. DR11 failed there:
 the static drop reached 15.0% on VDD and 5.5% on VSS against 3%, at 123 mW
 of workload power, about twice the density that the finding assumed, and
 with 3 of the 9 VDD bumps over no VDD strap (runs/10_routed_signoff.rst).
-The straps must be denser and aligned to the bumps.
+With the grid derived from the bump map, 16 bumps a rail and denser straps
+over the macros, run 12 reads VDD 1.85% and VSS 1.43% at 123.4 mW
+(runs/12_release.rst).

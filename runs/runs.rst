@@ -28,6 +28,9 @@ router's marker count, and its cell area is the sign-off figure. Run 11
 restarted from run 10's stitched database, so its placement figures are run
 10's. Its cell area is given as run 10's sign-off figure, because the flow
 reports 14,767.4 um2 at detailed route against 14,767.2 um2 in run 10.
+Run 12 is the first run from an empty build folder by ``make signoff``, on
+the frozen outline; its route WNS is after the ECO stage, and its DRC figure
+is the router's count after the ECO stage.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -44,13 +47,16 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 9    global route  -3.3       -43.5      -67.5       +9.7  0         --     14,701     09_delay_cells
 10   sign-off      -1.3       -0.9       -2.9        +9.6  0         4,044  14,604     10_routed_signoff
 11   sign-off      -1.3       -10.3      -2.9        +9.6  0         7      14,604     11_gate_trees
+12   sign-off      -1.0       -7.8       -4.5        +9.6  0         0      13,876     12_release
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
 ========
 
-The picture ``irp_layout.png`` shows the routed layout of run 11 without the
-supply straps and fill. It is drawn by ``flow/picture_final.tcl`` (``make
-picture-final``) and reduced to 320 pixels and 32 colours. The three table
-macros stand in the north-west corner, and the nine buffer macros in one
-row in the south band, with the flit path running west to east above them.
+The picture ``irp_plan.png`` shows the placement of run 12 with every net
+hidden, so the three table macros in the north-west corner, the nine buffer
+macros in one row in the south band, the channels and the placement density
+by colour can be told apart. ``12_routed.png`` shows the routed layout of the
+same run without the supply straps and fill. Both are drawn by
+``flow/picture_final.tcl`` (``make picture-final``) and reduced to 320 pixels
+and 32 colours.
