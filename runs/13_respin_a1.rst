@@ -65,9 +65,14 @@ slack, goals)                       parasitics passed; slack as A0's
 4 Not run
 =========
 
-The same ``--only`` run also started equiv, rtl, routing, lvs and drc,
-which had not finished when this record was written, so A1's equivalence
-with the patched RTL, its routing, LVS and DRC are not judged. Each change
+In the same ``--only`` run, routing failed with about 38,000 markers over
+the whole die (Min_Area on M2 26,337, Corner_Spacing on M3 7,658) and drc
+with 7 wires missing from the GDS and thousands of M2 and M3
+corner-spacing and V1 enclosure markers, although the ECO's own router
+left none. The likely cause is that ``flow/eco_a1.tcl`` writes A1's final
+database after extraction, which drops the router's patches; this is not
+yet confirmed or fixed. Equiv, rtl and lvs had not finished when this
+record was written, so they are not judged. Each change
 was not proved against its own patched RTL: the command proves one netlist
 against one RTL a run, and no database with one change alone is built.
 Coverage, mutants, gatesim, crossings, power, ir, clocks and the record

@@ -101,8 +101,11 @@ Open, each with its figure in signoff/pending:
   routing, ir and record, which now pass, reported FAIL with "remove the
   row". Those rows are removed now.
 - A1. Its sign-off ran with `--only` on the checks listed in
-  [runs/13_respin_a1.rst](runs/13_respin_a1.rst); its slack misses are A0's, and equiv, rtl, routing,
-  lvs and drc had not finished, so they are open.
+  [runs/13_respin_a1.rst](runs/13_respin_a1.rst); its slack misses are A0's. Routing and DRC fail
+  over the whole die (Min_Area and corner spacing on M2 and M3, 7 wires
+  missing from the GDS), most likely because the A1 ECO writes its final
+  database after extraction, which drops the router's patches. Equiv, rtl
+  and lvs had not finished.
 - The RTL assertion at `rtl/irp_list.sv` line 579 fires at 1 ns when every
   register starts at 1 or at some random values, before reset is applied,
   so RTL runs with those initialisations stop there. Sign-off's RTL bench
@@ -131,8 +134,8 @@ design, bench, frozen, size, equiv, rtl, structure, placement, macros, grid,
 routing, lvs, drc, slack, electrical, corners, parasitics and goals:
 lock, design, bench (12 of 12), frozen, size, structure, placement,
 macros, grid, electrical, corners and parasitics passed, and slack is open
-with A0's misses. Equiv, rtl, routing, lvs and drc had not finished when this was written,
-so they are open for A1. Coverage, mutants, gatesim, crossings, power, ir, clocks and the
+with A0's misses. Routing and drc failed over the whole die (see the open
+items above). Equiv, rtl and lvs had not finished when this was written. Coverage, mutants, gatesim, crossings, power, ir, clocks and the
 record were not run on A1, and the A1 views were not built. The A0 views of
 run 12 were built and all ten read back (`make views views-check`). A1's timing
 equals A0's, since no net of either change lies on a failing path.
