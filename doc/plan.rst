@@ -625,7 +625,8 @@ and is changed where it fails.
 ===========
 
 The core clock enters at the south centre and runs on an H-tree trunk on M6 and
-M7, at double width and spacing, to 16 taps on a 46.4 um grid, a quarter of
+M7, at five times the minimum width (0.160 um, the first wide entry of the
+layers' width table; double width is illegal there) and double spacing, to 16 taps on a 46.4 um grid, a quarter of
 the core side. Each tap is about 234 um of trunk from the pin (95.0 um to the
 centre, then 2 x 46.4 and 2 x 23.2 um). Leaf buffers and clock gates are built
 below the taps.

@@ -235,13 +235,19 @@ foreach key [lsort [dict keys $tap_net_of]] {
     puts [format "  %s %5d" $key [expr {[[dict get $tap_net_of $key] getITermCount] - 1}]]
 }
 
-# Trunk wires keep double width and spacing on M6 and M7
+# Trunk wires on M6 and M7 take five times the minimum width (0.160 um) and
+# double spacing. The width is the first wide entry of the layers' width
+# table in the technology LEF. Double width (0.064 um) is not in that table,
+# and the deck forbids an even multiple of the minimum across either layer
+# (M6.W.3, M7.W.3): run 12 left two M6.W.3 markers at the end of a short
+# trunk segment. The default width would add resistance to a tree whose
+# insertion delay was 345.9 ps against 350 in run 12.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}
 foreach layer_name {M6 M7} {
     set layer [$tech findLayer $layer_name]
-    lappend widths   $layer_name [expr {2 * [microns [$layer getWidth]]}]
+    lappend widths   $layer_name [expr {5 * [microns [$layer getWidth]]}]
     lappend spacings $layer_name [expr {2 * [microns [$layer getSpacing]]}]
 }
 create_ndr -name clock_trunk -width $widths -spacing $spacings
@@ -374,8 +380,13 @@ source flow/scan_restitch.tcl
 
 detailed_placement
 set ::clock_tree_built 1
-read_constraints constraints/irp_func.sdc
 estimate_parasitics -placement
+# The SDC is read once the parasitics are in place. Its port budgets take
+# their reference register's clock arrival as it stands when they are set,
+# and keep it: in run 12, with the SDC read before the SPEF, the ECO read FF
+# hold on the est_i paths at +4.9 ps, where sign-off and a session that read
+# the SDC after the SPEF both read -7.1 ps.
+read_constraints constraints/irp_func.sdc
 
 # ----------------------------------------------------------------------------
 # Port registers

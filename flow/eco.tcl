@@ -10,7 +10,6 @@ set start [clock seconds]
 read_db $build/5_route.odb
 set ::clock_tree_built 1
 load_fast_corner
-read_constraints constraints/irp_func.sdc
 set_dont_use $dont_use
 set_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -24,6 +23,12 @@ global_route -start_incremental
 estimate_parasitics -placement
 read_spef -corner slow $build/5_route.spef
 read_spef -corner fast $build/5_route.spef
+# The SDC is read once the parasitics are in place. Its port budgets take
+# their reference register's clock arrival as it stands when they are set,
+# and keep it: in run 12, with the SDC read before the SPEF, the ECO read FF
+# hold on the est_i paths at +4.9 ps, where sign-off and a session that read
+# the SDC after the SPEF both read -7.1 ps.
+read_constraints constraints/irp_func.sdc
 
 proc slack_line {label} {
     return [format "%-8s setup %7.1f ps  tns %10.1f ps  hold ss %6.1f ps  hold ff %6.1f ps" $label \
@@ -53,10 +58,12 @@ foreach inst [$block getInsts] {
     dict set placed [$inst getName] [cell_state $inst]
 }
 
-# Setup repair resizes and swaps pins only. Buffering on the routed database
-# stops on the stored global route, which no longer reaches every pin
-# (RSZ-0074).
-repair_timing -setup -skip_last_gasp -sequence "sizeup,swap"
+# Setup repair swaps Vt, resizes and swaps pins only. Buffering on the
+# routed database stops on the stored global route, which no longer reaches
+# every pin (RSZ-0074). In run 12, with sizing and pin swaps alone, setup
+# stopped at -7.8 ps on paths from a table copy's read data whose cells
+# were partly LVT; an SLVT twin has the LVT cell's footprint.
+repair_timing -setup -skip_last_gasp -sequence "vt_swap,sizeup,swap"
 
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]

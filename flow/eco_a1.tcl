@@ -14,7 +14,6 @@ if {[info exists ::env(A0_BUILD)]} {
 read_db $base/6_final.odb
 set ::clock_tree_built 1
 load_fast_corner
-read_constraints constraints/irp_func.sdc
 set_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -742,31 +741,10 @@ if {[llength $changed]} {
 }
 
 # Written before extraction, which drops the router's patches
+# ('signoff help layout'). In run 13 the final database, DEF and GDS were
+# written after extraction, and sign-off found 38,000 routing markers and
+# wires missing from the GDS, so they are written first as well.
 write_db $build/5_route.odb
-
-# ----------------------------------------------------------------------------
-# Extraction and timing
-# ----------------------------------------------------------------------------
-
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_route.spef
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
-set timing [format "setup %7.1f ps  tns %10.1f ps  hold ss %6.1f ps  hold ff %6.1f ps" \
-    [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
-    [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
-puts "ECO: $timing"
-
-# Worst paths through the new nets of each change
-foreach {report nets} {
-    eco_a1_change_a a1_nonmin_offered
-    eco_a1_flag     a1_parity_next
-    eco_a1_status3  a1_status3_mux
-} {
-    report_checks -path_delay max -scenes slow -through [get_nets $nets] -fields {slew cap fanout} > $reports/$report.rpt
-    report_checks -path_delay min -scenes fast -through [get_nets $nets] >> $reports/$report.rpt
-}
 
 # ----------------------------------------------------------------------------
 # Final database, netlists, DEF and GDS
@@ -809,6 +787,36 @@ foreach macro $macros {
     lappend command --allow-empty $macro
 }
 puts [exec {*}$command 2>@1]
+
+# ----------------------------------------------------------------------------
+# Extraction and timing
+# ----------------------------------------------------------------------------
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_route.spef
+read_spef -corner slow $build/5_route.spef
+read_spef -corner fast $build/5_route.spef
+# The SDC is read once the parasitics are in place. Its port budgets take
+# their reference register's clock arrival as it stands when they are set,
+# and keep it: in run 12, with the SDC read before the SPEF, the ECO read FF
+# hold on the est_i paths at +4.9 ps, where sign-off and a session that read
+# the SDC after the SPEF both read -7.1 ps.
+read_constraints constraints/irp_func.sdc
+set timing [format "setup %7.1f ps  tns %10.1f ps  hold ss %6.1f ps  hold ff %6.1f ps" \
+    [worst_slack -max -scene slow] [total_negative_slack -max -scene slow] \
+    [worst_slack -min -scene slow] [worst_slack -min -scene fast]]
+puts "ECO: $timing"
+
+# Worst paths through the new nets of each change
+foreach {report nets} {
+    eco_a1_change_a a1_nonmin_offered
+    eco_a1_flag     a1_parity_next
+    eco_a1_status3  a1_status3_mux
+} {
+    report_checks -path_delay max -scenes slow -through [get_nets $nets] -fields {slew cap fanout} > $reports/$report.rpt
+    report_checks -path_delay min -scenes fast -through [get_nets $nets] >> $reports/$report.rpt
+}
 
 # ----------------------------------------------------------------------------
 # Summary

@@ -9,7 +9,6 @@ set start [clock seconds]
 
 read_db $build/5_groute.odb
 set ::clock_tree_built 1
-read_constraints constraints/irp_func.sdc
 set_dont_use $dont_use
 set_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -78,6 +77,12 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/5_route.spef
 read_spef $build/5_route.spef
+# The SDC is read once the parasitics are in place. Its port budgets take
+# their reference register's clock arrival as it stands when they are set,
+# and keep it: in run 12, with the SDC read before the SPEF, the ECO read FF
+# hold on the est_i paths at +4.9 ps, where sign-off and a session that read
+# the SDC after the SPEF both read -7.1 ps.
+read_constraints constraints/irp_func.sdc
 
 set stage 5_route
 source flow/report_timing.tcl

@@ -9,7 +9,6 @@ set start [clock seconds]
 
 read_db $build/4_cts.odb
 set ::clock_tree_built 1
-read_constraints constraints/irp_func.sdc
 set_dont_use $dont_use
 set_parasitics
 
@@ -47,6 +46,12 @@ puts -nonewline $log
 set overflow [overflow_of $log $congestion]
 
 estimate_parasitics -global_routing
+# The SDC is read once the parasitics are in place. Its port budgets take
+# their reference register's clock arrival as it stands when they are set,
+# and keep it: in run 12, with the SDC read before the SPEF, the ECO read FF
+# hold on the est_i paths at +4.9 ps, where sign-off and a session that read
+# the SDC after the SPEF both read -7.1 ps.
+read_constraints constraints/irp_func.sdc
 set stage 5_groute_unrepaired
 source flow/report_timing.tcl
 
