@@ -369,6 +369,59 @@ foreach iterm $macro_clock_pins {
 }
 
 # ----------------------------------------------------------------------------
+# Registers on upper tree nets
+# ----------------------------------------------------------------------------
+
+# The builder can hang a lone register on a long net that also feeds leaf
+# buffers. In run 12 a spare pclk flop sat on such a net (BUFx8, ten loads
+# over 75 um, 27 fF of wire) and saw a clock slew of 89.2 ps at TT against
+# 60 ps. Each such register gets its own small buffer beside it, fed from
+# the same net.
+set lone_buffer_cell BUFx4_ASAP7_75t_L
+set lone_index 0
+foreach net [$block getNets] {
+    set has_buffer 0
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set master_name [[[$iterm getInst] getMaster] getName]
+        if {[string match BUF* $master_name] || [string match ICG* $master_name]} {
+            set has_buffer 1
+        } elseif {[regexp {^S?DFF|^SDF} $master_name] && [[$iterm getMTerm] getName] eq "CLK"} {
+            lappend registers $iterm
+        }
+    }
+    if {!$has_buffer || ![llength $registers]} {
+        continue
+    }
+    # Only nets that span more than a leaf does: their pins' box is at
+    # least 50 um in half perimeter (109 um in run 12's case)
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                             + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+    if {$span < 50.0} {
+        continue
+    }
+    foreach iterm $registers {
+        lassign [$iterm getAvgXY] found x y
+        $iterm disconnect
+        set own [add_clock_buffer clk_lone_$lone_index $lone_buffer_cell [microns $x] [microns $y] $net]
+        $iterm connect $own
+        puts "  [[$iterm getInst] getName]/[[$iterm getMTerm] getName] taken off [$net getName] behind clk_lone_$lone_index"
+        incr lone_index
+    }
+}
+puts "Registers on upper tree nets given their own buffer: $lone_index"
+
+# ----------------------------------------------------------------------------
 # Scan chains by leaf
 # ----------------------------------------------------------------------------
 
