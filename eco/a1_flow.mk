@@ -70,3 +70,39 @@ a1-count-bad: a1-eco
 	    || { echo "count_eco_gates missed a planted fault"; cat $(A1_BUILD)/logs/count_bad.log; exit 1; }
 	@grep "^FAIL" $(A1_BUILD)/logs/count_bad.log
 	@echo "count_eco_gates failed on the changed database as it must"
+
+# ----------------------------------------------------------------------------
+# Each change alone
+# ----------------------------------------------------------------------------
+
+# A0's RTL with one change's patch in build/a1_a or build/a1_b, and a design
+# file that names it. Its bench is A1's (make a1-rtl), which the proof does
+# not run.
+.PHONY: a1-rtl-a a1-rtl-b a1-proof-a a1-proof-b a1-proofs
+
+a1-rtl-a a1-rtl-b: a1-rtl-%: a1-rtl
+	rm -rf build/a1_$*
+	mkdir -p build/a1_$*
+	cp -R rtl build/a1_$*/
+	patch -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch --reject-file=- \
+	    -d build/a1_$* < eco/change_$*.patch
+	sed 's|"build/a1/rtl/|"build/a1_$*/rtl/|' eco/design_a1.json > build/a1_$*/design.json
+	@if grep -q '"build/a1/rtl/' build/a1_$*/design.json; then \
+	    echo "build/a1_$*/design.json still names build/a1/rtl"; exit 1; fi
+
+# The change alone is connected on A0's final database before routing, and
+# the rtl check of signoff/irp_a1_change.toml proves that netlist against
+# the RTL with that patch alone. The target fails unless rtl passes.
+a1-proof-a a1-proof-b: a1-proof-%: a1-rtl-% $(A1_BASE)
+	mkdir -p build/irp_a1_$*/logs build/signoff
+	IRP_BUILD=build/irp_a1_$* IRP_A1_CHANGES=$(if $(filter a,$*),A,B) IRP_A1_LOGIC_ONLY=1 \
+	    $(OPENROAD) -no_init -exit flow/eco_a1.tcl > build/irp_a1_$*/logs/eco_logic.log 2>&1 \
+	    || { tail -20 build/irp_a1_$*/logs/eco_logic.log; exit 1; }
+	grep "^ECO: change" build/irp_a1_$*/logs/eco_logic.log
+	-$(SIGNOFF) run signoff/irp_a1_change.toml -D change=$* -j $(NUM_THREADS) --only rtl \
+	    --out build/signoff/irp_a1_change_$*
+	python3 -c 'import json, sys; check = json.load(open("build/signoff/irp_a1_change_$*/report.json"))["checks"]["rtl"]; \
+	    [print(item["status"], item["name"], item["text"]) for item in check.get("items", [])]; \
+	    print("rtl", check["status"]); sys.exit(check["status"] != "pass")'
+
+a1-proofs: a1-proof-a a1-proof-b

@@ -19,6 +19,20 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 set block [ord::get_db_block]
 
+# Both changes by default. IRP_A1_CHANGES names one of them for its own
+# proof against the RTL with that patch alone, and IRP_A1_LOGIC_ONLY then
+# stops the stage once the connections are made, before routing.
+set a1_changes {A B}
+if {[info exists ::env(IRP_A1_CHANGES)]} {
+    set a1_changes $::env(IRP_A1_CHANGES)
+}
+foreach change $a1_changes {
+    if {$change ni {A B}} {
+        error "IRP_A1_CHANGES holds $change; the changes are A and B"
+    }
+}
+set logic_only [expr {[info exists ::env(IRP_A1_LOGIC_ONLY)] && $::env(IRP_A1_LOGIC_ONLY)}]
+
 # Place, orientation and master of every cell of A0
 set placed {}
 foreach inst [$block getInsts] {
@@ -399,241 +413,252 @@ proc target_pin {change inst pin} {
 # Change A: tie rule and direct neighbours
 # ============================================================================
 
-# The final compare node is the kept module u_tie_final, flattened into
-# cells named after it. Its inputs are the nets that its cells read from
-# outside.
-set node_cells {}
-set node_inputs {}
-foreach inst [$block getInsts] {
-    if {[string match {u_sel.u_tie_final/*} [$inst getName]]} {
-        lappend node_cells $inst
-    }
-}
-if {![llength $node_cells]} {
-    error "no cells of u_sel.u_tie_final in $base/6_final.odb"
-}
-foreach inst $node_cells {
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
-            continue
+if {"A" in $a1_changes} {
+    # The final compare node is the kept module u_tie_final, flattened into
+    # cells named after it. Its inputs are the nets that its cells read from
+    # outside.
+    set node_cells {}
+    set node_inputs {}
+    foreach inst [$block getInsts] {
+        if {[string match {u_sel.u_tie_final/*} [$inst getName]]} {
+            lappend node_cells $inst
         }
-        set driver [driver_of [$iterm getNet]]
-        if {$driver ne "NULL" && [lsearch -exact $node_cells [$driver getInst]] >= 0} {
-            continue
-        }
-        dict lappend node_inputs [[$iterm getNet] getName] $iterm
     }
-}
+    if {![llength $node_cells]} {
+        error "no cells of u_sel.u_tie_final in $base/6_final.odb"
+    }
+    foreach inst $node_cells {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [driver_of [$iterm getNet]]
+            if {$driver ne "NULL" && [lsearch -exact $node_cells [$driver getInst]] >= 0} {
+                continue
+            }
+            dict lappend node_inputs [[$iterm getNet] getName] $iterm
+        }
+    }
 
-# The non-minimal valid bit is the chain's last valid net
-set valid_nets [lsearch -all -inline -glob [dict keys $node_inputs] {u_sel.chain_valid\\\[*\\\]}]
-if {[llength $valid_nets] != 1} {
-    error "u_tie_final reads [llength $valid_nets] chain_valid nets, expected one"
-}
-set nonmin_valid [find_net [lindex $valid_nets 0]]
+    # The non-minimal valid bit is the chain's last valid net
+    set valid_nets [lsearch -all -inline -glob [dict keys $node_inputs] {u_sel.chain_valid\\\[*\\\]}]
+    if {[llength $valid_nets] != 1} {
+        error "u_tie_final reads [llength $valid_nets] chain_valid nets, expected one"
+    }
+    set nonmin_valid [find_net [lindex $valid_nets 0]]
 
-# The port order of the final node selects among the b_port_lower_q flops of
-# the final pairs, which no other input of the node reads.
-proc port_flops {net} {
-    return [lsearch -all -inline -glob [dict values [cone_sources $net]] {u_sel.b_port_lower_q*}]
-}
-set port_order {}
-dict for {name iterms} $node_inputs {
-    set own [port_flops [$block findNet $name]]
-    dict for {other other_iterms} $node_inputs {
-        if {$other ne $name} {
-            foreach flop [port_flops [$block findNet $other]] {
-                set own [lsearch -all -inline -exact -not $own $flop]
+    # The port order of the final node selects among the b_port_lower_q flops of
+    # the final pairs, which no other input of the node reads.
+    proc port_flops {net} {
+        return [lsearch -all -inline -glob [dict values [cone_sources $net]] {u_sel.b_port_lower_q*}]
+    }
+    set port_order {}
+    dict for {name iterms} $node_inputs {
+        set own [port_flops [$block findNet $name]]
+        dict for {other other_iterms} $node_inputs {
+            if {$other ne $name} {
+                foreach flop [port_flops [$block findNet $other]] {
+                    set own [lsearch -all -inline -exact -not $own $flop]
+                }
             }
         }
+        if {[llength $own]} {
+            lappend port_order $name
+        }
     }
-    if {[llength $own]} {
-        lappend port_order $name
+    if {[llength $port_order] != 1} {
+        error "found [llength $port_order] port order inputs of u_tie_final: $port_order"
     }
-}
-if {[llength $port_order] != 1} {
-    error "found [llength $port_order] port order inputs of u_tie_final: $port_order"
-}
-set port_order [lindex $port_order 0]
+    set port_order [lindex $port_order 0]
 
-set hops_flop [find_inst {u_sel.b_hops_q\[1\]_reg}]
-set hops_low [[$hops_flop findITerm QN] getNet]
+    set hops_flop [find_inst {u_sel.b_hops_q\[1\]_reg}]
+    set hops_low [[$hops_flop findITerm QN] getNet]
 
-puts "ECO: change A reads $port_order as the port order and [$nonmin_valid getName] as the valid bit"
+    puts "ECO: change A reads $port_order as the port order and [$nonmin_valid getName] as the valid bit"
 
-# A table route has HOPS 1 or 2, so HOPS[1] low marks a direct neighbour.
-# offered = valid & HOPS[1] = NOR2(!valid, !HOPS[1]).
-set anchors [list $hops_flop {*}$node_cells]
-set group_a [nearest_group $anchors {NOR2 1 INV 1}]
-set offered_gate [take_spare A $group_a NOR2]
-connect_pin $offered_gate A [signal_near A $nonmin_valid 0 $group_a a1_nonmin_valid_n]
-connect_pin $offered_gate B [signal_near A $hops_low 1 $group_a a1_hops_high_n]
-set offered [new_output $offered_gate a1_nonmin_offered]
+    # A table route has HOPS 1 or 2, so HOPS[1] low marks a direct neighbour.
+    # offered = valid & HOPS[1] = NOR2(!valid, !HOPS[1]).
+    set anchors [list $hops_flop {*}$node_cells]
+    set group_a [nearest_group $anchors {NOR2 1 INV 1}]
+    set offered_gate [take_spare A $group_a NOR2]
+    connect_pin $offered_gate A [signal_near A $nonmin_valid 0 $group_a a1_nonmin_valid_n]
+    connect_pin $offered_gate B [signal_near A $hops_low 1 $group_a a1_hops_high_n]
+    set offered [new_output $offered_gate a1_nonmin_offered]
 
-foreach iterm [dict get $node_inputs [$nonmin_valid getName]] {
-    target_pin A [$iterm getInst] [[$iterm getMTerm] getName]
-    connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $offered
-}
-
-# The port order term goes to the nearest spare tie-low net
-set order_pins [dict get $node_inputs $port_order]
-set here [centre_of [[lindex $order_pins 0] getInst]]
-set tie_low ""
-foreach inst [$block getInsts] {
-    if {[string match spare_*_tie_* [$inst getName]]
-            && ($tie_low eq "" || [distance [centre_of $inst] $here] < [distance [centre_of $tie_low] $here])} {
-        set tie_low $inst
+    foreach iterm [dict get $node_inputs [$nonmin_valid getName]] {
+        target_pin A [$iterm getInst] [[$iterm getMTerm] getName]
+        connect_pin [$iterm getInst] [[$iterm getMTerm] getName] $offered
     }
-}
-lappend used [list A tie [$tie_low getName]]
-foreach iterm $order_pins {
-    target_pin A [$iterm getInst] [[$iterm getMTerm] getName]
-    connect_pin [$iterm getInst] [[$iterm getMTerm] getName] [[output_of $tie_low] getNet]
-}
 
-puts "ECO: change A uses group $group_a and [$tie_low getName]"
+    # The port order term goes to the nearest spare tie-low net
+    set order_pins [dict get $node_inputs $port_order]
+    set here [centre_of [[lindex $order_pins 0] getInst]]
+    set tie_low ""
+    foreach inst [$block getInsts] {
+        if {[string match spare_*_tie_* [$inst getName]]
+                && ($tie_low eq "" || [distance [centre_of $inst] $here] < [distance [centre_of $tie_low] $here])} {
+            set tie_low $inst
+        }
+    }
+    lappend used [list A tie [$tie_low getName]]
+    foreach iterm $order_pins {
+        target_pin A [$iterm getInst] [[$iterm getMTerm] getName]
+        connect_pin [$iterm getInst] [[$iterm getMTerm] getName] [[output_of $tie_low] getNet]
+    }
+
+    puts "ECO: change A uses group $group_a and [$tie_low getName]"
+}
 
 # ============================================================================
 # Change B: sticky parity flag in STATUS[3]
 # ============================================================================
 
-set parity_error [find_net u_regs.parity_error]
-set status_write [find_net u_regs.status_write]
-set wdata_low    [[[find_inst {reg_wdata\[3\]_reg}] findITerm QN] getNet]
-set sticky_flop  [find_inst {u_regs.status_sticky\[0\]_reg}]
-set read_flop    [find_inst {reg_rdata\[3\]_reg}]
+if {"B" in $a1_changes} {
+    set parity_error [find_net u_regs.parity_error]
+    set status_write [find_net u_regs.status_write]
+    set wdata_low    [[[find_inst {reg_wdata\[3\]_reg}] findITerm QN] getNet]
+    set sticky_flop  [find_inst {u_regs.status_sticky\[0\]_reg}]
+    set read_flop    [find_inst {reg_rdata\[3\]_reg}]
 
-# Synchronized core reset, as the other sticky bits take it: low in scan
-# mode follows rst_n, otherwise the last synchronizer stage. The net sought
-# is high while the core is in reset.
-set delayed_low [[[find_inst u_rst_core.delayed_reg] findITerm QN] getNet]
-set reset_sources [list scan_mode rst_n [$delayed_low getName]]
-set reset_table [expected_table 3 {{scan rst delayed_low} {expr {$scan ? !$rst : $delayed_low}}}]
-set core_reset ""
-dict for {name net} [cone_nets [[$sticky_flop findITerm D] getNet]] {
-    if {[lsort [dict keys [cone_sources $net]]] eq [lsort $reset_sources]
-            && [truth_table $net $reset_sources] eq $reset_table} {
-        set core_reset [tree_root $net]
-        break
+    # Synchronized core reset, as the other sticky bits take it: low in scan
+    # mode follows rst_n, otherwise the last synchronizer stage. The net sought
+    # is high while the core is in reset.
+    set delayed_low [[[find_inst u_rst_core.delayed_reg] findITerm QN] getNet]
+    set reset_sources [list scan_mode rst_n [$delayed_low getName]]
+    set reset_table [expected_table 3 {{scan rst delayed_low} {expr {$scan ? !$rst : $delayed_low}}}]
+    set core_reset ""
+    dict for {name net} [cone_nets [[$sticky_flop findITerm D] getNet]] {
+        if {[lsort [dict keys [cone_sources $net]]] eq [lsort $reset_sources]
+                && [truth_table $net $reset_sources] eq $reset_table} {
+            set core_reset [tree_root $net]
+            break
+        }
     }
-}
-if {$core_reset eq ""} {
-    error "no net in the cone of [$sticky_flop getName] carries the synchronized core reset"
-}
-
-# STATUS decode: the address inputs of the status write strobe, whose AND
-# must be word 0x014 (address bits 11 to 2)
-set write_gate [[driver_of $status_write] getInst]
-set decode_nets {}
-foreach iterm [$write_gate getITerms] {
-    if {![$iterm isInputSignal]} {
-        continue
+    if {$core_reset eq ""} {
+        error "no net in the cone of [$sticky_flop getName] carries the synchronized core reset"
     }
-    set registers [dict values [cone_sources [$iterm getNet]]]
-    if {[llength [lsearch -all -inline -glob -not $registers {reg_addr\\\[*\\\]_reg}]] == 0} {
-        lappend decode_nets [$iterm getNet]
+
+    # STATUS decode: the address inputs of the status write strobe, whose AND
+    # must be word 0x014 (address bits 11 to 2)
+    set write_gate [[driver_of $status_write] getInst]
+    set decode_nets {}
+    foreach iterm [$write_gate getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set registers [dict values [cone_sources [$iterm getNet]]]
+        if {[llength [lsearch -all -inline -glob -not $registers {reg_addr\\\[*\\\]_reg}]] == 0} {
+            lappend decode_nets [$iterm getNet]
+        }
     }
-}
-if {[llength $decode_nets] != 2} {
-    error "the status write strobe has [llength $decode_nets] address inputs, expected two"
-}
-set address_sources {}
-dict for {name register} [dict merge [cone_sources [lindex $decode_nets 0]] [cone_sources [lindex $decode_nets 1]]] {
-    regexp {reg_addr\\\[(\d+)\\\]_reg} $register -> bit
-    lappend address_sources $name
-    set address_bit($name) $bit
-}
-set row_count [expr {1 << [llength $address_sources]}]
-for {set row 0} {$row < $row_count} {incr row} {
-    set values {}
-    set word 0
-    set position 0
-    foreach source $address_sources {
-        set low [expr {($row >> $position) & 1}]
-        dict set values $source $low
-        # the register's QN is the inverted address bit
-        set word [expr {$word | ((!$low) << ($address_bit($source) - 2))}]
-        incr position
+    if {[llength $decode_nets] != 2} {
+        error "the status write strobe has [llength $decode_nets] address inputs, expected two"
     }
-    set decoded [expr {[net_value [lindex $decode_nets 0] $values] && [net_value [lindex $decode_nets 1] $values]}]
-    if {$decoded != ($word == 0x014)} {
-        error "the address inputs of the status write strobe do not decode STATUS (word [format 0x%03x $word])"
+    set address_sources {}
+    dict for {name register} [dict merge [cone_sources [lindex $decode_nets 0]] [cone_sources [lindex $decode_nets 1]]] {
+        regexp {reg_addr\\\[(\d+)\\\]_reg} $register -> bit
+        lappend address_sources $name
+        set address_bit($name) $bit
     }
+    set row_count [expr {1 << [llength $address_sources]}]
+    for {set row 0} {$row < $row_count} {incr row} {
+        set values {}
+        set word 0
+        set position 0
+        foreach source $address_sources {
+            set low [expr {($row >> $position) & 1}]
+            dict set values $source $low
+            # the register's QN is the inverted address bit
+            set word [expr {$word | ((!$low) << ($address_bit($source) - 2))}]
+            incr position
+        }
+        set decoded [expr {[net_value [lindex $decode_nets 0] $values] && [net_value [lindex $decode_nets 1] $values]}]
+        if {$decoded != ($word == 0x014)} {
+            error "the address inputs of the status write strobe do not decode STATUS (word [format 0x%03x $word])"
+        }
+    }
+
+    # Read data bit 3 is D = !((A1 & A2) | B) with B low only for a read out of
+    # reset, so A1 & A2 is the inverted read multiplexer. The flag enters it as
+    # A2 & !(status & flag).
+    set read_gate [[driver_of [tree_root [[$read_flop findITerm D] getNet]]] getInst]
+    if {![string match AOI21* [[$read_gate getMaster] getName]]} {
+        error "read data bit 3 comes from [[$read_gate getMaster] getName], expected AOI21"
+    }
+    set request_low [[[find_inst reg_req_reg] findITerm QN] getNet]
+    set write_low   [[[find_inst reg_write_reg] findITerm QN] getNet]
+    set read_sources [list scan_mode rst_n [$delayed_low getName] [$request_low getName] [$write_low getName]]
+    set idle_table [expected_table 5 {{scan rst delayed_low request_low write_low}
+        {expr {!(!$request_low && $write_low && ($scan ? $rst : !$delayed_low))}}}]
+    if {[truth_table [[$read_gate findITerm B] getNet] $read_sources] ne $idle_table} {
+        error "input B of [$read_gate getName] is not the inverted read strobe"
+    }
+    set read_mux [[$read_gate findITerm A2] getNet]
+
+    puts "ECO: change B reads [$core_reset getName] as the core reset and [$read_gate getName]/A2 as the read multiplexer"
+
+    # Spare flop on clk, already on a scan chain, and its logic:
+    #   t    = AOI21(write, wdata[3], !flag)     flag and not cleared
+    #   v    = NOR2(parity_error, t)
+    #   D    = NOR2(reset, v)                    set wins over clear
+    #   s    = NAND2(decode)                     not STATUS
+    #   w    = OAI21(s, !flag, A2)
+    #   A2'  = INV(w)
+    set anchors [list $read_gate [[driver_of $parity_error] getInst] [[driver_of $status_write] getInst] $sticky_flop]
+    set group_b [nearest_group $anchors {clk_flop 1 AOI21 1 NOR2 2 NAND2 1 OAI21 1 INV 1}]
+    set flag_flop [take_spare B $group_b clk_flop]
+    set flag_low [[$flag_flop findITerm QN] getNet]
+    if {[$flag_flop findITerm SI] eq "NULL" || [[[$flag_flop findITerm SI] getNet] getName] eq [$flag_low getName]} {
+        error "spare flop [$flag_flop getName] is not on a scan chain"
+    }
+
+    set kept_gate [take_spare B $group_b AOI21]
+    connect_pin $kept_gate A1 [signal_near B $status_write 1 $group_b]
+    connect_pin $kept_gate A2 [signal_near B $wdata_low 0 $group_b a1_wdata3]
+    connect_pin $kept_gate B $flag_low
+    set kept [new_output $kept_gate a1_parity_kept]
+
+    set next_gate [take_spare B $group_b NOR2]
+    connect_pin $next_gate A [signal_near B $parity_error 1 $group_b]
+    connect_pin $next_gate B $kept
+    set next_low [new_output $next_gate a1_parity_next_n]
+
+    set reset_gate [take_spare B $group_b NOR2]
+    connect_pin $reset_gate A [signal_near B $core_reset 1 $group_b]
+    connect_pin $reset_gate B $next_low
+    connect_pin $flag_flop D [new_output $reset_gate a1_parity_next]
+
+    set decode_gate [take_spare B $group_b NAND2]
+    connect_pin $decode_gate A [signal_near B [lindex $decode_nets 0] 1 $group_b]
+    connect_pin $decode_gate B [signal_near B [lindex $decode_nets 1] 1 $group_b]
+    set not_status [new_output $decode_gate a1_not_status]
+
+    set read_gate_b [take_spare B $group_b OAI21]
+    connect_pin $read_gate_b A1 $not_status
+    connect_pin $read_gate_b A2 $flag_low
+    connect_pin $read_gate_b B $read_mux
+    set read_low [new_output $read_gate_b a1_status3_n]
+
+    set read_inverter [take_spare B $group_b INV]
+    connect_pin $read_inverter A $read_low
+    target_pin B $read_gate A2
+    connect_pin $read_gate A2 [new_output $read_inverter a1_status3_mux]
+
+    puts "ECO: change B uses group $group_b, flag [$flag_flop getName]"
 }
-
-# Read data bit 3 is D = !((A1 & A2) | B) with B low only for a read out of
-# reset, so A1 & A2 is the inverted read multiplexer. The flag enters it as
-# A2 & !(status & flag).
-set read_gate [[driver_of [tree_root [[$read_flop findITerm D] getNet]]] getInst]
-if {![string match AOI21* [[$read_gate getMaster] getName]]} {
-    error "read data bit 3 comes from [[$read_gate getMaster] getName], expected AOI21"
-}
-set request_low [[[find_inst reg_req_reg] findITerm QN] getNet]
-set write_low   [[[find_inst reg_write_reg] findITerm QN] getNet]
-set read_sources [list scan_mode rst_n [$delayed_low getName] [$request_low getName] [$write_low getName]]
-set idle_table [expected_table 5 {{scan rst delayed_low request_low write_low}
-    {expr {!(!$request_low && $write_low && ($scan ? $rst : !$delayed_low))}}}]
-if {[truth_table [[$read_gate findITerm B] getNet] $read_sources] ne $idle_table} {
-    error "input B of [$read_gate getName] is not the inverted read strobe"
-}
-set read_mux [[$read_gate findITerm A2] getNet]
-
-puts "ECO: change B reads [$core_reset getName] as the core reset and [$read_gate getName]/A2 as the read multiplexer"
-
-# Spare flop on clk, already on a scan chain, and its logic:
-#   t    = AOI21(write, wdata[3], !flag)     flag and not cleared
-#   v    = NOR2(parity_error, t)
-#   D    = NOR2(reset, v)                    set wins over clear
-#   s    = NAND2(decode)                     not STATUS
-#   w    = OAI21(s, !flag, A2)
-#   A2'  = INV(w)
-set anchors [list $read_gate [[driver_of $parity_error] getInst] [[driver_of $status_write] getInst] $sticky_flop]
-set group_b [nearest_group $anchors {clk_flop 1 AOI21 1 NOR2 2 NAND2 1 OAI21 1 INV 1}]
-set flag_flop [take_spare B $group_b clk_flop]
-set flag_low [[$flag_flop findITerm QN] getNet]
-if {[$flag_flop findITerm SI] eq "NULL" || [[[$flag_flop findITerm SI] getNet] getName] eq [$flag_low getName]} {
-    error "spare flop [$flag_flop getName] is not on a scan chain"
-}
-
-set kept_gate [take_spare B $group_b AOI21]
-connect_pin $kept_gate A1 [signal_near B $status_write 1 $group_b]
-connect_pin $kept_gate A2 [signal_near B $wdata_low 0 $group_b a1_wdata3]
-connect_pin $kept_gate B $flag_low
-set kept [new_output $kept_gate a1_parity_kept]
-
-set next_gate [take_spare B $group_b NOR2]
-connect_pin $next_gate A [signal_near B $parity_error 1 $group_b]
-connect_pin $next_gate B $kept
-set next_low [new_output $next_gate a1_parity_next_n]
-
-set reset_gate [take_spare B $group_b NOR2]
-connect_pin $reset_gate A [signal_near B $core_reset 1 $group_b]
-connect_pin $reset_gate B $next_low
-connect_pin $flag_flop D [new_output $reset_gate a1_parity_next]
-
-set decode_gate [take_spare B $group_b NAND2]
-connect_pin $decode_gate A [signal_near B [lindex $decode_nets 0] 1 $group_b]
-connect_pin $decode_gate B [signal_near B [lindex $decode_nets 1] 1 $group_b]
-set not_status [new_output $decode_gate a1_not_status]
-
-set read_gate_b [take_spare B $group_b OAI21]
-connect_pin $read_gate_b A1 $not_status
-connect_pin $read_gate_b A2 $flag_low
-connect_pin $read_gate_b B $read_mux
-set read_low [new_output $read_gate_b a1_status3_n]
-
-set read_inverter [take_spare B $group_b INV]
-connect_pin $read_inverter A $read_low
-target_pin B $read_gate A2
-connect_pin $read_gate A2 [new_output $read_inverter a1_status3_mux]
-
-puts "ECO: change B uses group $group_b, flag [$flag_flop getName]"
 
 set file [open $build/eco_a1_cells.txt w]
 foreach entry $used {
     puts $file [join $entry "  "]
 }
 close $file
+
+if {$logic_only} {
+    write_db      $build/5_logic.odb
+    write_verilog $build/5_logic.v
+    puts "ECO: changes $a1_changes connected, written to $build/5_logic.odb before routing"
+    exit
+}
 
 # ============================================================================
 # Routing
