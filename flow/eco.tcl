@@ -70,7 +70,24 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
 set_case_analysis 0 [get_ports scan_en]
 
+# Only new and resized cells move in legalization. On run 12's routed
+# database, with every cell free, legalization moved 1,273 cells beside 287
+# hold buffers and 11 resized cells (up to 19.4 um), 4,446 nets lost their
+# wires, and the incremental global route ran for over an hour. The other
+# cells are locked around it and placed again after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
+            && [lindex [dict get $placed $name] 3] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # Changed cells lose the wires of all their nets, so that the router joins
