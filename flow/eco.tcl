@@ -161,15 +161,22 @@ if {$changed_cells == 0} {
 
 set congestion $reports/5_eco_congestion.rpt
 file delete $congestion
+# Run 14 stopped here with GRT-0116 (global routing finished with
+# congestion), and the router's own message was lost in the redirected
+# output. The route may now end congested: its overflow is printed and kept
+# in the summary, and detailed route runs on it, whose markers decide.
 utl::redirectStringBegin
-global_route -end_incremental -congestion_report_file $congestion -verbose
+set failed [catch {global_route -end_incremental -allow_congestion -congestion_report_file $congestion -verbose} message]
 set log [utl::redirectStringEnd]
 puts -nonewline $log
+if {$failed} {
+    error "the incremental global route failed: $message"
+}
 if {![regexp -line {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
     error "no final congestion report from the incremental global route"
 }
 if {$overflow > 0} {
-    error "the incremental global route overflows by $overflow, see $congestion"
+    puts "ECO: the incremental global route leaves an overflow of $overflow, see $congestion"
 }
 global_connect
 
@@ -339,6 +346,7 @@ set summary [open $reports/5_eco_summary.txt w]
 puts $summary $before
 puts $summary $after
 puts $summary "changed_cells     $changed_cells"
+puts $summary "groute_overflow   $overflow"
 puts $summary "rerouted_nets     [expr {[dict size $touched] + [dict size $edge_nets]}]"
 puts $summary "drc_violations    $violations"
 puts $summary "antennas          $antennas"

@@ -71,6 +71,19 @@ read after the SPEF, hold repair saw the ``est_i`` paths as well and
 inserted 287 hold buffers (run 12: 34), for a worst FF hold of +5.1 ps
 before routing.
 
+In that trial, legalization with every cell free moved 1,273 cells beside
+the 298 new and resized ones, by up to 19.4 um, so 4,446 nets lost their
+wires, and the incremental global route was still in FastRoute's maze
+routing after an hour (``grt::FastRouteCore::mazeRouteMSMD`` under
+``GlobalRouter::endIncremental``), when the trial was stopped. The stage
+now locks every cell whose master is unchanged around legalization and
+places it again after. On the same database this gave:
+
+``ECO: 594 cells changed, 1597 beside them, 2855 nets to route again``
+
+and the incremental global route ended within a minute. The release build
+took this change before its ECO stage started (section 8).
+
 4 Clock tree
 ============
 
@@ -92,3 +105,38 @@ now gets its own BUFx4 beside it. On run 12's placement the rule took
 exactly that flop::
 
     spare_06_pclk_flop_0/CLK taken off clknet_3_2__leaf_pclk behind clk_lone_0
+
+5 Tree and route
+================
+
+The synthesis, floorplan, placement and scan stages gave the same databases
+as run 12 (the scan-stitched database of run 14 is byte for byte that of
+run 12), since none of their inputs changed.
+
+==================================  ===============  ===============
+figure                              run 12           run 14
+==================================  ===============  ===============
+hold cells after the tree           3,275            3,150
+setup WNS after the tree            0.0 ps           -3.2 ps
+hold worst at SS / FF, tree         +20.9 / +8.7 ps  +22.7 / +9.6 ps
+port registers, worst at SS         -25.7 ps         -25.7 ps
+latest sink, estimated              352.3 ps         352.3 ps
+global route setup before repair    -107.8 ps        -85.8 ps
+global route setup after repair     -8.2 ps          -29.8 ps
+global route TNS after repair       -43.0 ps         -2,773.5 ps
+detailed route markers, iter. 0-2   31,501 / 3,996   31,933 / 4,164
+                                    / 2,607          / 2,635
+detailed route markers at the end   0                0
+setup WNS / TNS routed at SS        -12.4 / -66.9    -30.8 / -3,414.7
+compare slack routed                +117.2 ps        +123.3 ps
+==================================  ===============  ===============
+
+Global-route repair ran 3,000 iterations and stopped at -29.0 ps on 735
+endpoints (run 12: -4.5 ps on 223), although it started 22 ps better. The
+worst routed paths run from ``u_rt.s2_target_q[0]``, clocked at 321.8 ps,
+into the metadata of the list slots, clocked at 287.0 ps: 346 failing
+endpoints in ``irp_list``, 6 in ``irp_xb_tx``, 3 in ``irp_regs`` and 2 in
+``irp_sel``. At global route the worst path started at table copy 1, whose
+clock pin was reached at 369.7 ps, against 268.1 ps at the capturing
+``pick_meta[165]``. The tree's skew between the table and the list is the
+largest term on these paths; the tree stage does not balance it.
