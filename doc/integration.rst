@@ -15,7 +15,7 @@ switch, hardened as one flat block on ASAP7 for 1.0 GHz. The die is 190.08 um
 square and holds a core of 185.76 um square, 2.16 um inside each die edge. It
 contains twelve SRAM macros (three 256x128 route table copies in the
 north-west corner, nine 128x64 buffer macros in one row near the south edge)
-and about 113,000 standard-cell instances, with no partition below it.
+and about 106,000 standard-cell instances, with no partition below it.
 Signals use M1 to M7, and M8 and M9 carry the supply only. Two revisions are
 delivered, A0 (level ``irp``) and its metal-only respin A1 (level
 ``irp_a1``). Both have the cell name ``irp``, so the top takes one of them by
@@ -65,7 +65,8 @@ both clocks in both modes.
 
 The insertion delay of ``clk`` is at most 350 ps at SS, the limit shared with
 the crossbar and allocator blocks on the far side of the port paths. The
-target is 300 ps, and run 11 measured 326.6 ps with routed parasitics. The
+target is 300 ps. Run 12 measured 345.9 ps and run 14 370.0 ps with routed
+parasitics, so the limit is missed in run 14 (section 9). The
 ``pclk`` tree has no limit. The top must assume that the registers of this
 block are clocked up to 350 ps after the ``clk`` pin at SS, and should bring
 ``clk`` to this block and to the crossbar and allocator blocks at the same
@@ -265,21 +266,24 @@ the well up to V0, of ``build/irp/6_final.gds`` and
 
 The block is not signed off. The current state is kept in README.md, under
 "What is closed and what is open", and in signoff/pending. The items that bear
-on integration stand there as follows.
+on integration stand there as follows, from run 14.
 
-- Static drop. Runs 10 and 11 give VDD 15.0% and VSS 5.5% against 3% at
-  123 mW, on the grid of that time, in which 3 of the 9 VDD bumps lay over no
-  VDD strap. The bump grid and straps of section 6 have replaced it.
-- Timing. Run 11 misses setup by 10.3 ps on 7 endpoints (six crossbar output
-  registers and one list register) and hold at FF by 2.0 ps from
-  ``scan_in[15]``. The port skew of run 10 was 57.9 ps against 50 ps and was
-  not judged on run 11. The ECO stage stopped on DRT-1231.
-- Clock pin. Run 11 leaves 3 routing and 2 DRC markers on the M7 jog of the
-  clock trunk beside the ``clk`` pin, at (95.6, 0.2).
-- Scan-mode reset. The scan-mode case of the core reset test fails on both
-  netlists (``lnk_rdy_o`` still 1 three cycles into ``rst_n``) and passes on
-  the RTL. The cause is not found.
-- Scan chains. The 15 ``clk`` chains hold 997 or 998 flops against 650 in the
-  specification, so a pattern loads in about 1,000 shifts.
-- Revision A1. README.md describes A1 as planned on the routed database of A0,
-  and signoff/pending holds no row for ``irp_a1``.
+- Timing. The timing ECO of run 14 displaced its new delay cells, so run
+  14's A0 misses setup by 311 ps at SS on 239 endpoints (``est_i`` inputs
+  behind two displaced delay cells) and breaks the slew and capacitance
+  limits on 57 and 7 hold-buffer pins. Before that stage the routed
+  database read -30.8 ps at SS, on paths from the route table into the
+  list. Hold passes in both modes at every corner.
+- Routing. The same ECO left 92 router markers and 6 shorts in a strip of
+  the north-west quarter (x 52 to 68 um, y 136 to 185 um).
+- Trunk. The clock trunk runs at 0.160 um on M6 and M7, five times the
+  minimum width, with double spacing. In run 14 the insertion delay of
+  ``clk`` was 370.0 ps at SS against the limit of 350 ps, and the mean
+  arrival 294.4 ps (run 12: 345.9 and 280.7 ps).
+- Scan chains. The 15 ``clk`` chains hold 997 or 998 flops, within the
+  specification's 1,000, so a pattern loads in about 1,000 shifts.
+- Revision A1. A1 is built from A0's final database by the spare-cell ECO,
+  so it carries A0's timing and routing misses. Its netlist is not yet
+  proved equal to its own synthesis (11 registers undecided in a trial);
+  each change alone is proved against its own patched RTL by sign-off's
+  ``rtl`` check.

@@ -30,7 +30,9 @@ restarted from run 10's stitched database, so its placement figures are run
 reports 14,767.4 um2 at detailed route against 14,767.2 um2 in run 10.
 Run 12 is the first run from an empty build folder by ``make signoff``, on
 the frozen outline; its route WNS is after the ECO stage, and its DRC figure
-is the router's count after the ECO stage.
+is the router's count after the ECO stage. Run 14 is the release build of
+both levels by ``make signoff``; its figures are read in the same way (run
+13, the first A1, has no row of its own here).
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -48,6 +50,7 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 10   sign-off      -1.3       -0.9       -2.9        +9.6  0         4,044  14,604     10_routed_signoff
 11   sign-off      -1.3       -10.3      -2.9        +9.6  0         7      14,604     11_gate_trees
 12   sign-off      -1.0       -7.8       -4.5        +9.6  0         0      13,876     12_release
+14   sign-off      -1.0       -311.0     -4.5        +9.6  0         92     13,934     14_release
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout

@@ -14,7 +14,7 @@ twelve macros). The metal-only respin A1 (level `irp_a1`) changes the tie
 rule of the path choice and adds a sticky table-parity flag, using spare
 cells only.
 
-![Placement of run 12: table macros in the north-west corner, the buffer row in the south band, density by colour](runs/irp_plan.png)
+![Placement of run 14: table macros in the north-west corner, the buffer row in the south band, density by colour](runs/irp_plan.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -22,48 +22,57 @@ in [doc/interface.rst](doc/interface.rst), the integration notes in
 covering tests in [doc/design_review.rst](doc/design_review.rst), and the
 Murphi models in [doc/models.rst](doc/models.rst).
 
+## Release state
+
+Release 1.0 is not declared, and neither revision is signed off. Run 14
+([runs/14_release.rst](runs/14_release.rst)) is the release build: `make -j2
+signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` from a clean checkout with an
+empty build folder, started at commit `9f49f57`. Its ECO stage stopped on a
+congested incremental global route (GRT-0116); the fix (commit `13b45bf`)
+touched only that stage, and the same command, started again there, went on
+from the ECO stage with every earlier stage up to date by the content of its
+inputs. All A0 figures below come from that build, on the scripts of commit
+`13b45bf` and the RTL of commit `11798ac`. The build's ECO stage broke
+routing that was clean before it and made setup far worse (section "What is
+closed and what is open"), so run 14's A0 is worse than run 12's on setup,
+electrical rules, routing, LVS, insertion delay and clock slew, and better
+on hold and on the trunk's DRC rule. Timing rests
+on typical-only SRAM views, so it is an estimate.
+
 ## Targets and results
 
-The figures come from run 12 ([runs/12_release.rst](runs/12_release.rst)):
-one `make signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` from an empty
-`build/irp`, which built A0 from the RTL of commit `11798ac` (unchanged
-since RTL freeze) to GDS, ECO stage included, with the scripts and
-configuration of commit `9dc1e3a`, then ran `signoff run signoff/irp.toml` in both modes and the
-own checks. The sign-off command ended in SIGNOFF FAIL: 22 checks passed, four failed
-only on rows of the pending list that no longer had a miss (gatesim,
-routing, ir, record), and drc, slack and clocks are open with the misses
-below. The design is not signed off. A1 was built afterwards from run 12's final database with the
-targets of commit `ce46423`; its figures are given under "Respin A1" below.
-Timing rests on typical-only SRAM views, so it is an estimate.
+Figures of run 14's A0 (scripts of commit `13b45bf`) with run 12's beside
+them, and of A1 as far as run 14 judged it. Run 12's A0 was built from the
+same RTL and placement with the scripts of commit `9dc1e3a`.
 
-| target | specification | result | source |
-|---|---|---|---|
-| flits per 1000 cycles | at least 990 | 1000 | `+test=workload`, sign-off `bench` |
-| route decisions per 1000 cycles | at least 990 | 1000 | `+test=workload`, sign-off `bench` |
-| head to first request | at most 6 cycles | asserted in every run | bench |
-| bench runs | all pass | 12 of 12 | sign-off `bench` |
-| line and branch coverage | at least 90% | 99.2% and 99.0% | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | sign-off `mutants` |
-| gate-level bench | all runs on both netlists | 24 of 24 | sign-off `gatesim` |
-| equivalence, netlist to RTL | proved | passed | sign-off `equiv`, `rtl` |
-| structure | no latch, loop, constant output or unread input unless listed | passed | sign-off `structure` |
-| placed setup WNS at SS | no worse than -50 ps | -1.0 ps | flow |
-| stage-5 compare slack | at least +100 ps | +138.7 ps placed, +132.0 ps routed | flow |
-| setup and hold, extracted, both modes | no violation | setup -7.8 ps at SS (12 endpoints); hold -7.1 ps at FF (54 endpoints, `est_i` inputs) | sign-off `slack` |
-| port skew at port registers | at most 50 ps | 31.9 ps at SS, 0 of 1,960 port registers over (run 10: 57.9 ps); clock slew 89.2 ps at TT on one spare `pclk` flop (limit 60) | sign-off `clocks` |
-| slew, capacitance, fanout | within limits | passed | sign-off `electrical` |
-| core clock insertion delay | at most 350 ps at SS | 345.9 ps with the routed SPEF | `make insertion-check` |
-| global-route overflow | 0 | 0 | flow |
-| routing, DRC and LVS | clean | routing passed (0 router markers); DRC 2 markers of M6.W.3 on the clock trunk; LVS passed | sign-off `routing`, `drc`, `lvs` |
-| antenna | none | N/A, the kit has no antenna rules | sign-off `antenna` |
-| static IR drop | at most 3% per rail | VDD 1.85%, VSS 1.43% at 123 mW (run 11: 15.0% and 5.5%) | sign-off `ir` |
-| hold cells | as few as the chains allow | 3,310 (run 11: 10,396 after the tree alone) | flow |
-| SLVT share | at most 35% of cells | 1.80% | `make vt-check` |
-| spare cells | 2% in fixed-mix groups, 25 um reach | 2,560 in 64 groups, 2.41% of 106,067 instances, farthest row point 14.5 um | `make spares-check` |
-| scan chains | 16 chains, at most 1,000 flops on `clk`, 250 on `pclk` | 15 of 997 or 998 flops, 1 of 215, 1,861 of 15,160 links across clock leaves; shift simulation passes on all 16 | `make scan-shift` |
-| outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 52.03% at synthesis, 60.2% final | sign-off `goals`, `make util-check` |
-| instances | 86,991 at synthesis (specification 12.3) | 86,991 at synthesis, 106,067 final | sign-off `size`, `make spares-check` |
-| four-state reset check | no control output unknown | none unknown | `make xcheck` |
+| target | specification | A0, run 14 | A0, run 12 | A1, run 14 | source |
+|---|---|---|---|---|---|
+| flits and route decisions per 1000 cycles | at least 990 each | 1000 and 1000 | 1000 and 1000 | 1000 and 1000 | `+test=workload`, sign-off `bench` |
+| head to first request | at most 6 cycles | asserted in every run | asserted | asserted | bench |
+| bench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 (A1 bench) | sign-off `bench` |
+| line and branch coverage | at least 90% | 99.2% and 99.0% | 99.2% and 99.0% | passed | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not judged before work stopped | sign-off `mutants` |
+| gate-level bench | all runs on both netlists | 24 of 24 | 24 of 24 | not judged before work stopped | sign-off `gatesim` |
+| netlist to synthesis and to RTL | proved | both passed | both passed | `rtl` not judged before work stopped; `equiv` not judged before work stopped | sign-off `equiv`, `rtl` |
+| each A1 change against its own patched RTL | proved | -- | -- | A and B passed on run 12's A0 database | `make a1-proof-a`, `a1-proof-b` |
+| structure, crossings | as listed | passed | passed | passed | sign-off `structure`, `crossings` |
+| setup, extracted, both modes | no violation | -311.0 ps at SS (239 endpoints), -92.0 ps at TT; -30.8 ps routed before the ECO | -7.8 ps (12 endpoints) | -310.6 ps at SS (272 endpoints), A0's paths | sign-off `slack`, flow |
+| hold, extracted, both modes | no violation | passed at every corner (worst +1.0 ps at FF in the flow) | -7.1 ps at FF (54 endpoints) | passed at every corner | sign-off `slack` |
+| stage-5 compare slack | at least +100 ps | +84.0 ps at global route, +123.3 ps routed | +132.0 ps routed | A0's | flow |
+| port skew, clock-pin slew | 50 ps, 60 ps at TT | port skew 44.8 ps at SS (passes); slew 105.8 ps at TT on 12 pins of `u_rt.s2_target_q` (the spare flop is no longer over) | 31.9 ps; 89.2 ps on one spare flop | not judged before work stopped | sign-off `clocks` |
+| slew, capacitance, fanout | within limits | 57 slew and 7 capacitance misses at SS, all on ECO hold buffers | passed | A0's 57 slew and 7 capacitance misses | sign-off `electrical` |
+| core clock insertion delay | at most 350 ps at SS | 370.0 ps at `ir_flit[359]` (fails; mean 316.7 ps) | 345.9 ps | A0's tree | `make insertion-check` |
+| routing | clean | 92 router markers and 30 shorts from the ECO, in x 52 to 68, y 136 to 185 um; 0 before the ECO | 0 markers | not judged before work stopped | sign-off `routing` |
+| DRC | clean | no M6.W.3 on the trunk; 4 M6.AUX.3 and 6 M6.S.1 in the ECO's strip | 2 M6.W.3 on the trunk | not judged before work stopped | sign-off `drc` (80 of 400 windows) |
+| LVS | clean | 6 shorts, the ECO's | passed | 8 shorts, in A0's ECO strip | sign-off `lvs` |
+| static IR drop | at most 3% per rail | VDD 1.88% (13.1 mV), VSS 1.43% at 123.5 mW | VDD 1.85%, VSS 1.43% | not judged before work stopped | sign-off `ir` |
+| A1 gates per change | at most 30, spares only | -- | -- | A 3, B 7; nothing added, moved, resized or re-mastered | `make a1-count` |
+| A1 frozen base | placement, base layers, pins, outline | -- | -- | passed | sign-off `frozen` |
+| device layers, A1 against A0 | no difference | -- | -- | 0 differences on 20 layers | `make device-compare` |
+| SLVT share | at most 35% of cells | not run on run 14 before work stopped | 1.80% | -- | `make vt-check` |
+| scan chains | 16, at most 1,000 on `clk`, 250 on `pclk` | 15 of 997 or 998, 1 of 215 (same stitch as run 12) | same | A0's chains | `make scan-shift` |
+| outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 52.03% at synthesis | 52.03% | A0's | sign-off `goals`, `make util-check` |
+| instances | 86,991 at synthesis | 86,991 at synthesis, 106,603 final | 86,991, 106,067 | A0's | sign-off `size`, final summary |
 
 ## What is closed and what is open
 
@@ -74,38 +83,67 @@ A1 patches with bench cases that fail on A0 and pass on A1 (run in CI),
 constraints for both modes, the flow from synthesis to GDS with the ECO
 stage in the chain, the supply grid from the bump map, chains stitched by
 clock leaf, port registers balanced in the tree, the hand-off views and the
-device-layer comparison, and every own check, each seen to fail on a
-planted bad input and all passing on run 12's final database. In run 12,
-sign-off passed on static drop, LVS, the gate-level bench on both netlists,
-equivalence, electrical rules, crossings and the rest listed in the run
-record.
+device-layer comparison, the proof of each A1 change alone, and the own
+checks, each seen to fail on a planted bad input. Changed in run 14 at their
+causes, as sign-off on run 14's A0 judged them:
+
+- Hold. Every stage now reads the SDC after its parasitics; the port
+  budgets had kept the reference register's arrival of a tree without
+  wires, so the flow read FF hold on the `est_i` inputs 12 ps better than
+  sign-off (run 12: -7.1 ps at FF in sign-off). Run 14 passes hold in both
+  modes at every corner.
+- Clock trunk DRC (DRC rule closed, insertion delay opened). The trunk takes 0.160 um on M6 and M7, a width the
+  technology LEF lists and the deck allows; run 14 shows no M6.W.3 marker. The insertion delay rose from 345.9 to 370.0 ps (limit 350), and the mean clock arrival at SS from 280.7 to 294.4 ps, at every register alike, which points to the wider trunk's capacitance; no run has separated it from the ECO's effect. The trunk therefore stays open.
+- Clock slew (open again). A register on a long upper clock net gets its own buffer
+  (run 12: 89.2 ps at TT on `spare_06_pclk_flop_0`); the spare flop is no longer over in run 14, but 12 clock pins of `u_rt.s2_target_q` now are, at up to 105.8 ps at TT. The ECO's markers include spacing faults on the leaf net `clknet_leaf_100_clk_tap_1_3_out`; whether these pins hang on a net that the ECO rerouted is not traced, so the slew item stays open.
+- A1 routing. The A1 stage writes its final database, DEF and GDS before
+  extraction (run 13: 38,000 routing markers); run 14's A1 stage wrote a DEF of 121 MB where run 13's had 64 MB, but A1's routing check had not ended when work stopped, and A1 inherits A0's 92 ECO markers.
 
 Open, each with its figure in signoff/pending:
 
-- Timing. Run 12 misses setup by 7.8 ps at SS on 12 endpoints (list slot
-  metadata, the list pick, two crossbar output registers) and hold by
-  7.1 ps at FF on 54 input paths from `est_i`, whose registers the port
-  balance clocks later. The ECO stage took setup from -12.4 ps and FF hold
-  from -18.1 ps, but it may only resize and swap pins on the routed
-  database, because buffering stops on the stored global route (RSZ-0074).
-  It reported FF hold at +4.9 ps where sign-off reads -7.1 ps.
-- DRC. Two markers of M6.W.3 lie on an M6 segment of the clock trunk: the
-  trunk rule doubles the width, and M6, like M7, forbids a vertical width
-  that is an even multiple of the minimum. The clock port net at the
-  default rule cleared run 11's markers at the `clk` pin. A trunk rule with
-  the default or an odd-multiple width has not been run.
-- Clocks. Port skew passes at 31.9 ps, but one spare `pclk` flop
-  (`spare_06_pclk_flop_0`) has a clock-pin slew of 89.2 ps at TT against
-  60 ps. The cause is not traced.
-- Pending rows. Run 12 read the pending list of run 11, so gatesim,
-  routing, ir and record, which now pass, reported FAIL with "remove the
-  row". Those rows are removed now.
-- A1. Its sign-off ran with `--only` on the checks listed in
-  [runs/13_respin_a1.rst](runs/13_respin_a1.rst); its slack misses are A0's. Routing and DRC fail
-  over the whole die (Min_Area and corner spacing on M2 and M3, 7 wires
-  missing from the GDS), most likely because the A1 ECO writes its final
-  database after extraction, which drops the router's patches. Equiv, rtl
-  and lvs had not finished.
+- ECO stage (A0 setup, electrical, routing, LVS). The ECO's repair took
+  setup from -30.8 to -7.9 ps before legalization, with 48 Vt swaps and 72
+  hold buffers. With every unchanged cell locked, legalization then put new
+  delay cells up to 21.9 um from their pins: two HB4xp67 in front of
+  `u_est.est_q[655]` drive 32 fF at a slew of 628 ps, and sign-off reads
+  setup -311.0 ps at SS on 239 endpoints, 57 slew and 7 capacitance misses
+  on hold buffers, and 92 router markers (82 on M6, in a strip of the
+  north-west quarter) whose 6 shorts also fail LVS. Before the lock, a
+  trial on run 12 moved 1,273 neighbours and its incremental global route
+  ran for over an hour. The next ECO needs a small legalization distance
+  and a repair of slew and capacitance after it; neither has been run.
+- Setup before the ECO. Global route repair stopped at -29.0 ps on 735
+  endpoints (run 12: -4.5 ps), and the routed database read -30.8 ps. The
+  worst paths run from the route table (`u_rt.s2_target_q`, table copy 1)
+  into the list metadata, with 35 to 100 ps of tree skew against them: the
+  table side is clocked late. The tree does not yet balance it.
+- A1 equivalence. A trial on run 11's database left 11 registers
+  (`ev_ecc_corr`, `ev_ecc_uncorr`, eight `xb_flit_o` bits, `xb_side_o[6]`)
+  and one macro input undecided between A1's netlist and A1's synthesis,
+  none in logic that the ECO touched: the A1 synthesis restructures the
+  SEC-DED XOR trees, which the check's solver budget does not decide. A run
+  of ABC with 20 times that budget on the undecided part had not ended
+  after 15 minutes. The `rtl` check, which compares the netlist with the
+  patched RTL, passed in that trial.
+- A1 in run 14. The A1 ECO took 3 spare cells for Change A and 7 for
+  Change B again, `make a1-count` passed, and the device layers match A0's
+  (0 differences on 20 layers). Its sign-off had passed size, placement,
+  structure, grid, bench, design, crossings, macros, coverage, frozen,
+  parasitics and corners, and failed slack, electrical and lvs with A0's
+  misses, when work stopped; equiv, rtl, mutants, gatesim, routing, drc,
+  power, ir, clocks and the timing-constraint checks had not ended, and
+  A1's own checks had not run.
+- Insertion delay. `make insertion-check` fails on run 14: 370.0 ps at
+  `ir_flit[359]` against 350 ps (run 12: 345.9 ps), with the wider trunk.
+  Port skew still passes, at 44.8 ps against 50 ps at SS (run 12: 31.9 ps).
+  The other own checks on run 14's A0 had not run when work stopped.
+- Release 1.0 is not declared: run 14 did not sign off A0, and its A1
+  level was still in sign-off when work stopped.
+- Run 14's sign-off ran from a checkout with no locked files beside it, so
+  its `lock` check was N/A there; CI and `make check` run it.
+
+Weaknesses found and not fixed:
+
 - The RTL assertion at `rtl/irp_list.sv` line 579 fires at 1 ns when every
   register starts at 1 or at some random values, before reset is applied,
   so RTL runs with those initialisations stop there. Sign-off's RTL bench
@@ -113,32 +151,35 @@ Open, each with its figure in signoff/pending:
 - The four-state check's own top does not compare a body's route with its
   head's, so a wrong route shows only through the RTL assertions.
 - The stage-5 compare slack moved between +58.9 and +163.2 ps over five
-  syntheses of nearly the same RTL, because ABC maps the weight comparator as
-  a ripple or a tree, so the +100 ps margin is not held by the RTL alone.
+  syntheses of nearly the same RTL, because ABC maps the weight comparator
+  as a ripple or a tree, so the +100 ps margin is not held by the RTL alone.
 - The timing ECO's window-edge scan is written out twice, in
-  `flow/eco.tcl` and in `flow/window_edges.tcl` (used by the A1 ECO),
-  because run 12 ran the first as it stands.
-- Release 1.0 is not declared: run 12 built A0 only, since `make signoff`
-  gained the A1 level after it started.
+  `flow/eco.tcl` and in `flow/window_edges.tcl` (used by the A1 ECO).
+- `scripts/check_spares.tcl` counts the 17 inputs of the spares that A1
+  uses as untied, so it is not among A1's own checks, and A1 leaves the four
+  A0 registers `u_sel.b_port_lower_q[2,3,6,7]` unread.
+- The per-change proofs (`make a1-proof-a`, `a1-proof-b`) ran on run 12's
+  A0 database, not on run 14's, and have no planted-fault run of their own;
+  the check they run is sign-off's `rtl`.
 
 ## Respin A1
 
-A1 (run 13, [runs/13_respin_a1.rst](runs/13_respin_a1.rst)) was made from
-run 12's final database by `make a1-synth a1-eco` at commit `ce46423`.
-Change A took 3 spare cells and Change B 7, one of them a spare `clk` flop
-already on a chain, against 30 each; no instance was added, moved, resized
-or re-mastered (`make a1-count`). The scan shift simulation passes on A1's
-16 chains, and the device layers of A1's GDS match A0's on all 20 layers
-below M1 (`make device-compare`). Sign-off ran with `--only` on lock,
-design, bench, frozen, size, equiv, rtl, structure, placement, macros, grid,
-routing, lvs, drc, slack, electrical, corners, parasitics and goals:
-lock, design, bench (12 of 12), frozen, size, structure, placement,
-macros, grid, electrical, corners and parasitics passed, and slack is open
-with A0's misses. Routing and drc failed over the whole die (see the open
-items above). Equiv, rtl and lvs had not finished when this was written. Coverage, mutants, gatesim, crossings, power, ir, clocks and the
-record were not run on A1, and the A1 views were not built. The A0 views of
-run 12 were built and all ten read back (`make views views-check`). A1's timing
-equals A0's, since no net of either change lies on a failing path.
+A1 is made from A0's final database by `make a1-synth a1-eco`: the patches
+of `eco/` applied to A0's RTL, synthesis of the patched sources (the
+netlist that sign-off's `equiv` compares with), and `flow/eco_a1.tcl`,
+which wires spare cells already placed in A0 to the nets each change needs,
+routes only the touched nets and writes A1's final database, DEF and GDS
+before extraction. In run 14 Change A took 3 spare cells (INV, NOR2 and a
+tie, group 52) and Change B 7 (AOI21, INV, NAND2, two NOR2, OAI21 and the
+`clk` flop `spare_43_clk_flop_0`, already on a chain), against 30 each; no
+instance was added, moved, resized or re-mastered (`make a1-count`), and the
+20 device layers of A1's GDS match A0's (`make device-compare`). Each change
+alone, connected on run 12's A0 database, passed sign-off's `rtl` check
+against A0's RTL with its own patch (`make a1-proof-a`: 14,381 of 14,998
+register next states and all 588 outputs proved, the rest equal over 64
+random runs of 20,000 cycles; `a1-proof-b`: 14,411 of 14,998). Run 13
+([runs/13_respin_a1.rst](runs/13_respin_a1.rst)) was the first A1, on run
+12's database. A1's sign-off state in run 14 is listed above.
 
 ## Building and testing
 
@@ -157,9 +198,10 @@ A1 sources. Other targets:
 |---|---|
 | `make synth`, `floorplan`, `place` | synthesis, floorplan with the scan flop swap and the supply grid, placement into `build/irp/` |
 | `make dft`, `cts`, `route-global`, `route`, `eco`, `final` | spare cells and scan stitching, clock tree with chains restitched by leaf, port-register balance and repair, global route with repair, detailed route, timing ECO on the routed database, fill, netlists, DEF and GDS |
-| `make signoff` | the flow to GDS, then `signoff run signoff/irp.toml` (extra flags in `SIGNOFF_FLAGS`) and every own check on the final database |
+| `make signoff` | both levels: the flow to GDS, `signoff run signoff/irp.toml` (extra flags in `SIGNOFF_FLAGS`) and every own check on A0's final database, then the A1 ECO, `signoff run signoff/irp_a1.toml` and A1's own checks (`-j2` runs the two levels side by side) |
 | `make a1-rtl`, `a1-function` | A0's sources with the patches of `eco/` in `build/a1`, and the function checks of `signoff/irp_a1.toml` on them |
 | `make a1-synth`, `a1-eco`, `a1-count` | synthesis of the A1 sources, the spare-cell ECO on A0's final database into `build/irp_a1/`, and the count of gates each change uses |
+| `make a1-proof-a`, `a1-proof-b` | one change alone connected on A0's final database before routing, and sign-off's `rtl` check of that netlist against A0's RTL with that patch alone (`signoff/irp_a1_change.toml`) |
 | `make views`, `views-check` | hand-off views of the final database (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF, SDC per mode), each read back; `IRP_BUILD=build/irp_a1` for A1 |
 | `make device-compare` | XOR of every layer below M1 between A0's and A1's GDS |
 | `make groute`, `picture`, `picture-final` | global route of the placed database, layout and congestion pictures |
