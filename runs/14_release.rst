@@ -236,7 +236,9 @@ constrained, exceptions, size and goals passed.
 Of the own checks that ``make signoff`` then runs on A0's final database,
 ``insertion-check`` failed (370.0 ps at ``ir_flit[359]`` against 350 ps;
 mean 316.7 ps; run 12: 345.9 ps) and ``spares-check`` passed (64 complete
-groups). The rest had not run when work stopped. The mean clock arrival at
+groups), ``scan-shift`` (all 16 chains), ``vt-check`` (SLVT 2.10% of
+101,000 cells), ``util-check`` (52.03%) and ``xcheck`` passed; the views
+(GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF per corner, SDC per mode) were built and all read back (``views``, ``views-check``). The mean clock arrival at
 SS rose from 280.7 to 294.4 ps at every register alike, which points to the
 wider trunk; no run has separated it from the ECO's effect.
 
@@ -253,8 +255,8 @@ resized or re-mastered) and ``make device-compare`` found 0 differences on
 20 device layers.
 
 Its sign-off had passed size, placement, structure, grid, bench (12 runs of
-the A1 bench), design, crossings, macros, coverage, frozen, parasitics and
-corners, and failed slack (-310.6 ps at SS, A0's paths), electrical (A0's
+the A1 bench), design, crossings, macros, coverage, frozen, parasitics,
+corners, power, ir and gatesim (24 of 24), and failed slack (-310.6 ps at SS, A0's paths), electrical (A0's
 misses) and lvs (8 shorts in A0's ECO strip), when work stopped; the other
 checks and A1's own checks had not ended.
 

@@ -52,7 +52,7 @@ same RTL and placement with the scripts of commit `9dc1e3a`.
 | bench runs | all pass | 12 of 12 | 12 of 12 | 12 of 12 (A1 bench) | sign-off `bench` |
 | line and branch coverage | at least 90% | 99.2% and 99.0% | 99.2% and 99.0% | passed | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 30 of 30, 20 of 20 | 30 of 30, 20 of 20 | not judged before work stopped | sign-off `mutants` |
-| gate-level bench | all runs on both netlists | 24 of 24 | 24 of 24 | not judged before work stopped | sign-off `gatesim` |
+| gate-level bench | all runs on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | sign-off `gatesim` |
 | netlist to synthesis and to RTL | proved | both passed | both passed | `rtl` not judged before work stopped; `equiv` not judged before work stopped | sign-off `equiv`, `rtl` |
 | each A1 change against its own patched RTL | proved | -- | -- | A and B passed on run 12's A0 database | `make a1-proof-a`, `a1-proof-b` |
 | structure, crossings | as listed | passed | passed | passed | sign-off `structure`, `crossings` |
@@ -65,12 +65,12 @@ same RTL and placement with the scripts of commit `9dc1e3a`.
 | routing | clean | 92 router markers and 30 shorts from the ECO, in x 52 to 68, y 136 to 185 um; 0 before the ECO | 0 markers | not judged before work stopped | sign-off `routing` |
 | DRC | clean | no M6.W.3 on the trunk; 4 M6.AUX.3 and 6 M6.S.1 in the ECO's strip | 2 M6.W.3 on the trunk | not judged before work stopped | sign-off `drc` (80 of 400 windows) |
 | LVS | clean | 6 shorts, the ECO's | passed | 8 shorts, in A0's ECO strip | sign-off `lvs` |
-| static IR drop | at most 3% per rail | VDD 1.88% (13.1 mV), VSS 1.43% at 123.5 mW | VDD 1.85%, VSS 1.43% | not judged before work stopped | sign-off `ir` |
+| static IR drop | at most 3% per rail | VDD 1.88% (13.1 mV), VSS 1.43% at 123.5 mW | VDD 1.85%, VSS 1.43% | passed | sign-off `ir` |
 | A1 gates per change | at most 30, spares only | -- | -- | A 3, B 7; nothing added, moved, resized or re-mastered | `make a1-count` |
 | A1 frozen base | placement, base layers, pins, outline | -- | -- | passed | sign-off `frozen` |
 | device layers, A1 against A0 | no difference | -- | -- | 0 differences on 20 layers | `make device-compare` |
-| SLVT share | at most 35% of cells | not run on run 14 before work stopped | 1.80% | -- | `make vt-check` |
-| scan chains | 16, at most 1,000 on `clk`, 250 on `pclk` | 15 of 997 or 998, 1 of 215 (same stitch as run 12) | same | A0's chains | `make scan-shift` |
+| SLVT share | at most 35% of cells | 2.10% of 101,000 cells | 1.80% | -- | `make vt-check` |
+| scan chains | 16, at most 1,000 on `clk`, 250 on `pclk` | 15 of 997 or 998, 1 of 215 (same stitch as run 12); shift simulation passes on all 16 | same | A0's chains | `make scan-shift` |
 | outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 52.03% at synthesis | 52.03% | A0's | sign-off `goals`, `make util-check` |
 | instances | 86,991 at synthesis | 86,991 at synthesis, 106,603 final | 86,991, 106,067 | A0's | sign-off `size`, final summary |
 
@@ -129,14 +129,16 @@ Open, each with its figure in signoff/pending:
   Change B again, `make a1-count` passed, and the device layers match A0's
   (0 differences on 20 layers). Its sign-off had passed size, placement,
   structure, grid, bench, design, crossings, macros, coverage, frozen,
-  parasitics and corners, and failed slack, electrical and lvs with A0's
-  misses, when work stopped; equiv, rtl, mutants, gatesim, routing, drc,
-  power, ir, clocks and the timing-constraint checks had not ended, and
-  A1's own checks had not run.
+  parasitics, corners, power, ir and gatesim (24 of 24), and failed slack,
+  electrical and lvs with A0's misses, when work stopped; equiv, rtl,
+  mutants, routing, drc, clocks and the timing-constraint checks had not
+  ended, and A1's own checks had not run.
 - Insertion delay. `make insertion-check` fails on run 14: 370.0 ps at
   `ir_flit[359]` against 350 ps (run 12: 345.9 ps), with the wider trunk.
   Port skew still passes, at 44.8 ps against 50 ps at SS (run 12: 31.9 ps).
-  The other own checks on run 14's A0 had not run when work stopped.
+  Of the other own checks on run 14's A0, spares, scan shift, Vt share,
+  starting utilization and the four-state reset check passed; the views
+  (GDS, LEF abstract, Liberty at SS and FF, netlists, SPEF per corner, SDC per mode) were built and all read back (`make views views-check`).
 - Release 1.0 is not declared: run 14 did not sign off A0, and its A1
   level was still in sign-off when work stopped.
 - Run 14's sign-off ran from a checkout with no locked files beside it, so
