@@ -143,6 +143,14 @@ eco: route
 final: eco
 	$(call stage,$(IRP_BUILD)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD) -no_init -exit flow/final.tcl,6_final)
 
+# Slack and compare slack of the final database at SS, from the ECO's SPEF
+.PHONY: final-report
+final-report: final
+	@mkdir -p $(IRP_BUILD)/logs
+	$(OPENROAD) -no_init -exit flow/final_report.tcl > $(IRP_BUILD)/logs/6_final_report.log 2>&1 \
+	    || { tail -20 $(IRP_BUILD)/logs/6_final_report.log; exit 1; }
+	@cat $(IRP_BUILD)/reports/6_final_summary.txt
+
 # ----------------------------------------------------------------------------
 # GDS merge check
 # ----------------------------------------------------------------------------
