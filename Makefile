@@ -84,7 +84,10 @@ signoff-a0: final
 signoff-a1: a1-synth a1-eco
 	$(call signoff_level,signoff/irp_a1.toml,irp_a1,$(A1_OWN_CHECKS),$(OWN_ON_A1))
 
-# The views of A1 are written and read back in its own folder
+# The views of A1 are written and read back in its own folder. The check
+# runs after the views are written: in one make under -j2 (run 15) it ran
+# beside them and found four of them missing.
 .PHONY: views-a1
 views-a1:
-	$(MAKE) --no-print-directory views views-check IRP_BUILD=$(A1_BUILD)
+	$(MAKE) --no-print-directory views IRP_BUILD=$(A1_BUILD)
+	$(MAKE) --no-print-directory views-check IRP_BUILD=$(A1_BUILD)
