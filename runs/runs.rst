@@ -32,7 +32,9 @@ Run 12 is the first run from an empty build folder by ``make signoff``, on
 the frozen outline; its route WNS is after the ECO stage, and its DRC figure
 is the router's count after the ECO stage. Run 14 is the release build of
 both levels by ``make signoff``; its figures are read in the same way (run
-13, the first A1, has no row of its own here).
+13, the first A1, has no row of its own here). Run 15 ran only the ECO and
+later stages again, on run 14's routed database, so its placement figures
+are run 14's.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -51,15 +53,17 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 11   sign-off      -1.3       -10.3      -2.9        +9.6  0         7      14,604     11_gate_trees
 12   sign-off      -1.0       -7.8       -4.5        +9.6  0         0      13,876     12_release
 14   sign-off      -1.0       -311.0     -4.5        +9.6  0         92     13,934     14_release
+15   sign-off      -1.0       -13.2      -4.5        +9.6  0         0      13,903     15_eco
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
 ========
 
-The picture ``irp_plan.png`` shows the placement of run 12 with every net
-hidden, so the three table macros in the north-west corner, the nine buffer
+The picture ``irp_plan.png`` shows the placement of run 15's final database
+with every net hidden, so the three table macros in the north-west corner, the nine buffer
 macros in one row in the south band, the channels and the placement density
-by colour can be told apart. ``12_routed.png`` shows the routed layout of the
-same run without the supply straps and fill. Both are drawn by
+by colour can be told apart. ``12_routed.png``, ``14_routed.png`` and
+``15_routed.png`` show the routed layouts of those runs without the supply
+straps and fill. All are drawn by
 ``flow/picture_final.tcl`` (``make picture-final``) and reduced to 320 pixels
 and 32 colours.
