@@ -68,6 +68,45 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
+# Drive strengths
+# ----------------------------------------------------------------------------
+
+# The cells of each function and Vt, narrowest first. Sizes that the
+# synthesis may not use (xp, x1p5) and sequential, delay and physical cells
+# are left out.
+set families {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        set name [$master getName]
+        if {![regexp {^([A-Z][A-Z0-9]*?)x([0-9]+)(f?)_ASAP7_75t_(L|SL)$} $name -> base size fast vt]
+                || [regexp {^(HB[0-9]|SDF|DFF|ICG|TIE|DECAP|FILLER|TAPCELL)} $base]} {
+            continue
+        }
+        dict set families $base,$vt $name [list [$master getWidth] $size [expr {$fast eq "f"}]]
+    }
+}
+
+proc larger_cells {inst} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^([A-Z][A-Z0-9]*?)x[0-9]+f?_ASAP7_75t_(L|SL)$} $name -> base vt]
+            || ![dict exists $::families $base,$vt $name]} {
+        return {}
+    }
+    set members {}
+    dict for {member key} [dict get $::families $base,$vt] {
+        lappend members [list $member {*}$key]
+    }
+    set members [lsort -integer -index 3 $members]
+    set members [lsort -integer -index 2 $members]
+    set members [lsort -integer -index 1 $members]
+    set names {}
+    foreach member $members {
+        lappend names [lindex $member 0]
+    }
+    return [lrange $names [expr {[lsearch -exact $names $name] + 1}] end]
+}
+
+# ----------------------------------------------------------------------------
 # Clock slew on leaf nets
 # ----------------------------------------------------------------------------
 
@@ -82,6 +121,13 @@ foreach inst [$block getInsts] {
 # driver's by more than 40 ps get a buffer of their own at their centre.
 set clock_wire_slew 40.0
 set clock_splits 0
+
+# In run 15 three spare flops on one leaf read 61.5 ps at TT against 60 ps,
+# with 69.0 ps at SS where their driver gave 41.8 ps: 27 ps from the wire,
+# under the split rule above. Sinks over 64 ps at SS (about 57 ps at TT)
+# now get their own buffer too.
+set clock_sink_slew 64.0
+set clock_drivers 0
 
 proc max_slew {pin} {
     set slew 0.0
@@ -121,22 +167,57 @@ foreach net [$block getNets] {
     set driver_slew [max_slew $driver]
     set leaf 1
     set far {}
+    set far_slew 0.0
     set sum_x 0
     set sum_y 0
-    foreach load [get_pins -quiet -of_objects $sta_net -filter "direction == input"] {
+    set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
+    foreach load $loads {
         set ref [get_property [get_cells -of_objects $load] ref_name]
         if {![regexp {^(SDF|DFF|fakeram|fakeregfile)} $ref]} {
             set leaf 0
             break
         }
-        if {[max_slew $load] - $driver_slew > $clock_wire_slew} {
+        if {[max_slew $load] - $driver_slew > $clock_wire_slew || [max_slew $load] > $clock_sink_slew} {
             lappend far $load
+            set far_slew [expr {max($far_slew, [max_slew $load])}]
             lassign [[db_inst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
             incr sum_x $x
             incr sum_y $y
         }
     }
-    if {!$leaf || [llength $far] < 2} {
+    if {!$leaf || ![llength $far]} {
+        continue
+    }
+    # Where every sink is over, the driver sets the slew: its SLVT twin or a
+    # larger buffer takes over, the first that brings the sinks under.
+    if {[llength $far] == [llength $loads]} {
+        set driver_cell [get_cells -of_objects $driver]
+        set original [get_property $driver_cell ref_name]
+        set candidates [larger_cells [db_inst [get_full_name $driver_cell]]]
+        if {[string match *_75t_L $original]} {
+            set candidates [linsert $candidates 0 [string range $original 0 end-1]SL]
+        }
+        set chosen ""
+        foreach candidate $candidates {
+            replace_cell $driver_cell [lib_cell $candidate]
+            set worst 0.0
+            foreach load $loads {
+                set worst [expr {max($worst, [max_slew $load])}]
+            }
+            if {$worst <= $clock_sink_slew} {
+                set chosen $candidate
+                break
+            }
+        }
+        if {$chosen eq ""} {
+            replace_cell $driver_cell [lib_cell $original]
+            puts [format "ECO: %s keeps its sinks at up to %.1f ps, no driver brings them under %.1f ps" \
+                [$net getName] $far_slew $clock_sink_slew]
+        } else {
+            puts [format "ECO: %s driver %s made %s, sinks from %.1f to %.1f ps" \
+                [$net getName] [get_full_name $driver_cell] $chosen $far_slew $worst]
+            incr clock_drivers
+        }
         continue
     }
     set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
@@ -150,9 +231,8 @@ foreach net [$block getNets] {
         error "insert_buffer left $first on [$net getName]"
     }
     $new_net setSigType CLOCK
-    puts [format "ECO: %s split, %d sinks up to %.1f ps over its driver's %.1f ps go to %s at (%.1f, %.1f) um" \
-        [$net getName] [llength $far] [expr {[max_slew [lindex $far 0]] - $driver_slew}] $driver_slew \
-        [$new_net getName] $x $y]
+    puts [format "ECO: %s split, %d sinks up to %.1f ps (driver %.1f ps) go to %s at (%.1f, %.1f) um" \
+        [$net getName] [llength $far] $far_slew $driver_slew [$new_net getName] $x $y]
     incr clock_splits
 }
 
@@ -294,10 +374,84 @@ dict for {macro clock_pin} $macros {
 # A split leaf net keeps its extracted wire to the sinks that left it, which
 # overstates its load. The port budgets keep the reference arrival read
 # before the clock changes, which moved the mean clock arrival by under 1 ps.
-estimate_parasitics -placement
-read_spef -corner slow $build/5_route.spef
-read_spef -corner fast $build/5_route.spef
+proc reload_parasitics {} {
+    estimate_parasitics -placement
+    read_spef -corner slow $::build/5_route.spef
+    read_spef -corner fast $::build/5_route.spef
+}
+reload_parasitics
 puts [slack_line clock]
+
+# ----------------------------------------------------------------------------
+# Slew
+# ----------------------------------------------------------------------------
+
+# In run 15 a BUFx2 of the placement stage drove 16 loads some 40 um west,
+# which read 329 ps at SS against the Liberty limit of 320 ps. Drivers of
+# pins over 290 ps take the next larger cell of their kind, a step a round.
+set slew_target 290.0
+set_max_transition $slew_target [current_design]
+
+proc slew_violators {} {
+    utl::redirectStringBegin
+    report_check_types -max_slew -violators -scene slow
+    set log [utl::redirectStringEnd]
+    set pins {}
+    foreach line [split $log \n] {
+        if {![string match *VIOLATED* $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} [string trim $line] -> pin]} {
+            error "unread line in the slew report: $line"
+        }
+        lappend pins $pin
+    }
+    return $pins
+}
+
+set slew_resized 0
+set slew_fixed {}
+foreach round {1 2 3 4} {
+    set drivers {}
+    set violators [slew_violators]
+    foreach name $violators {
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} {
+            continue
+        }
+        set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 1} {
+            dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+        }
+    }
+    set round_resized 0
+    foreach name [dict keys $drivers] {
+        set inst [db_inst $name]
+        set larger [larger_cells $inst]
+        if {![llength $larger]} {
+            continue
+        }
+        replace_cell [get_cells $name] [lib_cell [lindex $larger 0]]
+        dict set slew_fixed $name 1
+        incr round_resized
+    }
+    puts [format "ECO: slew round %d, %d pins over %.0f ps, %d drivers made larger" \
+        $round [llength $violators] $slew_target $round_resized]
+    incr slew_resized $round_resized
+    if {!$round_resized} {
+        break
+    }
+}
+set slew_left [llength [slew_violators]]
+foreach name [lrange [slew_violators] 0 9] {
+    set pin [get_pins -quiet $name]
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    puts [format "ECO: %s still at %.1f ps, driven by %s (%s)" $name [max_slew $pin] \
+        [get_full_name $driver] [get_property [get_cells -of_objects $driver] ref_name]]
+}
+puts [format "ECO: %d drivers resized for slew, %d pins still over %.0f ps" \
+    [dict size $slew_fixed] $slew_left $slew_target]
+puts [slack_line slew]
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -309,7 +463,102 @@ puts [slack_line clock]
 # every pin (RSZ-0074). In run 12, with sizing and pin swaps alone, setup
 # stopped at -7.8 ps on paths from a table copy's read data whose cells
 # were partly LVT; an SLVT twin has the LVT cell's footprint.
+# A resize after the estimate left repair_timing with EST-0104 (inconsistent
+# parasitics state), so the parasitics are built again before each repair.
+reload_parasitics
 repair_timing -setup -skip_last_gasp -sequence "vt_swap,sizeup,swap"
+puts [slack_line repair]
+
+# In run 15 repair_timing made 6 cells larger and stopped at -12.4 ps, while
+# the worst paths from u_rt.s2_target_q into the list metadata still ran
+# through BUFx2 and AO21x1 cells of 65 to 99 ps that drove 17 or 18 loads.
+# Along each path under the target, the slowest stages are tried in each
+# larger size of their kind, and one stays where the endpoint gains and
+# neither the worst nor the total slack falls. The target leaves room for
+# what legalization and routing take (run 15: 0.8 ps worst, 190 ps total).
+set setup_target 8.0
+proc endpoint_slack {pin} {
+    set slack [get_property $pin slack_max]
+    return [expr {$slack eq "INF" ? 1e9 : $slack}]
+}
+
+proc size_for_setup {target} {
+    set resized {}
+    foreach round {1 2 3} {
+        set paths [find_timing_paths -path_delay max -group_path_count 2000 -endpoint_path_count 1 \
+            -slack_max $target -sort_by_slack]
+        if {![llength $paths]} {
+            break
+        }
+        set work {}
+        foreach path $paths {
+            set stages {}
+            set previous ""
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                set arrival [get_property $point arrival]
+                if {$previous ne "" && [get_property $pin direction] eq "output"} {
+                    lappend stages [list [get_full_name [get_cells -of_objects $pin]] [expr {$arrival - $previous}]]
+                }
+                set previous $arrival
+            }
+            lappend work [list [get_property $path endpoint] [lsort -real -decreasing -index 1 $stages]]
+        }
+        unset paths
+        set tried {}
+        set round_resized 0
+        foreach item $work {
+            lassign $item endpoint stages
+            foreach stage $stages {
+                set name [lindex $stage 0]
+                if {[endpoint_slack $endpoint] >= $target} {
+                    break
+                }
+                if {[dict exists $tried $name]} {
+                    continue
+                }
+                dict set tried $name 1
+                set inst [db_inst $name]
+                set larger [lrange [larger_cells $inst] 0 2]
+                if {![llength $larger]} {
+                    continue
+                }
+                set original [[$inst getMaster] getName]
+                set best $original
+                set best_slack [endpoint_slack $endpoint]
+                set wns [worst_slack -max -scene slow]
+                set tns [total_negative_slack -max -scene slow]
+                set hold_floor [expr {min([worst_slack -min -scene fast], 2.0) - 0.05}]
+                foreach candidate $larger {
+                    replace_cell [get_cells $name] [lib_cell $candidate]
+                    set slack [endpoint_slack $endpoint]
+                    if {$slack > $best_slack + 0.5 && [worst_slack -max -scene slow] >= $wns - 0.05
+                            && [total_negative_slack -max -scene slow] >= $tns - 0.05
+                            && [worst_slack -min -scene fast] >= $hold_floor} {
+                        set best $candidate
+                        set best_slack $slack
+                    }
+                }
+                if {[[$inst getMaster] getName] ne $best} {
+                    replace_cell [get_cells $name] [lib_cell $best]
+                }
+                if {$best ne $original} {
+                    incr round_resized
+                    lappend resized $name
+                }
+            }
+        }
+        puts [format "ECO: setup round %d, %d paths under %.1f ps, %d cells made larger" \
+            $round [llength $work] $target $round_resized]
+        if {!$round_resized} {
+            break
+        }
+    }
+    return $resized
+}
+
+set setup_resized [llength [size_for_setup $setup_target]]
+puts [slack_line sizing]
 
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
@@ -325,7 +574,7 @@ unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 # HB2xp67 are both 0.270 um wide), so it keeps its site and needs no
 # legalization. A swap stands only where the endpoint's hold improves, the
 # cell keeps 20 ps of setup slack, and its loads see at most 150 ps of slew.
-set hold_target 5.0
+set hold_target 8.0
 set delay_cells {}
 foreach name {HB1xp67 HB2xp67 HB3xp67 HB4xp67} {
     set master [[ord::get_db] findMaster ${name}_ASAP7_75t_L]
@@ -354,86 +603,95 @@ proc swap_fits {inst_name endpoint} {
     return 1
 }
 
-set hold_swaps 0
-set hold_rounds 0
 set in_place_cells {}
-foreach round {1 2 3} {
-    set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
-        -slack_max $hold_target]
-    if {![llength $paths]} {
-        break
-    }
-    incr hold_rounds
-    set round_swaps 0
-    # The paths are read out before any swap: a swap frees the timer's
-    # path objects, and reading one afterwards crashed the timer.
-    set work {}
-    foreach path $paths {
-        set buffers {}
-        foreach point [get_property $path points] {
-            set pin [get_property $point pin]
-            if {[get_property $pin direction] ne "output"} {
-                continue
-            }
-            set cell [get_cells -of_objects $pin]
-            if {[regexp {^(BUFx[0-9]+f?|HB[1-4]xp67)_ASAP7_75t_(L|SL)$} [get_property $cell ref_name]]} {
-                set buffers [linsert $buffers 0 [get_full_name $cell]]
-            }
+proc hold_in_place {target} {
+    global delay_cells in_place_cells
+    set swaps 0
+    foreach round {1 2 3} {
+        set paths [find_timing_paths -path_delay min -group_path_count 5000 -endpoint_path_count 1 \
+            -slack_max $target]
+        if {![llength $paths]} {
+            break
         }
-        lappend work [list [get_property $path endpoint] $buffers]
-    }
-    unset paths
-    foreach item $work {
-        lassign $item endpoint buffers
-        if {[pin_slack_min $endpoint] >= $hold_target} {
-            continue
-        }
-        foreach inst_name $buffers {
-            if {[pin_slack_min $endpoint] >= $hold_target} {
-                break
-            }
-            set inst [db_inst $inst_name]
-            set original [[$inst getMaster] getName]
-            set width [[$inst getMaster] getWidth]
-            set best $original
-            set best_slack [pin_slack_min $endpoint]
-            foreach candidate $delay_cells {
-                lassign $candidate name candidate_width
-                if {$name eq $original || $candidate_width > $width} {
+        set round_swaps 0
+        # The paths are read out before any swap: a swap frees the timer's
+        # path objects, and reading one afterwards crashed the timer.
+        set work {}
+        foreach path $paths {
+            set buffers {}
+            foreach point [get_property $path points] {
+                set pin [get_property $point pin]
+                if {[get_property $pin direction] ne "output"} {
                     continue
                 }
-                replace_cell [get_cells $inst_name] [lib_cell $name]
-                set slack [pin_slack_min $endpoint]
-                if {$slack > $best_slack + 0.5 && [swap_fits $inst_name $endpoint]} {
-                    set best $name
-                    set best_slack $slack
-                    if {$slack >= $hold_target} {
-                        break
-                    }
+                set cell [get_cells -of_objects $pin]
+                if {[regexp {^(BUFx[0-9]+f?|HB[1-4]xp67)_ASAP7_75t_(L|SL)$} [get_property $cell ref_name]]} {
+                    set buffers [linsert $buffers 0 [get_full_name $cell]]
                 }
             }
-            if {[[$inst getMaster] getName] ne $best} {
-                replace_cell [get_cells $inst_name] [lib_cell $best]
+            lappend work [list [get_property $path endpoint] $buffers]
+        }
+        unset paths
+        foreach item $work {
+            lassign $item endpoint buffers
+            if {[pin_slack_min $endpoint] >= $target} {
+                continue
             }
-            if {$best ne $original} {
-                incr round_swaps
-                dict set in_place_cells $inst_name 1
+            foreach inst_name $buffers {
+                if {[pin_slack_min $endpoint] >= $target} {
+                    break
+                }
+                set inst [db_inst $inst_name]
+                set original [[$inst getMaster] getName]
+                set width [[$inst getMaster] getWidth]
+                set best $original
+                set best_slack [pin_slack_min $endpoint]
+                foreach candidate $delay_cells {
+                    lassign $candidate name candidate_width
+                    if {$name eq $original || $candidate_width > $width} {
+                        continue
+                    }
+                    replace_cell [get_cells $inst_name] [lib_cell $name]
+                    set slack [pin_slack_min $endpoint]
+                    if {$slack > $best_slack + 0.5 && [swap_fits $inst_name $endpoint]} {
+                        set best $name
+                        set best_slack $slack
+                        if {$slack >= $target} {
+                            break
+                        }
+                    }
+                }
+                if {[[$inst getMaster] getName] ne $best} {
+                    replace_cell [get_cells $inst_name] [lib_cell $best]
+                }
+                if {$best ne $original} {
+                    incr round_swaps
+                    dict set in_place_cells $inst_name 1
+                }
             }
         }
+        incr swaps $round_swaps
+        puts [format "ECO: hold round %d, %d paths under %.1f ps, %d buffers made delay cells in place" \
+            $round [llength $work] $target $round_swaps]
+        if {$round_swaps == 0} {
+            break
+        }
     }
-    incr hold_swaps $round_swaps
-    puts [format "ECO: hold round %d, %d paths under %.1f ps, %d buffers made delay cells in place" \
-        $round [llength $work] $hold_target $round_swaps]
-    if {$round_swaps == 0} {
-        break
-    }
+    return $swaps
 }
+
+set hold_swaps [hold_in_place $hold_target]
 set_case_analysis 0 [get_ports scan_en]
 set in_place [slack_line in_place]
 puts $in_place
 unset_case_analysis [get_ports scan_en]
 
-repair_timing -hold -hold_margin $hold_target
+# New hold buffers are placed where legalization finds room, and their wires
+# are estimated until routed. In run 15 a margin of 5 ps left -1.1 ps at FF
+# after extraction, on buffers moved up to 19.6 um; in a trial a margin of
+# 10 ps took 450 buffers where 5 ps took 108.
+reload_parasitics
+repair_timing -hold -hold_margin 7.0
 set_case_analysis 0 [get_ports scan_en]
 
 # Only new and resized cells move in legalization. On run 12's routed
@@ -447,42 +705,165 @@ set_case_analysis 0 [get_ports scan_en]
 # placer found no free site near the table macros' pins for some of 72
 # hold buffers and put them up to 21.9 um away; hence the repair in place
 # above, which takes the input buffers behind est_i and lnk_flit_i.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name] && [$inst getPlacementStatus] eq "PLACED"
-            && ([lindex [dict get $placed $name] 3] eq [footprint $inst]
-                || [dict exists $in_place_cells $name])} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
+proc legalize {free} {
+    set locked {}
+    set origins {}
+    foreach inst [$::block getInsts] {
+        if {[$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        if {[dict exists $free [$inst getName]]} {
+            dict set origins [$inst getName] [$inst getLocation]
+        } else {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
     }
-}
-set free_before {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        dict set free_before [$inst getName] [$inst getLocation]
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
     }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+
+    # How far the free cells went
+    set worst 0.0
+    set far 0
+    dict for {name origin} $origins {
+        lassign [[$::block findInst $name] getLocation] x y
+        set move [ord::dbu_to_microns [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]]
+        set worst [expr {max($worst, $move)}]
+        if {$move > 5.0} {
+            incr far
+            puts [format "ECO: %s legalized %.1f um away" $name $move]
+        }
+    }
+    puts [format "ECO: %d cells legalized, up to %.1f um away, %d over 5 um" [dict size $origins] $worst $far]
+    check_placement -verbose
+    return [list $worst $far]
 }
 
-# How far legalization took the new and resized cells
-set worst_move 0.0
-set far_cells 0
-dict for {name origin} $free_before {
-    lassign [[$block findInst $name] getLocation] x y
-    set move [ord::dbu_to_microns [expr {abs($x - [lindex $origin 0]) + abs($y - [lindex $origin 1])}]]
-    set worst_move [expr {max($worst_move, $move)}]
-    if {$move > 5.0} {
-        incr far_cells
-        puts [format "ECO: %s legalized %.1f um away" $name $move]
+set free {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name] || ([lindex [dict get $placed $name] 3] ne [footprint $inst]
+            && ![dict exists $in_place_cells $name])} {
+        dict set free $name 1
     }
 }
-puts [format "ECO: %d cells legalized, up to %.1f um away, %d over 5 um" \
-    [dict size $free_before] $worst_move $far_cells]
-check_placement -verbose
+lassign [legalize $free] worst_move far_cells
+puts [slack_line legal]
+
+# Moved hold buffers and their estimated wires cost setup and hold again
+# (in a trial on run 15's database, +8.1 ps setup fell to -10.5 ps). A
+# second round of sizing and hold repair in place works on the legal
+# placement, and only the cells that it makes wider move.
+set late_resized [size_for_setup 3.0]
+incr setup_resized [llength $late_resized]
+puts [slack_line sizing]
+
+# Useful skew. A register still under the target whose own paths have room
+# is clocked later: the buffer that it gets in front of its clock pin adds
+# some 15 ps at SS. Port registers keep their clock, because the port
+# budgets count from it, and so do registers whose inputs have too little
+# hold slack for the later clock, or that would pass the insertion target.
+proc next_to_port {pin} {
+    set net [get_nets -of_objects $pin]
+    if {[llength [get_ports -quiet -of_objects $net]]} {
+        return 1
+    }
+    foreach other [get_pins -quiet -of_objects $net] {
+        set cell [get_cells -of_objects $other]
+        if {![regexp {^BUFx} [get_property $cell ref_name]]} {
+            continue
+        }
+        foreach side [get_pins -quiet -of_objects $cell] {
+            if {[llength [get_ports -quiet -of_objects [get_nets -quiet -of_objects $side]]]} {
+                return 1
+            }
+        }
+    }
+    return 0
+}
+
+set skew_delay 15.0
+set skew_target 3.0
+set leaves {}
+foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+        -slack_max $skew_target] {
+    set endpoint [get_property $path endpoint]
+    set endpoint_name [get_full_name $endpoint]
+    if {![string match */D $endpoint_name]} {
+        continue
+    }
+    set cell [get_cells -of_objects $endpoint]
+    set cell_name [get_full_name $cell]
+    if {![regexp {^SDF} [get_property $cell ref_name]]} {
+        continue
+    }
+    set clock_pin [get_pins $cell_name/CLK]
+    set output [get_pins $cell_name/QN]
+    set room [endpoint_slack $output]
+    set hold [get_property $endpoint slack_min]
+    set arrival [get_property $clock_pin arrival_max_rise]
+    if {$room < 2 * $skew_delay || $hold eq "INF" || $hold < $skew_delay
+            || [next_to_port $output] || [next_to_port $endpoint]
+            || $arrival + 2 * $skew_delay > $insertion_target} {
+        puts [format "ECO: %s keeps its clock (setup after it %.1f ps, hold %s ps, clock at %.1f ps)" \
+            $cell_name $room $hold $arrival]
+        continue
+    }
+    dict lappend leaves [get_full_name [get_nets -of_objects $clock_pin]] $clock_pin
+}
+set skew_buffers {}
+dict for {leaf sinks} $leaves {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+        lassign [[db_inst [get_full_name [get_cells -of_objects $sink]]] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $sinks]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $sinks]}]]
+    set first [get_full_name [get_cells -of_objects [lindex $sinks 0]]]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets $leaf] -load_pins $sinks \
+        -location [list $x $y] -buffer_name eco_skewbuf -net_name eco_skewnet
+    set new_net [[[db_inst $first] findITerm CLK] getNet]
+    if {[$new_net getName] eq $leaf} {
+        error "insert_buffer left $first on $leaf"
+    }
+    $new_net setSigType CLOCK
+
+    # insert_buffer appends a number to the names that it is given
+    set driver [get_pins -of_objects [get_nets [$new_net getName]] -filter "direction == output"]
+    set name [get_full_name [get_cells -of_objects $driver]]
+    lappend skew_buffers $name
+    puts [format "ECO: %d sinks of %s clocked later by %s at (%.1f, %.1f) um" \
+        [llength $sinks] $leaf $name $x $y]
+}
+puts [slack_line skew]
+
+set late_cells [concat $late_resized $skew_buffers]
+if {[llength $late_cells]} {
+    set free {}
+    foreach name $late_cells {
+        dict set free $name 1
+    }
+    lassign [legalize $free] late_move late_far
+    set worst_move [expr {max($worst_move, $late_move)}]
+    incr far_cells $late_far
+}
+
+unset_case_analysis [get_ports scan_en]
+incr hold_swaps [hold_in_place 3.0]
+set_case_analysis 0 [get_ports scan_en]
+puts [slack_line placed]
+
+# A trial ends here, before any wire is changed
+if {[info exists ::env(ECO_TRIAL)]} {
+    report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end -scene slow
+    report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end -scene fast
+    exit
+}
 
 # Changed cells lose the wires of all their nets, so that the router joins
 # them afresh. The supplies are special nets and keep theirs.
@@ -578,125 +959,11 @@ global_connect
 # Wire ends on router window edges
 # ----------------------------------------------------------------------------
 
-# The router reads every stored wire again in windows of 7 x 7 gcells, at
-# offset 0 in its first pass and -2 in its second, and at other offsets in
-# its later passes, so every offset is scanned. A stored wire that ends on
-# a window edge inside a pin with no access point in the window on that side
-# stops it with DRT-1231, whatever the ECO changed. In run 11 these were SE,
-# SI and D pins of SDFHx1, whose M2 shape crosses an edge by 5 to 11 nm. Such
-# nets lose their wires and are routed afresh from their guides.
-set grid [$block getGCellGrid]
-set grid_x [lindex [$grid getGridX] 0]
-set grid_y [lindex [$grid getGridY] 0]
-set gcell [expr {[lindex [$grid getGridX] 1] - $grid_x}]
-set window [expr {7 * $gcell}]
-
-# Windows of one pass that hold a coordinate, two where it lies on an edge
-proc window_spans {coordinate origin offset} {
-    set low [expr {$coordinate - ($coordinate - $origin - $offset * $::gcell) % $::window}]
-    set spans [list [list $low [expr {$low + $::window}]]]
-    if {$low == $coordinate} {
-        lappend spans [list [expr {$low - $::window}] $low]
-    }
-    return $spans
-}
-
-# Macro pins have no preferred access point, so all of theirs are read
-set macro_points {}
-foreach point [$block getAccessPoints] {
-    set mpin [$point getMPin]
-    if {$mpin ne "NULL" && [[[$mpin getMTerm] getMaster] isBlock]} {
-        dict lappend macro_points $mpin [$point getPoint]
-    }
-}
-
-set edge_nets {}
-set decoder [odb::dbWireDecoder]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} {
-        continue
-    }
-    set ends {}
-    $decoder begin $wire
-    while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-        if {$opcode == $odb::dbWireDecoder_POINT || $opcode == $odb::dbWireDecoder_POINT_EXT} {
-            set layers [list [$decoder getLayer]]
-        } elseif {$opcode == $odb::dbWireDecoder_TECH_VIA} {
-            set via [$decoder getTechVia]
-            set layers [list [$via getBottomLayer] [$via getTopLayer]]
-        } elseif {$opcode == $odb::dbWireDecoder_VIA} {
-            set via [$decoder getVia]
-            set layers [list [$via getBottomLayer] [$via getTopLayer]]
-        } else {
-            continue
-        }
-        lassign [$decoder getPoint] x y
-        foreach offset {0 -1 -2 -3 -4 -5 -6} {
-            set x_spans [window_spans $x $grid_x $offset]
-            set y_spans [window_spans $y $grid_y $offset]
-            if {[llength $x_spans] > 1 || [llength $y_spans] > 1} {
-                foreach layer $layers {
-                    lappend ends $x $y $layer $x_spans $y_spans
-                }
-            }
-        }
-    }
-    foreach iterm [$net getITerms] {
-        if {![llength $ends]} {
-            break
-        }
-        set shapes [$iterm getGeometries]
-        set points {}
-        lassign [[$iterm getInst] getLocation] origin_x origin_y
-        foreach point [$iterm getPrefAccessPoints] {
-            lassign [$point getPoint] point_x point_y
-            lappend points [expr {$origin_x + $point_x}] [expr {$origin_y + $point_y}]
-        }
-        foreach mpin [[$iterm getMTerm] getMPins] {
-            if {![dict exists $macro_points $mpin]} {
-                continue
-            }
-            foreach point [dict get $macro_points $mpin] {
-                lassign $point point_x point_y
-                set point_x [expr {$origin_x + $point_x}]
-                set point_y [expr {$origin_y + $point_y}]
-                foreach shape $shapes {
-                    set rect [lindex $shape 1]
-                    if {$point_x >= [$rect xMin] && $point_x <= [$rect xMax]
-                        && $point_y >= [$rect yMin] && $point_y <= [$rect yMax]} {
-                        lappend points $point_x $point_y
-                        break
-                    }
-                }
-            }
-        }
-        foreach shape $shapes {
-            lassign $shape layer rect
-            foreach {x y end_layer x_spans y_spans} $ends {
-                if {$end_layer ne $layer || $x < [$rect xMin] || $x > [$rect xMax]
-                    || $y < [$rect yMin] || $y > [$rect yMax]} {
-                    continue
-                }
-                foreach x_span $x_spans {
-                    foreach y_span $y_spans {
-                        set reached 0
-                        foreach {point_x point_y} $points {
-                            if {$point_x >= [lindex $x_span 0] && $point_x <= [lindex $x_span 1]
-                                && $point_y >= [lindex $y_span 0] && $point_y <= [lindex $y_span 1]} {
-                                set reached 1
-                                break
-                            }
-                        }
-                        if {!$reached} {
-                            dict set edge_nets [$net getName] $net
-                        }
-                    }
-                }
-            }
-        }
-    }
-}
+# Stored wires that end on a router window edge inside a pin with no access
+# point on that side stop detailed route with DRT-1231 (run 11: SE, SI and D
+# pins of SDFHx1). Such nets lose their wires and are routed afresh.
+source flow/window_edges.tcl
+set edge_nets [window_edge_nets $block]
 destroy_wires $edge_nets
 puts "ECO: [dict size $edge_nets] nets end on a router window edge without access and lose their wires"
 
@@ -741,8 +1008,12 @@ puts $summary $before
 puts $summary $in_place
 puts $summary $after
 puts $summary "clock_splits      $clock_splits"
+puts $summary "clock_drivers     $clock_drivers"
 puts $summary "macro_clock_swaps $macro_clock_swaps"
 puts $summary "clock_vt_swaps    $clock_swaps ([llength $late] sinks over $insertion_target ps at SS)"
+puts $summary "slew_resized      [dict size $slew_fixed] ($slew_left pins over $slew_target ps left)"
+puts $summary "setup_resized     $setup_resized"
+puts $summary "skew_buffers      [llength $skew_buffers]"
 puts $summary "hold_swaps        $hold_swaps"
 puts $summary "changed_cells     $changed_cells"
 puts $summary [format "legalized_um      %.1f (%d cells over 5 um)" $worst_move $far_cells]

@@ -121,7 +121,7 @@ ROUTE_GLOBAL_INPUTS = $(IRP_BUILD)/4_cts.odb flow/setup.tcl flow/route_global.tc
 ROUTE_DETAIL_INPUTS = $(IRP_BUILD)/5_groute.odb flow/setup.tcl flow/route_detail.tcl \
                       constraints/irp_func.sdc constraints/irp_common.sdc
 ECO_INPUTS          = $(IRP_BUILD)/5_route.odb $(IRP_BUILD)/5_route.spef flow/setup.tcl flow/eco.tcl \
-                      constraints/irp_func.sdc constraints/irp_common.sdc
+                      flow/window_edges.tcl constraints/irp_func.sdc constraints/irp_common.sdc
 FINAL_INPUTS        = $(IRP_BUILD)/5_eco.odb flow/setup.tcl flow/final.tcl flow/gds.py \
                       constraints/irp_func.sdc constraints/irp_common.sdc
 
