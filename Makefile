@@ -12,6 +12,7 @@ CONFIG      ?= signoff/irp.toml
 include flow/flow.mk
 include flow/views.mk
 include scripts/checks.mk
+include scripts/equiv_cones.mk
 -include model/model.mk
 include eco/eco.mk
 include eco/a1_flow.mk
@@ -54,7 +55,7 @@ OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(FINAL_SPEF) SPARES_DB=$
 # A1 keeps A0's chains and cells, so its spares and utilization are A0's,
 # and its RTL differs only in the patched cones
 A1_FINAL_DB   = $(A1_BUILD)/6_final.odb
-A1_OWN_CHECKS = insertion-check scan-shift vt-check a1-count device-compare views-a1
+A1_OWN_CHECKS = insertion-check scan-shift vt-check a1-count device-compare views-a1 a1-equiv-cones
 OWN_ON_A1 = INSERTION_DB=$(A1_FINAL_DB) INSERTION_SPEF=$(A1_BUILD)/5_route.spef SCAN_DB=$(A1_FINAL_DB) \
             SCAN_CHAINS=$(IRP_BUILD)/4_cts_chains.txt SCAN_WORK=$(A1_BUILD)/scan_shift \
             CHECK_DATABASE=$(A1_FINAL_DB) CHECKS_BUILD=build/checks_a1
