@@ -54,16 +54,17 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 12   sign-off      -1.0       -7.8       -4.5        +9.6  0         0      13,876     12_release
 14   sign-off      -1.0       -311.0     -4.5        +9.6  0         92     13,934     14_release
 15   sign-off      -1.0       -13.2      -4.5        +9.6  0         0      13,903     15_eco
+16   sign-off      -1.0       -1.5       -4.5        +9.6  0         1      13,912     16_release
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
 ========
 
-The picture ``irp_plan.png`` shows the placement of run 15's final database
+The picture ``irp_plan.png`` shows the placement of run 16's final database
 with every net hidden, so the three table macros in the north-west corner, the nine buffer
 macros in one row in the south band, the channels and the placement density
-by colour can be told apart. ``12_routed.png``, ``14_routed.png`` and
-``15_routed.png`` show the routed layouts of those runs without the supply
+by colour can be told apart. ``12_routed.png``, ``14_routed.png``,
+``15_routed.png`` and ``16_routed.png`` show the routed layouts of those runs without the supply
 straps and fill. All are drawn by
 ``flow/picture_final.tcl`` (``make picture-final``) and reduced to 320 pixels
 and 32 colours.
