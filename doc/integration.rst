@@ -65,10 +65,11 @@ both clocks in both modes.
 
 The insertion delay of ``clk`` is at most 350 ps at SS, the limit shared with
 the crossbar and allocator blocks on the far side of the port paths. The
-target is 300 ps. Run 12 measured 345.9 ps, run 14 370.0 ps and run 15
-347.5 ps with routed parasitics; in run 15 the ECO stage made 70 clock
-buffers and clock gates on the latest sinks' paths SLVT, so the limit is met
-with 2.5 ps to spare and the target is not (section 9). The
+target is 300 ps. Run 12 measured 345.9 ps, run 14 370.0 ps, run 15
+347.5 ps and run 16 349.2 ps with routed parasitics; the ECO stage makes the
+clock buffers and clock gates on the latest sinks' paths SLVT (70 in runs 15
+and 16), so the limit is met with 0.8 ps to spare in run 16 and the target
+is not (section 9). The
 ``pclk`` tree has no limit. The top must assume that the registers of this
 block are clocked up to 350 ps after the ``clk`` pin at SS, and should bring
 ``clk`` to this block and to the crossbar and allocator blocks at the same
@@ -268,26 +269,28 @@ the well up to V0, of ``build/irp/6_final.gds`` and
 
 The block is not signed off. The current state is kept in README.md, under
 "What is closed and what is open", and in signoff/pending. The items that bear
-on integration stand there as follows, from run 15.
+on integration stand there as follows, from run 16.
 
-- Timing. Run 15's A0 misses setup by 13.2 ps at SS on 55 endpoints, on
-  paths from the route table (a table copy and ``u_rt.s2_target_q``) into
-  the list, against 35 to 100 ps of tree skew between the two, and hold by
-  1.1 ps at FF on 2 ``est_i`` inputs. Sixteen pins break the 320 ps slew
-  limit at SS by up to 9.3 ps, on one net that the placement stage left.
-- Routing. Run 15's A0 routes clean: 0 router markers, and sign-off's
-  routing, DRC (80 of 400 windows) and LVS checks pass.
+- Timing. Run 16's A0 misses setup by 1.5 ps at SS on 2 endpoints,
+  ``pick_meta[250]`` and ``pick_meta[337]``, on paths from table copy 1,
+  which the tree clocks about 99 ps after them. Hold passes (+2.5 ps at FF).
+  One pin, the output of a hold buffer, breaks the 320 ps slew limit at SS
+  by 7.1 ps.
+- Routing. Run 16's A0 has one M6 spacing marker between a signal wire and
+  a VDD strap at (67.66, 166.65) um, which the ECO's detailed route left;
+  DRC (80 of 400 windows) and LVS pass.
 - Trunk. The clock trunk runs at 0.160 um on M6 and M7, five times the
-  minimum width, with double spacing. In run 15 the insertion delay of
-  ``clk`` is 347.5 ps at SS and the mean arrival 315.7 ps (run 14: 370.0
-  and 316.7 ps). Three spare flops see 61.5 ps of clock slew at TT against
-  60 ps; they carry no function in A0 but shift in the scan chains.
+  minimum width, with double spacing. In run 16 the insertion delay of
+  ``clk`` is 349.2 ps at SS and the mean arrival 315.9 ps. Clock-pin slew
+  is 58.7 ps at TT against 60 ps, and port skew 37.7 ps at SS.
 - Scan chains. The 15 ``clk`` chains hold 997 or 998 flops, within the
   specification's 1,000, so a pattern loads in about 1,000 shifts.
 - Revision A1. A1 is built from A0's final database by the spare-cell ECO,
-  so it carries A0's timing, slew and clock-slew misses; its routing, DRC
-  and LVS pass in run 15. Its netlist is not yet proved equal to its own
-  synthesis (9 register next states undecided in run 15, all in the
-  SEC-DED cones, which the ECO does not touch); it passes sign-off's
-  ``rtl`` check against the RTL with both patches, and each change alone
-  passed that check against its own patched RTL on run 12's database.
+  so it carries A0's timing and slew misses; in run 16 its route of the 28
+  touched nets left one M6 spacing marker of its own, and DRC and LVS pass.
+  Sign-off's equivalence check leaves 9 register next states of its netlist
+  undecided against its own synthesis (all in the SEC-DED cones, which the
+  ECO does not touch); the project's own cone proof, ``make
+  a1-equiv-cones``, proves those 9 equal. It passes sign-off's ``rtl``
+  check against the RTL with both patches, and each change alone passed
+  that check against its own patched RTL on run 12's database.
