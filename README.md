@@ -93,8 +93,8 @@ checks, each seen to fail on a planted bad input. As sign-off on run 16's
 A0 judged them:
 
 - Clock-pin slew and port skew. The ECO gives a leaf whose sinks are all
-  over 64 ps at SS a larger driver (the spare flops' leaf: BUFx8 to BUFx12,
-  69.0 to 63.1 ps at SS); clock-pin slew is 58.7 ps at TT (run 15:
+  over 64 ps at SS a larger driver (the spare flops' leaf driver became a
+  BUFx12, 69.0 to 63.1 ps at SS); clock-pin slew is 58.7 ps at TT (run 15:
   61.5 ps), port skew 37.7 ps.
 - Hold. The ECO repairs hold in place to +8 ps, adds hold buffers with a
   7 ps margin and repairs in place again on the legal placement: +2.5 ps at
