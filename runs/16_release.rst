@@ -17,8 +17,10 @@ sign-off command and every own check on A0's final database, built A1 from
 A0's final database with the spare-cell ECO, and ran the command and A1's
 own checks on it. The RTL is that of commit ``11798ac``. The scripts of the
 stages up to detailed route are those of run 14 (commit ``13b45bf``), and
-their results came out equal: global route after repair read -29.8 ps of
-setup and -2,773.5 ps of TNS, as in run 14.
+their figures came out as run 14's: global route after repair read
+-29.8 ps of setup and -2,773.5 ps of TNS, and the ECO's reading of the
+routed database (-30.8 ps, TNS -3,414.7 ps, FF hold -21.4 ps) is run 15's
+reading of run 14's. The databases were not compared byte by byte.
 
 The stage times on eight threads were: synthesis 4 min, floorplan 2 min,
 placement 15 min, spare cells and chains under 1 min, clock tree 8 min,
@@ -30,14 +32,14 @@ global route 17 min, detailed route 78 min, ECO 61 min, final 3 min.
 Run 15's sign-off of A0 failed ``slack`` (-13.2 ps at SS on 55 endpoints;
 -1.1 ps of hold at FF on 2), ``electrical`` (16 slew misses at SS, worst
 329.3 ps against 320 ps) and ``clocks`` (61.5 ps of clock-pin slew at TT on
-three spare flops). The causes, as read on run 14's routed database (which
-run 16's equals):
+three spare flops). The causes, as read on run 14's routed database (whose
+figures run 16's matched):
 
 * Setup. After repair the worst paths run from the route table (table copy
   1, clocked at 347.5 ps, and ``u_rt.s2_target_q``) into the list metadata
   and ``pick_meta``. repair_timing stopped at -12.4 ps having made 6 cells
-  larger: it does not try the larger sizes of a stage that it judges by
-  slack alone.
+  larger, while larger sizes of the slowest stages on those paths were
+  left untried.
 * Hold. Run 15's ECO repaired hold to +5 ps on estimated wires; 128 of its
   new hold buffers were legalized more than 5 um away, and extraction took
   the margin (-1.1 ps at FF).
