@@ -48,7 +48,7 @@ early: place
 # The command and the project's own checks all run on the final database
 # of each level, and every failure is printed before the target fails.
 FINAL_DB   = $(IRP_BUILD)/6_final.odb
-FINAL_SPEF = $(IRP_BUILD)/5_eco.spef
+FINAL_SPEF = $(IRP_BUILD)/5_fix.spef
 OWN_CHECKS = insertion-check spares-check scan-shift vt-check util-check xcheck views views-check
 OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(FINAL_SPEF) SPARES_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(IRP_BUILD)/4_cts_chains.txt CHECK_DATABASE=$(FINAL_DB)
 

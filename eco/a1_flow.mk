@@ -18,7 +18,7 @@ A1_BASE = $(if $(filter $(abspath $(A0_BUILD)),$(abspath $(IRP_BUILD))),final)
 # ----------------------------------------------------------------------------
 
 A1_SYNTH_INPUTS = eco/design_a1.json $(A1_RTL) flow/synth.tcl flow/abc_speed.script
-A1_ECO_INPUTS   = $(A0_BUILD)/6_final.odb flow/setup.tcl flow/eco_a1.tcl flow/window_edges.tcl flow/gds.py \
+A1_ECO_INPUTS   = $(A0_BUILD)/6_final.odb flow/setup.tcl flow/eco_a1.tcl flow/window_edges.tcl flow/route_markers.tcl flow/gds.py \
                   constraints/irp_func.sdc constraints/irp_common.sdc
 A1_COUNT_INPUTS = $(A0_BUILD)/6_final.odb $(A1_BUILD)/6_final.odb $(A1_BUILD)/eco_a1_cells.txt \
                   scripts/count_eco_gates.tcl

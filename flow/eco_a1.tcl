@@ -702,40 +702,25 @@ destroy_wires $edge_nets
 puts "ECO: [dict size $edge_nets] nets end on a router window edge without access and lose their wires"
 
 set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 6 -no_pin_access]
+source flow/route_markers.tcl
 set route_start [clock seconds]
-for {set attempt 1} {1} {incr attempt} {
-    utl::redirectStringBegin
-    set failed [catch {detailed_route {*}$route_arguments} message]
-    set log [utl::redirectStringEnd]
-    puts -nonewline $log
-    if {!$failed} {
-        break
-    }
-    set pins [regexp -all -inline -line {Pin (\S+) does not have access point} $log]
-    if {$attempt == 10 || ![llength $pins]} {
-        error "detailed_route failed: $message"
-    }
-    set blocked {}
-    foreach {match pin} $pins {
-        set iterm [$block findITerm $pin]
-        if {$iterm eq "NULL"} {
-            set iterm [$block findITerm [string map {\\ {}} $pin]]
-        }
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            error "detailed_route failed on $pin, which is not found in the database"
-        }
-        dict set blocked [[$iterm getNet] getName] [$iterm getNet]
-    }
-    puts "ECO: attempt $attempt stopped on [expr {[llength $pins] / 2}] pins without access, [dict size $blocked] nets lose their wires"
-    destroy_wires $blocked
+route_attempts $route_arguments
+
+# In run 16 the route left one M6 spacing marker between a signal wire and
+# a VSS strap. The nets that the router's markers name lose their wires and
+# are routed again, two rounds at most; only metal and vias change.
+set violations [marker_count $drc_report]
+set marker_rounds 0
+while {$violations > 0 && $marker_rounds < 2} {
+    incr marker_rounds
+    set marked [marker_nets $block $drc_report]
+    destroy_wires $marked
+    puts "ECO: marker round $marker_rounds, $violations markers, [dict size $marked] nets lose their wires: [dict keys $marked]"
+    file delete $drc_report
+    route_attempts $route_arguments
+    set violations [marker_count $drc_report]
 }
 set route_seconds [expr {[clock seconds] - $route_start}]
-if {![file exists $drc_report]} {
-    error "detailed_route wrote no $drc_report"
-}
-set file [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $file]]
-close $file
 
 if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
@@ -854,7 +839,8 @@ puts $summary "change_b_cells    [llength [lsearch -all -index 0 -exact [lsearch
 puts $summary "rerouted_nets     [dict size $touched]"
 puts $summary "drc_violations    $violations"
 puts $summary "antennas          $antennas"
-puts $summary "route_attempts    $attempt"
+puts $summary "route_attempts    $attempts"
+puts $summary "marker_rounds     $marker_rounds"
 puts $summary "route_s           $route_seconds"
 puts $summary "runtime_s         [expr {[clock seconds] - $start}]"
 close $summary

@@ -5,7 +5,7 @@
 
 source flow/setup.tcl
 
-read_db $build/5_eco.odb
+read_db $build/5_fix.odb
 set ::clock_tree_built 1
 read_constraints constraints/irp_func.sdc
 

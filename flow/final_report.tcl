@@ -4,7 +4,7 @@
 # ============================================================================
 
 # The final stage writes no timing report of its own. This reads the final
-# database with the ECO stage's extracted SPEF, as sign-off reads it at SS,
+# database with the fix stage's extracted SPEF, as sign-off reads it at SS,
 # and writes the same summary as the routed stages (6_final_summary.txt).
 
 source flow/setup.tcl
@@ -12,7 +12,7 @@ source flow/setup.tcl
 read_db $build/6_final.odb
 set ::clock_tree_built 1
 set_parasitics
-read_spef $build/5_eco.spef
+read_spef $build/5_fix.spef
 read_constraints constraints/irp_func.sdc
 
 set stage 6_final

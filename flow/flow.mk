@@ -122,10 +122,13 @@ ROUTE_DETAIL_INPUTS = $(IRP_BUILD)/5_groute.odb flow/setup.tcl flow/route_detail
                       constraints/irp_func.sdc constraints/irp_common.sdc
 ECO_INPUTS          = $(IRP_BUILD)/5_route.odb $(IRP_BUILD)/5_route.spef flow/setup.tcl flow/eco.tcl \
                       flow/window_edges.tcl constraints/irp_func.sdc constraints/irp_common.sdc
-FINAL_INPUTS        = $(IRP_BUILD)/5_eco.odb flow/setup.tcl flow/final.tcl flow/gds.py \
+ECO_FIX_INPUTS      = $(IRP_BUILD)/5_eco.odb $(IRP_BUILD)/5_eco.spef $(IRP_BUILD)/reports/5_eco_drc.rpt \
+                      flow/setup.tcl flow/eco_fix.tcl flow/route_markers.tcl flow/window_edges.tcl \
+                      constraints/irp_func.sdc constraints/irp_common.sdc
+FINAL_INPUTS        = $(IRP_BUILD)/5_fix.odb flow/setup.tcl flow/final.tcl flow/gds.py \
                       constraints/irp_func.sdc constraints/irp_common.sdc
 
-.PHONY: route-global route eco final gds-check route-check
+.PHONY: route-global route eco eco-fix final gds-check route-check
 
 # Global and detailed route are separate stages, so a failed detailed route
 # starts again from the stored global route.
@@ -139,11 +142,16 @@ route: route-global
 eco: route
 	$(call stage,$(IRP_BUILD)/5_eco.odb,$(ECO_INPUTS),$(OPENROAD) -no_init -exit flow/eco.tcl,5_eco)
 
+# Vt swaps for the last setup and slew misses, and a new route of the nets
+# that the router's markers name, judged on the ECO's extracted wires
+eco-fix: eco
+	$(call stage,$(IRP_BUILD)/5_fix.odb,$(ECO_FIX_INPUTS),$(OPENROAD) -no_init -exit flow/eco_fix.tcl,5_fix)
+
 # The GDS is written last, so its hash stands for the whole stage
-final: eco
+final: eco-fix
 	$(call stage,$(IRP_BUILD)/6_final.gds,$(FINAL_INPUTS),$(OPENROAD) -no_init -exit flow/final.tcl,6_final)
 
-# Slack and compare slack of the final database at SS, from the ECO's SPEF
+# Slack and compare slack of the final database at SS, from the fix stage's SPEF
 .PHONY: final-report
 final-report: final
 	@mkdir -p $(IRP_BUILD)/logs
