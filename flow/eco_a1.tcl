@@ -707,15 +707,18 @@ set route_start [clock seconds]
 route_attempts $route_arguments
 
 # In run 16 the route left one M6 spacing marker between a signal wire and
-# a VSS strap. The nets that the router's markers name lose their wires and
-# are routed again, two rounds at most; only metal and vias change.
+# a VSS strap. The narrow strap gaps beside such a marker get routing
+# obstructions, and the nets that the router's markers name lose their
+# wires and are routed again, two rounds at most; only metal and vias
+# change, and an obstruction is no layout shape.
 set violations [marker_count $drc_report]
 set marker_rounds 0
 while {$violations > 0 && $marker_rounds < 2} {
     incr marker_rounds
     set marked [marker_nets $block $drc_report]
+    set gaps [close_strap_gaps $block $drc_report]
     destroy_wires $marked
-    puts "ECO: marker round $marker_rounds, $violations markers, [dict size $marked] nets lose their wires: [dict keys $marked]"
+    puts "ECO: marker round $marker_rounds, $violations markers, [dict size $marked] nets lose their wires: [dict keys $marked]; $gaps strap gaps closed"
     file delete $drc_report
     route_attempts $route_arguments
     set violations [marker_count $drc_report]
