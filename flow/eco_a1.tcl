@@ -701,24 +701,24 @@ set edge_nets [window_edge_nets $block]
 destroy_wires $edge_nets
 puts "ECO: [dict size $edge_nets] nets end on a router window edge without access and lose their wires"
 
-set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 6 -no_pin_access]
+set route_arguments [list -output_drc $drc_report -verbose 1 -droute_end_iter 30 -no_pin_access]
 source flow/route_markers.tcl
 set route_start [clock seconds]
 route_attempts $route_arguments
 
 # In run 16 the route left one M6 spacing marker between a signal wire and
-# a VSS strap. The narrow strap gaps beside such a marker get routing
-# obstructions, and the nets that the router's markers name lose their
+# a VSS strap after its sixth iteration. The router now goes on to
+# iteration 30 while markers remain (a late iteration works only on the
+# tiles with markers), and the nets that its markers still name lose their
 # wires and are routed again, two rounds at most; only metal and vias
-# change, and an obstruction is no layout shape.
+# change.
 set violations [marker_count $drc_report]
 set marker_rounds 0
 while {$violations > 0 && $marker_rounds < 2} {
     incr marker_rounds
     set marked [marker_nets $block $drc_report]
-    set gaps [close_strap_gaps $block $drc_report]
     destroy_wires $marked
-    puts "ECO: marker round $marker_rounds, $violations markers, [dict size $marked] nets lose their wires: [dict keys $marked]; $gaps strap gaps closed"
+    puts "ECO: marker round $marker_rounds, $violations markers, [dict size $marked] nets lose their wires: [dict keys $marked]"
     file delete $drc_report
     route_attempts $route_arguments
     set violations [marker_count $drc_report]

@@ -259,11 +259,14 @@ if {[info exists ::env(ECO_TRIAL)]} {
 # ----------------------------------------------------------------------------
 
 # The ECO's markers name the nets to route again. A swapped cell keeps its
-# wires. Each round closes the narrow strap gaps beside markers between a
-# signal and a supply (route_markers.tcl), routes the nets whose wires were
-# taken, reads the markers, and takes the wires of the nets that they name,
-# three rounds at most. In a first attempt without the obstructions, the
-# router put run 16's net19032 beside the same strap again.
+# wires. Each round routes the nets whose wires were taken, reads the
+# markers, and takes the wires of the nets that they name, three rounds at
+# most. The router goes on to iteration 30 while markers remain; a late
+# iteration works only on the tiles with markers. In run 17's first attempt
+# the router stopped at iteration 6 with 1 marker (317, 32, 17, 11, 1, 1
+# and 1 after iterations 0 to 6). A second attempt closed the strap gaps
+# beside the marker with routing obstructions, and left 20 markers: signal
+# wires of 14 other nets ran legally in those gaps.
 set eco_markers [marker_count $reports/5_eco_drc.rpt]
 set nets [marker_nets $block $reports/5_eco_drc.rpt]
 puts "ECO fix: the ECO left $eco_markers markers on [dict size $nets] signal nets: [dict keys $nets]"
@@ -289,28 +292,24 @@ if {$failed} {
 
 set drc_report $reports/5_fix_drc.rpt
 set markers $eco_markers
-set marker_report $reports/5_eco_drc.rpt
 set rerouted 0
 set rounds 0
-set obstructions 0
 while {[dict size $nets] && $rounds < 3} {
     incr rounds
-    incr obstructions [close_strap_gaps $block $marker_report]
     destroy_wires $nets
     incr rerouted [dict size $nets]
     set edge_nets [window_edge_nets $block]
     destroy_wires $edge_nets
     puts "ECO fix: round $rounds routes [dict size $nets] marker nets and [dict size $edge_nets] nets on window edges"
     file delete $drc_report
-    route_attempts [list -output_drc $drc_report -verbose 1 -droute_end_iter 6]
+    route_attempts [list -output_drc $drc_report -verbose 1 -droute_end_iter 30]
     set markers [marker_count $drc_report]
     file copy -force $drc_report $reports/5_fix_drc_round$rounds.rpt
-    puts "ECO fix: round $rounds leaves $markers markers, $obstructions obstructions in strap gaps so far"
+    puts "ECO fix: round $rounds leaves $markers markers"
     if {!$markers} {
         break
     }
     set nets [marker_nets $block $drc_report]
-    set marker_report $reports/5_fix_drc_round$rounds.rpt
 }
 
 if {![design_is_routed]} {
@@ -352,7 +351,6 @@ foreach {name twin} $swapped {
 }
 puts $summary "eco_markers       $eco_markers"
 puts $summary "route_rounds      $rounds ($attempts detailed routes)"
-puts $summary "gap_obstructions  $obstructions"
 puts $summary "rerouted_nets     $rerouted"
 puts $summary "drc_violations    $markers"
 puts $summary "antennas          $antennas"
