@@ -34,7 +34,9 @@ is the router's count after the ECO stage. Run 14 is the release build of
 both levels by ``make signoff``; its figures are read in the same way (run
 13, the first A1, has no row of its own here). Run 15 ran only the ECO and
 later stages again, on run 14's routed database, so its placement figures
-are run 14's.
+are run 14's. Run 17 ran the new fix stage and the later stages in run 16's
+build folder, so its figures up to the ECO are run 16's; its route WNS and
+DRC figure are after the fix stage.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -55,16 +57,17 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 14   sign-off      -1.0       -311.0     -4.5        +9.6  0         92     13,934     14_release
 15   sign-off      -1.0       -13.2      -4.5        +9.6  0         0      13,903     15_eco
 16   sign-off      -1.0       -1.5       -4.5        +9.6  0         1      13,912     16_release
+17   sign-off      -1.0       +3.1       -4.5        +9.6  0         0      13,912     17_fix
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
 ========
 
-The picture ``irp_plan.png`` shows the placement of run 16's final database
+The picture ``irp_plan.png`` shows the placement of run 17's final database
 with every net hidden, so the three table macros in the north-west corner, the nine buffer
 macros in one row in the south band, the channels and the placement density
 by colour can be told apart. ``12_routed.png``, ``14_routed.png``,
-``15_routed.png`` and ``16_routed.png`` show the routed layouts of those runs without the supply
+``15_routed.png``, ``16_routed.png`` and ``17_routed.png`` show the routed layouts of those runs without the supply
 straps and fill. All are drawn by
 ``flow/picture_final.tcl`` (``make picture-final``) and reduced to 320 pixels
 and 32 colours.

@@ -6,14 +6,14 @@ irp,core_area_um2,34506.8
 irp,die_area_um2,36130.4
 irp,excepted_endpoints,6342
 irp,exceptions,16
-irp,hold_slack_ns,0.002454
+irp,hold_slack_ns,0.002948
 irp,max_delays_ns,13
 irp,period_ns,1
-irp,power_mw,123.545
-irp,setup_slack_ns,-0.001518
+irp,power_mw,123.546
+irp,setup_slack_ns,0.003101
 irp,synth_cells,86991
 irp,timed_endpoints,63567
-irp,wire_length_um,715488
+irp,wire_length_um,715496
 irp_a1,bench_flits_per_kcycle,1000
 irp_a1,bench_routes_per_kcycle,1000
 irp_a1,cell_area_um2,13911.9
@@ -21,11 +21,11 @@ irp_a1,core_area_um2,34506.8
 irp_a1,die_area_um2,36130.4
 irp_a1,excepted_endpoints,6344
 irp_a1,exceptions,16
-irp_a1,hold_slack_ns,0.002949
+irp_a1,hold_slack_ns,0.002948
 irp_a1,max_delays_ns,13
 irp_a1,period_ns,1
-irp_a1,power_mw,123.545
-irp_a1,setup_slack_ns,-0.001518
+irp_a1,power_mw,123.546
+irp_a1,setup_slack_ns,0.001631
 irp_a1,synth_cells,86692
 irp_a1,timed_endpoints,63569
-irp_a1,wire_length_um,715651
+irp_a1,wire_length_um,715661
