@@ -106,3 +106,25 @@ a1-proof-a a1-proof-b: a1-proof-%: a1-rtl-% $(A1_BASE)
 	    print("rtl", check["status"]); sys.exit(check["status"] != "pass")'
 
 a1-proofs: a1-proof-a a1-proof-b
+
+# Planted case of the per-change proof: change A alone connected on A0's
+# final database, proved against A0's RTL with change B's patch alone. The
+# target passes only if sign-off's rtl check fails on that pair; a pass, an
+# undecided proof or a crash of the check makes it fail.
+.PHONY: a1-proof-bad
+
+a1-proof-bad: a1-rtl-b $(A1_BASE)
+	rm -rf build/irp_a1_ab build/a1_ab
+	mkdir -p build/irp_a1_ab/logs build/a1_ab build/signoff
+	IRP_BUILD=build/irp_a1_ab IRP_A1_CHANGES=A IRP_A1_LOGIC_ONLY=1 \
+	    $(OPENROAD) -no_init -exit flow/eco_a1.tcl > build/irp_a1_ab/logs/eco_logic.log 2>&1 \
+	    || { tail -20 build/irp_a1_ab/logs/eco_logic.log; exit 1; }
+	grep "^ECO: change" build/irp_a1_ab/logs/eco_logic.log
+	cp build/a1_b/design.json build/a1_ab/design.json
+	-$(SIGNOFF) run signoff/irp_a1_change.toml -D change=ab -j $(NUM_THREADS) --only rtl \
+	    --out build/signoff/irp_a1_change_ab
+	python3 -c 'import json, sys; check = json.load(open("build/signoff/irp_a1_change_ab/report.json"))["checks"]["rtl"]; \
+	    [print(item["status"], item["name"], item["text"]) for item in check.get("items", [])]; \
+	    failed = check["status"] == "fail" and any(item["status"] == "fail" for item in check.get("items", [])); \
+	    print("rtl", check["status"], "on change A against the RTL of change B:", "failed as it must" if failed else "did not fail"); \
+	    sys.exit(not failed)'
