@@ -66,9 +66,9 @@ both clocks in both modes.
 The insertion delay of ``clk`` is at most 350 ps at SS, the limit shared with
 the crossbar and allocator blocks on the far side of the port paths. The
 target is 300 ps. Run 12 measured 345.9 ps, run 14 370.0 ps, run 15
-347.5 ps and runs 16 and 17 349.2 ps with routed parasitics; the ECO stage
+347.5 ps and runs 16 to 18 349.2 ps with routed parasitics; the ECO stage
 makes the clock buffers and clock gates on the latest sinks' paths SLVT (70
-in runs 15 to 17), so the limit is met with 0.8 ps to spare in run 17 and
+in runs 15 to 18), so the limit is met with 0.8 ps to spare in run 18 and
 the target is not (section 9). The
 ``pclk`` tree has no limit. The top must assume that the registers of this
 block are clocked up to 350 ps after the ``clk`` pin at SS, and should bring
@@ -187,7 +187,7 @@ every pad lands on straps of its own rail. The top must not route over the
 block on any layer, because the abstract blocks every layer that holds a
 shape.
 
-The sustained workload draws 123.5 mW at TT in run 17's sign-off, which is
+The sustained workload draws 123.5 mW at TT in run 18's sign-off, which is
 176 mA on each rail and about 11 mA a bump; the static drop is 1.88% on VDD
 and 1.43% on VSS. The
 block is flat, so the whole static-drop limit of 3% per rail (21 mV) belongs
@@ -268,31 +268,33 @@ the well up to V0, of ``build/irp/6_final.gds`` and
 9 Open items
 ============
 
-The block is not released. The current state is kept in README.md, under
-"What is closed and what is open", and in signoff/pending. The items that bear
-on integration stand there as follows, from run 17.
+Release 1.0 is commit ``0121cde``, built and signed off in run 18, one
+``make signoff`` from an empty build folder. The current state is kept in
+README.md, under "What is closed and what is open", and in signoff/pending.
+The items that bear on integration stand there as follows, from run 18.
 
-- A0 passes sign-off in run 17 (SIGNOFF PASS). Its margins are thin:
+- A0 is signed off (SIGNOFF PASS). Its margins are thin:
   setup +3.1 ps at SS (``pick_meta[122]``, on a path from table copy 1)
   and hold +2.9 ps at FF (from ``est_i[259]``), so the top should leave
   the block's port budgets as they are. The fix stage after the ECO made
   the capture registers of seven endpoints and two hold buffers SLVT in
   place. Slew is at most 298.8 ps at SS against 320 ps.
-- Routing. Run 17's A0 has no router marker, open or short; DRC and LVS
+- Routing. Run 18's A0 has no router marker, open or short; DRC and LVS
   pass.
 - Trunk. The clock trunk runs at 0.160 um on M6 and M7, five times the
-  minimum width, with double spacing. In run 17 the insertion delay of
+  minimum width, with double spacing. In run 18 the insertion delay of
   ``clk`` is 349.2 ps at SS and the mean arrival 315.9 ps. Clock-pin slew
   is 58.7 ps at TT against 60 ps, and port skew 37.7 ps at SS.
 - Scan chains. The 15 ``clk`` chains hold 997 or 998 flops, within the
   specification's 1,000, so a pattern loads in about 1,000 shifts.
-- Revision A1. A1 is built from A0's final database by the spare-cell ECO.
-  In run 17 its route of the 28 touched nets ended with no router marker,
-  and it passes timing (setup +1.6 ps at SS, hold +2.9 ps at FF), DRC,
-  LVS and the frozen-base check.
+- Revision A1 is not signed off (SIGNOFF OPEN). A1 is built from A0's
+  final database by the spare-cell ECO. In run 18 its route of the 28
+  touched nets ended with no router marker, and it passes timing (setup
+  +1.6 ps at SS, hold +2.9 ps at FF), DRC, LVS and the frozen-base check.
   Sign-off's equivalence check leaves 9 register next states of its
   netlist undecided against its own synthesis (all in the SEC-DED cones,
   which the ECO does not touch); the project's own cone proof, ``make
   a1-equiv-cones``, proves those 9 equal. It passes sign-off's ``rtl``
   check against the RTL with both patches, and each change alone passed
-  that check against its own patched RTL on run 12's database.
+  that check against its own patched RTL on run 17's A0 database, which
+  has the same bytes as run 18's.
