@@ -31,7 +31,8 @@ threads). It built A0 from synthesis to GDS with the ECO and fix stages, ran
 the sign-off command and every own check on A0's final database, built A1
 from A0's final database with the spare-cell ECO, and ran the command and
 every own check of A1 on A1's final database. Later commits change only
-records, documents and make targets that the release build does not run.
+records, documents, the wording of the pending row and make targets that
+the release build does not run.
 The RTL is that of commit `11798ac`. Timing rests on typical-only SRAM
 views, so it is an estimate.
 
