@@ -127,10 +127,21 @@ module irp_apb (
     end
   end
 
+  // Assertions wait for a first reset, because registers that start at
+  // random values may break them before any reset has acted. The flag has
+  // no load in synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge pclk) begin
+    if (!prst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // pready rises no earlier than one cycle after psel and therefore always
   // lands in an access phase. penable is read only by this check.
   always @(posedge pclk) begin
-    if (prst_n && pready) begin
+    if (reset_seen && prst_n && pready) begin
       assert (psel && penable);
     end
   end

@@ -178,12 +178,23 @@ module irp_list
     end
   end
 
+  // Assertions wait for a first reset, because registers that start at
+  // random values may break them before any reset has acted. The flag has
+  // no load in synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Grants come in list order, and a store always finds a slot
   always @(posedge clk) begin
-    if (rst_n && grant_valid) begin
+    if (reset_seen && rst_n && grant_valid) begin
       assert ((length_q[grant_vc] != 8'd0) && (grant_slot == head_q[grant_vc]));
     end
-    if (rst_n && store_valid) begin
+    if (reset_seen && rst_n && store_valid) begin
       assert (spare_valid_q);
     end
   end
@@ -489,7 +500,7 @@ module irp_list
 
     // A VC whose F is on its way is picked only while the read is on the port
     always @(posedge clk) begin
-      if (rst_n && is_pick && (state.length >= 8'd2) && (state.follow_state != F_VALID)) begin
+      if (reset_seen && rst_n && is_pick && (state.length >= 8'd2) && (state.follow_state != F_VALID)) begin
         assert (is_owner);
       end
     end
@@ -562,23 +573,23 @@ module irp_list
 
   // The registered slot is the one the port needs, in every copy
   always @(posedge clk) begin
-    if (rst_n && rewind_valid) begin
+    if (reset_seen && rst_n && rewind_valid) begin
       assert (read_slot == head_q[rewind_vc]);
     end
-    if (rst_n && owner_valid_q && !rewind_valid) begin
+    if (reset_seen && rst_n && owner_valid_q && !rewind_valid) begin
       assert (read_slot == pick_next_q[owner_vc_q]);
     end
-    if (rst_n && (owner_valid_q || rewind_valid)) begin
+    if (reset_seen && rst_n && (owner_valid_q || rewind_valid)) begin
       assert (read_copy == {4{read_slot}});
     end
   end
 
   // A rewind never takes the port from a refill, and only one refill waits
   always @(posedge clk) begin
-    if (rst_n && rewind_valid) begin
+    if (reset_seen && rst_n && rewind_valid) begin
       assert (!owner_valid_q);
     end
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert ((owner_next & (owner_next - 8'd1)) == 8'd0);
     end
   end
@@ -586,7 +597,7 @@ module irp_list
   assign pick_valid = pick_nonempty_q;
 
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       for (int v = 0; v < VCS; v++) begin
         assert (pick_nonempty_q[v] == (pick_length_q[v] != 8'd0));
       end

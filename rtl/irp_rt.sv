@@ -209,8 +209,19 @@ module irp_rt
     end
   end
 
+  // Assertions wait for a first reset, because registers that start at
+  // random values may break them before any reset has acted. The flag has
+  // no load in synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (!(skid_valid_q && s3_valid_q));
     end
   end

@@ -374,10 +374,21 @@ module irp_sel
   assign use_kept = |(head_pick & kept_has);
   assign source   = use_kept ? kept_picked : inter;
 
+  // Assertions wait for a first reset, because registers that start at
+  // random values may break them before any reset has acted. The flag has
+  // no load in synthesis.
+  logic reset_seen = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The queue never runs full, since at most five heads of a VC are between
   // their first evaluation and their grant
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert ((head_pick & ~kept_has & ~kept_room) == '0);
     end
   end
@@ -405,7 +416,7 @@ module irp_sel
 
   // The retried read always follows one cycle after the failed one
   always @(posedge clk) begin
-    if (rst_n && awaiting_q && !stale[pick_q.vc]) begin
+    if (reset_seen && rst_n && awaiting_q && !stale[pick_q.vc]) begin
       assert (result_valid && (result_slot == pick_q.slot));
     end
   end
@@ -481,7 +492,7 @@ module irp_sel
   assign steer_class = {!class_inverse_q[1], class_plain_q[1], !class_inverse_q[0], class_plain_q[0]};
 
   always @(posedge clk) begin
-    if (rst_n && pick_q.valid) begin
+    if (reset_seen && rst_n && pick_q.valid) begin
       assert (steer_class == {4{pick_q.vc[2]}});
     end
   end
@@ -898,7 +909,7 @@ module irp_sel
   // Every body follows a presented head of its VC, because the link
   // discards a body or tail that finds no open packet
   always @(posedge clk) begin
-    if (rst_n && b_valid_q && !b_head_q && request_d.valid) begin
+    if (reset_seen && rst_n && b_valid_q && !b_head_q && request_d.valid) begin
       assert (body_route.valid);
     end
   end
@@ -940,10 +951,10 @@ module irp_sel
   // A grant never answers a request that a rewind has already replaced, and
   // the refusal register always matches the result register
   always @(posedge clk) begin
-    if (rst_n && grant_now) begin
+    if (reset_seen && rst_n && grant_now) begin
       assert (result_current_q);
     end
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert (refused_vc_q == (refusal_now ? VCS'(1) << result_q.vc : '0));
     end
   end

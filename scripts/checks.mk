@@ -9,6 +9,7 @@ IRP_RTL   ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 OPENROAD  ?= openroad
 IVERILOG  ?= iverilog
 VVP       ?= vvp
+VERILATOR ?= verilator
 
 export FLOW_HOME
 
@@ -16,7 +17,69 @@ CHECKS_BUILD   ?= build/checks
 CHECK_DATABASE ?= $(IRP_BUILD)/3_place.odb
 CHECK_NETLIST  ?= $(dir $(CHECK_DATABASE))1_synth.v
 
-.PHONY: xcheck xcheck-bad vt-check vt-check-bad util-check util-check-bad
+.PHONY: bench-random bench-random-bad xcheck xcheck-bad vt-check vt-check-bad util-check util-check-bad
+
+# ----------------------------------------------------------------------------
+# Bench from random register values
+# ----------------------------------------------------------------------------
+
+BENCH_FILES    = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+BENCH_PLUSARGS = $(shell python3 -c 'import json; print(" ".join(a.replace(" ", ",") for a in json.load(open("design.json"))["bench"]["plusargs"]))')
+BENCH_STARTS   = 1,1 2,1 2,2 2,3
+BENCH_RANDOM   = $(CHECKS_BUILD)/bench-random
+
+# Builds the bench on the RTL files $(2) into folder $(1) with every variable
+# left to the run, then runs each bench run from all ones and from three
+# random starts. A run passes when its last line, the simulator's summary
+# aside, is BENCH PASS and no assertion fails.
+define bench_random_run
+	@command -v $(VERILATOR) > /dev/null || { echo "FAIL  verilator not found"; exit 1; }
+	@rm -rf $(1)/obj $(1)/runs && mkdir -p $(1)/runs
+	@$(VERILATOR) --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-assign unique --x-initial unique \
+	        -j $(NUM_THREADS) --timescale 1ns/1ps --top-module $$(python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])') \
+	        --Mdir $(1)/obj -o bench tb/model/icg_cell.sv $(2) $(BENCH_FILES) > $(1)/build.log 2>&1 \
+	    || { tail -20 $(1)/build.log; echo "FAIL  the bench did not build, see $(1)/build.log"; exit 1; }
+	@failed=0; total=0; \
+	for run in $(BENCH_PLUSARGS); do \
+	    for start in $(BENCH_STARTS); do \
+	        fill=$${start%,*}; seed=$${start#*,}; \
+	        name="$${run//+/}_fill$${fill}_seed$${seed}"; \
+	        log=$(1)/runs/$$name.log; total=$$((total + 1)); \
+	        timeout 120 $(1)/obj/bench $${run//,/ } +verilator+rand+reset+$$fill +verilator+seed+$$seed +period_ns=1.0 \
+	            > $$log 2>&1; \
+	        if [ "$$(grep -v '^[[:space:]]*$$\|^- ' $$log | tail -1)" = "BENCH PASS" ] \
+	                && ! grep -q "BENCH FAIL\|%Error\|Assertion failed" $$log; then \
+	            echo "pass  $$name"; \
+	        else \
+	            failed=$$((failed + 1)); \
+	            echo "FAIL  $$name: $$(grep -m1 'BENCH FAIL\|%Error\|Assertion failed' $$log || tail -1 $$log)"; \
+	        fi; \
+	    done; \
+	done; \
+	echo "bench-random: $$failed of $$total runs failed"; \
+	test $$total -gt 0 && test $$failed = 0
+endef
+
+bench-random:
+	$(call bench_random_run,$(BENCH_RANDOM),$(IRP_RTL))
+
+# With its reset flag set from the start, the list's assertions fire at the
+# first clock edge of a start from all ones, so the check must fail on that
+# copy.
+bench-random-bad:
+	@rm -rf $(BENCH_RANDOM)-bad && mkdir -p $(BENCH_RANDOM)-bad/rtl
+	@cp $(IRP_RTL) $(BENCH_RANDOM)-bad/rtl/
+	@sed -f tests/cases/no_reset_guard.sed $(filter %/irp_list.sv,$(IRP_RTL)) > $(BENCH_RANDOM)-bad/rtl/irp_list.sv
+	@test "$$(diff $(filter %/irp_list.sv,$(IRP_RTL)) $(BENCH_RANDOM)-bad/rtl/irp_list.sv | grep -c '^<')" = 1 \
+	    || { echo "FAIL  no_reset_guard.sed did not change exactly one line"; exit 1; }
+	@if $(MAKE) --no-print-directory bench-random BENCH_RANDOM=$(BENCH_RANDOM)-bad \
+	        IRP_RTL="$(addprefix $(BENCH_RANDOM)-bad/rtl/,$(notdir $(IRP_RTL)))" > $(BENCH_RANDOM)-bad/check.log 2>&1; then \
+	    cat $(BENCH_RANDOM)-bad/check.log; echo "FAIL  the random-start bench passed the list armed before reset"; exit 1; \
+	fi
+	@grep -q "^FAIL  .*fill1.*irp_list.sv.*Assertion failed\|^FAIL  .*fill1.*Assertion failed.*irp_list" $(BENCH_RANDOM)-bad/check.log \
+	    || { cat $(BENCH_RANDOM)-bad/check.log; echo "FAIL  the random-start bench missed the list assertion"; exit 1; }
+	@grep "^FAIL\|^bench-random:" $(BENCH_RANDOM)-bad/check.log | head -5
+	@echo "random-start bench failed on the list armed before reset as it must"
 
 # ----------------------------------------------------------------------------
 # Four-state reset check
