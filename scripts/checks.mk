@@ -17,7 +17,7 @@ CHECKS_BUILD   ?= build/checks
 CHECK_DATABASE ?= $(IRP_BUILD)/3_place.odb
 CHECK_NETLIST  ?= $(dir $(CHECK_DATABASE))1_synth.v
 
-.PHONY: bench-random bench-random-bad xcheck xcheck-bad vt-check vt-check-bad util-check util-check-bad
+.PHONY: bench-random bench-random-bad xcheck xcheck-bad xcheck-route-bad vt-check vt-check-bad util-check util-check-bad
 
 # ----------------------------------------------------------------------------
 # Bench from random register values
@@ -89,6 +89,7 @@ XCHECK_RTL    ?= $(IRP_RTL)
 XCHECK_MODELS  = tb/model/irp_fault_pkg.sv tb/model/fakeregfile_128x64.sv tb/model/fakeram_256x128.sv
 XCHECK_CELLS   = $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 XCHECK_BAD     = $(CHECKS_BUILD)/xcheck-bad
+XCHECK_ROUTE   = $(CHECKS_BUILD)/xcheck-route-bad
 
 # Compiles and runs tb/irp_xcheck_tb.sv on the RTL files $(2) into folder $(1)
 define xcheck_run
@@ -127,6 +128,23 @@ xcheck-bad:
 	    || { cat $(XCHECK_BAD)/run.log; echo "FAIL  X check missed the unknown lnk_crd_o"; exit 1; }
 	@grep "^UNKNOWN\|^FAIL\|^xcheck:" $(XCHECK_BAD)/run.log
 	@echo "X check failed on the RTL without the occupancy reset as it must"
+
+# The sed script must change exactly one line of the scheduler, and the
+# check must then fail on a body request whose port differs from its head's.
+xcheck-route-bad:
+	@rm -rf $(XCHECK_ROUTE) && mkdir -p $(XCHECK_ROUTE)/rtl
+	@cp $(XCHECK_RTL) $(XCHECK_ROUTE)/rtl/
+	@sed -f tests/cases/xcheck_body_route.sed $(filter %/irp_sel.sv,$(XCHECK_RTL)) > $(XCHECK_ROUTE)/rtl/irp_sel.sv
+	@test "$$(diff $(filter %/irp_sel.sv,$(XCHECK_RTL)) $(XCHECK_ROUTE)/rtl/irp_sel.sv | grep -c '^<')" = 1 \
+	    || { echo "FAIL  xcheck_body_route.sed did not change exactly one line"; exit 1; }
+	$(call xcheck_run,$(XCHECK_ROUTE),$(addprefix $(XCHECK_ROUTE)/rtl/,$(notdir $(XCHECK_RTL))))
+	@if [ "$$(cat $(XCHECK_ROUTE)/status)" = 0 ]; then \
+	    cat $(XCHECK_ROUTE)/run.log; echo "FAIL  X check passed an RTL whose body flits leave their head's port"; exit 1; \
+	fi
+	@grep -q "^FAIL  body request of input VC .*its head port" $(XCHECK_ROUTE)/run.log \
+	    || { cat $(XCHECK_ROUTE)/run.log; echo "FAIL  X check missed the body request on another port"; exit 1; }
+	@grep "^UNKNOWN\|^FAIL\|^xcheck:" $(XCHECK_ROUTE)/run.log
+	@echo "X check failed on the RTL whose body flits leave their head's port as it must"
 
 # ----------------------------------------------------------------------------
 # SLVT share

@@ -1,6 +1,6 @@
 // ============================================================================
 // irp_xcheck_tb.sv
-// Four-state check of control outputs after reset
+// Four-state reset check and body flit routes
 // ============================================================================
 
 `timescale 1ns / 1ps
@@ -31,6 +31,7 @@ module irp_xcheck_tb;
 
   localparam logic [11:0] CTRL      = 12'h000;
   localparam logic [11:0] SWITCH    = 12'h004;
+  localparam logic [11:0] ERRPORT   = 12'h008;
   localparam logic [11:0] TBL_INDEX = 12'h030;
   localparam logic [11:0] TBL_DATA0 = 12'h034;
   localparam logic [11:0] TBL_CMD   = 12'h044;
@@ -285,6 +286,94 @@ module irp_xcheck_tb;
   end
 
   // ==========================================================================
+  // Body routes
+  // ==========================================================================
+
+  // A body or tail request must carry the port and VC of the latest
+  // presentation of its packet's head on the same input VC. On the crossbar
+  // it must also carry its head's VC, class and poison. This top sends no
+  // poisoned flit, so poison there comes only from a head that went to the
+  // error port, and the whole packet carries it.
+  typedef struct packed {
+    logic       valid;
+    logic       head;
+    logic [2:0] ivc;
+    logic [5:0] port;
+    logic [2:0] vc;
+  } request_record_t;
+
+  request_record_t request_now;
+  request_record_t answered      = '0;
+  request_record_t leaving       = '0;
+  bit              head_presented[8];
+  logic [5:0]      head_port[8];
+  logic [2:0]      head_vc[8];
+  bit              head_sent[8];
+  logic [15:0]     head_side[8];
+  int              body_requests = 0;
+  int              body_flits    = 0;
+
+  initial begin
+    for (int v = 0; v < 8; v++) begin
+      head_presented[v] = 0;
+      head_port[v]      = '0;
+      head_vc[v]        = '0;
+      head_sent[v]      = 0;
+      head_side[v]      = '0;
+    end
+  end
+
+  always @(posedge clk) begin
+    int v;
+    request_now.valid = sa_req_valid_o === 1'b1;
+    request_now.head  = sa_req_head_o === 1'b1;
+    request_now.ivc   = sa_req_ivc_o;
+    request_now.port  = sa_req_port_o;
+    request_now.vc    = sa_req_vc_o;
+
+    // Crossbar flit of the request granted in the previous cycle
+    if (released && (xb_valid_o === 1'b1) != leaving.valid) begin
+      problem($sformatf("crossbar valid %b in cycle %0d, granted request %0b",
+                        xb_valid_o, cycle, leaving.valid));
+    end
+    if (xb_valid_o === 1'b1 && leaving.valid) begin
+      v = int'(leaving.ivc);
+      if (leaving.head) begin
+        head_sent[v] = 1;
+        head_side[v] = xb_side_o;
+      end else begin
+        body_flits++;
+        if (!head_sent[v]) begin
+          problem($sformatf("body flit of input VC %0d sent in cycle %0d before any head", v, cycle));
+        end else if (xb_side_o[3:0] !== head_side[v][3:0] || xb_side_o[6] !== head_side[v][6]) begin
+          problem($sformatf("body flit of input VC %0d sent in cycle %0d: VC %0d poison %b, its head VC %0d poison %b",
+                            v, cycle, xb_side_o[2:0], xb_side_o[6], head_side[v][2:0], head_side[v][6]));
+        end
+      end
+    end
+    leaving = (answered.valid && sa_gnt_i === 1'b1) ? answered : '0;
+
+    // Request of this cycle
+    if (request_now.valid) begin
+      v = int'(request_now.ivc);
+      if (request_now.head) begin
+        head_presented[v] = 1;
+        head_port[v]      = request_now.port;
+        head_vc[v]        = request_now.vc;
+      end else begin
+        body_requests++;
+        if (!head_presented[v]) begin
+          problem($sformatf("body request of input VC %0d in cycle %0d before any head", v, cycle));
+        end else if (request_now.port !== head_port[v] || request_now.vc !== head_vc[v]) begin
+          problem($sformatf("body request of input VC %0d in cycle %0d: port %0d VC %0d, its head port %0d VC %0d",
+                            v, cycle, request_now.port, request_now.vc, head_port[v], head_vc[v]));
+        end
+      end
+    end
+    answered = request_now;
+  end
+
+  // ==========================================================================
   // APB master
   // ==========================================================================
 
@@ -352,15 +441,30 @@ module irp_xcheck_tb;
     end
   end
 
-  // Payload of a head carries DEST, INTER and PHASE in its low bits
+  // A flit is held from one falling edge to the next, so calls in a row
+  // send back to back, and link_idle ends the burst. The payload of a head
+  // carries DEST, INTER and PHASE in its low bits.
+  int link_flits = 0;
+
+  task automatic link_idle();
+    @(negedge clk);
+    lnk_valid_i = 1'b0;
+    lnk_flit_i  = 'x;
+    lnk_side_i  = '0;
+  endtask
+
   task automatic send_flit(int vc, bit head, bit tail, int dest);
     logic [511:0] payload;
     int           waited;
     waited = 0;
-    do begin
+    @(negedge clk);
+    while ((lnk_rdy_o !== 1'b1 || partner_credits[vc] == 0) && waited < 200) begin
+      lnk_valid_i = 1'b0;
+      lnk_flit_i  = 'x;
+      lnk_side_i  = '0;
       @(negedge clk);
       waited++;
-    end while ((lnk_rdy_o !== 1'b1 || partner_credits[vc] == 0) && waited < 200);
+    end
     if (waited >= 200) begin
       problem($sformatf("no credit for VC %0d in 200 cycles", vc));
       return;
@@ -375,13 +479,17 @@ module irp_xcheck_tb;
       payload[31:25] = '0;
     end
     partner_credits[vc]--;
+    link_flits++;
     lnk_valid_i = 1'b1;
     lnk_flit_i  = payload;
     lnk_side_i  = {9'd0, 1'b0, tail, head, 1'b0, 3'(vc)};
-    @(negedge clk);
-    lnk_valid_i = 1'b0;
-    lnk_flit_i  = 'x;
-    lnk_side_i  = '0;
+  endtask
+
+  task automatic send_packet(int vc, int length, int dest);
+    for (int i = 0; i < length; i++) begin
+      send_flit(vc, i == 0, i == length - 1, dest);
+    end
+    link_idle();
   endtask
 
   // ==========================================================================
@@ -422,20 +530,48 @@ module irp_xcheck_tb;
     end
     apb_access(1, CTRL, 32'h3);
 
-    // Traffic: one single-flit packet, then three flits on VC 1 whose head is
-    // refused once so that it comes back as a repeat
+    // Hop overflow sends a head to port 33
+    apb_access(1, ERRPORT, 32'd33);
+
+    // Traffic on a network-facing port, so the output VC is one hop above
+    // the input VC. The first heads of VC 1 and VC 5 are refused once, and
+    // a body presented before such a refusal is known is refused with it.
     refuse_head[1] = 1'b1;
-    send_flit(0, 1, 1, 2);
-    send_flit(1, 1, 0, 3);
-    send_flit(1, 0, 0, 3);
-    send_flit(1, 0, 1, 3);
+    refuse_head[5] = 1'b1;
+    send_packet(0, 1, 2);
+    send_packet(1, 3, 3);
+    send_packet(5, 4, 2);
+
+    // Two packets interleaved flit by flit
+    for (int i = 0; i < 3; i++) begin
+      send_flit(2, i == 0, i == 2, 3);
+      send_flit(6, i == 0, i == 2, 2);
+    end
+    link_idle();
+
+    // Hop 3 overflows at this port, so the packet goes to the error port
+    // poisoned
+    send_packet(3, 3, 2);
+
+    // A second packet on VC 1, to another destination
+    send_packet(1, 2, 2);
+
+    // Body and tail cut through long after their head has left
+    send_flit(4, 1, 0, 3);
+    link_idle();
+    repeat (20) @(negedge clk);
+    send_flit(4, 0, 0, 3);
+    link_idle();
+    repeat (20) @(negedge clk);
+    send_flit(4, 0, 1, 3);
+    link_idle();
 
     // Reads after traffic, one of them to an unmapped address
     repeat (40) @(negedge clk);
     apb_access(0, STATUS, '0);
     apb_access(0, FLITS_OUT, '0);
-    if (read_error || read_data !== 32'd4) begin
-      problem($sformatf("FLITS_OUT reads %h, expected 4", read_data));
+    if (read_error || read_data !== 32'(link_flits)) begin
+      problem($sformatf("FLITS_OUT reads %h, expected %0d", read_data, link_flits));
     end
     apb_access(0, UNMAPPED, '0);
     if (read_error !== 1'b1) begin
@@ -463,8 +599,12 @@ module irp_xcheck_tb;
     if (reset_sampled == 0) begin
       problem("no cycle sampled in reset");
     end
-    if (sent_flits != 4) begin
-      problem($sformatf("%0d of 4 flits reached the crossbar", sent_flits));
+    if (sent_flits != link_flits) begin
+      problem($sformatf("%0d of %0d flits reached the crossbar", sent_flits, link_flits));
+    end
+    if (body_requests == 0 || body_flits == 0) begin
+      problem($sformatf("%0d body requests and %0d body flits compared with their heads",
+                        body_requests, body_flits));
     end
     if (refusals == 0 || repeats == 0) begin
       problem("no refused head came back as a repeat");
@@ -472,7 +612,8 @@ module irp_xcheck_tb;
     if (problems != 0) begin
       $fatal(1);
     end
-    $display("PASS  no control output unknown in or after reset");
+    $display("PASS  no control output unknown in or after reset, %0d body requests and %0d body flits carry their head's route",
+             body_requests, body_flits);
     $finish;
   end
 
