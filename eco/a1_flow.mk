@@ -1,6 +1,6 @@
 # ============================================================================
 # a1_flow.mk
-# Synthesis, spare-cell ECO and gate count of A1
+# Synthesis, spare-cell ECO and checks of A1
 # ============================================================================
 
 A0_BUILD ?= build/irp
@@ -26,7 +26,7 @@ A1_COUNT_INPUTS = $(A0_BUILD)/6_final.odb $(A1_BUILD)/6_final.odb $(A1_BUILD)/ec
 # The stage macro of flow.mk keeps its logs and hashes under IRP_BUILD. The
 # A1 targets set it privately, so a prerequisite such as final still builds
 # A0 in its own folder.
-a1-synth a1-eco a1-count a1-count-bad: private IRP_BUILD = $(A1_BUILD)
+a1-synth a1-eco a1-count a1-count-bad spares-check-a1 spares-check-a1-bad: private IRP_BUILD = $(A1_BUILD)
 a1-synth: private IRP_RTL = $(A1_RTL)
 
 .PHONY: a1-synth a1-eco a1-count a1-count-bad
@@ -70,6 +70,36 @@ a1-count-bad: a1-eco
 	    || { echo "count_eco_gates missed a planted fault"; cat $(A1_BUILD)/logs/count_bad.log; exit 1; }
 	@grep "^FAIL" $(A1_BUILD)/logs/count_bad.log
 	@echo "count_eco_gates failed on the changed database as it must"
+
+# ----------------------------------------------------------------------------
+# Spare cell check
+# ----------------------------------------------------------------------------
+
+.PHONY: spares-check-a1 spares-check-a1-bad
+
+# The spares listed by the ECO stage are left out of the tie checks, and the
+# others must keep A0's places, ties and scan neighbours
+A1_SPARES = SPARES_USED=$(A1_BUILD)/eco_a1_cells.txt SPARES_BASE_DB=$(A0_BUILD)/6_final.odb
+
+spares-check-a1: a1-eco
+	CHECK_DB=$(A1_BUILD)/6_final.odb $(A1_SPARES) $(OPENROAD) -no_init -exit scripts/check_spares.tcl
+
+# The check must fail on a copy of A1 with one input of an unused spare
+# taken off its tie net, and name that pin
+spares-check-a1-bad: a1-eco
+	@mkdir -p $(A1_BUILD)/cases $(A1_BUILD)/logs
+	ECO_DB=$(A1_BUILD)/6_final.odb ECO_BAD_DB=$(A1_BUILD)/cases/bad_spares_a1.odb SPARES_USED=$(A1_BUILD)/eco_a1_cells.txt \
+	    $(OPENROAD) -no_init -exit tests/cases/bad_spares_a1.tcl > $(A1_BUILD)/logs/bad_spares_a1.log 2>&1 \
+	    || { tail -20 $(A1_BUILD)/logs/bad_spares_a1.log; exit 1; }
+	@if CHECK_DB=$(A1_BUILD)/cases/bad_spares_a1.odb $(A1_SPARES) \
+	        $(OPENROAD) -no_init -exit scripts/check_spares.tcl > $(A1_BUILD)/logs/check_spares_a1_bad.log 2>&1; then \
+	    echo "check_spares passed an unused spare with an untied input"; exit 1; \
+	fi
+	@untied=$$(sed -n 's/^untied: //p' $(A1_BUILD)/logs/bad_spares_a1.log); \
+	test -n "$$untied" && grep "^FAIL  inputs_tied" $(A1_BUILD)/logs/check_spares_a1_bad.log | grep -qF "$$untied" \
+	    || { echo "check_spares missed a planted fault"; cat $(A1_BUILD)/logs/check_spares_a1_bad.log; exit 1; }
+	@grep "^FAIL" $(A1_BUILD)/logs/check_spares_a1_bad.log
+	@echo "check_spares failed on the untied spare as it must"
 
 # ----------------------------------------------------------------------------
 # Each change alone

@@ -1,6 +1,6 @@
 # ============================================================================
 # check_spares.tcl
-# Spare cell count, mix, reach, clocks, chains and ties
+# Spare cell count, mix, reach, clocks, chains, ties, inventory
 # ============================================================================
 
 if {![info exists ::env(CHECK_DB)]} {
@@ -11,6 +11,12 @@ set database $::env(CHECK_DB)
 if {![file exists $database]} {
     puts "FAIL  database                     $database is missing"
     exit 1
+}
+foreach {variable name} {SPARES_USED used_list SPARES_BASE_DB base_database} {
+    if {[info exists ::env($variable)] && ![file exists $::env($variable)]} {
+        puts [format "FAIL  %-28s %s" $name "$variable names $::env($variable), which is missing"]
+        exit 1
+    }
 }
 read_db $database
 
@@ -69,21 +75,21 @@ proc clock_root {net} {
 }
 
 # What drives a scan input, through buffers: a scan flop, a scan_in port or
-# something else
+# something else, with its name
 proc chain_source {net} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             foreach bterm [$net getBTerms] {
                 if {[string match scan_in* [$bterm getName]]} {
-                    return port
+                    return [list port [$bterm getName]]
                 }
             }
             return none
         }
         set inst [$driver getInst]
         if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && [[$driver getMTerm] getName] eq "QN"} {
-            return flop
+            return [list flop [$inst getName]]
         }
         if {![is_buffer $inst]} {
             return none
@@ -93,10 +99,10 @@ proc chain_source {net} {
     return none
 }
 
-# The scan inputs and scan_out ports that a flop output reaches through
+# The scan flops and scan_out ports that a flop output reaches through
 # buffers
 proc chain_loads {net} {
-    set found 0
+    set found {}
     set nets [list $net]
     while {[llength $nets]} {
         set nets [lassign $nets net]
@@ -105,7 +111,7 @@ proc chain_loads {net} {
         }
         foreach bterm [$net getBTerms] {
             if {[string match scan_out* [$bterm getName]]} {
-                incr found
+                lappend found [$bterm getName]
             }
         }
         foreach iterm [$net getITerms] {
@@ -114,13 +120,57 @@ proc chain_loads {net} {
             }
             set inst [$iterm getInst]
             if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq "SI"} {
-                incr found
+                lappend found [$inst getName]
             } elseif {[is_buffer $inst]} {
                 lappend nets [[$inst findITerm Y] getNet]
             }
         }
     }
     return $found
+}
+
+# The inputs of a spare that must sit on a tie cell: every signal input of
+# a logic cell, D alone of a flop
+proc tie_inputs {inst flop} {
+    set inputs {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {$flop && [[$iterm getMTerm] getName] ne "D"} {
+            continue
+        }
+        lappend inputs $iterm
+    }
+    return $inputs
+}
+
+proc is_tied {iterm} {
+    set net [$iterm getNet]
+    set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
+    return [expr {$driver ne "NULL" && [regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]]}]
+}
+
+# Pins and ports on the output nets of a cell, other than its own
+proc output_loads {inst} {
+    set loads 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL"} {
+            continue
+        }
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+    }
+    return $loads
+}
+
+proc is_free {inst flop} {
+    foreach iterm [tie_inputs $inst $flop] {
+        if {![is_tied $iterm]} {
+            return 0
+        }
+    }
+    return [expr {$flop || [output_loads $inst] == 0}]
 }
 
 # ----------------------------------------------------------------------------
@@ -303,8 +353,8 @@ foreach spare $spares {
     if {$kind ni {clk_flop pclk_flop}} {
         continue
     }
-    set source [chain_source [[$inst findITerm SI] getNet]]
-    set loads [chain_loads [[$inst findITerm QN] getNet]]
+    set source [lindex [chain_source [[$inst findITerm SI] getNet]] 0]
+    set loads [llength [chain_loads [[$inst findITerm QN] getNet]]]
     if {$source eq "none"} {
         set example "[$inst getName] scan input off a chain"
     } elseif {$loads != 1} {
@@ -316,6 +366,89 @@ foreach spare $spares {
 result [expr {$flops > 0 && $chained == $flops}] scan_chains "$chained of $flops spare flops on a chain $example"
 
 # ----------------------------------------------------------------------------
+# Cells used by the respin
+# ----------------------------------------------------------------------------
+
+# SPARES_USED names the cell list that the A1 ECO stage wrote. Its lines hold
+# the change, the kind (spare, tie or target) and the cell, with the pin after
+# a target cell. The spares listed there are left out of the tie checks.
+set respin [info exists ::env(SPARES_USED)]
+set used {}
+if {$respin} {
+    set spare_kinds {}
+    foreach spare $spares {
+        dict set spare_kinds [[lindex $spare 0] getName] [lindex $spare 2]
+    }
+
+    set problems {}
+    set used_ties {}
+    set targets 0
+    set changes {}
+    set number 0
+    set file [open $::env(SPARES_USED)]
+    foreach line [split [read $file] \n] {
+        incr number
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set fields [regexp -all -inline {\S+} $line]
+        lassign $fields change kind name pin
+        if {![regexp {^[A-Z]$} $change] || $kind ni {spare tie target}
+                || [llength $fields] != ($kind eq "target" ? 4 : 3)} {
+            lappend problems "line $number malformed"
+            continue
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            lappend problems "line $number: no cell $name"
+            continue
+        }
+        dict set changes $change 1
+
+        if {$kind eq "target"} {
+            if {[$inst findITerm $pin] eq "NULL"} {
+                lappend problems "line $number: $name has no pin $pin"
+            }
+            incr targets
+        } elseif {$kind eq "spare"} {
+            if {![dict exists $spare_kinds $name]} {
+                lappend problems "line $number: $name is no spare"
+            } elseif {[dict exists $used $name]} {
+                lappend problems "line $number: $name listed twice"
+            } elseif {[is_free $inst [expr {[dict get $spare_kinds $name] in {clk_flop pclk_flop}}]]} {
+                lappend problems "line $number: $name is still free"
+            } else {
+                dict set used $name $change
+            }
+        } else {
+            # A tie is in use once its net reaches a cell outside the spares
+            set outside_loads 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    foreach load [[$iterm getNet] getITerms] {
+                        incr outside_loads [expr {![regexp {^spare_\d+_} [[$load getInst] getName]]}]
+                    }
+                }
+            }
+            if {![string match spare_*_tie_* $name]} {
+                lappend problems "line $number: $name is no spare tie"
+            } elseif {!$outside_loads} {
+                lappend problems "line $number: $name feeds no cell outside the spares"
+            } else {
+                dict set used_ties $name $change
+            }
+        }
+    }
+    close $file
+
+    set listed [expr {[dict size $used] + [dict size $used_ties]}]
+    result [expr {[llength $problems] == 0 && $listed > 0}] used_list \
+        [format "%d cells used by changes %s (spares %d, ties %d), %d target pins, from %s %s" \
+            $listed [join [lsort [dict keys $changes]] " and "] [dict size $used] [dict size $used_ties] \
+            $targets $::env(SPARES_USED) [join [lrange $problems 0 2] ", "]]
+}
+
+# ----------------------------------------------------------------------------
 # Ties and dont_touch
 # ----------------------------------------------------------------------------
 
@@ -324,33 +457,156 @@ set tied 0
 set example ""
 set guarded 0
 set wrongly_guarded {}
+set driving {}
 foreach spare $spares {
     lassign $spare inst group kind
     set flop [expr {$kind in {clk_flop pclk_flop}}]
-    foreach iterm [$inst getITerms] {
-        if {![$iterm isInputSignal]} {
-            continue
+    if {![dict exists $used [$inst getName]]} {
+        foreach iterm [tie_inputs $inst $flop] {
+            incr inputs
+            if {[is_tied $iterm]} {
+                incr tied
+            } else {
+                set example "[$inst getName]/[[$iterm getMTerm] getName]"
+            }
         }
-        set pin [[$iterm getMTerm] getName]
-        if {$flop && $pin ne "D"} {
-            continue
-        }
-        incr inputs
-        set net [$iterm getNet]
-        set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-        if {$driver ne "NULL" && [regexp {^TIE(LO|HI)} [[[$driver getInst] getMaster] getName]]} {
-            incr tied
-        } else {
-            set example "[$inst getName]/$pin"
+        if {!$flop && [output_loads $inst]} {
+            lappend driving [$inst getName]
         }
     }
     if {$flop == [$inst isDoNotTouch]} {
         lappend wrongly_guarded [$inst getName]
     }
 }
-result [expr {$inputs > 0 && $tied == $inputs}] inputs_tied "$tied of $inputs inputs on a tie cell $example"
+if {$respin} {
+    result [expr {$inputs > 0 && $tied == $inputs}] inputs_tied \
+        "$tied of $inputs inputs of unused spares on a tie cell $example"
+    result [expr {[llength $driving] == 0}] outputs_free \
+        "[llength $driving] unused logic spares drive a load [lrange $driving 0 2]"
+} else {
+    result [expr {$inputs > 0 && $tied == $inputs}] inputs_tied "$tied of $inputs inputs on a tie cell $example"
+}
 result [expr {[llength $wrongly_guarded] == 0}] dont_touch \
     "logic dont_touch, flops free: [llength $wrongly_guarded] wrong [lrange $wrongly_guarded 0 2]"
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Every spare cell, tie cells included, by name
+proc spare_cells {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^spare_\d+_} [$inst getName]]} {
+            dict set cells [$inst getName] $inst
+        }
+    }
+    return $cells
+}
+
+if {$respin} {
+    set unplaced {}
+    dict for {name inst} [spare_cells $block] {
+        if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} {
+            lappend unplaced "$name ([$inst getPlacementStatus])"
+        }
+    }
+    result [expr {[llength $unplaced] == 0}] placed \
+        "[llength $unplaced] spare cells unplaced [lrange $unplaced 0 2]"
+}
+
+# ----------------------------------------------------------------------------
+# Against the base revision
+# ----------------------------------------------------------------------------
+
+# Chain neighbours of a flop, by name
+proc chain_neighbours {inst} {
+    set source [lindex [chain_source [[$inst findITerm SI] getNet]] end]
+    set loads [lsort [chain_loads [[$inst findITerm QN] getNet]]]
+    return "$source > [$inst getName] > [join $loads ,]"
+}
+
+# SPARES_BASE_DB names A0's database. Every spare cell must keep its place
+# and orientation, and every spare flop its scan neighbours, matched by name.
+if {[info exists ::env(SPARES_BASE_DB)]} {
+    set base_database [odb::dbDatabase_create]
+    odb::read_db $base_database $::env(SPARES_BASE_DB)
+    set base_block [[$base_database getChip] getBlock]
+
+    set base_places {}
+    set base_neighbours {}
+    dict for {name inst} [spare_cells $base_block] {
+        dict set base_places $name [list {*}[$inst getLocation] [$inst getOrient]]
+        if {[regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+            dict set base_neighbours $name [chain_neighbours $inst]
+        }
+    }
+    odb::dbDatabase_destroy $base_database
+
+    set cells [spare_cells $block]
+    set moved {}
+    dict for {name inst} $cells {
+        if {![dict exists $base_places $name]} {
+            lappend moved "$name (not in the base)"
+        } elseif {[list {*}[$inst getLocation] [$inst getOrient]] ne [dict get $base_places $name]} {
+            lappend moved "$name ([dict get $base_places $name] -> [$inst getLocation] [$inst getOrient])"
+        }
+    }
+    foreach name [dict keys $base_places] {
+        if {![dict exists $cells $name]} {
+            lappend moved "$name (missing)"
+        }
+    }
+    result [expr {[dict size $base_places] > 0 && [llength $moved] == 0}] base_place \
+        "[llength $moved] of [dict size $base_places] spare cells differ from the base [join [lrange $moved 0 2] ", "]"
+
+    set restitched {}
+    set compared 0
+    dict for {name inst} $cells {
+        if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+            continue
+        }
+        incr compared
+        set neighbours [chain_neighbours $inst]
+        if {![dict exists $base_neighbours $name]} {
+            lappend restitched "$name (not a flop in the base)"
+        } elseif {$neighbours ne [dict get $base_neighbours $name]} {
+            lappend restitched "$name ([dict get $base_neighbours $name], now $neighbours)"
+        }
+    }
+    result [expr {$compared > 0 && $compared == [dict size $base_neighbours] && [llength $restitched] == 0}] base_chains \
+        "[llength $restitched] of $compared spare flops with other scan neighbours than in the base,\
+         [dict size $base_neighbours] in the base [join [lrange $restitched 0 2] ", "]"
+}
+
+# ----------------------------------------------------------------------------
+# Inventory
+# ----------------------------------------------------------------------------
+
+# Free spares by group and kind. A spare is free while it is tied as above
+# and not listed as used.
+set kinds [dict keys $expected_mix]
+set free_count {}
+set total_count {}
+foreach spare $spares {
+    lassign $spare inst group kind
+    if {$kind ni $kinds} {
+        lappend kinds $kind
+    }
+    set free [expr {![dict exists $used [$inst getName]] && [is_free $inst [expr {$kind in {clk_flop pclk_flop}}]]}]
+    foreach key [list "$group $kind" "total $kind" "total all"] {
+        dict incr free_count $key $free
+        dict incr total_count $key
+    }
+}
+foreach group [concat [lsort -dictionary [dict keys $groups]] total] {
+    foreach kind [concat $kinds all] {
+        if {[dict exists $total_count "$group $kind"]} {
+            puts [format "inventory  %-5s  %-9s  %4d/%d" $group $kind \
+                [dict get $free_count "$group $kind"] [dict get $total_count "$group $kind"]]
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Verdict
