@@ -23,7 +23,7 @@ include eco/a1_flow.mk
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-check: function place early floorplan-check a1-function
+check: function bench-random bench-random-bad place early floorplan-check a1-function
 
 # ----------------------------------------------------------------------------
 # Function: lock, design.json, bench, coverage and mutants on the RTL
@@ -49,22 +49,27 @@ early: place
 # of each level, and every failure is printed before the target fails.
 FINAL_DB   = $(IRP_BUILD)/6_final.odb
 FINAL_SPEF = $(IRP_BUILD)/5_fix.spef
-OWN_CHECKS = insertion-check spares-check scan-shift vt-check util-check xcheck views views-check
+OWN_CHECKS = insertion-check spares-check scan-shift vt-check util-check xcheck xcheck-route-bad bench-random views views-check
 OWN_ON_FINAL = INSERTION_DB=$(FINAL_DB) INSERTION_SPEF=$(FINAL_SPEF) SPARES_DB=$(FINAL_DB) SCAN_DB=$(FINAL_DB) SCAN_CHAINS=$(IRP_BUILD)/4_cts_chains.txt CHECK_DATABASE=$(FINAL_DB)
 
-# A1 keeps A0's chains and cells, so its spares and utilization are A0's,
-# and its RTL differs only in the patched cones
+# A1 keeps A0's chains and cells, so its utilization is A0's, and its RTL
+# differs only in the patched cones. Each change alone is proved on A0's
+# final database of the same build.
 A1_FINAL_DB   = $(A1_BUILD)/6_final.odb
-A1_OWN_CHECKS = insertion-check scan-shift vt-check a1-count device-compare views-a1 a1-equiv-cones
+A1_OWN_CHECKS = insertion-check scan-shift vt-check a1-count spares-check-a1 spares-check-a1-bad device-compare \
+                views-a1 a1-equiv-cones a1-proof-a a1-proof-b a1-proof-bad
 OWN_ON_A1 = INSERTION_DB=$(A1_FINAL_DB) INSERTION_SPEF=$(A1_BUILD)/5_route.spef SCAN_DB=$(A1_FINAL_DB) \
             SCAN_CHAINS=$(IRP_BUILD)/4_cts_chains.txt SCAN_WORK=$(A1_BUILD)/scan_shift \
             CHECK_DATABASE=$(A1_FINAL_DB) CHECKS_BUILD=build/checks_a1
 
-# $(1) configuration, $(2) output name, $(3) own checks, $(4) their settings
+# $(1) configuration, $(2) output name, $(3) own checks, $(4) their settings.
+# The own checks run one after another beside the command, which spends
+# most of its time on one long check, and read only the final databases.
 define signoff_level
 	@mkdir -p build/signoff
 	@status=0; \
-	$(SIGNOFF) run $(1) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) || status=1; \
+	$(SIGNOFF) run $(1) -j $(NUM_THREADS) $(SIGNOFF_FLAGS) --out build/signoff/$(2) > build/signoff/$(2).log 2>&1 & \
+	command=$$!; \
 	for check in $(3); do \
 	    if $(MAKE) --no-print-directory $$check $(4) > build/signoff/$(2)_$$check.log 2>&1; then \
 	        echo "PASS  $(2) $$check"; \
@@ -72,6 +77,8 @@ define signoff_level
 	        echo "FAIL  $(2) $$check, see build/signoff/$(2)_$$check.log"; status=1; \
 	    fi; \
 	done; \
+	wait $$command || status=1; \
+	cat build/signoff/$(2).log; \
 	exit $$status
 endef
 
