@@ -245,6 +245,132 @@ puts [format "ECO fix: %d pins over %.0f ps, %d drivers swapped, %d pins left" \
 foreach line [lrange $slew_left 0 9] {
     puts "ECO fix: still over: $line"
 }
+# ----------------------------------------------------------------------------
+# Hold at FF
+# ----------------------------------------------------------------------------
+
+# A path under the hold floor at FF is slowed in place. Each data cell of the
+# path, largest setup slack first, may become a cell of the same function
+# with a weaker drive, a hold buffer in place of a buffer, or its LVT twin,
+# no wider than itself, so its site stays. A change stands only where hold
+# at the endpoint improves by 0.1 ps or more, setup at SS keeps the setup
+# target (or its value before, if lower) and the cell's output slew stays
+# within the slew target. Run 19's ECO left one such
+# path, -7.8 ps into the write data of buffer macro 3, with every cell LVT.
+proc master_family {master} {
+    if {![regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(L|SL)$} $master -> base drive vt]} {
+        return {}
+    }
+    set bases [list $base]
+    if {$base in {BUF HB1 HB2 HB3 HB4}} {
+        set bases {BUF HB1 HB2 HB3 HB4}
+    }
+    set width [[[ord::get_db] findMaster $master] getWidth]
+    set family {}
+    foreach library [[ord::get_db] getLibs] {
+        foreach candidate [$library getMasters] {
+            set name [$candidate getName]
+            if {$name eq $master || [$candidate getWidth] > $width} {
+                continue
+            }
+            if {![regexp {^(.+?)(x[0-9p]+f?)_ASAP7_75t_(L|SL)$} $name -> other_base other_drive other_vt]} {
+                continue
+            }
+            if {$other_base ni $bases || ($other_vt ne "L" && $other_vt ne $vt)} {
+                continue
+            }
+            set banned 0
+            foreach pattern $::dont_use {
+                if {[string match $pattern $name]} {
+                    set banned 1
+                }
+            }
+            if {!$banned} {
+                lappend family $name
+            }
+        }
+    }
+    return $family
+}
+
+proc pin_names {cell} {
+    set names {}
+    foreach pin [get_pins -of_objects $cell] {
+        lappend names [get_property $pin lib_pin_name]
+    }
+    return [lsort $names]
+}
+
+proc try_slower {name endpoint} {
+    global setup_target swapped
+    set cell [get_cells $name]
+    set original [get_property $cell ref_name]
+    set pins [pin_names $cell]
+    set best ""
+    set best_hold [slack_or_inf [get_pins $endpoint] slack_min]
+    set hold_before $best_hold
+    set setup_before [worst_slack -max -scene slow]
+    foreach candidate [master_family $original] {
+        replace_cell $cell [lib_cell $candidate]
+        set cell [get_cells $name]
+        if {[pin_names $cell] eq $pins} {
+            set hold [slack_or_inf [get_pins $endpoint] slack_min]
+            set setup [worst_slack -max -scene slow]
+            set slew 0.0
+            foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+                set slew [expr {max($slew, [max_slew $pin])}]
+            }
+            if {$hold >= $best_hold + 0.1 && $setup >= min($setup_target, $setup_before) && $slew <= $::slew_target} {
+                set best $candidate
+                set best_hold $hold
+            }
+        }
+        replace_cell $cell [lib_cell $original]
+        set cell [get_cells $name]
+    }
+    if {$best eq ""} {
+        return 0
+    }
+    replace_cell $cell [lib_cell $best]
+    puts [format "ECO fix: %s %s -> %s: hold at %s %.1f -> %.1f ps, setup %.1f -> %.1f ps" \
+        $name $original $best $endpoint $hold_before $best_hold $setup_before [worst_slack -max -scene slow]]
+    dict set swapped $name $best
+    return 1
+}
+
+set hold_swaps 0
+set work {}
+foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 \
+        -endpoint_path_count 1 -slack_max $hold_floor] {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set stages {}
+    foreach point [lrange [get_property $path points] 1 end] {
+        set pin [get_property $point pin]
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin direction] eq "output" && ![regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} [get_property $cell ref_name]]} {
+            set name [get_full_name $cell]
+            lappend stages [list [slack_or_inf $pin slack_max] $name]
+        }
+    }
+    set cells {}
+    foreach stage [lsort -real -decreasing -index 0 $stages] {
+        lappend cells [lindex $stage 1]
+    }
+    lappend work $endpoint $cells
+}
+foreach {endpoint cells} $work {
+    foreach name $cells {
+        if {[slack_or_inf [get_pins $endpoint] slack_min] >= $hold_floor} {
+            break
+        }
+        if {![dict exists $swapped $name]} {
+            incr hold_swaps [try_slower $name $endpoint]
+        }
+    }
+}
+puts [format "ECO fix: %d hold endpoints under %.1f ps at FF, %d cells slowed, worst hold at FF %.1f ps" \
+    [expr {[llength $work] / 2}] $hold_floor $hold_swaps [worst_slack -min -scene fast]]
+
 set_case_analysis 0 [get_ports scan_en]
 set swapped_line [slack_line swapped]
 puts $swapped_line
@@ -258,8 +384,9 @@ if {[info exists ::env(ECO_TRIAL)]} {
 # Router markers
 # ----------------------------------------------------------------------------
 
-# The ECO's markers name the nets to route again. A swapped cell keeps its
-# wires. Each round routes the nets whose wires were taken, reads the
+# The ECO's markers name the nets to route again. A swapped cell can leave
+# the nets on its pins without wires (run 19), so a round also runs while
+# any net is unrouted. Each round routes the nets whose wires were taken, reads the
 # markers, and takes the wires of the nets that they name, three rounds at
 # most. The router goes on to iteration 30 while markers remain; a late
 # iteration works only on the tiles with markers. In run 17's first attempt
@@ -294,7 +421,7 @@ set drc_report $reports/5_fix_drc.rpt
 set markers $eco_markers
 set rerouted 0
 set rounds 0
-while {[dict size $nets] && $rounds < 3} {
+while {([dict size $nets] || ![design_is_routed]) && $rounds < 3} {
     incr rounds
     destroy_wires $nets
     incr rerouted [dict size $nets]
@@ -346,6 +473,7 @@ puts $summary $after
 puts $summary $shift_hold
 puts $summary "setup_swaps       $setup_swaps"
 puts $summary "slew_swaps        $slew_swaps ([llength $slew_left] pins over $slew_target ps left)"
+puts $summary "hold_swaps        $hold_swaps"
 foreach {name twin} $swapped {
     puts $summary "swapped           $name $twin"
 }
