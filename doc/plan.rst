@@ -19,7 +19,7 @@ from hop index and class, and requests the switch allocator. Each cycle it
 accepts one flit, sends one flit to the crossbar and makes one route decision.
 At 1.0 GHz this is 512 Gb/s, which carries a 400G port with headroom.
 
-The block is implemented flat on ASAP7, with twelve SRAM macros and 86,991
+The block is implemented flat on ASAP7, with twelve SRAM macros and 86,734
 cells at synthesis (section 12.3). A flat run to GDS takes under two hours on
 eight threads, one clock tree serves all twelve macros under the
 insertion-delay cap, and the metal-only respin works on one routed database.
@@ -775,6 +775,12 @@ block, against a first estimate of about 48,000 instances. Most of the excess
 is the slot metadata of the list manager, which synthesis keeps in flops, as
 found in run 0 (sizing). The clock tree, repair and the spare cells bring the
 layout to about 113,000 instances (run 11).
+
+The reset flags of the RTL assertions (commit ``054fe00``) have no load in
+synthesis, but they change the order in which synthesis maps the rest, and
+the block now maps into 86,734 cells with 11,055.9 um2 of cell outlines (run
+19). The outline stays as frozen below, and the starting utilization is
+51.97% (run 20).
 
 At 52% utilization the cells and macros need (11,212.2 + 6,741.5) / 0.52 =
 34,526 um2 of core, a square of 185.81 um. Rounded to the nearest whole row of
