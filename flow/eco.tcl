@@ -152,6 +152,77 @@ proc db_inst {name} {
     return $inst
 }
 
+# The sinks $pins moved onto a new leaf net behind a BUFx4 at their centre
+proc split_leaf {net sta_net pins far_slew driver_slew} {
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+        lassign [[db_inst [get_full_name [get_cells -of_objects $pin]]] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set x [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]]
+    set y [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]
+    set first [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+    set first_pin [get_property [lindex $pins 0] lib_pin_name]
+    set index $::clock_splits
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $sta_net -load_pins $pins \
+        -location [list $x $y] -buffer_name eco_clkbuf_$index -net_name eco_clknet_$index
+    set new_net [[[db_inst $first] findITerm $first_pin] getNet]
+    if {[$new_net getName] eq [$net getName]} {
+        error "insert_buffer left $first on [$net getName]"
+    }
+    $new_net setSigType CLOCK
+    puts [format "ECO: %s split, %d sinks up to %.1f ps (driver %.1f ps) go to %s at (%.1f, %.1f) um" \
+        [$net getName] [llength $pins] $far_slew $driver_slew [$new_net getName] $x $y]
+    incr ::clock_splits
+}
+
+# The pins $pins in groups: a pin within $reach um (x plus y) of a member
+# of a group belongs to it
+proc sink_groups {pins reach} {
+    set limit [ord::microns_to_dbu $reach]
+    set places {}
+    foreach pin $pins {
+        lappend places [[db_inst [get_full_name [get_cells -of_objects $pin]]] getLocation]
+    }
+    set count [llength $pins]
+    set group {}
+    for {set i 0} {$i < $count} {incr i} {
+        lappend group $i
+    }
+    # Join pairs until no pair within reach lies in two groups
+    set changed 1
+    while {$changed} {
+        set changed 0
+        for {set i 0} {$i < $count} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                set gi [lindex $group $i]
+                set gj [lindex $group $j]
+                if {$gi == $gj} {
+                    continue
+                }
+                lassign [lindex $places $i] xi yi
+                lassign [lindex $places $j] xj yj
+                if {abs($xi - $xj) + abs($yi - $yj) <= $limit} {
+                    set low [expr {min($gi, $gj)}]
+                    for {set k 0} {$k < $count} {incr k} {
+                        if {[lindex $group $k] == $gi || [lindex $group $k] == $gj} {
+                            lset group $k $low
+                        }
+                    }
+                    set changed 1
+                }
+            }
+        }
+    }
+    set groups {}
+    for {set i 0} {$i < $count} {incr i} {
+        dict lappend groups [lindex $group $i] [lindex $pins $i]
+    }
+    return [dict values $groups]
+}
+
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
         continue
@@ -168,8 +239,6 @@ foreach net [$block getNets] {
     set leaf 1
     set far {}
     set far_slew 0.0
-    set sum_x 0
-    set sum_y 0
     set loads [get_pins -quiet -of_objects $sta_net -filter "direction == input"]
     foreach load $loads {
         set ref [get_property [get_cells -of_objects $load] ref_name]
@@ -180,9 +249,6 @@ foreach net [$block getNets] {
         if {[max_slew $load] - $driver_slew > $clock_wire_slew || [max_slew $load] > $clock_sink_slew} {
             lappend far $load
             set far_slew [expr {max($far_slew, [max_slew $load])}]
-            lassign [[db_inst [get_full_name [get_cells -of_objects $load]]] getLocation] x y
-            incr sum_x $x
-            incr sum_y $y
         }
     }
     if {!$leaf || ![llength $far]} {
@@ -210,9 +276,20 @@ foreach net [$block getNets] {
             }
         }
         if {$chosen eq ""} {
+            # Then the wire sets the slew (run 20: a BUFx8 whose seven sinks
+            # read up to 82.3 ps at SS whatever its size, 73.4 ps at TT
+            # against 60 ps). The sinks are grouped, each sink with those
+            # within 20 um of it, and each group gets a buffer of its own
+            # at its centre, so that only one pin of a group hangs on the
+            # long wire.
             replace_cell $driver_cell [lib_cell $original]
-            puts [format "ECO: %s keeps its sinks at up to %.1f ps, no driver brings them under %.1f ps" \
-                [$net getName] $far_slew $clock_sink_slew]
+            set groups [sink_groups $loads 20.0]
+            puts [format "ECO: %s sinks up to %.1f ps, no driver brings them under %.1f ps, %d groups get a buffer each" \
+                [$net getName] $far_slew $clock_sink_slew [llength $groups]]
+            foreach group $groups {
+                split_leaf $net $sta_net $group $far_slew $driver_slew
+            }
+            continue
         } else {
             puts [format "ECO: %s driver %s made %s, sinks from %.1f to %.1f ps" \
                 [$net getName] [get_full_name $driver_cell] $chosen $far_slew $worst]
@@ -220,20 +297,7 @@ foreach net [$block getNets] {
         }
         continue
     }
-    set x [ord::dbu_to_microns [expr {$sum_x / [llength $far]}]]
-    set y [ord::dbu_to_microns [expr {$sum_y / [llength $far]}]]
-    set first [get_full_name [get_cells -of_objects [lindex $far 0]]]
-    set first_pin [get_property [lindex $far 0] lib_pin_name]
-    insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net $sta_net -load_pins $far \
-        -location [list $x $y] -buffer_name eco_clkbuf_$clock_splits -net_name eco_clknet_$clock_splits
-    set new_net [[[db_inst $first] findITerm $first_pin] getNet]
-    if {[$new_net getName] eq [$net getName]} {
-        error "insert_buffer left $first on [$net getName]"
-    }
-    $new_net setSigType CLOCK
-    puts [format "ECO: %s split, %d sinks up to %.1f ps (driver %.1f ps) go to %s at (%.1f, %.1f) um" \
-        [$net getName] [llength $far] $far_slew $driver_slew [$new_net getName] $x $y]
-    incr clock_splits
+    split_leaf $net $sta_net $far $far_slew $driver_slew
 }
 
 # ----------------------------------------------------------------------------

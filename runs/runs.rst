@@ -38,7 +38,14 @@ are run 14's. Run 17 ran the new fix stage and the later stages in run 16's
 build folder, so its figures up to the ECO are run 16's; its route WNS and
 DRC figure are after the fix stage. Run 18 is the release build of both levels by
 ``make signoff`` from an empty build folder, with the fix stage; its
-figures are read as run 17's.
+figures are read as run 17's. Runs 19 and 20 are builds from an empty
+folder after the RTL's reset flags changed the netlist. Run 19 stopped in
+the fix stage, so its route WNS is the ECO's figure after extraction and
+its cell area is detailed route's. Run 20 is the build of both levels
+with the changed fix stage; it stopped during A1's sign-off, and its A0
+figures are read as run 18's. Run 21 is the release build of both levels
+with the changed clock slew step of the ECO stage; its figures are read as
+run 18's.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -61,16 +68,18 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 16   sign-off      -1.0       -1.5       -4.5        +9.6  0         1      13,912     16_release
 17   sign-off      -1.0       +3.1       -4.5        +9.6  0         0      13,912     17_fix
 18   sign-off      -1.0       +3.1       -4.5        +9.6  0         0      13,912     18_release
+19   fix stage     -10.5      -6.7       -212.6      +9.5  0         0      13,988     19_fix_stop
+20   sign-off      -10.5      +7.3       -212.6      +9.5  0         0      13,840     20_release
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
 ========
 
-The picture ``irp_plan.png`` shows the placement of run 18's final database
+The picture ``irp_plan.png`` shows the placement of run 20's final database
 with every net hidden, so the three table macros in the north-west corner, the nine buffer
 macros in one row in the south band, the channels and the placement density
 by colour can be told apart. ``12_routed.png``, ``14_routed.png``,
-``15_routed.png``, ``16_routed.png``, ``17_routed.png`` and ``18_routed.png`` show the routed layouts of those runs without the supply
+``15_routed.png``, ``16_routed.png``, ``17_routed.png``, ``18_routed.png`` and ``20_routed.png`` show the routed layouts of those runs without the supply
 straps and fill. All are drawn by
 ``flow/picture_final.tcl`` (``make picture-final``) and reduced to 320 pixels
 and 32 colours.
