@@ -65,16 +65,27 @@ both clocks in both modes.
 
 The insertion delay of ``clk`` is at most 350 ps at SS, the limit shared with
 the crossbar and allocator blocks on the far side of the port paths. The
-target is 300 ps. Run 12 measured 345.9 ps, run 14 370.0 ps, run 15
-347.5 ps and runs 16 to 18 349.2 ps with routed parasitics; the ECO stage
-makes the clock buffers and clock gates on the latest sinks' paths SLVT (70
-in runs 15 to 18), so the limit is met with 0.8 ps to spare in run 18 and
-the target is not (section 9). The
-``pclk`` tree has no limit. The top must assume that the registers of this
-block are clocked up to 350 ps after the ``clk`` pin at SS, and should bring
-``clk`` to this block and to the crossbar and allocator blocks at the same
-arrival. The budgets of section 5 hold as given only when the registers at
-the far end of each port path are clocked at the mean arrival of this block.
+target is 300 ps. In run 20 it is 343.0 ps at SS with routed
+parasitics, 7.0 ps under the limit, with a mean of 304.8 ps and a minimum of
+241.0 ps over 14,982 sinks. The latest sink is the clock pin of
+``u_rt.skid_route_q[10]``, a register of the table unit, and 21 of the sinks
+are clock pins of the twelve macros. Release 1.0 (run 18) read 349.2 ps, 0.8
+ps under the limit, with a table macro's clock pin as the latest sink. The
+ECO stage makes the clock buffers and clock gates on the latest sinks' paths
+SLVT to hold the limit, so the target is not met (section 9).
+
+The macros' clock pins and their arcs come from typical-only SRAM views, so
+every figure of this section, and every timing figure of section 9, is an
+estimate. The margin of 7.0 ps is smaller than the spread that a corner
+view of the macros could bring, and the top should check the insertion
+delay again once such views exist.
+
+The ``pclk`` tree has no limit. The top must assume that the registers of
+this block are clocked up to 350 ps after the ``clk`` pin at SS, and should
+bring ``clk`` to this block and to the crossbar and allocator blocks at the
+same arrival. The budgets of section 5 hold as given only when the registers
+at the far end of each port path are clocked at the mean arrival of this
+block.
 
 4 Resets
 ========
@@ -265,36 +276,72 @@ from the build of each. ``make device-compare`` XORs the device layers, from
 the well up to V0, of ``build/irp/6_final.gds`` and
 ``build/irp_a1/6_final.gds`` and must find no difference.
 
+8.1 Spare cells left
+--------------------
+
+The spare cells that A1 leaves free are those for the next metal-only
+change. ``make spares-check-a1`` takes the cells that the ECO stage used from
+its own list (``build/irp_a1/eco_a1_cells.txt``), checks that every other
+spare is still tied, placed and on its scan chain as in A0, and prints the
+inventory by group and cell type. Its totals in run 20 are given below.
+
+=========  ======  =====  ====
+cell type  free    used   all
+=========  ======  =====  ====
+NAND2      319     1      320
+NOR2       317     3      320
+INV        318     2      320
+AOI21      319     1      320
+OAI21      319     1      320
+XOR2       320     0      320
+AO22       320     0      320
+clk flop   191     1      192
+pclk flop  128     0      128
+all        2,551   9      2,560
+=========  ======  =====  ====
+
+Only two of the 64 groups are short. Group 43 keeps 4 NAND2, 3 NOR2, 4 INV,
+4 AOI21, 4 OAI21 and 2 ``clk`` flops, and group 52 keeps 4 NOR2 and 4 INV;
+every other group holds its full mix of 5 of each logic type, 3 ``clk``
+flops and 2 ``pclk`` flops. Change A also took the tie cell of group 52.
+
 9 Open items
 ============
 
-Release 1.0 is commit ``0121cde``, built and signed off in run 18, one
-``make signoff`` from an empty build folder. The current state is kept in
-README.md, under "What is closed and what is open", and in signoff/pending.
-The items that bear on integration stand there as follows, from run 18.
+Release 1.0 is commit ``0121cde``, built and signed off in run 18. The
+current sources differ from it in the assertion reset flags, which change
+the synthesized netlist, and run 20 built both revisions from them in one
+``make signoff`` from an empty build folder; it stopped during A1's
+sign-off. Release 1.1 is not declared, because no such build has ended
+with A0 signed off. The current state is kept in
+README.md, under "What is closed and what is open", and in
+signoff/pending. The items that bear on integration stand there as
+follows, from run 20.
 
-- A0 is signed off (SIGNOFF PASS). Its margins are thin:
-  setup +3.1 ps at SS (``pick_meta[122]``, on a path from table copy 1)
-  and hold +2.9 ps at FF (from ``est_i[259]``), so the top should leave
-  the block's port budgets as they are. The fix stage after the ECO made
-  the capture registers of seven endpoints and two hold buffers SLVT in
-  place. Slew is at most 298.8 ps at SS against 320 ps.
-- Routing. Run 18's A0 has no router marker, open or short; DRC and LVS
-  pass.
-- Trunk. The clock trunk runs at 0.160 um on M6 and M7, five times the
-  minimum width, with double spacing. In run 18 the insertion delay of
-  ``clk`` is 349.2 ps at SS and the mean arrival 315.9 ps. Clock-pin slew
-  is 58.7 ps at TT against 60 ps, and port skew 37.7 ps at SS.
+- A0 ends in SIGNOFF FAIL on one check, ``clocks``: the clock-pin slew at
+  TT is 73.4 ps against 60 ps on 6 of 15,176 clock pins, the spare flops
+  of one leaf of the tree. Every other check of the command and every own
+  check passes. The ECO stage now gives such a leaf's sinks buffers of
+  their own; in run 21, a build from an empty folder with that change, sign-off read 39.36 ps at TT, 0 of 15,176 pins over, and every other item of A0 passed; its verdict failed only on the stale pending row, now removed.
+- Timing margins are thin and rest on typical-only SRAM views, so they are
+  estimates. A0 has setup +7.3 ps at SS (from table copy 1 into
+  ``u_list.g_pick[6].state[35]``) and hold +5.3 ps at FF (from
+  ``est_i[552]``). A1's sign-off did not end in run 20; its ECO stage read
+  setup +7.3 ps at SS, and release 1.0's A1 (run 18) had setup +1.6 ps at
+  SS. The top should leave the block's
+  port budgets as they are. The fix stage after the ECO made the capture
+  registers and a cell of two setup paths, two hold buffers and a register
+  that drove slow edges SLVT in place, and one inverter on a hold path at FF one size smaller.
+  Slew is at most 300.8 ps at SS against 320 ps.
+- Insertion delay. ``clk`` reaches its latest sink 343.0 ps after the pin
+  at SS, 7.0 ps under the 350 ps limit (section 3).
+- Routing. Run 20's A0 has no router marker, open or short; DRC and LVS
+  pass. Static drop is 1.82% on VDD and 2.01% on VSS at 123.1 mW.
 - Scan chains. The 15 ``clk`` chains hold 997 or 998 flops, within the
   specification's 1,000, so a pattern loads in about 1,000 shifts.
-- Revision A1 is not signed off (SIGNOFF OPEN). A1 is built from A0's
-  final database by the spare-cell ECO. In run 18 its route of the 28
-  touched nets ended with no router marker, and it passes timing (setup
-  +1.6 ps at SS, hold +2.9 ps at FF), DRC, LVS and the frozen-base check.
-  Sign-off's equivalence check leaves 9 register next states of its
-  netlist undecided against its own synthesis (all in the SEC-DED cones,
-  which the ECO does not touch); the project's own cone proof, ``make
-  a1-equiv-cones``, proves those 9 equal. It passes sign-off's ``rtl``
-  check against the RTL with both patches, and each change alone passed
-  that check against its own patched RTL on run 17's A0 database, which
-  has the same bytes as run 18's.
+- Revision A1 is not signed off. In run 20 its sign-off command did not
+  end (the run stopped while ``equiv`` ran); until then it had failed
+  ``clocks`` on A0's six pins and passed every other check that ended.
+  Release 1.0's A1 (run 18) stood at SIGNOFF OPEN on ``equiv`` alone, a
+  limit of the sign-off command's solver, with the undecided next states
+  proved by the project's own cone proof.

@@ -778,9 +778,8 @@ layout to about 113,000 instances (run 11).
 
 The reset flags of the RTL assertions (commit ``054fe00``) have no load in
 synthesis, but they change the order in which synthesis maps the rest, and
-the block now maps into 86,734 cells with 11,055.9 um2 of cell outlines (run
-19). The outline stays as frozen below, and the starting utilization is
-51.97% (run 20).
+the block now maps into 86,734 cells (run 19). The outline stays as frozen
+below, and the starting utilization is 51.97% (run 20).
 
 At 52% utilization the cells and macros need (11,212.2 + 6,741.5) / 0.52 =
 34,526 um2 of core, a square of 185.81 um. Rounded to the nearest whole row of

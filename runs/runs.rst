@@ -43,9 +43,9 @@ folder after the RTL's reset flags changed the netlist. Run 19 stopped in
 the fix stage, so its route WNS is the ECO's figure after extraction and
 its cell area is detailed route's. Run 20 is the build of both levels
 with the changed fix stage; it stopped during A1's sign-off, and its A0
-figures are read as run 18's. Run 21 is the release build of both levels
-with the changed clock slew step of the ECO stage; its figures are read as
-run 18's.
+figures are read as run 18's. Run 21 is the build of both levels with the
+changed clock slew step of the ECO stage; it stopped during A1's sign-off,
+and its A0 figures are read as run 18's.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -70,6 +70,7 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 18   sign-off      -1.0       +3.1       -4.5        +9.6  0         0      13,912     18_release
 19   fix stage     -10.5      -6.7       -212.6      +9.5  0         0      13,988     19_fix_stop
 20   sign-off      -10.5      +7.3       -212.6      +9.5  0         0      13,840     20_release
+21   sign-off      -10.5      +7.2       -212.6      +9.5  0         0      13,840     21_build
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
