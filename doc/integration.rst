@@ -65,18 +65,18 @@ both clocks in both modes.
 
 The insertion delay of ``clk`` is at most 350 ps at SS, the limit shared with
 the crossbar and allocator blocks on the far side of the port paths. The
-target is 300 ps. In run 20 it is 343.0 ps at SS with routed
-parasitics, 7.0 ps under the limit, with a mean of 304.8 ps and a minimum of
+target is 300 ps. In run 22 (release 1.1) it is 342.7 ps at SS with routed
+parasitics, 7.3 ps under the limit, with a mean of 304.8 ps and a minimum of
 241.0 ps over 14,982 sinks. The latest sink is the clock pin of
-``u_rt.skid_route_q[10]``, a register of the table unit, and 21 of the sinks
-are clock pins of the twelve macros. Release 1.0 (run 18) read 349.2 ps, 0.8
-ps under the limit, with a table macro's clock pin as the latest sink. The
-ECO stage makes the clock buffers and clock gates on the latest sinks' paths
-SLVT to hold the limit, so the target is not met (section 9).
+``u_regs.counter[92]``, an event counter bit of the register unit, and 21 of the
+sinks are clock pins of the twelve macros. Release 1.0 (run 18) read 349.2
+ps, 0.8 ps under the limit, with a table macro's clock pin as the latest
+sink. The ECO stage makes the clock buffers and clock gates on the latest
+sinks' paths SLVT to hold the limit, so the target is not met (section 9).
 
 The macros' clock pins and their arcs come from typical-only SRAM views, so
 every figure of this section, and every timing figure of section 9, is an
-estimate. The margin of 7.0 ps is smaller than the spread that a corner
+estimate. The margin of 7.3 ps is smaller than the spread that a corner
 view of the macros could bring, and the top should check the insertion
 delay again once such views exist.
 
@@ -198,9 +198,9 @@ every pad lands on straps of its own rail. The top must not route over the
 block on any layer, because the abstract blocks every layer that holds a
 shape.
 
-The sustained workload draws 123.5 mW at TT in run 18's sign-off, which is
-176 mA on each rail and about 11 mA a bump; the static drop is 1.88% on VDD
-and 1.43% on VSS. The
+The sustained workload draws 123.1 mW at TT in run 22's sign-off (release
+1.1), which is 176 mA on each rail and about 11 mA a bump; the static drop
+is 1.82% on VDD and 2.01% on VSS. The
 block is flat, so the whole static-drop limit of 3% per rail (21 mV) belongs
 to its own grid, measured from source points on the M9 straps under each pad.
 Any drop above the pads belongs to the top and the package.
@@ -283,7 +283,8 @@ The spare cells that A1 leaves free are those for the next metal-only
 change. ``make spares-check-a1`` takes the cells that the ECO stage used from
 its own list (``build/irp_a1/eco_a1_cells.txt``), checks that every other
 spare is still tied, placed and on its scan chain as in A0, and prints the
-inventory by group and cell type. Its totals in run 20 are given below.
+inventory by group and cell type. Its totals in run 22, the same as in run
+20, are given below.
 
 =========  ======  =====  ====
 cell type  free    used   all
@@ -308,40 +309,47 @@ flops and 2 ``pclk`` flops. Change A also took the tie cell of group 52.
 9 Open items
 ============
 
-Release 1.0 is commit ``0121cde``, built and signed off in run 18. The
-current sources differ from it in the assertion reset flags, which change
-the synthesized netlist, and run 20 built both revisions from them in one
-``make signoff`` from an empty build folder; it stopped during A1's
-sign-off. Release 1.1 is not declared, because no such build has ended
-with A0 signed off. The current state is kept in
-README.md, under "What is closed and what is open", and in
-signoff/pending. The items that bear on integration stand there as
-follows, from run 20.
+Release 1.1 is commit ``3913477``, built and signed off in run 22: one
+``make signoff`` from an empty build folder that built both revisions and
+ran the sign-off command and every own check on each. A0 is signed off
+(SIGNOFF PASS); A1 is not (SIGNOFF OPEN, with only ``equiv`` open on a limit of the command's solver). Release 1.0 (commit
+``0121cde``, run 18) differs in the RTL's assertion reset flags, which
+change the synthesized netlist, so none of its databases or views are
+those of release 1.1. The current state is kept in README.md, under "What
+is closed and what is open", and in signoff/pending. The items that bear on
+integration stand there as follows, from run 22.
 
-- A0 ends in SIGNOFF FAIL on one check, ``clocks``: the clock-pin slew at
-  TT is 73.4 ps against 60 ps on 6 of 15,176 clock pins, the spare flops
-  of one leaf of the tree. Every other check of the command and every own
-  check passes. The ECO stage now gives such a leaf's sinks buffers of
-  their own; in run 21, a build from an empty folder with that change, sign-off read 39.36 ps at TT, 0 of 15,176 pins over, and every other item of A0 passed; its verdict failed only on the stale pending row, now removed.
+- Revision A1 is not signed off. Its sign-off command left 6 of 14,983 register next
+  states and 9 of 1,731 macro inputs (address bits of table copies 1 and
+  2) undecided against A1's synthesis in run 22.
+  This is a limit of the command's solver (50,000 conflicts, with no
+  setting to raise it), not a difference found; the project's own cone
+  proof, ``make a1-equiv-cones``, proved the undecided next states equal
+  (12 of 12 listed next states, run after the build on run 22's netlists;
+  the 9 macro inputs rest on sign-off's ``rtl`` check against the RTL). Every other check of A1 passed.
 - Timing margins are thin and rest on typical-only SRAM views, so they are
-  estimates. A0 has setup +7.3 ps at SS (from table copy 1 into
-  ``u_list.g_pick[6].state[35]``) and hold +5.3 ps at FF (from
-  ``est_i[552]``). A1's sign-off did not end in run 20; its ECO stage read
-  setup +7.3 ps at SS, and release 1.0's A1 (run 18) had setup +1.6 ps at
-  SS. The top should leave the block's
-  port budgets as they are. The fix stage after the ECO made the capture
-  registers and a cell of two setup paths, two hold buffers and a register
-  that drove slow edges SLVT in place, and one inverter on a hold path at FF one size smaller.
-  Slew is at most 300.8 ps at SS against 320 ps.
-- Insertion delay. ``clk`` reaches its latest sink 343.0 ps after the pin
-  at SS, 7.0 ps under the 350 ps limit (section 3).
-- Routing. Run 20's A0 has no router marker, open or short; DRC and LVS
+  estimates. A0 has setup +7.2 ps at SS (from ``u_rt.s2_target_q[0]`` into
+  ``u_list.g_slot[90].meta[4]``) and hold +6.3 ps at FF (from
+  ``spare_12_clk_flop_0`` into ``u_buf.wt_data_q[275]``, a scan link).
+  A1 keeps the same worst paths: setup +7.2 ps at SS and hold +6.3 ps at
+  FF. Release 1.0's A1 (run 18) had setup +1.6 ps at SS. The top should leave the block's port budgets as
+  they are. The fix stage after the ECO swapped eight cells in place: two
+  capture registers and two logic cells of setup paths, and two hold
+  buffers and a register that drove slow edges, became their SLVT twins,
+  and one inverter on a hold path at FF became an LVT ``INVx1``. Slew is within its limit of 320 ps at SS with no miss.
+- Insertion delay. ``clk`` reaches its latest sink 342.7 ps after the pin
+  at SS, 7.3 ps under the 350 ps limit (section 3).
+- Clock-pin slew at TT is at most 39.36 ps on the registers' clock pins
+  (``ir_dest[0]``) against 60 ps; the ECO stage split the leaf whose six
+  spare flops read 73.4 ps before. The command counts registers' clock
+  pins only; a separate reading of run 21's ECO database, whose bytes equal
+  run 22's, found 94.2 ps at TT at one clock-gate input
+  (``u_link_rx.u_icg_ir.u_cell_0_2/CLK``). The command's clock-pin item
+  leaves clock-gate inputs out; that pin lies within the 320 ps slew
+  limit that the command's ``electrical`` check holds on every pin, but a
+  top that holds clock-gate inputs to the 60 ps of register clock pins
+  would find it over.
+- Routing. Run 22's A0 has no router marker, open or short; DRC and LVS
   pass. Static drop is 1.82% on VDD and 2.01% on VSS at 123.1 mW.
 - Scan chains. The 15 ``clk`` chains hold 997 or 998 flops, within the
   specification's 1,000, so a pattern loads in about 1,000 shifts.
-- Revision A1 is not signed off. In run 20 its sign-off command did not
-  end (the run stopped while ``equiv`` ran); until then it had failed
-  ``clocks`` on A0's six pins and passed every other check that ended.
-  Release 1.0's A1 (run 18) stood at SIGNOFF OPEN on ``equiv`` alone, a
-  limit of the sign-off command's solver, with the undecided next states
-  proved by the project's own cone proof.

@@ -45,7 +45,9 @@ its cell area is detailed route's. Run 20 is the build of both levels
 with the changed fix stage; it stopped during A1's sign-off, and its A0
 figures are read as run 18's. Run 21 is the build of both levels with the
 changed clock slew step of the ECO stage; it stopped during A1's sign-off,
-and its A0 figures are read as run 18's.
+and its A0 figures are read as run 18's. Run 22 is the release build of both
+levels (release 1.1) from an empty build folder, whose databases equal run
+21's; its figures are read as run 18's.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -71,16 +73,17 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 19   fix stage     -10.5      -6.7       -212.6      +9.5  0         0      13,988     19_fix_stop
 20   sign-off      -10.5      +7.3       -212.6      +9.5  0         0      13,840     20_release
 21   sign-off      -10.5      +7.2       -212.6      +9.5  0         0      13,840     21_build
+22   sign-off      -10.5      +7.2       -212.6      +9.5  0         0      13,840     22_release
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
 ========
 
-The picture ``irp_plan.png`` shows the placement of run 20's final database
+The picture ``irp_plan.png`` shows the placement of run 22's final database
 with every net hidden, so the three table macros in the north-west corner, the nine buffer
 macros in one row in the south band, the channels and the placement density
 by colour can be told apart. ``12_routed.png``, ``14_routed.png``,
-``15_routed.png``, ``16_routed.png``, ``17_routed.png``, ``18_routed.png`` and ``20_routed.png`` show the routed layouts of those runs without the supply
+``15_routed.png``, ``16_routed.png``, ``17_routed.png``, ``18_routed.png``, ``20_routed.png`` and ``22_routed.png`` show the routed layouts of those runs without the supply
 straps and fill. All are drawn by
 ``flow/picture_final.tcl`` (``make picture-final``) and reduced to 320 pixels
 and 32 colours.

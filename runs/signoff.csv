@@ -16,16 +16,16 @@ irp,timed_endpoints,63559
 irp,wire_length_um,707894
 irp_a1,bench_flits_per_kcycle,1000
 irp_a1,bench_routes_per_kcycle,1000
-irp_a1,cell_area_um2,13911.9
+irp_a1,cell_area_um2,13840.1
 irp_a1,core_area_um2,34506.8
 irp_a1,die_area_um2,36130.4
 irp_a1,excepted_endpoints,6344
 irp_a1,exceptions,16
-irp_a1,hold_slack_ns,0.002948
+irp_a1,hold_slack_ns,0.006286
 irp_a1,max_delays_ns,13
 irp_a1,period_ns,1
-irp_a1,power_mw,123.546
-irp_a1,setup_slack_ns,0.001631
-irp_a1,synth_cells,86692
-irp_a1,timed_endpoints,63569
-irp_a1,wire_length_um,715661
+irp_a1,power_mw,123.148
+irp_a1,setup_slack_ns,0.007161
+irp_a1,synth_cells,86473
+irp_a1,timed_endpoints,63561
+irp_a1,wire_length_um,708092

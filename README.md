@@ -14,7 +14,7 @@ twelve macros). The metal-only respin A1 (level `irp_a1`) changes the tie
 rule of the path choice and adds a sticky table-parity flag, using spare
 cells only.
 
-![Placement of run 20: table macros in the north-west corner, the buffer row in the south band, density by colour](runs/irp_plan.png)
+![Placement of run 22: table macros in the north-west corner, the buffer row in the south band, density by colour](runs/irp_plan.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are
 in [doc/interface.rst](doc/interface.rst), the integration notes in
@@ -24,70 +24,77 @@ Murphi models in [doc/models.rst](doc/models.rst).
 
 ## Release state
 
-Release 1.0 (commit `0121cde`, tag `v1.0`, run 18) stays the latest
-release: A0 signed off (SIGNOFF PASS), A1 at SIGNOFF OPEN on its `equiv`
-`tool:` row. Its RTL differs from the current one only in the assertion
-reset flags, which change the synthesized netlist, so its databases and
-figures are not those of the current commit.
+Release 1.1 is commit `3913477` (tag `v1.1`), built and signed off in run 22
+([runs/22_release.rst](runs/22_release.rst)): one
+`make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout
+of that commit, with an empty build folder and the locked limits beside it,
+which ran for 5 h 22 min and exited with 0.
 
-Release 1.1 is not declared: no build of the current sources from an
-empty build folder has ended with A0 at SIGNOFF PASS. Two such builds, each
-one `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean
-checkout, have run:
+- A0 (level `irp`): **SIGNOFF PASS** (28 passed, the lock of the limits among them; not applicable: frozen, antenna, rebuilt, levels, faults, record). Every own check
+  of A0 passed.
+- A1 (level `irp_a1`): SIGNOFF OPEN (28 passed, the lock of the limits among
+  them; open: `equiv`, on its `tool:` row in `signoff/pending`; not
+  applicable: antenna, rebuilt, levels, faults, record).
+- Every own check of A1 passed, among them the proof of each change alone
+  on the same build's A0 final database (`a1-proof-a`, `a1-proof-b`) and
+  its planted case (`a1-proof-bad`), the spare check with the inventory left
+  (`spares-check-a1`) and its planted case.
 
-- Run 20 ([runs/20_release.rst](runs/20_release.rst)), begun on commit
-  `6d3ec42` and moved to `82cd767` during detailed route, before the fix
-  stage, the only stage whose script differs. A0 (level `irp`) ended in
-  SIGNOFF FAIL: 26 checks passed and `clocks` failed on clock-pin slew at
-  TT (73.4 ps against 60 ps on 6 of 15,176 clock pins, the spare flops of
-  one leaf of the tree); every own check of A0 passed. The run stopped
-  2 h 37 min in, with the machine, while A1's (level `irp_a1`) sign-off
-  command ran: until then it had printed `clocks` failed on the same pins
-  and `rtl` passed, and every other check that had ended passed, but
-  `equiv` had not ended and no A1 report was written.
-- Run 21 ([runs/21_build.rst](runs/21_build.rst)), at commit `288564d`,
-  whose ECO stage splits the leaf that failed in run 20. It built A0 from synthesis to GDS in about 4 h on a slower machine and ran the command on it: every item of every check passed, clock-pin slew at TT included (39.36 ps against 60 ps on 15,176 pins), but the verdict is SIGNOFF FAIL (27 passed), because `clocks` fails the pending row `irp:clocks` that nothing fails under any longer ("remove the row"); the row is now removed. Setup +7.2 ps at SS, hold +6.3 ps at FF, port skew 31.5 ps, IR 2.01%, 123.1 mW, cell area 13,840 um2. The A0 own checks that ended passed (insertion 342.7 ps at SS, spares, scan shift, Vt, utilization, four-state with its planted case, random-start bench, views). A1's ECO ended and its own checks scan-shift, vt-check, a1-count, spares-check-a1, spares-check-a1-bad and device-compare passed; the run was stopped during A1's sign-off, about 5 h in, so it is no release build.
+So A0 is signed off; A1 is not, since its `equiv` check stays open on a
+limit of the sign-off command's solver (the `tool:` row in
+`signoff/pending`), with `make a1-equiv-cones` standing in for the next
+states it leaves undecided. The figures below, the run record, the run
+table, `runs/signoff.csv` and the integration notes come from run 22. The
+commits after `3913477` change records and documents, the text of the
+pending `equiv` row, and the cone proof's register list
+(`signoff/equiv_cones.txt`, extended by the three registers that run 22
+left undecided and the list lacked); no input of a flow stage changed.
+
+Release 1.0 (commit `0121cde`, tag `v1.0`, run 18) differs from release
+1.1 in the RTL's assertion reset flags, which changed the synthesized
+netlist (86,991 to 86,734 cells), in the own checks added since (the A1
+spare inventory, the per-change proofs inside `make signoff`, the
+random-start bench, the four-state check's body-route comparison) and in
+the ECO and fix stages (a leaf split for clock-pin slew and a hold step),
+so every layout figure differs from release 1.0's.
 
 Timing rests on typical-only SRAM views, so it is an estimate.
 
 ## Targets and results
 
-Figures of run 20 (commit `82cd767`): A0 from `build/signoff/irp/report.json`
-and the own checks' logs; A1 from the own checks that ended before the run
-stopped. A1's sign-off report was not written, so its sign-off figures are
-not given; "passed" marks a check that the command printed as passed before
-the stop.
+Figures of run 22 (commit `3913477`): from `build/signoff/irp/report.json`
+and `build/signoff/irp_a1/report.json`, and the own checks' logs.
 
-| target | specification | A0, run 20 | A1, run 20 | source |
+| target | specification | A0, run 22 | A1, run 22 | source |
 |---|---|---|---|---|
 | flits and route decisions per 1000 cycles | at least 990 each | 1000 and 1000 | 1000 and 1000 | `+test=workload`, sign-off `bench` |
 | head to first request | at most 6 cycles | asserted in every run | asserted | bench |
-| bench runs | all pass | 16 of 16 items | 16 of 16 items | sign-off `bench` |
+| bench runs | all pass | 16 of 16 items | 16 of 16 items, `change_a` and `change_b` among them | sign-off `bench` |
 | bench from all ones and random starts | all pass | 48 of 48 runs | -- | `make bench-random` |
-| line and branch coverage | at least 90% | 99.2% and 99.1% | passed | sign-off `coverage` |
-| mutants caught | 85% of 30, 70% of 20 control | 100% and 100% | passed | sign-off `mutants` |
+| line and branch coverage | at least 90% | 99.2% and 99.1% | 99.2% and 99.1% | sign-off `coverage` |
+| mutants caught | 85% of 30, 70% of 20 control | 100% and 100% | 100% and 95% (19 of 20 control; one survivor, listed below) | sign-off `mutants` |
 | gate-level bench | all runs on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
-| netlist to synthesis | proved | 14,987 of 14,987 registers | did not end; run 18: 9 of 14,983 undecided (`tool:` row), all 9 proved by `a1-equiv-cones` (9 of 9 in run 20) | sign-off `equiv`, own `a1-equiv-cones` |
-| netlist to RTL | proved, random runs for the rest | 14,346 of 14,998 registers proved, 0 differences in 64 random runs | passed | sign-off `rtl` |
-| each A1 change against its own patched RTL | proved | -- | change A proved (`a1-proof-a`); `a1-proof-b` and `a1-proof-bad` did not end | `make a1-proof-a`, `a1-proof-b`, `a1-proof-bad` |
+| netlist to synthesis | proved | 14,987 of 14,987 registers | **open** (`tool:` row): 6 of 14,983 registers and 9 of 1,731 macro inputs undecided; the 6 registers proved by `a1-equiv-cones` after the run (12 of 12 listed next states, longest 35.9 s, run by hand on run 22's netlists); the 9 macro inputs rest on `rtl` | sign-off `equiv`, own `a1-equiv-cones` |
+| netlist to RTL | proved, random runs for the rest | 14,346 of 14,998 registers proved, 0 differences in 64 random runs | 14,322 of 14,998 registers proved, 0 differences in 64 random runs | sign-off `rtl` |
+| each A1 change against its own patched RTL | proved | -- | change A 14,327 and change B 14,338 of 14,998 registers proved, 0 differences in 64 random runs each; `a1-proof-bad` failed as it must (8 registers differ) | `make a1-proof-a`, `a1-proof-b`, `a1-proof-bad` |
 | four-state check | no control output unknown after reset; body routes equal their head's | passes, 15 body requests and 14 body flits compared | A0's | `make xcheck`, `xcheck-route-bad` |
 | structure, crossings | as listed | passed | passed | sign-off `structure`, `crossings` |
-| setup, extracted, both modes | no violation | +7.3 ps at SS (table copy 1 to `u_list.g_pick[6].state[35]`); +133.2 ps at TT | +7.3 ps at SS in the ECO stage; sign-off figure not written | sign-off `slack` |
-| hold, extracted, both modes | no violation | +5.3 ps at FF (`est_i[552]`), +22.7 ps at SS | passed | sign-off `slack` |
-| stage-5 compare slack | at least +100 ps at placement | +155.9 ps placed, +123.0 ps on the final database | A0's | flow, `make final-report` |
+| setup, extracted, both modes | no violation | +7.2 ps at SS (`u_rt.s2_target_q[0]` to `u_list.g_slot[90].meta[4]`); +133.3 ps at TT | +7.2 ps at SS (the same path); +133.2 ps at TT | sign-off `slack` |
+| hold, extracted, both modes | no violation | +6.3 ps at FF (`spare_12_clk_flop_0` to `u_buf.wt_data_q[275]`, scan link), +22.6 ps at SS | +6.3 ps at FF (the same path), +22.6 ps at SS | sign-off `slack` |
+| stage-5 compare slack | at least +100 ps at placement | +155.9 ps placed, +122.8 ps on the final database | A0's | flow, `make final-report` |
 | port skew | at most 50 ps | 31.5 ps at SS | 31.5 ps at SS | sign-off `clocks` |
-| clock-pin slew | at most 60 ps at TT | **73.4 ps on 6 pins (miss)** | **73.4 ps (miss)** | sign-off `clocks` |
-| slew, capacitance, fanout | within limits | no miss; worst slew 300.8 ps at SS | passed | sign-off `electrical` |
-| core clock insertion delay | at most 350 ps at SS | 343.0 ps (mean 304.8 ps) | passed | `make insertion-check` |
+| clock-pin slew | at most 60 ps at TT | 39.36 ps (`ir_dest[0]`), 0 of 15,176 pins over | 39.36 ps, 0 of 15,176 pins over | sign-off `clocks` |
+| slew, capacitance, fanout | within limits | no miss | no miss; worst slew 299.7 ps at SS | sign-off `electrical` |
+| core clock insertion delay | at most 350 ps at SS | 342.7 ps (mean 304.8 ps) | 342.7 ps | `make insertion-check` |
 | routing | clean | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | sign-off `routing` |
 | DRC | clean | passed | passed | sign-off `drc` |
 | LVS | clean | passed | passed | sign-off `lvs` |
-| static IR drop | at most 3% per rail | VDD 1.82% (12.7 mV), VSS 2.01% at 123.1 mW | passed | sign-off `ir`, `power` |
+| static IR drop | at most 3% per rail | VDD 1.82% (12.8 mV), VSS 2.01% (14.1 mV) at 123.1 mW | VDD 1.82%, VSS 2.01% at 123.1 mW | sign-off `ir`, `power` |
 | A1 gates per change | at most 30, spares only | -- | A 3, B 7; nothing added, removed, moved or re-mastered | `make a1-count` |
-| A1 spares left | every unused spare tied, placed, chained as in A0 | -- | 2,551 of 2,560 free, 13 of 13 items | `make spares-check-a1` |
-| A1 frozen base | placement, base layers, pins and outline | -- | 4 of 4 items passed | sign-off `frozen` |
+| A1 spares left | every unused spare tied, placed, chained as in A0 | -- | 2,551 of 2,560 free, 13 of 13 items; planted case failed as it must | `make spares-check-a1` |
+| A1 frozen base | placement, base layers, pins and outline | -- | 4 of 4 items passed (0 changes) | sign-off `frozen` |
 | device layers, A1 against A0 | no difference | -- | 0 differences on 20 layers | `make device-compare` |
-| SLVT share | at most 35% of cells | 1.67% of 100,119 cells | passed | `make vt-check` |
+| SLVT share | at most 35% of cells | 1.67% of 100,121 cells | passed | `make vt-check` |
 | scan chains | 16, at most 1,000 on `clk`, 250 on `pclk` | shift simulation passes on all 16 | shift passes on A1's 16 chains | `make scan-shift` |
 | outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 51.97% at synthesis | A0's | sign-off `goals`, `make util-check` |
 | instances | 86,734 at synthesis | 86,734 at synthesis | 86,473 at synthesis | sign-off `size`, `make spares-check` |
@@ -101,43 +108,43 @@ RTL with its assertions armed only after a first reset, the testbench with
 its reference model, coverage, mutants and the random-start bench in CI,
 the A1 patches with bench cases that fail on A0 and pass on A1 (run in CI),
 constraints for both modes, the flow from synthesis to GDS with the ECO
-and fix stages in the chain (the fix stage now also slows the last hold
+and fix stages in the chain (the ECO stage splits a clock leaf that no
+driver size brings under its slew limit; the fix stage slows the last hold
 paths at FF in place), the supply grid from the bump map, chains stitched
 by clock leaf, port registers balanced in the tree, the hand-off views and
 the device-layer comparison, the proof of each A1 change alone inside
 `make signoff`, the A1 spare check with its inventory, and the own checks,
 each seen to fail on a planted bad input.
 
-Signed off: A0 of release 1.0 (run 18). Nothing at the current commit.
+Signed off: A0 of release 1.1 (run 22, commit `3913477`).
 
 Open:
 
-- Clock-pin slew at TT, both levels (run 20): 73.4 ps against 60 ps on 6
-  of 15,176 clock pins, the six spare flops of one leaf net
-  (`clknet_3_5__leaf_clk_tap_2_0_out`, a BUFx8 21 um west of them, up to
-  80.5 ps at SS). The ECO stage of run 20 found no driver size that brings
-  the leaf under its 64 ps at SS and left it, since the routed wire, not
-  the driver, sets the slew. The changed netlist gave the tree this leaf;
-  runs 16 to 18 read 58.7 ps. The ECO stage now splits such a leaf into
-  groups of sinks within 20 um of one another, each behind a BUFx4 of its
-  own (commit `288564d`). In run 21 the split took those pins under 40 ps at TT and sign-off read 39.36 ps, 0 of 15,176 pins over; the A0 row is removed, and the A1 row stays until an A1 sign-off on a build with the split ends. The A1 row stands in `signoff/pending`.
-- A1's sign-off: run 20 stopped before its command ended, so the last A1
-  sign-off that ended is release 1.0's (run 18, SIGNOFF OPEN on the
-  `equiv` `tool:` row). Run 20's A1 own checks that ended passed;
-  `a1-proof-b` and `a1-proof-bad` were running at the stop.
-- Release 1.1: not declared, because no build of the current sources from
-  an empty build folder has ended with A0 at SIGNOFF PASS and A1 at
-  SIGNOFF OPEN on its `equiv` `tool:` row alone, with every own check of
-  both levels passing.
+- A1's `equiv` (`tool:` row in `signoff/pending`): run 22 left 6 of 14,983 register next
+  states (ev_ecc_corr, ev_ecc_uncorr, u_rt.skid_valid_q,
+  u_sel.awaiting_q, xb_flit_o[509], xb_side_o[6]) and 9 of 1,731 macro
+  inputs (address bits of table copies 1 and 2) undecided against A1's
+  synthesis, because its solver stops at 50,000 conflicts. The
+  command has no setting for its solver's conflict limit, so the row is
+  tried again in each A1 sign-off. `make a1-equiv-cones` proves the
+  undecided next states with ABC's `iprove` (12 of 12 in
+  `signoff/equiv_cones.txt`, longest 35.9 s), which makes it the project's
+  stand-in, not a sign-off. In the release build it ran on the list of
+  runs 15 to 18 (9 registers, all proved), which holds only 3 of run 22's
+  6; the list was then extended and the 12 proved by hand on run 22's
+  netlists. The 9 macro inputs are out of its reach (it proves register
+  next states only) and rest on sign-off's `rtl`, which proves 1,714 of
+  1,731 macro inputs against the RTL and runs the rest in 64 random runs
+  (0 differences).
 
 Weaknesses found and not fixed:
 
 - The assertion reset flags (`reset_seen` in the list, selector, table and
   APB units) have no load in synthesis, yet adding them changed how
   synthesis maps the block (86,991 to 86,734 cells), so release 1.1's
-  databases are not release 1.0's and every layout figure comes from run
-  19. A flag kept out of synthesis by a preprocessor switch gave release
-  1.0's netlist exactly but fails sign-off's `design` check.
+  databases are not release 1.0's. A flag kept out of synthesis by a
+  preprocessor switch gave release 1.0's netlist exactly but fails
+  sign-off's `design` check.
 - `make bench-random` builds the bench with its own Verilator command, not
   the command's, and uses a behavioural clock gate (`tb/model/icg_cell.sv`)
   in place of the kit's cell model, which Verilator cannot build.
@@ -153,26 +160,37 @@ Weaknesses found and not fixed:
   as a ripple or a tree, so the +100 ps margin is not held by the RTL alone.
 - A1 leaves the four A0 registers `u_sel.b_port_lower_q[2,3,6,7]` unread.
 - The ECO stage judges clock slew at SS only; sinks over 64 ps at SS are
-  taken as near the 60 ps limit at TT.
+  taken as near the 60 ps limit at TT. Sign-off's clock-pin slew counts
+  the registers' clock pins only; `scripts/clock_slew_tt.tcl`, a reading
+  and not a check, read 94.2 ps at TT at one clock-gate input
+  (`u_link_rx.u_icg_ir.u_cell_0_2/CLK`) on run 21's ECO database, whose
+  bytes equal run 22's.
 - The ECO stage judges setup and hold of its new and moved cells on
-  estimated wires (run 19: setup +8.1 and hold +7.1 ps at FF there, -6.7
-  and -7.8 ps after routing and extraction). The fix stage mends such misses
-  on extracted wires, but only by swapping cells in place (an SLVT twin for
-  setup and slew, a weaker or LVT cell no wider than the old one for hold),
-  so a miss that no such swap reaches stays for it.
+  estimated wires (run 22: setup -5.0 ps and hold
+  -7.9 ps at FF after routing and extraction). The fix stage
+  mends such misses on extracted wires, but only by swapping cells in place
+  (an SLVT twin for setup and slew, a weaker or LVT cell no wider than the
+  old one for hold), so a miss that no such swap reaches stays for it.
 - Why the router ran `net19032` up to M6 at y 166.6 um in runs 16 to 18,
   above its driver, was not found.
 - `flow/eco_fix.tcl` repeats a few procedures and its opening of
   `flow/eco.tcl` (slack line, instance lookup, slew reading); they were
   not moved to a shared file, because a change to `flow/eco.tcl` would run
   the ECO stage again.
-- The margins are thin: setup +7.3 ps at SS and hold +5.3 ps at FF on A0
-  in run 20, and the insertion delay is 7.0 ps under its limit, all on
-  typical-only SRAM views.
+- The margins are thin: setup +7.2 ps at SS and hold +6.3 ps at FF on A0,
+  the same on A1 (+7.2 ps and +6.3 ps), and the insertion delay is 7.3 ps under its limit, all
+  on typical-only SRAM views.
 - One `make signoff` from an empty build folder is long and its length
-  depends on the machine: 5 h 59 min in run 18 and 2 h 50 min in a repeat
-  of release 1.0 on a faster machine; run 20 had run 2 h 37 min and was in
-  A1's sign-off when it stopped. Run 21, on a slower machine, reached the end of A0's sign-off after about 4 h 50 min.
+  depends on the machine: 5 h 59 min for release 1.0 (run 18), 2 h 50 min
+  for a repeat of release 1.0 on a faster machine, 5 h 22 min for run 22.
+- A1's mutants leave one control mutant alive in run 22 (19 of 20 caught
+  against a limit of 70%): mutant 90, `u_list.g_slot[49].stored` stuck at
+  1 as the condition of `if (stored) begin` (`rtl/irp_list.sv` line 246,
+  in A1's sources), which no bench run tells apart. No test was added for
+  it yet.
+- A1's `equiv` leaves 9 macro inputs undecided (address bits of table
+  copies 1 and 2), which no own proof covers; they rest on sign-off's `rtl`
+  (random runs against the RTL for the 17 macro inputs it does not prove).
 - `make a1-equiv-cones` proves only the registers listed in
   `signoff/equiv_cones.txt`, the ones that sign-off's `equiv` left
   undecided; the list is written from the check's `points.txt` by hand,
@@ -181,9 +199,9 @@ Weaknesses found and not fixed:
 - The planted case of the cone proof, `make a1-equiv-cones-bad`, is not
   among the own checks of `make signoff`, and its sed script names the
   gate by its input nets, so a new netlist can leave it with nothing to
-  change: run 20's A1 netlist needed a new pair of data bits. With that
-  pair it failed as it must on run 20's A1 netlist (3 of 9 differ), run by
-  hand after the build.
+  change (run 20's A1 netlist needed a new pair of data bits).
+  On run 22's A1 netlist, with the list of 12, it failed as it must
+  (3 of 12 next states differ), run by hand after the build.
 
 ## Respin A1
 
@@ -193,8 +211,8 @@ netlist that sign-off's `equiv` compares with), and `flow/eco_a1.tcl`,
 which wires spare cells already placed in A0 to the nets each change needs,
 routes only the touched nets and writes A1's final database, DEF and GDS
 before extraction; while router markers remain it goes on to iteration 30
-and routes the marked nets again. In run 20, as in runs 13 to 18, Change A
-took 3 spare cells (INV, NOR2 and a tie, group 52) and Change B 7 (AOI21,
+and routes the marked nets again. In run 22, as in runs 13 to 21, change A
+took 3 spare cells (INV, NOR2 and a tie, group 52) and change B 7 (AOI21,
 INV, NAND2, two NOR2, OAI21 and the `clk` flop `spare_43_clk_flop_0`,
 already on a chain), against 30 each; 28 nets were routed again, with 0
 router markers; no instance was added, moved, resized or re-mastered
@@ -202,12 +220,13 @@ router markers; no instance was added, moved, resized or re-mastered
 base layers, pins and outline, and the 20 device layers of A1's GDS match
 A0's (`make device-compare`). `make spares-check-a1` found every other
 spare tied, placed and on its chain as in A0, with 2,551 of 2,560 spares
-left free (the inventory is in the integration notes, section 8.1). Of the
-per-change proofs, `a1-proof-a` proved change A alone on run 20's A0
-database (about 13 minutes); `a1-proof-b` and `a1-proof-bad` were running
-when the run stopped. Release 1.0's proofs passed on run 17's database.
+left free (the inventory is in the integration notes, section 8.1). The
+per-change proofs ran inside `make signoff` on run 22's own A0 final
+database: change A alone (1,552 s) and change B alone (1,494 s) each passed
+sign-off's `rtl` against A0's RTL with its own patch, and the planted case
+(change A against change B's RTL, 498 s) failed as it must.
 Run 13 ([runs/13_respin_a1.rst](runs/13_respin_a1.rst)) was the first A1,
-on run 12's database. A1's sign-off state in run 20 is listed above.
+on run 12's database.
 
 ## Building and testing
 
