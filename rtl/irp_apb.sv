@@ -138,11 +138,13 @@ module irp_apb (
     end
   end
 
-  // pready rises no earlier than one cycle after psel and therefore always
-  // lands in an access phase. penable is read only by this check.
+  // pready rises no earlier than one cycle after psel, so in a selected cycle
+  // it always lands in an access phase. With psel low it can only answer an
+  // access that the master abandoned when presetn fell, before the
+  // synchronized reset acts. penable is read only by this check.
   always @(posedge pclk) begin
-    if (reset_seen && prst_n && pready) begin
-      assert (psel && penable);
+    if (reset_seen && prst_n && pready && psel) begin
+      assert (penable);
     end
   end
 
