@@ -73,11 +73,16 @@ set_output_delay {*}$apb_outside -min 0           [get_ports {apb_*_o apb_*_o[*]
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # No hold check between edges of unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-# Address, write data and direction are held from before the request rises
-# until the acknowledge returns, and the core acts on them only after the
-# request has passed both synchronizer stages and its edge detector. They
-# have two clk periods, and the request itself is bounded alike.
-set_max_delay 2000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Address, write data and direction are loaded at the pclk edge that raises
+# the request and held until the acknowledge returns. The core loads them
+# into core_write, core_addr and core_wdata at the first clk edge at which
+# the second stage of the request synchronizer is high, two clk periods
+# after the edge at which the first stage caught the request, and that edge
+# can follow the request's arrival closely. Fields and request are bounded
+# to one clk period, so the other period is left for the clk skew between
+# the first stage and the field registers, which the bound ignores, and for
+# setup.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # No hold check between edges of unrelated clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 

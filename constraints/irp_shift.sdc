@@ -51,8 +51,9 @@ set_output_delay {*}$apb_outside -min 0            [get_ports {apb_*_o apb_*_o[*
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# The functional crossings keep their bound in shift, relaxed to one shift
-# period, because the tester runs the two clocks without a fixed phase.
+# Both directions keep the functional bound of one clk period, which is the
+# shift period here, because the tester runs the two clocks without a fixed
+# phase.
 set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # No hold check between edges of unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]

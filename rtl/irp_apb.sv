@@ -158,10 +158,11 @@ module irp_apb (
     .q   (req_clk)
   );
 
-  // The request fields are captured into clk flops when the synchronized
-  // request is taken, so the register decode never starts from a pclk flop.
-  // They have been stable for two synchronizer stages by then, and the
-  // crossing itself takes a max-delay bound.
+  // The request fields are loaded at the pclk edge that raises req_pclk, and
+  // are taken into clk flops at the first edge at which req_clk is high, so
+  // the register decode never starts from a pclk flop. That edge comes two
+  // clk periods after the first stage caught the request, and the
+  // pclk-to-clk bound of one period keeps the fields settled by then.
   logic        core_write;
   logic [11:0] core_addr;
   logic [31:0] core_wdata;
