@@ -122,7 +122,7 @@ module irp
   logic               ev_nonmin;
   logic               ev_ecc_corr;
   logic               ev_ecc_uncorr;
-  logic               ev_parity_dest;
+  logic [1:0]         ev_parity_dest;
   logic [N_INT-1:0]   ev_parity_inter;
   logic               ev_drop;
   logic               ev_hop_err;

@@ -37,7 +37,7 @@ module irp_regs #(
   input  logic              ev_nonmin,
   input  logic              ev_ecc_corr,
   input  logic              ev_ecc_uncorr,
-  input  logic [N_INT:0]    ev_parity,
+  input  logic [N_INT+1:0]  ev_parity,
   input  logic              ev_drop,
   input  logic              ev_hop_err,
   input  logic [1:0]        ev_no_route,
@@ -268,7 +268,7 @@ module irp_regs #(
 
   always_comb begin
     parity_count = '0;
-    for (int i = 0; i <= N_INT; i++) begin
+    for (int i = 0; i <= N_INT + 1; i++) begin
       parity_count = parity_count + 3'(ev_parity[i]);
     end
   end

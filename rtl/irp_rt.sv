@@ -40,7 +40,7 @@ module irp_rt
   // Latest intermediate reads
   output inter_t [N_INT-1:0]     inter,
 
-  output logic                   ev_parity_dest,
+  output logic [1:0]             ev_parity_dest,
   output logic [1:0]             ev_no_route
 );
 
@@ -393,30 +393,13 @@ module irp_rt
   // Parity events
   // ==========================================================================
 
-  // Two destination failures can fall in one cycle (a retry and the next
-  // head's first read), so the second is counted a cycle later.
-  logic [1:0] backlog_q;
-  logic [2:0] total;
-
-  assign total = {1'b0, backlog_q} + 3'(retry_now) + 3'(s3_valid_q && !s3_parity_ok);
-
+  // A retry and the next head's first read can both fail in one cycle, so
+  // each has its own event bit.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ev_parity_dest <= 1'b0;
+      ev_parity_dest <= 2'd0;
     end else begin
-      ev_parity_dest <= total != 3'd0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      backlog_q <= 2'd0;
-    end else if (total == 3'd0) begin
-      backlog_q <= 2'd0;
-    end else if (total > 3'd4) begin
-      backlog_q <= 2'd3;
-    end else begin
-      backlog_q <= 2'(total - 3'd1);
+      ev_parity_dest <= {s3_valid_q && !s3_parity_ok, retry_now};
     end
   end
 
