@@ -107,7 +107,8 @@ module irp_link_rx
   // Credit check and open packets
   // ==========================================================================
 
-  logic [VCS-1:0][7:0] held_q;
+  logic [VCS-1:0][7:0] given_q;
+  logic [VCS-1:0]      crd_sampled_q;
   logic [VCS-1:0][7:0] occupied_q;
   logic [VCS-1:0]      open_q;
   logic [VCS-1:0]      credit_d;
@@ -118,7 +119,12 @@ module irp_link_rx
   logic                empty;
 
   assign ir_vc      = ir_side_q[2:0];
-  assign has_credit = held_q[ir_vc] != 8'd0;
+
+  // A credit on lnk_crd_o in cycle c is held by the partner from cycle c+1,
+  // and a flit sent on it is checked here in cycle c+2. given_q counts a
+  // credit from the edge that drives it, so the credits of the flit's own
+  // cycle and of the next one are still on their way and do not count.
+  assign has_credit = given_q[ir_vc] > 8'(lnk_crd_o[ir_vc]) + 8'(crd_sampled_q[ir_vc]);
   assign accepted   = ir_valid_q && has_credit;
   assign discard    = accepted && !ir_head && !open_q[ir_vc];
   assign ir_store   = accepted && (ir_head || open_q[ir_vc]);
@@ -129,20 +135,21 @@ module irp_link_rx
   assign ready_d = cfg_enable && !hold_ready && rst_early_n && (ready_q || empty);
 
   // Credit return
-  // Held plus occupied drops by one for a discarded flit, so its credit goes
+  // Given plus occupied drops by one for a discarded flit, so its credit goes
   // back at once. An accepted and stored flit leaves the sum unchanged.
   always_comb begin
     for (int v = 0; v < VCS; v++) begin
       credit_d[v] = ready_q && ready_d
-                 && ({1'b0, held_q[v]} + {1'b0, occupied_q[v]} < {1'b0, cfg_credit[v]});
+                 && ({1'b0, given_q[v]} + {1'b0, occupied_q[v]} < {1'b0, cfg_credit[v]});
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q    <= 1'b0;
-      lnk_crd_o  <= '0;
-      held_q     <= '0;
+      lnk_crd_o     <= '0;
+      crd_sampled_q <= '0;
+      given_q       <= '0;
       occupied_q <= '0;
       open_q     <= '0;
       ev_flit_in <= 1'b0;
@@ -153,15 +160,16 @@ module irp_link_rx
       ev_flit_in <= ir_store;
       ev_drop    <= ir_valid_q && !has_credit;
       ev_discard <= discard;
-      lnk_crd_o  <= credit_d;
+      lnk_crd_o     <= credit_d;
+      crd_sampled_q <= lnk_crd_o;
 
       // The counts clear a cycle after the link goes down, so that a flit
       // transferred in the last ready cycle still finds its credit.
       for (int v = 0; v < VCS; v++) begin
         if (!ready_q) begin
-          held_q[v] <= 8'd0;
+          given_q[v] <= 8'd0;
         end else begin
-          held_q[v] <= held_q[v]
+          given_q[v] <= given_q[v]
                      - 8'(accepted && (ir_vc == 3'(v)))
                      + 8'(credit_d[v]);
         end
