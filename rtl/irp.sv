@@ -81,14 +81,11 @@ module irp
     .rst_n_out   (rst_apb_clk_n)
   );
 
-  // Open-packet records clear only when both resets are low together
-  irp_rst_sync #(.DELAY(0)) u_rst_both (
-    .clk         (clk),
-    .rst_n_in    (rst_n || presetn),
-    .scan_mode   (scan_mode),
-    .rst_n_early (),
-    .rst_n_out   (rst_both_n)
-  );
+  // Open-packet records clear only when both pins were low at the same clk
+  // edge. Each level comes from its own two-stage synchronizer, with no
+  // delay stage, so pins that never overlap never clear them. In scan mode
+  // both levels follow their pins.
+  assign rst_both_n = rst_early_n || rst_apb_clk_n;
 
   // ==========================================================================
   // Registers and APB

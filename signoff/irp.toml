@@ -125,11 +125,15 @@ scheme = "qualified"
 from   = ["u_apb.response_err_reg", "u_apb.response_rdata[*]_reg"]
 reason = "held until the next request, captured on the synchronized acknowledge"
 
-# Resets enter each domain through its own two-stage synchronizer
+# Each reset pin enters every domain that it resets through its own
+# two-stage synchronizer: rst_n into clk, presetn into pclk and into clk.
+# Assertion and release are both synchronous. The clear of the open-packet
+# records is the OR of the two clk synchronizer outputs, so no gate stands
+# ahead of a first stage.
 [[crossing]]
 scheme = "reset"
 from   = ["rst_n", "presetn"]
-reason = "asynchronous assertion at the pins, synchronous release in each domain"
+reason = "asynchronous at the pins, sampled by a two-stage synchronizer of their own in each domain; both pins are combined only after their clk synchronizers"
 
 [[crossing]]
 scheme = "reset"
