@@ -4,10 +4,10 @@
 # ============================================================================
 
 diff --git a/rtl/irp_regs.sv b/rtl/irp_regs.sv
-index 2d17214..3bea85b 100644
+index 0e854db..5f7d57e 100644
 --- a/rtl/irp_regs.sv
 +++ b/rtl/irp_regs.sv
-@@ -95,6 +95,7 @@ module irp_regs #(
+@@ -96,6 +96,7 @@ module irp_regs #(
    logic [1:0]                  no_route_count;
    logic [2:0]                  status_event;
    logic [2:0]                  status_sticky;
@@ -15,9 +15,9 @@ index 2d17214..3bea85b 100644
    logic [N_INT-1:0]            seed_write;
    logic [N_INT-1:0][15:0]      seed;
    logic [2:0][15:0]            seed_read;
-@@ -138,8 +139,8 @@ module irp_regs #(
- 
-   assign table_start = write && (word == ADDR_TBL_CMD) && reg_wdata[0] && !busy;
+@@ -140,8 +141,8 @@ module irp_regs #(
+   // A request in a reset cycle gets the error reply and starts no write
+   assign table_start = write && rst_n && (word == ADDR_TBL_CMD) && reg_wdata[0] && !busy;
  
 -  // Both nets are kept through synthesis. A metal fix builds a sticky parity
 -  // flag in the reserved STATUS[3] from spare cells driven by them.
@@ -26,7 +26,7 @@ index 2d17214..3bea85b 100644
    (* keep *) logic status_write;
    (* keep *) logic parity_error;
  
-@@ -257,8 +258,10 @@ module irp_regs #(
+@@ -266,8 +267,10 @@ module irp_regs #(
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        status_sticky <= '0;
@@ -37,7 +37,7 @@ index 2d17214..3bea85b 100644
      end
    end
  
-@@ -331,7 +334,7 @@ module irp_regs #(
+@@ -340,7 +343,7 @@ module irp_regs #(
        ADDR_TBL_DATA0 + 2: read_data       = staged_data[2];
        ADDR_TBL_DATA0 + 3: read_data       = staged_data[3];
        ADDR_TBL_CMD:       read_data[0]    = busy;

@@ -81,10 +81,10 @@ module irp
     .rst_n_out   (rst_apb_clk_n)
   );
 
-  // Open-packet records clear only when both pins were low at the same clk
-  // edge. Each level comes from its own two-stage synchronizer, with no
-  // delay stage, so pins that never overlap never clear them. In scan mode
-  // both levels follow their pins.
+  // Open-packet records and a pending table write clear only when both pins
+  // were low at the same clk edge. Each level comes from its own two-stage
+  // synchronizer, with no delay stage, so pins that never overlap never
+  // clear them. In scan mode both levels follow their pins.
   assign rst_both_n = rst_early_n || rst_apb_clk_n;
 
   // ==========================================================================
@@ -152,6 +152,7 @@ module irp
   irp_regs #(.N_INT(N_INT)) u_regs (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .rst_both_n    (rst_both_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -254,6 +255,7 @@ module irp
   irp_rt #(.N_INT(N_INT)) u_rt (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .rst_both_n       (rst_both_n),
     .cfg_own          (cfg_own),
     .cfg_count        (cfg_count),
     .seed_load        (seed_load),

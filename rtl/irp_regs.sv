@@ -8,6 +8,7 @@ module irp_regs #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              rst_both_n,
   input  logic              reg_req,
   input  logic              reg_write,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -136,7 +137,8 @@ module irp_regs #(
   assign credit_write   = write && (word == ADDR_CREDIT0 || word == ADDR_CREDIT1);
   assign credit_allowed = !cfg_enable && (credit_sum <= 11'd128);
 
-  assign table_start = write && (word == ADDR_TBL_CMD) && reg_wdata[0] && !busy;
+  // A request in a reset cycle gets the error reply and starts no write
+  assign table_start = write && rst_n && (word == ADDR_TBL_CMD) && reg_wdata[0] && !busy;
 
   // Both nets are kept through synthesis. A metal fix builds a sticky parity
   // flag in the reserved STATUS[3] from spare cells driven by them.
@@ -223,7 +225,6 @@ module irp_regs #(
     if (!rst_n) begin
       staged_index <= '0;
       staged_data  <= '0;
-      tbl_start    <= 1'b0;
     end else begin
       if (write && word == ADDR_TBL_INDEX) begin
         staged_index <= reg_wdata[7:0];
@@ -234,7 +235,15 @@ module irp_regs #(
           staged_data[i] <= reg_wdata;
         end
       end
+    end
+  end
 
+  // The reply is given a cycle after the request, before every copy is
+  // written, so a started write must outlast a core reset alone.
+  always_ff @(posedge clk) begin
+    if (!rst_both_n) begin
+      tbl_start <= 1'b0;
+    end else begin
       tbl_start <= table_start;
     end
   end

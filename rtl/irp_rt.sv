@@ -10,6 +10,7 @@ module irp_rt
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   rst_both_n,
 
   // Configuration
   input  logic [8:0]             cfg_own,
@@ -309,8 +310,10 @@ module irp_rt
     end
   end
 
+  // A write whose reply has been given finishes through a core reset alone,
+  // in which no lookup or retry takes a copy.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_both_n) begin
       pending_q <= '0;
     end else if (tbl_start) begin
       pending_q <= '1;
