@@ -67,9 +67,13 @@ set_output_delay {*}$apb_outside -min 0           [get_ports {apb_*_o apb_*_o[*]
 # Clock domain crossings
 # ----------------------------------------------------------------------------
 
-# The core half returns read data and the acknowledge through a two-stage
-# synchronizer in pclk, and the data is held until the acknowledge is seen.
-# One clk period bounds it so the first stage sees a change within a cycle.
+# Read data and the error bit are loaded at the clk edge that raises the
+# acknowledge and held until the next request. The slave loads them into
+# prdata and pslverr at the first pclk edge at which the second stage of the
+# acknowledge synchronizer is high, one pclk period after the first stage
+# caught the acknowledge. Data, acknowledge and the core reset level are
+# bounded to one clk period, which leaves the rest of that pclk period for
+# the pclk skew between the first stage and prdata, and for setup.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # No hold check between edges of unrelated clocks
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
