@@ -81,14 +81,11 @@ module irp
     .rst_n_out   (rst_apb_clk_n)
   );
 
-  // Open-packet records clear only when both resets are low together
-  irp_rst_sync #(.DELAY(0)) u_rst_both (
-    .clk         (clk),
-    .rst_n_in    (rst_n || presetn),
-    .scan_mode   (scan_mode),
-    .rst_n_early (),
-    .rst_n_out   (rst_both_n)
-  );
+  // Open-packet records and a pending table write clear only when both pins
+  // were low at the same clk edge. Each level comes from its own two-stage
+  // synchronizer, with no delay stage, so pins that never overlap never
+  // clear them. In scan mode both levels follow their pins.
+  assign rst_both_n = rst_early_n || rst_apb_clk_n;
 
   // ==========================================================================
   // Registers and APB
@@ -122,7 +119,7 @@ module irp
   logic               ev_nonmin;
   logic               ev_ecc_corr;
   logic               ev_ecc_uncorr;
-  logic               ev_parity_dest;
+  logic [1:0]         ev_parity_dest;
   logic [N_INT-1:0]   ev_parity_inter;
   logic               ev_drop;
   logic               ev_hop_err;
@@ -155,6 +152,7 @@ module irp
   irp_regs #(.N_INT(N_INT)) u_regs (
     .clk           (clk),
     .rst_n         (rst_core_n),
+    .rst_both_n    (rst_both_n),
     .reg_req       (reg_req),
     .reg_write     (reg_write),
     .reg_addr      (reg_addr),
@@ -257,6 +255,7 @@ module irp
   irp_rt #(.N_INT(N_INT)) u_rt (
     .clk              (clk),
     .rst_n            (rst_core_n),
+    .rst_both_n       (rst_both_n),
     .cfg_own          (cfg_own),
     .cfg_count        (cfg_count),
     .seed_load        (seed_load),
