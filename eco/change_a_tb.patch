@@ -48,19 +48,10 @@ index 4f6363b..c5f503c 100644
                                               item.ivc, r, int'(r_entry[5:0]), w_nonmin),
                                     $sformatf(" over minimal port %0d (weight %0d)", p_min, w_min)};
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 2cbb7fa..55741bd 100644
+index aab214b..2e3955b 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
-@@ -6,7 +6,7 @@
- // Runs, in the form of bench.plusargs
- //   "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
- //                "+test=reset_core", "+test=reset_apb", "+test=table", "+test=ecc",
--//                "+test=parity", "+test=credit", "+test=nonmin", "+test=refuse",
-+//                "+test=parity", "+test=credit", "+test=change_a", "+test=refuse",
- //                "+test=latency"]
- 
- // The scoreboard checks an adaptive choice as a set. It cannot see which
-@@ -204,6 +204,16 @@ module irp_tb;
+@@ -211,6 +211,16 @@ module irp_tb #(
    int           dest_flip_timer = 0;
    logic [127:0] dest_flip_word  = '0;
  
@@ -77,7 +68,7 @@ index 2cbb7fa..55741bd 100644
    always @(negedge clk) begin
      int chosen;
  
-@@ -352,6 +362,19 @@ module irp_tb;
+@@ -379,6 +389,19 @@ module irp_tb #(
      sb.step(p);
    end
  
@@ -97,7 +88,7 @@ index 2cbb7fa..55741bd 100644
    // ==========================================================================
    // APB master
    // ==========================================================================
-@@ -2096,7 +2119,8 @@ module irp_tb;
+@@ -2123,7 +2146,8 @@ module irp_tb #(
          fail($sformatf("hop overflow expected on 4 heads, model counted %0d", sb.hop_err));
        end
  
@@ -107,7 +98,7 @@ index 2cbb7fa..55741bd 100644
        captured_flit.delete();
        captured_side.delete();
        captured_port.delete();
-@@ -2159,6 +2183,178 @@ module irp_tb;
+@@ -2188,6 +2212,178 @@ module irp_tb #(
        end
      endtask
  
@@ -286,7 +277,7 @@ index 2cbb7fa..55741bd 100644
      // ========================================================================
      // Allocator refusal run
      // ========================================================================
-@@ -2498,7 +2694,8 @@ module irp_tb;
+@@ -2527,7 +2723,8 @@ module irp_tb #(
        drain();
        u_alloc.clear_refusals();
  
@@ -296,7 +287,7 @@ index 2cbb7fa..55741bd 100644
        est_mode  = 0;
        est_drive = '1;
        for (int cls = 0; cls < 2; cls++) begin
-@@ -2506,7 +2703,7 @@ module irp_tb;
+@@ -2535,7 +2732,7 @@ module irp_tb #(
        end
        table_write(255, sb.table_current(510), make_entry(9, 10, 9, 10, 1, 0));
        table_write(0, make_entry(0, 0, 0, 0, 0, 0), sb.table_current(1));
@@ -305,7 +296,7 @@ index 2cbb7fa..55741bd 100644
        for (int g = 1; g < sb.n_int; g++) begin
          set_seed(g, 16'h0);
        end
-@@ -2792,6 +2989,10 @@ module irp_tb;
+@@ -3416,6 +3613,10 @@ module irp_tb #(
        "parity":     runs.run_parity();
        "credit":     runs.run_credit();
        "nonmin":     runs.run_nonmin();
@@ -315,4 +306,4 @@ index 2cbb7fa..55741bd 100644
 +      end
        "refuse":     runs.run_refuse();
        "latency":    runs.run_latency();
-       default:      sb.fail($sformatf("unknown test %s", test_name));
+       "order":        runs.run_order();

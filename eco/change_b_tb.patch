@@ -57,19 +57,19 @@ index c5f503c..7d3a373 100644
              if (took_nonmin) begin
                nonmin++;
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 55741bd..65e6a55 100644
+index 2e3955b..a8f47b1 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -6,7 +6,7 @@
  // Runs, in the form of bench.plusargs
  //   "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
  //                "+test=reset_core", "+test=reset_apb", "+test=table", "+test=ecc",
--//                "+test=parity", "+test=credit", "+test=change_a", "+test=refuse",
+-//                "+test=parity", "+test=credit", "+test=nonmin", "+test=refuse",
 +//                "+test=change_b", "+test=credit", "+test=change_a", "+test=refuse",
- //                "+test=latency"]
+ //                "+test=latency", "+test=order", "+test=parity_burst", "+test=credit_edge",
+ //                "+test=table_reset", "+test=resets"]
  
- // The scoreboard checks an adaptive choice as a set. It cannot see which
-@@ -693,14 +693,31 @@ module irp_tb;
+@@ -720,14 +720,31 @@ module irp_tb #(
          sb.fail($sformatf("STATUS reads %h, expected DROP %0d ECC_UNCORR %0d HOP %0d READY %0d",
                            value[11], sb.status_drop, sb.status_ecc, sb.status_hop, lnk_rdy_o));
        end
@@ -104,7 +104,7 @@ index 55741bd..65e6a55 100644
      // Counters are read at rest, so each must equal the model exactly
      task check_counters();
        logic [31:0] value[13];
-@@ -717,11 +734,13 @@ module irp_tb;
+@@ -744,11 +761,13 @@ module irp_tb #(
        for (logic [11:0] addr = FLITS_IN; addr <= DISCARDS; addr += 4) begin
          write_reg(addr, 32'hffff_ffff);
        end
@@ -122,7 +122,7 @@ index 55741bd..65e6a55 100644
      endtask
  
      // ========================================================================
-@@ -903,7 +922,7 @@ module irp_tb;
+@@ -930,7 +949,7 @@ module irp_tb #(
        expect_reg(DROPS, 32'h0);
        expect_reg(NO_ROUTE, 32'h0);
        expect_reg(DISCARDS, 32'h0);
@@ -131,7 +131,7 @@ index 55741bd..65e6a55 100644
      endtask
  
      // The allocator holds every VC from the reset onwards, so the poisoned
-@@ -1855,6 +1874,218 @@ module irp_tb;
+@@ -1882,6 +1901,218 @@ module irp_tb #(
        $display("parity: %0d heads, %0d non-minimal", sb.stat_heads_checked, sb.stat_nonmin_seen);
      endtask
  
@@ -350,7 +350,7 @@ index 55741bd..65e6a55 100644
      // ========================================================================
      // Credit run
      // ========================================================================
-@@ -1891,7 +2122,7 @@ module irp_tb;
+@@ -1918,7 +2149,7 @@ module irp_tb #(
        end
        write_reg(STATUS, 32'h1);
        sb.status_drop = 0;
@@ -359,7 +359,7 @@ index 55741bd..65e6a55 100644
  
        // CREDIT write rules
        write_expect_error(CREDIT0, 32'h0808_0808);
-@@ -2987,6 +3218,11 @@ module irp_tb;
+@@ -3611,6 +3842,11 @@ module irp_tb #(
        "table":      runs.run_table();
        "ecc":        runs.run_ecc();
        "parity":     runs.run_parity();

@@ -71,7 +71,12 @@
       "+test=credit",
       "+test=change_a",
       "+test=refuse",
-      "+test=latency"
+      "+test=latency",
+      "+test=order",
+      "+test=parity_burst",
+      "+test=credit_edge",
+      "+test=table_reset",
+      "+test=resets"
     ]
   },
   "spec": "doc/plan.rst",

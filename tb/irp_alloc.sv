@@ -28,6 +28,9 @@ module irp_alloc (
   int          rpt_refusals[8]   = '{default: 0};
   bit          alternate         = 0;
   bit          odd_cycle         = 0;
+  int unsigned busy_period       = 0;
+  longint unsigned busy_mask     = 0;
+  longint unsigned cycle         = 0;
   longint unsigned random_state  = 64'h2545_f491_4f6c_dd1d;
 
   // ==========================================================================
@@ -68,6 +71,8 @@ module irp_alloc (
     spurious_permille = 0;
     block_vc          = '0;
     alternate         = 0;
+    busy_period       = 0;
+    busy_mask         = 0;
     for (int v = 0; v < 8; v++) begin
       head_refusals[v] = 0;
       body_refusals[v] = 0;
@@ -88,6 +93,7 @@ module irp_alloc (
     v           = int'(req_ivc);
     decision    = 0;
     odd_cycle   = !odd_cycle;
+    cycle++;
 
     if (req_valid) begin
       // Rule 1 refuses v's next request after a chosen refusal
@@ -118,6 +124,12 @@ module irp_alloc (
           refuse = 1;
         end
         if (!refuse && alternate && odd_cycle) begin
+          refuse = 1;
+        end
+
+        // Busy cycles recur with busy_period, bit k of busy_mask marking
+        // the cycles n with n mod busy_period = k
+        if (!refuse && busy_period != 0 && busy_mask[cycle % busy_period]) begin
           refuse = 1;
         end
         if (!refuse && refuse_permille != 0 && draw() % 1000 < refuse_permille) begin

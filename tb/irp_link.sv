@@ -31,6 +31,10 @@ package irp_link_pkg;
     int         link_permille;
     logic [7:0] link_mask;
 
+    // VC to send on in each coming cycle, -1 for none. While it runs it
+    // replaces the choice below, the mask included.
+    int         script[$];
+
     // Automatic traffic
     bit         feed_on;
     logic [7:0] feed_mask;
@@ -48,6 +52,7 @@ package irp_link_pkg;
       next_vc         = 0;
       link_permille   = 1000;
       link_mask       = 8'hff;
+      script.delete();
       feed_on         = 0;
       feed_mask       = 8'hff;
       feed_min        = 1;
@@ -243,6 +248,14 @@ package irp_link_pkg;
         end
       end
       chosen = -1;
+      if (script.size() != 0) begin
+        int v;
+        v = script.pop_front();
+        if (open && v >= 0 && tx[v].size() != 0 && (sb.partner[v] > 0 || tx[v][0].ignore_credit)) begin
+          chosen = v;
+        end
+        return chosen;
+      end
       if (open && chance(link_permille)) begin
         for (int k = 0; k < 8; k++) begin
           int v;

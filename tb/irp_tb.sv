@@ -7,7 +7,8 @@
 //   "plusargs": ["+test=workload", "+test=random +seed=1", "+test=random +seed=2",
 //                "+test=reset_core", "+test=reset_apb", "+test=table", "+test=ecc",
 //                "+test=parity", "+test=credit", "+test=nonmin", "+test=refuse",
-//                "+test=latency"]
+//                "+test=latency", "+test=order", "+test=parity_burst", "+test=credit_edge",
+//                "+test=table_reset", "+test=resets"]
 
 // The scoreboard checks an adaptive choice as a set. It cannot see which
 // generator samples a head took, so with nonzero seeds it cannot tell whether
@@ -19,7 +20,11 @@
 
 `timescale 1ns / 1ps
 
-module irp_tb;
+// N_INT reaches the design through this parameter, so that a simulator
+// option on the bench top (-GN_INT=1) sizes the port.
+module irp_tb #(
+  parameter int N_INT = 2
+);
 
   import irp_ref_pkg::*;
   import irp_link_pkg::*;
@@ -112,7 +117,9 @@ module irp_tb;
   logic [15:0]  scan_in        = '0;
   logic [15:0]  scan_out;
 
-  irp dut (
+  irp #(
+    .N_INT (N_INT)
+  ) dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .lnk_valid_i    (lnk_valid_i),
@@ -284,10 +291,23 @@ module irp_tb;
     bit     tail;
     bit     rpt;
     bit     granted;
+    int     port;
   } request_t;
+
+  typedef struct {
+    longint      cycle;
+    logic [15:0] side;
+  } arrival_t;
+
+  typedef struct {
+    longint     cycle;
+    logic [7:0] credits;
+  } credit_t;
 
   bit       log_requests = 0;
   request_t request_log[$];
+  arrival_t arrival_log[$];
+  credit_t  credit_log[$];
 
   longint out_flits = 0;
   longint out_heads = 0;
@@ -329,7 +349,14 @@ module irp_tb;
         request_log[$].granted = sa_gnt_i;
       end
       if (sa_req_valid_o) begin
-        request_log.push_back('{sb.cyc, int'(sa_req_ivc_o), sa_req_head_o, sa_req_tail_o, sa_req_rpt_o, 1'b0});
+        request_log.push_back('{sb.cyc, int'(sa_req_ivc_o), sa_req_head_o, sa_req_tail_o, sa_req_rpt_o, 1'b0,
+                                int'(sa_req_port_o)});
+      end
+      if (lnk_valid_i && lnk_rdy_o) begin
+        arrival_log.push_back('{sb.cyc, lnk_side_i});
+      end
+      if (lnk_crd_o != 0) begin
+        credit_log.push_back('{sb.cyc, lnk_crd_o});
       end
     end
     if (!rst_n && !presetn) begin
@@ -2131,7 +2158,9 @@ module irp_tb;
       link.dest_low       = 2;
       link.dest_high      = 3;
       lone_generator(0, 16'hACE1);
-      lone_generator(1, 16'h5EED);
+      if (sb.n_int >= 2) begin
+        lone_generator(1, 16'h5EED);
+      end
       link.dest_low  = 0;
       link.dest_high = -1;
       check_counters();
@@ -2764,6 +2793,601 @@ module irp_tb;
                sb.stat_max_latency, sb.stat_body_watched);
     endtask
 
+    // ========================================================================
+    // Directed cases at exact cycles
+    // ========================================================================
+
+    // Flits go out by a script of VCs, one entry a cycle and -1 for an idle
+    // cycle, while the mask holds every other flit back
+    task send_script(int vcs[$]);
+      link.link_mask = 8'h00;
+      link.script    = vcs;
+      while (link.script.size() != 0) begin
+        @(negedge clk);
+      end
+      @(negedge clk);
+    endtask
+
+    // A script of first, then gap - 1 idle cycles, then second
+    function void script_pair(int first, int gap, int second, ref int vcs[$]);
+      vcs.delete();
+      vcs.push_back(first);
+      repeat (gap - 1) begin
+        vcs.push_back(-1);
+      end
+      vcs.push_back(second);
+    endfunction
+
+    task start_log();
+      request_log.delete();
+      arrival_log.delete();
+      credit_log.delete();
+      captured_flit.delete();
+      captured_side.delete();
+      captured_port.delete();
+      captured_arrival.delete();
+      log_requests = 1;
+      capture      = 1;
+    endtask
+
+    task stop_log();
+      log_requests = 0;
+      capture      = 0;
+    endtask
+
+    // Log entry of the first request of VC v from cycle from on, of a head
+    // (head = 1), a body (0) or either (-1), or -1 if there is none
+    function int find_request(int v, longint from, int head);
+      foreach (request_log[i]) begin
+        if (request_log[i].vc == v && request_log[i].cycle >= from
+            && (head < 0 || int'(request_log[i].head) == head)) begin
+          return i;
+        end
+      end
+      return -1;
+    endfunction
+
+    // ========================================================================
+    // Order run
+    // ========================================================================
+
+    // Switch 8 fails parity in every copy, switch 14 lies in the half of its
+    // word that a flip of bit 7 of copy 0 breaks, and switches 10 and 11
+    // take ports 40 to 43, which no head of switch 8 or 14 uses
+    task order_table();
+      table_write(4, make_entry(30, 1, 31, 2, 2, 1), make_entry(32, 1, 33, 2, 1, 0));
+      table_write(5, make_entry(40, 1, 41, 2, 1, 0), make_entry(42, 1, 43, 2, 1, 0));
+      table_write(7, make_entry(24, 1, 25, 2, 2, 0), make_entry(26, 1, 27, 2, 1, 0));
+    endtask
+
+    // Body order after a retried head (6.1, 4.7). The previous packet of VC
+    // v left on port 40 or 41. Head H follows on the idle port, and its
+    // destination read fails once or in every copy, so H waits a cycle for
+    // the second read. Body B of H, gap cycles behind it, must be requested
+    // after H with H's port and VC, and with poison when H goes to the
+    // error port.
+    task retried_head_order(int v, int gap, bit twice, bit refuse_body);
+      int           script[$];
+      int           head_at;
+      int           body_at;
+      longint       start;
+      logic [127:0] flip;
+      string        name;
+
+      link.link_mask = 8'h00;
+      link.queue_packet(v, 1, 10, 1, 0, 0);
+      send_script('{v});
+      drain();
+
+      link.link_mask = 8'h00;
+      link.queue_packet(v, 2, twice ? 8 : 14, 2, 0, 0);
+      if (!twice) begin
+        flip    = '0;
+        flip[7] = 1'b1;
+        link.tx[v][0].dest_flip = 1;
+        link.tx[v][0].dest_mask = flip;
+      end
+      u_alloc.body_refusals[v] = refuse_body;
+      script_pair(v, gap, v, script);
+      start_log();
+      send_script(script);
+      link.link_mask = 8'hff;
+      drain();
+      stop_log();
+      u_alloc.body_refusals[v] = 0;
+
+      name = $sformatf("retried head (VC %0d, body %0d cycles behind)", v, gap);
+      if (twice) begin
+        name = {name, " to the error port"};
+      end
+      if (refuse_body) begin
+        name = {name, " with the body refused"};
+      end
+      start = arrival_log.size() != 0 ? arrival_log[0].cycle : 0;
+      head_at = find_request(v, start, 1);
+      body_at = find_request(v, start, 0);
+      if (head_at < 0 || body_at < 0) begin
+        fail($sformatf("%s: head request at log entry %0d, body request at %0d", name, head_at, body_at));
+        return;
+      end
+      if (request_log[body_at].cycle < request_log[head_at].cycle) begin
+        fail($sformatf("%s: body requested in cycle %0d for port %0d, before its head in cycle %0d",
+                       name, request_log[body_at].cycle - start, request_log[body_at].port,
+                       request_log[head_at].cycle - start));
+      end
+      if (captured_side.size() != 2 || !captured_side[0][4] || captured_side[1][4]) begin
+        fail($sformatf("%s: %0d flits left, the first with head %0d", name, captured_side.size(),
+                       captured_side.size() ? captured_side[0][4] : 0));
+        return;
+      end
+      if (captured_port[1] != captured_port[0] || captured_side[1][2:0] != captured_side[0][2:0]) begin
+        fail($sformatf("%s: body left on port %0d VC %0d, its head on port %0d VC %0d", name,
+                       captured_port[1], captured_side[1][2:0], captured_port[0], captured_side[0][2:0]));
+      end
+      if (twice && (captured_port[0] != sb.errport || !captured_side[0][6] || !captured_side[1][6])) begin
+        fail($sformatf("%s: head on port %0d with poison %0d, body with poison %0d, expected the error port %0d",
+                       name, captured_port[0], captured_side[0][6], captured_side[1][6], sb.errport));
+      end
+    endtask
+
+    // Cut-through body against a withdrawn compare stage (6.3, 6.2). VC a
+    // has an open packet whose head has left. VC b receives a head and four
+    // bodies in cycles 0 to 4, its head is requested in cycle 5, its first
+    // body is refused in cycle 6 and its second is withdrawn in cycle 7 by
+    // rule 1. VC a's next body is on the link in cycle 6 and nothing else is
+    // ready in its cycle 2, so it must be requested in cycle 8.
+    task withdrawn_compare_case(int a, int b, bit tail);
+      int     index;
+      int     head_at;
+      int     body_at;
+      longint start;
+
+      link.link_mask = 8'h00;
+      link.queue_packet(a, tail ? 2 : 3, 10, 1, 0, 0);
+      send_script('{a});
+      wait_cycles(12);
+      link.queue_packet(b, 5, 11, 2, 0, 0);
+      u_alloc.body_refusals[b] = 1;
+      start_log();
+      send_script('{b, b, b, b, b, -1, a});
+      link.link_mask = 8'hff;
+      drain();
+      stop_log();
+      u_alloc.body_refusals[b] = 0;
+
+      start   = arrival_log[0].cycle;
+      head_at = find_request(b, start, 1);
+      body_at = find_request(b, start, 0);
+      if (head_at < 0 || body_at < 0 || request_log[head_at].cycle != start + 5 || !request_log[head_at].granted
+          || request_log[body_at].cycle != start + 6 || request_log[body_at].granted) begin
+        fail($sformatf("bench error: VC %0d head and first body not requested in cycles 5 and 6 as planned", b));
+        return;
+      end
+      index = find_request(a, start, 0);
+      if (index < 0 || request_log[index].cycle != start + 8) begin
+        fail($sformatf("withdrawn compare stage: body of VC %0d on the link in cycle 6, VC %0d refused in cycle 6, requested in cycle %0d, expected 8",
+                       a, b, index < 0 ? -1 : request_log[index].cycle - start));
+      end
+    endtask
+
+    task run_order();
+      bring_up(1, 1, 6, 32, 61, 0);
+      link.eject_permille = 0;
+      est_mode = 0;
+      for (int port = 0; port < 64; port++) begin
+        set_estimate(port, 0, 10 + port % 7);
+        set_estimate(port, 1, 12 + port % 5);
+      end
+      order_table();
+      clear_counters();
+
+      for (int k = 0; k < 3; k++) begin
+        for (int gap = 1; gap <= 7; gap++) begin
+          for (int variant = 0; variant < 4; variant++) begin
+            retried_head_order(3 * k, gap, variant[0], variant[1]);
+          end
+        end
+      end
+      check_counters();
+
+      withdrawn_compare_case(0, 1, 1);
+      withdrawn_compare_case(1, 0, 0);
+      withdrawn_compare_case(2, 5, 1);
+      withdrawn_compare_case(7, 3, 0);
+      withdrawn_compare_case(4, 6, 0);
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // PARITY burst run
+    // ========================================================================
+
+    // PARITY under back-to-back failing heads (8.3). n single-flit heads in
+    // consecutive cycles to switch 8, whose entry fails parity in every
+    // copy, each fail twice, so PARITY counts 2n. The seeds are zero and
+    // switch 0 is a good entry, so no intermediate read adds to the count.
+    task parity_burst_case(int n);
+      int          script[$];
+      logic [31:0] count;
+
+      clear_counters();
+      link.link_mask = 8'h00;
+      for (int k = 0; k < n; k++) begin
+        link.queue_packet(k % 8, 1, 8, k % 64, 0, 0);
+        script.push_back(k % 8);
+      end
+      send_script(script);
+      link.link_mask = 8'hff;
+      drain();
+      read_reg(PARITY, count);
+      if (count != 32'(2 * n)) begin
+        fail($sformatf("PARITY after %0d failing heads in consecutive cycles reads %0d, expected %0d",
+                       n, count, 2 * n));
+      end
+    endtask
+
+    task run_parity_burst();
+      bring_up(1, 1, 6, 32, 61, 0);
+      link.eject_permille = 0;
+      for (int g = 0; g < 3; g++) begin
+        set_seed(g, 16'h0);
+      end
+      table_write(0, make_entry(20, 1, 21, 2, 2, 0), make_entry(22, 3, 23, 4, 1, 0));
+      table_write(4, make_entry(30, 1, 31, 2, 2, 1), make_entry(32, 1, 33, 2, 1, 0));
+      for (int n = 1; n <= 16; n++) begin
+        parity_burst_case(n);
+      end
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Credit edge run
+    // ========================================================================
+
+    // Credit check at a returned credit (1, 3.2). CREDIT of VC v is 1 and
+    // the partner holds that credit. The flit of cycle 0, a discarded body
+    // or a single-flit packet that leaves, takes it, and a flit without
+    // credit follows in cycle k. The first flit's credit is on lnk_crd_o in
+    // cycle c and held by the partner from cycle c+1, so a flit up to cycle c
+    // is dropped, counted in DROPS, and gets no credit back.
+    task credit_edge_case(int v, bit discard, int k, ref int drops);
+      int          script[$];
+      logic [15:0] side;
+      logic [31:0] count_before;
+      logic [31:0] count;
+      longint      start;
+      longint      returned;
+      int          credits;
+      bit          dropped;
+      string       name;
+
+      link.link_mask = 8'h00;
+      side      = '0;
+      side[2:0] = v[2:0];
+      side[3]   = v[2];
+      if (discard) begin
+        link.queue_flit(link.rand512(), side);
+        link.queue_flit(link.rand512(), side);
+      end else begin
+        link.queue_packet(v, 1, 10, 1, 0, 0);
+        link.queue_packet(v, 1, 10, 2, 0, 0);
+      end
+      link.tx[v][1].ignore_credit = 1;
+      read_reg(DROPS, count_before);
+      script_pair(v, k, v, script);
+      start_log();
+      send_script(script);
+      link.link_mask = 8'hff;
+      drain();
+      wait_cycles(10);
+      stop_log();
+
+      name = $sformatf("credit edge (VC %0d, flit without credit in cycle %0d after a %0s)", v, k,
+                       discard ? "discarded body" : "single-flit packet");
+      start    = arrival_log.size() != 0 ? arrival_log[0].cycle : 0;
+      returned = -1;
+      credits  = 0;
+      foreach (credit_log[i]) begin
+        if (credit_log[i].credits[v]) begin
+          credits++;
+          if (returned < 0) begin
+            returned = credit_log[i].cycle - start;
+          end
+        end
+      end
+      if (arrival_log.size() != 2 || returned < 0) begin
+        fail($sformatf("bench error: %s: %0d flits sent, first credit in cycle %0d", name, arrival_log.size(), returned));
+        return;
+      end
+      dropped = (k <= returned);
+      drops  += dropped;
+      read_reg(DROPS, count);
+      if (count - count_before != 32'(dropped) || credits != (dropped ? 1 : 2)) begin
+        fail($sformatf("%s: credit of cycle 0 returned in cycle %0d, DROPS rose by %0d, expected %0d, %0d credits returned, expected %0d",
+                       name, returned, count - count_before, dropped, credits, dropped ? 1 : 2));
+      end
+
+      // Port and partner agree again after ENABLE is cleared and set
+      set_ctrl(0, 1, 1);
+      set_ctrl(1, 1, 1);
+      drain();
+    endtask
+
+    task run_credit_edge();
+      int drops;
+
+      bring_up(1, 1, 7, 32, 59, 0);
+      link.eject_permille = 0;
+      set_ctrl(0, 1, 1);
+      set_credits(16, 16, 1, 16, 16, 16, 16, 1);
+      set_ctrl(1, 1, 1);
+      drain();
+      clear_counters();
+      drops = 0;
+      for (int pass = 0; pass < 2; pass++) begin
+        int v;
+        v = pass ? 7 : 2;
+        for (int k = 1; k <= 6; k++) begin
+          credit_edge_case(v, 1, k, drops);
+        end
+        for (int k = 1; k <= 14; k++) begin
+          credit_edge_case(v, 0, k, drops);
+        end
+      end
+      check_counters();
+      $display("credit_edge: %0d flits without credit dropped", drops);
+    endtask
+
+    // ========================================================================
+    // Table write across a core reset run
+    // ========================================================================
+
+    // Word 0 holds switch 0, which a head to switch 0 reads from copy 0 and
+    // every head reads from copies 1 and up as its intermediate, since the
+    // seeds are zero. The old entry leaves by port 20 at estimate 0 and the
+    // new one by port 30 at estimate 10. Switch 2 is two hops away on ports
+    // 40 and 41 at estimate 63, so a head to switch 2 takes the intermediate
+    // and leaves by port 20 if any of copies 1 and up still holds the old
+    // entry.
+    task table_reset_setup();
+      set_ctrl(0, 1, 1);
+      set_switch(5, 8);
+      set_errport(60);
+      for (int g = 0; g < 3; g++) begin
+        set_seed(g, 16'h0);
+      end
+      set_ctrl(1, 1, 1);
+      drain();
+    endtask
+
+    // A TBL_CMD write after two idle pclk cycles, with rst_n falling delay
+    // ps after the pclk edge that ends its setup phase, and low for 12 clk
+    // cycles. The access completes normally (7.2), so the word must be in
+    // every copy afterwards (4.1).
+    task table_write_across_reset(int delay);
+      logic [31:0] data;
+      bit          error;
+      bit          aborted;
+      int          waits;
+      string       name;
+
+      table_write(0, make_entry(20, 1, 21, 2, 1, 0), make_entry(22, 3, 23, 4, 1, 0));
+      stage_word(0, make_entry(30, 1, 31, 2, 1, 0), make_entry(22, 3, 23, 4, 1, 0));
+      repeat (3) begin
+        @(posedge pclk);
+      end
+      sb.table_started(0, make_entry(30, 1, 31, 2, 1, 0), make_entry(22, 3, 23, 4, 1, 0), sb.cyc);
+      fork
+        apb_access(1, TBL_CMD, 32'h1, data, error, aborted, waits);
+        begin
+          wait (apb_phase == 1);
+          @(posedge pclk);
+          #(delay / 1000.0);
+          core_reset_on();
+        end
+      join
+      name = $sformatf("table write with rst_n %0d ps after its setup phase", delay);
+      if (error) begin
+        fail($sformatf("%s: the write returned an error", name));
+      end
+      wait_cycles(12);
+      core_reset_off();
+      wait_cycles(40);
+      table_reset_setup();
+      wait_table_idle();
+      sb.table_done(0, sb.cyc);
+      wait_cycles(12);
+
+      link.link_mask = 8'h00;
+      link.queue_packet(0, 1, 0, 1, 0, 0);
+      link.queue_packet(1, 1, 2, 2, 0, 0);
+      start_log();
+      send_script('{0, -1, -1, -1, 1});
+      link.link_mask = 8'hff;
+      drain();
+      stop_log();
+      if (captured_port.size() != 2) begin
+        fail($sformatf("%s: %0d of 2 heads left", name, captured_port.size()));
+      end else if (captured_port[0] != 30 || captured_port[1] != 30) begin
+        fail($sformatf("%s: copy 0 %s the new word, copies 1 and up %s it (heads on ports %0d and %0d, expected 30 and 30)",
+                       name, captured_port[0] == 30 ? "holds" : "lacks", captured_port[1] == 30 ? "hold" : "lack",
+                       captured_port[0], captured_port[1]));
+      end
+    endtask
+
+    task run_table_reset();
+      read_id();
+      set_ctrl(0, 1, 1);
+      set_switch(5, 8);
+      set_errport(60);
+      for (int g = 0; g < 3; g++) begin
+        set_seed(g, 16'h0);
+      end
+      table_write(0, make_entry(20, 1, 21, 2, 1, 0), make_entry(22, 3, 23, 4, 1, 0));
+      table_write(1, make_entry(40, 1, 41, 2, 2, 0), make_entry(42, 3, 43, 4, 1, 0));
+      table_write(2, make_entry(44, 1, 45, 2, 1, 0), make_entry(46, 3, 47, 4, 1, 0));
+      table_write(3, make_entry(48, 1, 49, 2, 1, 0), make_entry(50, 3, 51, 4, 1, 0));
+      set_ctrl(1, 1, 1);
+      drain();
+      est_mode  = 0;
+      est_drive = '0;
+      for (int cls = 0; cls < 2; cls++) begin
+        set_estimate(20, cls, 0);
+        set_estimate(21, cls, 0);
+        set_estimate(30, cls, 10);
+        set_estimate(31, cls, 10);
+        set_estimate(40, cls, 63);
+        set_estimate(41, cls, 63);
+      end
+      for (int delay = 200; delay < 5000; delay += 400) begin
+        table_write_across_reset(delay);
+      end
+      check_counters();
+    endtask
+
+    // ========================================================================
+    // Reset pins run
+    // ========================================================================
+
+    // APB reset in an access phase (7.1). presetn falls in the access phase
+    // of an ERRPORT write, edges pclk rising edges and offset ns after
+    // penable rises, and stays low for low_cycles pclk cycles. The master
+    // drops psel and penable as presetn falls, as AMBA APB asks. The access
+    // is abandoned, no assertion of the design may fire, and the next
+    // accesses complete normally.
+    task apb_reset_in_access(int edges, real offset, int low_cycles, logic [5:0] value, ref int hits);
+      logic [31:0] data;
+      logic [31:0] previous;
+      bit          error;
+      bit          aborted;
+      int          waits;
+      bit          in_access;
+
+      read_reg(ERRPORT, previous);
+      repeat (3) begin
+        @(posedge pclk);
+      end
+      in_access = 0;
+      fork
+        apb_access(1, ERRPORT, {26'b0, value}, data, error, aborted, waits);
+        begin
+          while (apb_phase != 2) begin
+            @(posedge pclk);
+          end
+          repeat (edges) begin
+            @(posedge pclk);
+          end
+          #(offset);
+          in_access     = (apb_phase == 2);
+          presetn_drive = 1'b0;
+          apb_psel_i    = 1'b0;
+          apb_penable_i = 1'b0;
+        end
+      join
+      hits += in_access;
+      #(5.0 * low_cycles);
+      presetn_drive = 1'b1;
+
+      read_reg(ERRPORT, data);
+      if (data != previous && data != {26'b0, value}) begin
+        fail($sformatf("ERRPORT reads %h after presetn in the write of %h, expected %h or %h",
+                       data, value, previous, value));
+      end
+      write_reg(ERRPORT, {26'b0, ~value});
+      expect_reg(ERRPORT, {26'b0, ~value});
+      sb.errport = int'(~value);
+    endtask
+
+    // Reset pins close together (7.2). A core reset alone cuts packets on
+    // several VCs. When it ends, presetn falls 30 ps before rst_n rises, or
+    // rst_n falls again 30 ps before presetn rises at the end of an APB
+    // reset alone, in both cases between two clk edges. The resets are
+    // never low together at a clk edge, so the records are kept and every
+    // cut packet gets its poisoned tail. The short overlap at the pins
+    // stands in for the skew of a gate that would combine the two pins
+    // ahead of one synchronizer.
+    task reset_overlap_case(bit apb_first);
+      int tails;
+
+      link.feed_mask = 8'hff;
+      link.feed_min  = 8;
+      link.feed_max  = 20;
+      link.feed_on   = 1;
+      wait_cycles(300);
+      if (apb_first) begin
+        @(negedge pclk);
+        presetn_drive = 1'b0;
+        wait_cycles(20);
+        @(negedge clk);
+        #0.2;
+        rst_n_drive = 1'b0;
+        #0.03;
+        presetn_drive = 1'b1;
+        core_reset_on();
+      end else begin
+        @(negedge clk);
+        core_reset_on();
+      end
+      wait_cycles(12);
+      tails = 0;
+      for (int v = 0; v < 8; v++) begin
+        tails += sb.tail_due[v];
+      end
+      if (tails < 2) begin
+        fail($sformatf("reset overlap: %0d packets open at the core reset, expected at least 2", tails));
+      end
+      wait_cycles(20);
+      if (!apb_first) begin
+        @(negedge clk);
+        #0.2;
+        presetn_drive = 1'b0;
+        #0.03;
+        core_reset_off();
+        wait_cycles(20);
+        @(negedge pclk);
+        presetn_drive = 1'b1;
+      end else begin
+        @(negedge clk);
+        core_reset_off();
+      end
+      wait_cycles(40);
+      set_switch(3, 64);
+      set_errport(62);
+      set_ctrl(1, 1, 0);
+      drain();
+      for (int v = 0; v < 8; v++) begin
+        if (sb.tail_due[v] && apb_first) begin
+          fail($sformatf("reset overlap: rst_n fell 30 ps before presetn rose, no poisoned tail for VC %0d", v));
+        end else if (sb.tail_due[v]) begin
+          fail($sformatf("reset overlap: presetn fell 30 ps before rst_n rose, no poisoned tail for VC %0d", v));
+        end
+      end
+      $display("resets: %0d poisoned tails, APB reset first %0d", tails, apb_first);
+      check_counters();
+    endtask
+
+    task run_resets();
+      int hits;
+
+      bring_up(0, 1, 3, 64, 62, 0);
+      hits = 0;
+      for (int edges = 0; edges < 6; edges++) begin
+        for (int low_cycles = 2; low_cycles <= 4; low_cycles++) begin
+          apb_reset_in_access(edges, 0.7, low_cycles, 6'(edges + 8 * low_cycles), hits);
+          apb_reset_in_access(edges, 3.1, low_cycles, 6'(edges + 8 * low_cycles + 1), hits);
+        end
+      end
+      $display("resets: presetn fell in %0d of 36 access phases", hits);
+      if (hits < 12) begin
+        fail($sformatf("bench error: presetn fell in only %0d access phases", hits));
+      end
+      set_errport(62);
+      for (int round = 0; round < 3; round++) begin
+        reset_overlap_case(0);
+        reset_overlap_case(1);
+      end
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -2794,6 +3418,11 @@ module irp_tb;
       "nonmin":     runs.run_nonmin();
       "refuse":     runs.run_refuse();
       "latency":    runs.run_latency();
+      "order":        runs.run_order();
+      "parity_burst": runs.run_parity_burst();
+      "credit_edge":  runs.run_credit_edge();
+      "table_reset":  runs.run_table_reset();
+      "resets":       runs.run_resets();
       default:      sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
