@@ -76,7 +76,8 @@
       "+test=parity_burst",
       "+test=credit_edge",
       "+test=table_reset",
-      "+test=resets"
+      "+test=resets",
+      "+test=retry"
     ]
   },
   "spec": "doc/plan.rst",

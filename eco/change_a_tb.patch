@@ -4,10 +4,10 @@
 # ============================================================================
 
 diff --git a/tb/irp_ref.sv b/tb/irp_ref.sv
-index 4f6363b..c5f503c 100644
+index 5216583..1d07a3a 100644
 --- a/tb/irp_ref.sv
 +++ b/tb/irp_ref.sv
-@@ -110,9 +110,9 @@ package irp_ref_pkg;
+@@ -120,9 +120,9 @@ package irp_ref_pkg;
      return {r[14:0], r[15] ^ r[13] ^ r[12] ^ r[10]};
    endfunction
  
@@ -20,7 +20,7 @@ index 4f6363b..c5f503c 100644
    endfunction
  
    // ==========================================================================
-@@ -638,7 +638,7 @@ package irp_ref_pkg;
+@@ -676,7 +676,7 @@ package irp_ref_pkg;
              winner = (w1 < w0 || (w1 == w0 && p1 < p0)) ? 1 : 0;
              w_min  = winner ? w1 : w0;
              p_min  = winner ? p1 : p0;
@@ -29,7 +29,7 @@ index 4f6363b..c5f503c 100644
  
              // With every seed at zero each generator samples switch 0, so the
              // non-minimal candidate is known and the choice is fully decided.
-@@ -649,7 +649,7 @@ package irp_ref_pkg;
+@@ -687,7 +687,7 @@ package irp_ref_pkg;
                r_entry = table_current(0);
                if (0 < count && own != 0 && dest != 0 && entry_usable(r_entry)) begin
                  nonmin_better = nonmin_wins(estimate(est, int'(r_entry[5:0]), cls) * (hops_of(r_entry) + 2),
@@ -38,7 +38,7 @@ index 4f6363b..c5f503c 100644
                end
              end
  
-@@ -706,7 +706,7 @@ package irp_ref_pkg;
+@@ -744,7 +744,7 @@ package irp_ref_pkg;
                      if (seeds_zero() && r != 0) begin
                        fail($sformatf("intermediate %0d taken while every seed is zero", r));
                      end
@@ -48,7 +48,7 @@ index 4f6363b..c5f503c 100644
                                               item.ivc, r, int'(r_entry[5:0]), w_nonmin),
                                     $sformatf(" over minimal port %0d (weight %0d)", p_min, w_min)};
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index aab214b..2e3955b 100644
+index 67ffd60..04f5d94 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -211,6 +211,16 @@ module irp_tb #(
@@ -88,7 +88,7 @@ index aab214b..2e3955b 100644
    // ==========================================================================
    // APB master
    // ==========================================================================
-@@ -2123,7 +2146,8 @@ module irp_tb #(
+@@ -2131,7 +2154,8 @@ module irp_tb #(
          fail($sformatf("hop overflow expected on 4 heads, model counted %0d", sb.hop_err));
        end
  
@@ -98,7 +98,7 @@ index aab214b..2e3955b 100644
        captured_flit.delete();
        captured_side.delete();
        captured_port.delete();
-@@ -2188,6 +2212,178 @@ module irp_tb #(
+@@ -2196,6 +2220,178 @@ module irp_tb #(
        end
      endtask
  
@@ -277,7 +277,7 @@ index aab214b..2e3955b 100644
      // ========================================================================
      // Allocator refusal run
      // ========================================================================
-@@ -2527,7 +2723,8 @@ module irp_tb #(
+@@ -2535,7 +2731,8 @@ module irp_tb #(
        drain();
        u_alloc.clear_refusals();
  
@@ -287,7 +287,7 @@ index aab214b..2e3955b 100644
        est_mode  = 0;
        est_drive = '1;
        for (int cls = 0; cls < 2; cls++) begin
-@@ -2535,7 +2732,7 @@ module irp_tb #(
+@@ -2543,7 +2740,7 @@ module irp_tb #(
        end
        table_write(255, sb.table_current(510), make_entry(9, 10, 9, 10, 1, 0));
        table_write(0, make_entry(0, 0, 0, 0, 0, 0), sb.table_current(1));
@@ -296,7 +296,7 @@ index aab214b..2e3955b 100644
        for (int g = 1; g < sb.n_int; g++) begin
          set_seed(g, 16'h0);
        end
-@@ -3416,6 +3613,10 @@ module irp_tb #(
+@@ -3585,6 +3782,10 @@ module irp_tb #(
        "parity":     runs.run_parity();
        "credit":     runs.run_credit();
        "nonmin":     runs.run_nonmin();

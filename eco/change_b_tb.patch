@@ -4,10 +4,10 @@
 # ============================================================================
 
 diff --git a/tb/irp_ref.sv b/tb/irp_ref.sv
-index c5f503c..7d3a373 100644
+index 1d07a3a..3eec311 100644
 --- a/tb/irp_ref.sv
 +++ b/tb/irp_ref.sv
-@@ -157,6 +157,11 @@ package irp_ref_pkg;
+@@ -167,6 +167,11 @@ package irp_ref_pkg;
      bit     status_ecc;
      bit     status_hop;
  
@@ -19,7 +19,7 @@ index c5f503c..7d3a373 100644
      // Per input VC
      flit_t  queue[8][$];
      int     occupancy[8];
-@@ -283,9 +288,11 @@ package irp_ref_pkg;
+@@ -311,9 +316,11 @@ package irp_ref_pkg;
        seed[1] = 16'h5EED;
        seed[2] = 16'hBEEF;
        clear_counters();
@@ -34,7 +34,7 @@ index c5f503c..7d3a373 100644
        for (int v = 0; v < 8; v++) begin
          queue[v].delete();
          occupancy[v]   = 0;
-@@ -828,12 +835,18 @@ package irp_ref_pkg;
+@@ -866,12 +873,18 @@ package irp_ref_pkg;
            filler_tails++;
            stat_filler_seen++;
          end else begin
@@ -57,7 +57,7 @@ index c5f503c..7d3a373 100644
              if (took_nonmin) begin
                nonmin++;
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 2e3955b..a8f47b1 100644
+index 04f5d94..e864ed8 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -6,7 +6,7 @@
@@ -67,7 +67,7 @@ index 2e3955b..a8f47b1 100644
 -//                "+test=parity", "+test=credit", "+test=nonmin", "+test=refuse",
 +//                "+test=change_b", "+test=credit", "+test=change_a", "+test=refuse",
  //                "+test=latency", "+test=order", "+test=parity_burst", "+test=credit_edge",
- //                "+test=table_reset", "+test=resets"]
+ //                "+test=table_reset", "+test=resets", "+test=retry"]
  
 @@ -720,14 +720,31 @@ module irp_tb #(
          sb.fail($sformatf("STATUS reads %h, expected DROP %0d ECC_UNCORR %0d HOP %0d READY %0d",
@@ -131,7 +131,7 @@ index 2e3955b..a8f47b1 100644
      endtask
  
      // The allocator holds every VC from the reset onwards, so the poisoned
-@@ -1882,6 +1901,218 @@ module irp_tb #(
+@@ -1890,6 +1909,218 @@ module irp_tb #(
        $display("parity: %0d heads, %0d non-minimal", sb.stat_heads_checked, sb.stat_nonmin_seen);
      endtask
  
@@ -350,7 +350,7 @@ index 2e3955b..a8f47b1 100644
      // ========================================================================
      // Credit run
      // ========================================================================
-@@ -1918,7 +2149,7 @@ module irp_tb #(
+@@ -1926,7 +2157,7 @@ module irp_tb #(
        end
        write_reg(STATUS, 32'h1);
        sb.status_drop = 0;
@@ -359,7 +359,7 @@ index 2e3955b..a8f47b1 100644
  
        // CREDIT write rules
        write_expect_error(CREDIT0, 32'h0808_0808);
-@@ -3611,6 +3842,11 @@ module irp_tb #(
+@@ -3780,6 +4011,11 @@ module irp_tb #(
        "table":      runs.run_table();
        "ecc":        runs.run_ecc();
        "parity":     runs.run_parity();

@@ -74,6 +74,16 @@ package irp_ref_pkg;
     longint       high;
   } lfsr_check_t;
 
+  // A refused flit waiting to be presented again
+  typedef struct {
+    int           vc;
+    longint       refused;
+    longint       due;
+    bit           reported;
+  } rewind_t;
+
+  localparam logic [15:0] RETRY_SEED = 16'hACE1;
+
   // ==========================================================================
   // Field helpers
   // ==========================================================================
@@ -192,6 +202,19 @@ package irp_ref_pkg;
     leaving_t leaving;
     bit       last_rdy;
 
+    // Refused flits in the order of their refusals, each VC's retry
+    // generator, and the request that rule 1 withdraws after a refusal
+    rewind_t      rewinds[$];
+    logic [15:0]  retry_state[8];
+    longint       last_rewind_cycle;
+    int           last_rewind_vc;
+    longint       withdrawn_cycle;
+    int           withdrawn_vc;
+    longint       idle_cycles;
+    bit           cut_waiting[8];
+    longint       cut_arrival[8];
+    bit           retry_check;
+
     // Estimate history, one entry a cycle
     logic [767:0] est_ring[8];
 
@@ -219,6 +242,8 @@ package irp_ref_pkg;
     longint stat_body_watched;
     longint stat_discarded;
     longint stat_link_poison;
+    longint stat_rewinds;
+    longint stat_rewinds_late;
 
     function new();
       cyc              = 0;
@@ -236,6 +261,9 @@ package irp_ref_pkg;
       stat_link_poison     = 0;
       body_watch           = 0;
       fixed_choice         = 0;
+      retry_check          = 1;
+      stat_rewinds         = 0;
+      stat_rewinds_late    = 0;
       for (int s = 0; s < 512; s++) begin
         versions[s].delete();
       end
@@ -301,6 +329,14 @@ package irp_ref_pkg;
       last_granted_valid = 0;
       leaving.valid      = 0;
       last_rdy           = 0;
+      rewinds.delete();
+      for (int v = 0; v < 8; v++) begin
+        retry_state[v] = RETRY_SEED;
+        cut_waiting[v] = 0;
+      end
+      last_rewind_cycle = -10;
+      withdrawn_cycle   = -10;
+      idle_cycles       = 0;
       lfsr_checks.delete();
     endfunction
 
@@ -332,7 +368,9 @@ package irp_ref_pkg;
       for (int v = 0; v < 8; v++) begin
         watch[v]        = 0;
         body_waiting[v] = 0;
+        cut_waiting[v]  = 0;
       end
+      rewinds.delete();
     endfunction
 
     function void core_reset_rise();
@@ -875,6 +913,11 @@ package irp_ref_pkg;
       // Grant of the previous request
       last_granted_valid = 0;
       if (last_req_valid && p.gnt) begin
+        retry_state[last_req_ivc] = RETRY_SEED;
+      end else if (last_req_valid && !tail_due[last_req_ivc]) begin
+        note_refusal(last_req_ivc);
+      end
+      if (last_req_valid && p.gnt) begin
         int v;
         v = last_req_ivc;
         last_granted_valid = 1;
@@ -955,6 +998,10 @@ package irp_ref_pkg;
           if (body_watch && !f.side[4] && queue[v].size() == 0 && open_packet[v] && !in_reset) begin
             body_waiting[v] = 1;
             body_arrival[v] = cyc;
+          end
+          if (!f.side[4] && queue[v].size() == 0 && open_packet[v] && !in_reset && !tail_due[v]) begin
+            cut_waiting[v] = 1;
+            cut_arrival[v] = cyc;
           end
           queue[v].push_back(f);
           occupancy[v]++;
@@ -1094,6 +1141,7 @@ package irp_ref_pkg;
           body_waiting[v] = 0;
         end
       end
+      check_slot(p);
       if (!p.req_valid) begin
         last_req_front = 0;
       end
@@ -1110,6 +1158,126 @@ package irp_ref_pkg;
         occupancy[left_vc]--;
       end
       cyc++;
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Re-presentation after a refusal
+    // ------------------------------------------------------------------------
+
+    // The request of cycle cyc-1 was refused. It rewinds its VC unless rule 1
+    // withdrew it, which is the case right after a rewinding refusal of the
+    // same VC. The flit is due 7 + b cycles after its refused request, b
+    // being bit 0 of the VC's retry generator, which then steps.
+    function void note_refusal(int v);
+      rewind_t item;
+      if (in_reset || (last_rewind_cycle == cyc - 2 && last_rewind_vc == v)) begin
+        return;
+      end
+      item.vc      = v;
+      item.refused = cyc - 1;
+      item.due     = cyc - 1 + 7 + int'(retry_state[v][0]);
+      item.reported = 0;
+      retry_state[v]    = lfsr_next(retry_state[v]);
+      rewinds.push_back(item);
+      last_rewind_cycle = cyc - 1;
+      last_rewind_vc    = v;
+      withdrawn_cycle   = cyc;
+      withdrawn_vc      = v;
+      stat_rewinds++;
+    endfunction
+
+    function longint rewind_due(int v);
+      foreach (rewinds[k]) begin
+        if (rewinds[k].vc == v) begin
+          return rewinds[k].due;
+        end
+      end
+      return -1;
+    endfunction
+
+    // The request slot of this cycle. A rewound flit must not come back
+    // before its due cycle. From then on it takes the slot unless a head in
+    // its first evaluation (a head without the repeat bit) or an older
+    // rewound flit does, and rewound flits go in the order of their
+    // refusals. A slot may stay empty only while no flit is ready, which the
+    // model knows for a due rewound flit, for a cut-through body in its
+    // cycle 2, and for a stored flit that arrived 8 or more cycles ago on a
+    // VC with nothing refused, once three slots in a row are empty.
+    function void check_slot(pins_t p);
+      int     v;
+      int     index;
+      int     oldest;
+      bit     again;
+      string  taken;
+
+      v     = int'(p.req_ivc);
+      index = -1;
+      if (p.req_valid && !(withdrawn_cycle == cyc && withdrawn_vc == v)) begin
+        foreach (rewinds[k]) begin
+          if (index < 0 && rewinds[k].vc == v) begin
+            index = k;
+          end
+        end
+      end
+      again = (index >= 0);
+      if (!retry_check || in_reset) begin
+        if (again) begin
+          rewinds.delete(index);
+        end
+        return;
+      end
+
+      if (again && cyc < rewinds[index].due) begin
+        fail($sformatf("VC %0d presented again in cycle %0d, %0d cycles after its refused request, due after %0d",
+                       v, cyc, cyc - rewinds[index].refused, rewinds[index].due - rewinds[index].refused));
+      end
+      oldest = -1;
+      foreach (rewinds[k]) begin
+        if (oldest < 0 && rewinds[k].due <= cyc && !rewinds[k].reported) begin
+          oldest = k;
+        end
+      end
+      if (oldest >= 0 && !(again && index == oldest) && !(p.req_valid && p.req_head && !p.req_rpt)) begin
+        if (!p.req_valid) begin
+          taken = "was left empty";
+        end else if (again) begin
+          taken = $sformatf("went to the rewound flit of VC %0d, refused later in cycle %0d", v,
+                            rewinds[index].refused);
+        end else begin
+          taken = $sformatf("went to VC %0d (head %0d repeat %0d)", v, p.req_head, p.req_rpt);
+        end
+        fail($sformatf("slot of cycle %0d %s while VC %0d, refused in cycle %0d, was due in cycle %0d",
+                       cyc, taken, rewinds[oldest].vc, rewinds[oldest].refused, rewinds[oldest].due));
+        rewinds[oldest].reported = 1;
+      end
+      if (again) begin
+        if (cyc > rewinds[index].due) begin
+          stat_rewinds_late++;
+        end
+        rewinds.delete(index);
+      end
+
+      // Cut-through bodies in their cycle 2
+      for (int w = 0; w < 8; w++) begin
+        if (cut_waiting[w] && cyc >= cut_arrival[w] + 2) begin
+          cut_waiting[w] = 0;
+          if (!p.req_valid) begin
+            fail($sformatf("slot of cycle %0d left empty in cycle 2 of the cut-through body of VC %0d", cyc, w));
+          end
+        end
+      end
+
+      // Stored flits
+      idle_cycles = p.req_valid ? 0 : idle_cycles + 1;
+      if (idle_cycles == 3 && !tails_outstanding()) begin
+        for (int w = 0; w < 8; w++) begin
+          if (queue[w].size() != 0 && queue[w][0].arrival <= cyc - 8 && rewind_due(w) < 0) begin
+            fail($sformatf("slots of cycles %0d to %0d left empty while VC %0d holds %0d flits, the oldest from cycle %0d",
+                           cyc - 2, cyc, w, queue[w].size(), queue[w][0].arrival));
+            break;
+          end
+        end
+      end
     endfunction
 
     // ------------------------------------------------------------------------

@@ -8,7 +8,7 @@
 //                "+test=reset_core", "+test=reset_apb", "+test=table", "+test=ecc",
 //                "+test=parity", "+test=credit", "+test=nonmin", "+test=refuse",
 //                "+test=latency", "+test=order", "+test=parity_burst", "+test=credit_edge",
-//                "+test=table_reset", "+test=resets"]
+//                "+test=table_reset", "+test=resets", "+test=retry"]
 
 // The scoreboard checks an adaptive choice as a set. It cannot see which
 // generator samples a head took, so with nonzero seeds it cannot tell whether
@@ -1222,6 +1222,7 @@ module irp_tb #(
       int          dest;
       int          waited;
       int          gap;
+      longint      due;
 
       drain();
       @(negedge clk);
@@ -1230,9 +1231,9 @@ module irp_tb #(
       expect_reg(ID, 32'h4952_5000, 32'hffff_ff00);
       expect_reg(CTRL, 32'h3);
 
-      // A refused head comes back at a fixed distance. The pin falls in the
-      // cycle before its next presentation, so that the first edge of the
-      // reset meets a request.
+      // A refused head is presented twice, and the pin falls in the cycle
+      // before the due cycle of its next presentation, so that the first
+      // edge of the reset meets a request.
       dest = link.rand_range(4, 63);
       u_alloc.block_vc = 8'h04;
       link.queue_packet(2, 1, dest, 0, dest, 1);
@@ -1250,10 +1251,17 @@ module irp_tb #(
       if (waited >= 40 || gap >= 40) begin
         fail("scan mode: the refused head was not presented twice");
       end
+      wait_cycles(2);
+      due = sb.rewind_due(2);
+      if (due < 0) begin
+        fail("scan mode: the second refusal of the head did not rewind its VC");
+      end
+      while (sb.cyc < due - 1) begin
+        @(negedge clk);
+      end
 
       // Core reset follows the pin. Requests stop at the first edge and the
       // sequencer still holds the rest of the core two cycles longer.
-      wait_cycles(gap - 1);
       core_reset_on();
       @(negedge clk);
       if (sa_req_valid_o) begin
@@ -2981,10 +2989,11 @@ module irp_tb #(
       order_table();
       clear_counters();
 
-      for (int k = 0; k < 3; k++) begin
-        for (int gap = 1; gap <= 7; gap++) begin
-          for (int variant = 0; variant < 4; variant++) begin
-            retried_head_order(3 * k, gap, variant[0], variant[1]);
+      for (int refuse_body = 0; refuse_body < 2; refuse_body++) begin
+        for (int k = 0; k < 3; k++) begin
+          for (int gap = 1; gap <= 7; gap++) begin
+            retried_head_order(3 * k, gap, 0, refuse_body);
+            retried_head_order(3 * k, gap, 1, refuse_body);
           end
         end
       end
@@ -3388,6 +3397,166 @@ module irp_tb #(
       end
     endtask
 
+    // ========================================================================
+    // Retry run
+    // ========================================================================
+
+    // Refused flits against a periodic allocator (6.2). The allocator is
+    // busy in the cycles n with bit n mod period of busy_mask set. It
+    // refuses every request then and, by rule 1, the next request of the
+    // same VC. Every pattern leaves a cycle of each period free, so each of
+    // the flits queued on VC v must leave within limit cycles.
+    task periodic_case(int v, int period, longint busy_mask, int packets, int length, int limit);
+      longint start;
+      longint first_out;
+      longint left;
+
+      link.link_mask = 8'h00;
+      for (int k = 0; k < packets; k++) begin
+        link.queue_packet(v, length, 10 + k % 2, k, 0, 0);
+      end
+      u_alloc.busy_period = period;
+      u_alloc.busy_mask   = busy_mask;
+      start     = sb.cyc;
+      first_out = out_flits;
+      link.link_mask[v] = 1'b1;
+      while ((link.tx[v].size() != 0 || sb.queue[v].size() != 0) && sb.cyc < start + limit) begin
+        @(negedge clk);
+      end
+      wait_cycles(3);
+      left = out_flits - first_out;
+      if (left != packets * length) begin
+        fail($sformatf("periodic allocator (period %0d, busy mask %0h): %0d of %0d flits of VC %0d left in %0d cycles",
+                       period, busy_mask, left, packets * length, v, limit));
+      end
+      u_alloc.busy_period = 0;
+      u_alloc.busy_mask   = 0;
+      link.link_mask = 8'hff;
+      drain();
+    endtask
+
+    // Two refusals close together (6.2). Heads, or first bodies of packets
+    // whose heads have left, arrive on VCs a and b gap cycles apart, and the
+    // first request of each is refused. Each must be presented again 7 + b
+    // cycles after its refused request, b being bit 0 of the retry seed. A
+    // body of VC c, whose head has left, arrives so that its cycle 2 falls
+    // between the refusals and the returns, and must take that slot (6.3).
+    task overlapping_refusals(int a, int b, int c, int gap, bit bodies);
+      int     script[$];
+      int     first[2];
+      int     second[2];
+      int     vcs[2];
+      int     body_at;
+      int     expected;
+      longint start;
+      longint body_arrival;
+
+      vcs = '{a, b};
+      link.link_mask = 8'h00;
+      link.queue_packet(c, 2, 10, 3, 0, 0);
+      script = '{c};
+      if (bodies) begin
+        link.queue_packet(a, 3, 11, 1, 0, 0);
+        link.queue_packet(b, 3, 11, 2, 0, 0);
+        script = '{a, b, c};
+      end
+      send_script(script);
+      wait_cycles(20);
+
+      foreach (vcs[i]) begin
+        if (!bodies) begin
+          link.queue_packet(vcs[i], 1, 10, 5 + i, 0, 0);
+          u_alloc.head_refusals[vcs[i]] = 1;
+        end else begin
+          u_alloc.body_refusals[vcs[i]] = 1;
+        end
+      end
+      script_pair(a, gap, b, script);
+      while (script.size() < (bodies ? 6 : 9)) begin
+        script.push_back(-1);
+      end
+      script.push_back(c);
+      start_log();
+      send_script(script);
+      link.link_mask = 8'hff;
+      drain();
+      stop_log();
+      u_alloc.clear_refusals();
+
+      start    = arrival_log[0].cycle;
+      expected = 7 + int'(RETRY_SEED[0]);
+      foreach (vcs[i]) begin
+        first[i]  = find_request(vcs[i], start, -1);
+        second[i] = first[i] < 0 ? -1 : find_request(vcs[i], request_log[first[i]].cycle + 2, -1);
+        if (first[i] < 0 || second[i] < 0 || request_log[first[i]].granted) begin
+          fail($sformatf("bench error: VC %0d was not refused and presented again", vcs[i]));
+          return;
+        end
+      end
+      if (request_log[second[0]].cycle - request_log[first[0]].cycle != expected
+          || request_log[second[1]].cycle - request_log[first[1]].cycle != expected) begin
+        fail($sformatf("refusals %0d cycles apart: VC %0d presented again %0d cycles after its refusal, VC %0d after %0d, expected %0d and %0d",
+                       request_log[first[1]].cycle - request_log[first[0]].cycle, a,
+                       request_log[second[0]].cycle - request_log[first[0]].cycle, b,
+                       request_log[second[1]].cycle - request_log[first[1]].cycle, expected, expected));
+      end
+      body_arrival = -1;
+      foreach (arrival_log[i]) begin
+        if (int'(arrival_log[i].side[2:0]) == c && body_arrival < 0) begin
+          body_arrival = arrival_log[i].cycle;
+        end
+      end
+      body_at = find_request(c, start, 0);
+      if (body_arrival < 0 || body_at < 0 || request_log[body_at].cycle != body_arrival + 2) begin
+        fail($sformatf("refusals %0d cycles apart: body of VC %0d on the link in cycle %0d requested in cycle %0d, expected %0d",
+                       gap, c, body_arrival - start, body_at < 0 ? -1 : request_log[body_at].cycle - start,
+                       body_arrival + 2 - start));
+      end
+    endtask
+
+    // Random refusals on every VC, each rewind checked by the scoreboard
+    task random_refusals(int permille, int cycles);
+      u_alloc.refuse_permille = permille;
+      link.feed_mask = 8'hff;
+      link.feed_min  = 1;
+      link.feed_max  = 6;
+      link.feed_on   = 1;
+      wait_cycles(cycles);
+      drain(8000);
+      u_alloc.clear_refusals();
+    endtask
+
+    task run_retry();
+      bring_up(1, 1, 3, 32, 56, 0);
+      link.eject_permille = 0;
+
+      // One busy cycle in each period, 30 flits
+      for (int period = 2; period <= 16; period++) begin
+        for (int phase = 0; phase < period; phase++) begin
+          periodic_case((period + phase) % 8, period, 64'h1 << phase, 6, 5, 3000);
+        end
+      end
+
+      // One free cycle in each period, 3 flits
+      for (int period = 2; period <= 12; period++) begin
+        for (int phase = 0; phase < period; phase++) begin
+          periodic_case(phase % 8, period, ((64'h1 << period) - 1) & ~(64'h1 << phase), 3, 1, 3000);
+        end
+      end
+      check_counters();
+
+      for (int k = 0; k < 8; k++) begin
+        overlapping_refusals(k, (k + 3) % 8, (k + 5) % 8, 1 + k % 2, k / 4);
+      end
+      check_counters();
+
+      random_refusals(200, 3000);
+      random_refusals(500, 3000);
+      check_counters();
+      $display("retry: %0d rewinds checked, %0d presented after their due cycle", sb.stat_rewinds,
+               sb.stat_rewinds_late);
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3423,6 +3592,7 @@ module irp_tb #(
       "credit_edge":  runs.run_credit_edge();
       "table_reset":  runs.run_table_reset();
       "resets":       runs.run_resets();
+      "retry":        runs.run_retry();
       default:      sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
