@@ -136,10 +136,10 @@ index 67ffd60..04f5d94 100644
 +    endtask
 +
 +    // A head to switch dest on VC 0 is refused for 80 cycles and presented
-+    // every seven. The weights change from start_weights to end_weights
-+    // halfway. Every presentation must name port first until the change and
-+    // port later from six cycles after it, and the head must leave on port
-+    // later.
++    // again at each of its due cycles. The weights change from start_weights
++    // to end_weights halfway. Every presentation must name port first until
++    // the change and port later from six cycles after it, and the head must
++    // leave on port later.
 +    task waiting_case(string name, int dest, int start_weights[3], int end_weights[3], int first, int later);
 +      realtime changed;
 +      int      wrong;
