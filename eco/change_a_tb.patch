@@ -48,7 +48,7 @@ index 5216583..1d07a3a 100644
                                               item.ivc, r, int'(r_entry[5:0]), w_nonmin),
                                     $sformatf(" over minimal port %0d (weight %0d)", p_min, w_min)};
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 67ffd60..04f5d94 100644
+index 4aac834..963ce5e 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -211,6 +211,16 @@ module irp_tb #(
@@ -296,7 +296,7 @@ index 67ffd60..04f5d94 100644
        for (int g = 1; g < sb.n_int; g++) begin
          set_seed(g, 16'h0);
        end
-@@ -3585,6 +3782,10 @@ module irp_tb #(
+@@ -3604,6 +3801,10 @@ module irp_tb #(
        "parity":     runs.run_parity();
        "credit":     runs.run_credit();
        "nonmin":     runs.run_nonmin();

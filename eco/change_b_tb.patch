@@ -57,7 +57,7 @@ index 1d07a3a..3eec311 100644
              if (took_nonmin) begin
                nonmin++;
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 04f5d94..e864ed8 100644
+index 963ce5e..1fcda9f 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -6,7 +6,7 @@
@@ -359,7 +359,7 @@ index 04f5d94..e864ed8 100644
  
        // CREDIT write rules
        write_expect_error(CREDIT0, 32'h0808_0808);
-@@ -3780,6 +4011,11 @@ module irp_tb #(
+@@ -3799,6 +4030,11 @@ module irp_tb #(
        "table":      runs.run_table();
        "ecc":        runs.run_ecc();
        "parity":     runs.run_parity();

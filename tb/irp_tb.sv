@@ -3308,14 +3308,17 @@ module irp_tb #(
     endtask
 
     // Reset pins close together (7.2). A core reset alone cuts packets on
-    // several VCs. When it ends, presetn falls 30 ps before rst_n rises, or
-    // rst_n falls again 30 ps before presetn rises at the end of an APB
-    // reset alone, in both cases between two clk edges. The resets are
-    // never low together at a clk edge, so the records are kept and every
-    // cut packet gets its poisoned tail. The short overlap at the pins
-    // stands in for the skew of a gate that would combine the two pins
-    // ahead of one synchronizer.
-    task reset_overlap_case(bit apb_first);
+    // several VCs. As it ends, presetn falls skew ps before rst_n rises, or
+    // with apb_first set, rst_n falls again skew ps before presetn rises at
+    // the end of an APB reset alone. A negative skew leaves a gap instead.
+    // The records are cleared only if both pins are low at one clk edge,
+    // which the scoreboard sees, so each cut packet gets its poisoned tail
+    // otherwise. A short overlap between two clk edges stands in for the
+    // skew of a gate that would combine the two pins ahead of one
+    // synchronizer. With apb_first set the overlap stays between two clk
+    // edges, because the core still sends flits for a few cycles after a
+    // short overlap, and which of them the clear covers is not stated.
+    task reset_overlap_case(bit apb_first, int skew);
       int tails;
 
       link.feed_mask = 8'hff;
@@ -3329,10 +3332,15 @@ module irp_tb #(
         wait_cycles(20);
         @(negedge clk);
         #0.2;
-        rst_n_drive = 1'b0;
-        #0.03;
-        presetn_drive = 1'b1;
-        core_reset_on();
+        if (skew >= 0) begin
+          core_reset_on();
+          #(skew / 1000.0);
+          presetn_drive = 1'b1;
+        end else begin
+          presetn_drive = 1'b1;
+          #(-skew / 1000.0);
+          core_reset_on();
+        end
       end else begin
         @(negedge clk);
         core_reset_on();
@@ -3342,16 +3350,22 @@ module irp_tb #(
       for (int v = 0; v < 8; v++) begin
         tails += sb.tail_due[v];
       end
-      if (tails < 2) begin
+      if (tails < 2 && sb.records_cleared == 0) begin
         fail($sformatf("reset overlap: %0d packets open at the core reset, expected at least 2", tails));
       end
       wait_cycles(20);
       if (!apb_first) begin
         @(negedge clk);
         #0.2;
-        presetn_drive = 1'b0;
-        #0.03;
-        core_reset_off();
+        if (skew >= 0) begin
+          presetn_drive = 1'b0;
+          #(skew / 1000.0);
+          core_reset_off();
+        end else begin
+          core_reset_off();
+          #(-skew / 1000.0);
+          presetn_drive = 1'b0;
+        end
         wait_cycles(20);
         @(negedge pclk);
         presetn_drive = 1'b1;
@@ -3365,18 +3379,21 @@ module irp_tb #(
       set_ctrl(1, 1, 0);
       drain();
       for (int v = 0; v < 8; v++) begin
-        if (sb.tail_due[v] && apb_first) begin
-          fail($sformatf("reset overlap: rst_n fell 30 ps before presetn rose, no poisoned tail for VC %0d", v));
-        end else if (sb.tail_due[v]) begin
-          fail($sformatf("reset overlap: presetn fell 30 ps before rst_n rose, no poisoned tail for VC %0d", v));
+        if (sb.tail_due[v]) begin
+          fail($sformatf("reset overlap (APB reset first %0d, skew %0d ps): no poisoned tail for VC %0d",
+                         apb_first, skew, v));
         end
       end
-      $display("resets: %0d poisoned tails, APB reset first %0d", tails, apb_first);
+      $display("resets: APB reset first %0d, skew %0d ps, %0d packets cut, records cleared %0d", apb_first, skew,
+               tails, sb.records_cleared);
       check_counters();
     endtask
 
     task run_resets();
       int hits;
+      int skews[8];
+
+      skews = '{30, 60, -30, 200, 400, 700, 1100, -1100};
 
       bring_up(0, 1, 3, 64, 62, 0);
       hits = 0;
@@ -3391,9 +3408,11 @@ module irp_tb #(
         fail($sformatf("bench error: presetn fell in only %0d access phases", hits));
       end
       set_errport(62);
-      for (int round = 0; round < 3; round++) begin
-        reset_overlap_case(0);
-        reset_overlap_case(1);
+      foreach (skews[k]) begin
+        reset_overlap_case(0, skews[k]);
+        if (skews[k] < 300) begin
+          reset_overlap_case(1, skews[k]);
+        end
       end
     endtask
 
