@@ -4,7 +4,7 @@
 # ============================================================================
 
 diff --git a/tb/irp_ref.sv b/tb/irp_ref.sv
-index 5216583..1d07a3a 100644
+index 3a3c3bc..45e7009 100644
 --- a/tb/irp_ref.sv
 +++ b/tb/irp_ref.sv
 @@ -120,9 +120,9 @@ package irp_ref_pkg;
@@ -20,7 +20,7 @@ index 5216583..1d07a3a 100644
    endfunction
  
    // ==========================================================================
-@@ -676,7 +676,7 @@ package irp_ref_pkg;
+@@ -674,7 +674,7 @@ package irp_ref_pkg;
              winner = (w1 < w0 || (w1 == w0 && p1 < p0)) ? 1 : 0;
              w_min  = winner ? w1 : w0;
              p_min  = winner ? p1 : p0;
@@ -29,7 +29,7 @@ index 5216583..1d07a3a 100644
  
              // With every seed at zero each generator samples switch 0, so the
              // non-minimal candidate is known and the choice is fully decided.
-@@ -687,7 +687,7 @@ package irp_ref_pkg;
+@@ -685,7 +685,7 @@ package irp_ref_pkg;
                r_entry = table_current(0);
                if (0 < count && own != 0 && dest != 0 && entry_usable(r_entry)) begin
                  nonmin_better = nonmin_wins(estimate(est, int'(r_entry[5:0]), cls) * (hops_of(r_entry) + 2),
@@ -38,7 +38,7 @@ index 5216583..1d07a3a 100644
                end
              end
  
-@@ -744,7 +744,7 @@ package irp_ref_pkg;
+@@ -742,7 +742,7 @@ package irp_ref_pkg;
                      if (seeds_zero() && r != 0) begin
                        fail($sformatf("intermediate %0d taken while every seed is zero", r));
                      end
@@ -48,7 +48,7 @@ index 5216583..1d07a3a 100644
                                               item.ivc, r, int'(r_entry[5:0]), w_nonmin),
                                     $sformatf(" over minimal port %0d (weight %0d)", p_min, w_min)};
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 4aac834..963ce5e 100644
+index d735fd9..1cc365a 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -211,6 +211,16 @@ module irp_tb #(

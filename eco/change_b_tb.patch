@@ -4,7 +4,7 @@
 # ============================================================================
 
 diff --git a/tb/irp_ref.sv b/tb/irp_ref.sv
-index 1d07a3a..3eec311 100644
+index 45e7009..3d266eb 100644
 --- a/tb/irp_ref.sv
 +++ b/tb/irp_ref.sv
 @@ -167,6 +167,11 @@ package irp_ref_pkg;
@@ -19,7 +19,7 @@ index 1d07a3a..3eec311 100644
      // Per input VC
      flit_t  queue[8][$];
      int     occupancy[8];
-@@ -311,9 +316,11 @@ package irp_ref_pkg;
+@@ -309,9 +314,11 @@ package irp_ref_pkg;
        seed[1] = 16'h5EED;
        seed[2] = 16'hBEEF;
        clear_counters();
@@ -34,7 +34,7 @@ index 1d07a3a..3eec311 100644
        for (int v = 0; v < 8; v++) begin
          queue[v].delete();
          occupancy[v]   = 0;
-@@ -866,12 +873,18 @@ package irp_ref_pkg;
+@@ -864,12 +871,18 @@ package irp_ref_pkg;
            filler_tails++;
            stat_filler_seen++;
          end else begin
@@ -57,7 +57,7 @@ index 1d07a3a..3eec311 100644
              if (took_nonmin) begin
                nonmin++;
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 963ce5e..1fcda9f 100644
+index 1cc365a..73b3405 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -6,7 +6,7 @@

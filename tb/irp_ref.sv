@@ -213,7 +213,6 @@ package irp_ref_pkg;
     longint       idle_cycles;
     bit           cut_waiting[8];
     longint       cut_arrival[8];
-    bit           retry_check;
 
     // Estimate history, one entry a cycle
     logic [767:0] est_ring[8];
@@ -261,7 +260,6 @@ package irp_ref_pkg;
       stat_link_poison     = 0;
       body_watch           = 0;
       fixed_choice         = 0;
-      retry_check          = 1;
       stat_rewinds         = 0;
       stat_rewinds_late    = 0;
       for (int s = 0; s < 512; s++) begin
@@ -1173,9 +1171,9 @@ package irp_ref_pkg;
       if (in_reset || (last_rewind_cycle == cyc - 2 && last_rewind_vc == v)) begin
         return;
       end
-      item.vc      = v;
-      item.refused = cyc - 1;
-      item.due     = cyc - 1 + 7 + int'(retry_state[v][0]);
+      item.vc       = v;
+      item.refused  = cyc - 1;
+      item.due      = cyc - 1 + 7 + int'(retry_state[v][0]);
       item.reported = 0;
       retry_state[v]    = lfsr_next(retry_state[v]);
       rewinds.push_back(item);
@@ -1220,7 +1218,7 @@ package irp_ref_pkg;
         end
       end
       again = (index >= 0);
-      if (!retry_check || in_reset) begin
+      if (in_reset) begin
         if (again) begin
           rewinds.delete(index);
         end

@@ -3013,7 +3013,7 @@ module irp_tb #(
 
     // PARITY under back-to-back failing heads (8.3). n single-flit heads in
     // consecutive cycles to switch 8, whose entry fails parity in every
-    // copy, each fail twice, so PARITY counts 2n. The seeds are zero and
+    // copy, each fails twice, so PARITY counts 2n. The seeds are zero and
     // switch 0 is a good entry, so no intermediate read adds to the count.
     task parity_burst_case(int n);
       int          script[$];
