@@ -812,9 +812,19 @@ module irp_sel
 
   // A body flit whose VC has nothing left to pick or evaluate goes straight
   // from the input register to the request, when the compare stage is empty.
+  // A head waiting for its retried read still holds its VC, although the
+  // evaluation register is not yet valid.
   assign store_bypass = ir_store && !ir_head && !pick_valid[ir_vc] && !b_valid_q
-                     && !(pick_q.valid && (pick_q.vc == ir_vc))
+                     && !((pick_q.valid || awaiting_q) && (pick_q.vc == ir_vc))
                      && bypass_path.valid && !stale[ir_vc];
+
+  // A bypassed body never passes an older flit of its VC, a head waiting
+  // for its retried read included
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && store_bypass) begin
+      assert (!((pick_q.valid || awaiting_q) && (pick_q.vc == ir_vc)));
+    end
+  end
 
   always_comb begin
     bypass_item               = '0;
