@@ -371,6 +371,7 @@ module irp_list
     logic     is_rewind;
     logic     is_owner;
     logic     added;
+    logic     bypassed;
     pointer_t state;
     pointer_t after_pick;
     pointer_t after_hold;
@@ -382,7 +383,8 @@ module irp_list
     assign is_pick   = pick_onehot[v];
     assign is_rewind = rewind_valid && (rewind_vc == 3'(v));
     assign is_owner  = owner_valid_q && (owner_vc_q == 3'(v));
-    assign added     = is_store && !store_bypass;
+    assign added     = is_store;
+    assign bypassed  = is_store && store_bypass;
 
     // Route results of this cycle applied to P and F
     always_comb begin
@@ -495,6 +497,20 @@ module irp_list
       end else begin
         state    <= after_hold;
         nonempty <= after_hold.length != 8'd0;
+      end
+
+      // A bypassed store finds its VC empty, unpicked and not rewound, so
+      // it only has to leave the length at 0. The bypass waits on the grant
+      // input, which therefore reaches these bits alone.
+      if (rst_n && bypassed) begin
+        state.length <= '0;
+        nonempty     <= 1'b0;
+      end
+    end
+
+    always @(posedge clk) begin
+      if (reset_seen && rst_n && bypassed) begin
+        assert ((state.length == 8'd0) && !is_pick && !is_rewind);
       end
     end
 

@@ -810,11 +810,22 @@ module irp_sel
     body_item.poison        = b_poison_q || body_route.poison;
   end
 
+  // Compare stage withdrawn by a refusal of its VC. The part that waits on
+  // the grant input only selects, so the request fields start early.
+  logic b_kill_result;
+  logic b_kill_answer;
+  logic b_live;
+
+  assign b_kill_result = refusal_now && (b_vc_q == result_q.vc);
+  assign b_kill_answer = answer_q.valid && !answer_q.drain && (b_vc_q == answer_q.vc)
+                      && (b_epoch_q == answer_q.epoch);
+  assign b_live        = b_valid_q && !b_kill_result && !(b_kill_answer && !sa_gnt_i);
+
   // A body flit whose VC has nothing left to pick or evaluate goes straight
-  // from the input register to the request, when the compare stage is empty.
-  // A head waiting for its retried read still holds its VC, although the
-  // evaluation register is not yet valid.
-  assign store_bypass = ir_store && !ir_head && !pick_valid[ir_vc] && !b_valid_q
+  // from the input register to the request, when the compare stage holds no
+  // live flit. A head waiting for its retried read still holds its VC,
+  // although the evaluation register is not yet valid.
+  assign store_bypass = ir_store && !ir_head && !pick_valid[ir_vc] && !b_live
                      && !((pick_q.valid || awaiting_q) && (pick_q.vc == ir_vc))
                      && bypass_path.valid && !stale[ir_vc];
 
@@ -822,7 +833,7 @@ module irp_sel
   // for its retried read included
   always @(posedge clk) begin
     if (reset_seen && rst_n && store_bypass) begin
-      assert (!((pick_q.valid || awaiting_q) && (pick_q.vc == ir_vc)));
+      assert (!((pick_q.valid || awaiting_q) && (pick_q.vc == ir_vc)) && !(b_live && (b_vc_q == ir_vc)));
     end
   end
 
@@ -872,18 +883,17 @@ module irp_sel
   // ==========================================================================
 
   request_t item;
+  request_t other_item;
   logic     refused_now;
-  logic     kill;
+  logic     other_kill;
   logic     accepted;
   request_t request_d;
 
   always_comb begin
-    if (b_valid_q) begin
-      item = b_head_q ? head_item : body_item;
-    end else if (store_bypass) begin
-      item = bypass_item;
+    if (store_bypass) begin
+      other_item = bypass_item;
     end else begin
-      item = drain_item;
+      other_item = drain_item;
     end
   end
 
@@ -892,34 +902,48 @@ module irp_sel
   // under its first rule.
   assign refused_now = answer_q.valid && !answer_q.drain && !sa_gnt_i;
 
-  assign kill = !item.drain
-             && ((refused_now && (item.vc == answer_q.vc) && (item.epoch == answer_q.epoch))
-              || (refusal_now && (item.vc == result_q.vc)));
+  assign other_kill = !other_item.drain
+                   && ((refused_now && (other_item.vc == answer_q.vc) && (other_item.epoch == answer_q.epoch))
+                    || (refusal_now && (other_item.vc == result_q.vc)));
 
-  // Only the valid bit waits for the grant input
-  assign accepted = item.valid && rst_early_n;
+  // The grant input reaches the field select through b_live alone
+  always_comb begin
+    if (b_live) begin
+      item = b_head_q ? head_item : body_item;
+    end else begin
+      item = other_item;
+    end
+  end
+
+  assign accepted = (b_live || (other_item.valid && !other_kill)) && rst_early_n;
+
+  // The non-minimal select stays the last one on the port and choice. When
+  // the compare stage is withdrawn its data inputs carry the other item, so
+  // the select needs no term of the grant input.
+  logic [5:0] nonmin_port_live;
+  logic [1:0] nonmin_choice_live;
+
+  assign nonmin_port_live   = b_live ? nonmin_port : item.port;
+  assign nonmin_choice_live = b_live ? CHOICE_NONMIN : item.choice;
 
   always_comb begin
-    request_d = '0;
-    if (accepted) begin
-      request_d = item;
-    end
-    request_d.valid = accepted && !kill;
-    if (nonmin_head) begin
+    request_d       = item;
+    request_d.valid = accepted;
+    if (nonmin_head && b_live) begin
       request_d.nonmin_la_port  = nonmin_next;
       request_d.nonmin_la_valid = nonmin_la_valid;
       request_d.inter           = nonmin_inter;
     end
     if (nonmin_head && take_nonmin) begin
-      request_d.port   = nonmin_port;
-      request_d.choice = CHOICE_NONMIN;
+      request_d.port   = nonmin_port_live;
+      request_d.choice = nonmin_choice_live;
     end
   end
 
   // Every body follows a presented head of its VC, because the link
   // discards a body or tail that finds no open packet
   always @(posedge clk) begin
-    if (reset_seen && rst_n && b_valid_q && !b_head_q && request_d.valid) begin
+    if (reset_seen && rst_n && b_live && !b_head_q && request_d.valid) begin
       assert (body_route.valid);
     end
   end
