@@ -54,14 +54,14 @@ drives every input.
 3 Clocks
 ========
 
-The core clock ``clk`` runs at 1000 ps (1.0 GHz) and the APB clock ``pclk``
-at 5000 ps. In scan shift both run at 10000 ps. The two clocks are
-asynchronous. Every path between them is an APB handshake crossing with
+The core clock ``clk`` runs at 1000 ps (1.0 GHz). The APB clock ``pclk`` runs
+at 5000 ps or any longer period, at any phase to ``clk``. In scan shift both
+run at 10000 ps. Every path between them is an APB handshake crossing with
 two-stage synchronizers, bounded by ``set_max_delay -ignore_clock_latency``
 (1000 ps from ``clk`` to ``pclk`` and 2000 ps back, 10000 ps in shift) with no
-hold check. The top must keep the clocks unrelated, and ``pclk`` may have any
-phase. The SDC sets an uncertainty of 30 ps for setup and 10 ps for hold on
-both clocks in both modes.
+hold check. The top must keep the clocks unrelated. The SDC sets an
+uncertainty of 30 ps for setup and 10 ps for hold on both clocks in both
+modes.
 
 The insertion delay of ``clk`` is at most 350 ps at SS, the limit shared with
 the crossbar and allocator blocks on the far side of the port paths. The
@@ -104,6 +104,10 @@ reset              clocks running     shortest low time  what is reset
 ``presetn`` alone  ``pclk``, ``clk``  2 ``pclk`` cycles  APB slave and core half of the handshake
 both together      ``clk``, ``pclk``  24 ``clk`` cycles  both of the above and open-packet records
 =================  =================  =================  ==========================================
+
+The open-packet records are cleared when ``rst_n`` and ``presetn`` are low
+together for at least 24 ``clk`` cycles. A shorter overlap may or may not
+clear them.
 
 Requests stop two ``clk`` edges after ``rst_n`` falls, and the rest of the
 core enters reset two edges later, so every granted flit still leaves. The

@@ -13,8 +13,8 @@ Mistle-IRP interface datasheet
 Mistle-IRP is the input port of one switch port. It takes one 512-bit flit per
 cycle from the link, buffers it, routes each head adaptively, requests the
 switch allocator and sends each granted flit to the crossbar. All ports except
-APB run on ``clk`` (1000 ps). APB runs on ``pclk`` (5000 ps), which is
-asynchronous to ``clk``.
+APB run on ``clk`` (1000 ps). APB runs on ``pclk``, at 5000 ps or any longer
+period and at any phase to ``clk``.
 
 Cycle numbers in this document count ``clk`` rising edges. A signal "in cycle
 t" is driven after edge t and sampled at edge t+1.
@@ -85,7 +85,8 @@ bits       field     meaning
 [15:7]     reserved  driven 0 on ``xb_side_o``, ignored on ``lnk_side_i``
 =========  ========  ================================================
 
-The hop index of a VC is ``VC[1:0]``.
+The hop index of a VC is ``VC[1:0]``. On ``xb_side_o``, VC is the output VC of
+the request (``sa_req_vc_o``) and class is its bit 2.
 
 2.3 Head flit fields
 --------------------
@@ -129,14 +130,16 @@ and must not interleave two packets on the same VC.
 Each input VC ``v`` owns ``CREDIT[v]`` of the 128 buffer slots (section 5).
 The port keeps, for each VC, the number of credits that the link partner holds.
 A transferred flit on VC ``v`` takes one of them. A flit that arrives on a VC
-whose count is 0 is dropped: it is not stored, DROPS is incremented and
-STATUS.DROP is set.
+whose count is 0 is dropped, whether or not a packet is open on that VC. It is
+not stored, DROPS is incremented and STATUS.DROP is set.
 
 While ``CTRL.ENABLE`` is 0, ``lnk_rdy_o`` is 0, the partner's count is taken as
 0 and no credit is returned. Flits already buffered still leave, without a
-credit, and each VC keeps the route of its open packet. ``lnk_rdy_o`` rises in
-the cycle after the core sees ENABLE at 1 and every one of the 128 slots free,
-or later if a core reset is still sending poisoned tails (section 7.2). From
+credit, and each VC keeps the route of its open packet. ``lnk_rdy_o`` rises two
+cycles after the last buffered flit is on ``xb_*`` when the core already sees
+ENABLE at 1, and otherwise in the cycle after the core sees ENABLE at 1 with
+the buffer empty. It rises later if a core reset is still sending poisoned
+tails (section 7.2). From
 the next cycle the port returns, on ``lnk_crd_o[v]``, one credit per cycle
 until the partner holds ``CREDIT[v]``. After that one credit is returned for
 each slot of ``v`` that is freed, in the cycle after the flit leaves on
@@ -161,7 +164,9 @@ dropped for lack of credit opens no packet. A core reset clears the records
 ---------------
 
 The table holds one 64-bit entry for each of the 512 switches. Entry ``s`` is
-half ``s[0]`` of 128-bit word ``s[8:1]``. Three identical copies are kept
+bits ``[64*s[0]+63 : 64*s[0]]`` of 128-bit word ``s[8:1]``, so entry ``2w`` is
+staged in TBL_DATA0 and TBL_DATA1 of a write of word ``w``. Three identical
+copies are kept
 (one for the destination and one for each random intermediate), and every
 table write goes to all of them.
 
@@ -187,13 +192,15 @@ At a network-facing port (``CTRL.TERMINAL`` = 0) a head in PHASE 0 whose INTER
 equals ``SWITCH.OWN`` turns to PHASE 1. The target is INTER in PHASE 0 and DEST
 in PHASE 1. At a terminal-facing port (``CTRL.TERMINAL`` = 1) the incoming
 INTER and PHASE are ignored and the target is DEST. A head whose target equals
-``SWITCH.OWN`` ejects: it goes to output port DEST_PORT with no table lookup
-result used and no choice.
+``SWITCH.OWN`` ejects: it goes to output port DEST_PORT with no choice. An
+ejecting head reads no table entry, so it is never retried and counts nothing
+in PARITY or NO_ROUTE.
 
 4.3 Candidates
 --------------
 
-The destination copy reads the target's entry. If it has a parity error, the
+For a head that does not eject, the destination copy reads the target's entry.
+If it has a parity error, the
 entry is read once more from copy 1. If the second read also fails, or the
 entry has no candidate, the head is sent to ``ERRPORT.PORT`` (section 4.7).
 
@@ -205,8 +212,9 @@ Non-minimal candidates are offered only when ``CTRL.TERMINAL`` = 1,
 ``N_INT``-1) is a 16-bit Fibonacci LFSR with taps 16, 14, 13 and 11 (feedback
 ``r[15]^r[13]^r[12]^r[10]`` shifted into bit 0), advanced every cycle, and
 copy ``i``+1 is read every cycle at switch ``R = r[8:0]``. A head takes the
-latest completed intermediate reads when it is first evaluated and keeps them
-until it is granted. An intermediate ``R`` gives a candidate only if ``R`` is
+intermediate reads of one cycle between its arrival and its first request,
+which cycle is not specified, and keeps them until it is granted. An
+intermediate ``R`` gives a candidate only if ``R`` is
 below ``SWITCH.COUNT``, differs from ``SWITCH.OWN`` and from DEST, and its entry
 has HOPS 1 or 2 and correct parity. Its port is the entry's P0_PORT and its
 weight is ``est[P0_PORT][class] * (HOPS + 2)``.
@@ -218,10 +226,10 @@ Among the valid candidates the smallest weight wins. Weights are compared in a
 tree: path 0 against path 1, the non-minimal candidates against each other
 (lower generator index first), then the two winners. At each node a tie goes to
 the lower port number, and with equal ports to the first operand (path 0, the
-lower generator, the minimal winner). The estimates are those registered in the
-cycle before the request, so a waiting head is re-evaluated every cycle until it
-is granted. Revision A1 changes the final node and drops the non-minimal
-candidates of a direct neighbour (section 9.1).
+lower generator, the minimal winner). A request in cycle t, first or repeated,
+is weighted by ``est_i`` of cycle t-3, and a waiting head is re-evaluated every
+cycle until it is granted. Revision A1 changes the final node and drops the
+non-minimal candidates of a direct neighbour (section 9.1).
 
 4.5 Output VC
 -------------
@@ -326,19 +334,24 @@ The port keeps these rules of its own:
 
 The request slot of each cycle goes to the first of these that has a flit
 ready: a head in its first evaluation that is in its cycle 6, any other head in
-its first evaluation, a VC that has waited 16 cycles, and then the ready VCs in
-round-robin order. A link that sends a new head on an empty VC in every cycle
-can hold a waiting VC off for as long as it does so.
+its first evaluation, the next flit of a VC whose previous flit was requested
+in the cycle before, a body flit in its cycle 2 (section 6.3), a VC that has
+waited 16 cycles, and then the ready VCs in round-robin order. A link that
+sends a new head on an empty VC in every cycle can hold a waiting VC off for as
+long as it does so.
 
 6.3 Head latency
 ----------------
 
 A head that arrives on a VC with no flit waiting (every earlier flit of that VC
-already granted) is first presented at most 6 cycles after the cycle in which it
-was on the link pins: in cycle 5 normally, or in cycle 6 after a destination
-parity retry or when a retried head takes cycle 5. A body flit that arrives on
-an empty VC whose head is already granted is presented in cycle 2 when no head
-is in the compare stage, and otherwise from the buffer in a later cycle.
+already granted) is first presented in cycle 5, or in cycle 6 when its own
+destination read is retried or when the head that arrived one cycle before it,
+on any VC, was retried or deferred, even if that head is not presented then and
+the new head's cycle 5 goes to a body. It is never first presented later than
+cycle 6. A body flit that arrives on an empty VC whose head is already granted
+is presented in its cycle 2, unless another flit, chosen by the order of
+section 6.2, is requested in that cycle, in which case it is presented from the
+buffer in a later cycle.
 
 7 Resets
 ========
@@ -347,10 +360,12 @@ is in the compare stage, and otherwise from the buffer in a later cycle.
 -------------
 
 ``presetn`` resets the APB slave and, through a synchronizer, the core half of
-the handshake. An access in progress is abandoned. A table write that the core
-has already started completes. Registers, counters, the table and traffic are
-not affected. After ``presetn`` rises, ``apb_pready_o`` stays 0 in the first
-access until the core half is idle; that access then completes normally.
+the handshake. An access in progress is abandoned. A write abandoned by
+``presetn`` either acts whole or not at all, so a TBL_CMD write then writes
+every copy or none. A table write that the core has already started completes.
+Registers, counters, the table and traffic are not affected. After ``presetn``
+rises, ``apb_pready_o`` stays 0 in the first access until the core half is
+idle; that access then completes normally.
 
 7.2 Core reset
 --------------
@@ -361,8 +376,9 @@ value, empties the buffer, the lists, the credit counts and the packet records
 of section 3.3, and keeps the route table. Packets whose head has left on ``xb_*`` and whose tail has not are
 recorded per input VC. After a core reset alone the port sends, for each such
 packet, one tail flit with poison set, zero payload and the recorded output port
-and VC, through the allocator, before ``lnk_rdy_o`` can rise. These records are
-cleared only when ``rst_n`` and ``presetn`` are low together. A link partner
+and VC, through the allocator, before ``lnk_rdy_o`` can rise. The records are
+cleared when ``rst_n`` and ``presetn`` are low together for at least 24 ``clk``
+cycles. A shorter overlap may or may not clear them. A link partner
 that was not reset may send the rest of a packet that the core reset cut once
 credits return. Those flits find no open packet and are discarded (section
 3.3).
@@ -391,7 +407,8 @@ Registers are 32 bits wide at word addresses (``apb_paddr_i[1:0]`` is ignored).
 Every access takes several ``pclk`` cycles with ``apb_pready_o`` low while it
 crosses into the core. A read of an unmapped address returns 0 with
 ``apb_pslverr_o`` = 1, and a write to it changes nothing and also returns
-``apb_pslverr_o`` = 1.
+``apb_pslverr_o`` = 1. A write to ID, or to SEEDi with i not below ``N_INT``,
+changes nothing and returns ``apb_pslverr_o`` = 0.
 
 8.2 Register map
 ----------------
@@ -433,6 +450,7 @@ offset   name        access  reset         fields
 =======  ==========  ======  ============  =================================================
 
 RC counters are 32 bits, wrap at 2^32 and are cleared by a write of any value.
+A read does not clear a counter.
 
 8.3 Register rules
 ------------------
@@ -441,14 +459,16 @@ RC counters are 32 bits, wrap at 2^32 and are cleared by a write of any value.
   if the eight fields then sum to 128 or less. Otherwise the write returns
   ``apb_pslverr_o`` = 1 and changes nothing.
 - A write of SEEDi loads generator i in the core. A seed of 0 holds the
-  generator at 0. SEEDi for i not below ``N_INT`` reads 0 and ignores writes.
+  generator at 0. SEEDi for i not below ``N_INT`` reads 0.
 - A write of TBL_CMD with [0] = 1 copies TBL_INDEX and TBL_DATA0 to 3 and
   writes that word to every copy. BUSY is 1 until every copy is written. Such
   a write while BUSY is 1 returns ``apb_pslverr_o`` = 1 and is ignored. The
   staging registers may be written while BUSY is 1.
 - PARITY counts each failed read of a destination entry (a retried head that
-  fails twice counts 2), and each failed intermediate entry that a head takes
-  at its first evaluation.
+  fails twice counts 2), and each failed intermediate entry that a head which
+  is offered non-minimal candidates (section 4.3) and whose destination entry
+  gives a route takes at its first evaluation. In A1 this includes a direct
+  neighbour (section 9.1).
 - STATUS bits [2:0], and bit 3 in A1, are sticky and cleared by writing 1.
   Writing 0 leaves them.
 
@@ -470,6 +490,11 @@ grant in the cycle in which the core enters reset  cannot occur: requests stop t
 ENABLE set while credits of a core reset's         ``lnk_rdy_o`` rises after the poisoned tails
 poisoned tails are pending                         have left; credits follow
 =================================================  ===========================================
+
+A head in the port while ``CTRL.ADAPTIVE``, ``CTRL.TERMINAL``, SWITCH or
+ERRPORT changes may use the old or the new value at each step (target and eject
+at arrival, choice and error port at each presentation). These registers should
+be changed only while no head is in the port.
 
 Because an access crosses clock domains, the core cycle at which an APB read
 samples a counter lies between the access's setup phase and its completion.
@@ -513,9 +538,8 @@ candidate is offered and both revisions choose alike.
 ---------------------
 
 ``STATUS[3]`` is PARITY in A1. It is set in every core cycle in which PARITY
-counts (section 8.3), that is by each failed read of a destination entry, the
-first read of a retried head included, and by each failed intermediate entry
-that a head takes at its first evaluation. It stays set until a write of 1
+counts (section 8.3), the first failed read of a retried head included. It
+stays set until a write of 1
 clears it. When that write and a new parity error fall in the same core
 cycle, the bit stays set (section 8.4), so no error is lost between a read of
 STATUS and the clear that follows.

@@ -120,10 +120,11 @@ later and the head is then requested in cycle 6.
 
 Body flits take the output port and VC of their head. A body flit that arrives
 on a VC whose earlier flits have all been granted is requested from the input
-register in cycle 2, granted in cycle 3 and sent in cycle 4. It is still
-written to its slot in cycle 3, and the read of cycle 3 takes the data from the
-write-through register. The buffer adds no cycle to cut-through
-traffic.
+register in its cycle 2, granted in cycle 3 and sent in cycle 4, unless another
+flit, chosen by the order of section 2.3, is requested in cycle 2, in which
+case it is requested from the buffer in a later cycle. The flit is written to
+its slot in cycle 3 in either case, and the read of cycle 3 takes the data from
+the write-through register. The buffer adds no cycle to cut-through traffic.
 
 The 128x64 macro returns an unknown value when one address is read and written
 on the same edge. The write-through register must therefore serve any read
@@ -136,27 +137,30 @@ The port presents at most one request per cycle. A new head is one that
 arrives on a VC whose earlier flits have all been granted. The slot of each
 cycle goes to the first of these that has a flit ready:
 
-1. a head in its first evaluation that was not requested in its cycle 5,
-   because of a parity retry or one deferral, now in its cycle 6,
+1. a head in its first evaluation that is in its cycle 6,
 2. any other head in its first evaluation,
-3. a VC that has waited 16 cycles or more,
-4. the other ready VCs, in round-robin order.
+3. the next flit of a VC whose previous flit was requested in the cycle before,
+4. a body flit in its cycle 2 (section 2.2),
+5. a VC that has waited 16 cycles or more,
+6. the other ready VCs, in round-robin order.
 
-At most one head arrives per cycle, so no two new heads reach cycle 6 in the
-same cycle and a new head is deferred at most once. A new head is requested in
-cycle 5 when uncontended and in cycle 6 at the latest, which is the bound set
-by the switch's port-to-port latency.
+A new head is first requested in cycle 5, or in cycle 6 when its own
+destination read is retried or when the head that arrived one cycle before it,
+on any VC, was retried or deferred, even if that head is not requested then and
+the new head's cycle 5 goes to a body. It is never first requested later than
+cycle 6, which is the bound set by the switch's port-to-port latency. At most
+one head arrives per cycle, so no two new heads reach cycle 6 in the same cycle
+and a new head is deferred at most once.
 
-An aged VC takes the first slot that no head in its first evaluation needs.
+An aged VC takes the first slot that no flit of the first four classes needs.
 Note that a link that sends a new head on an empty VC in every cycle, for
 example seven VCs carrying single-flit packets in rotation, can hold a waiting
 VC off for as long as it does so. One slot per cycle cannot serve that VC
 without breaking the latency bound of some head, and the bound takes priority.
 
 The selectors of cycle 4 are steered one cycle ahead to the VC that takes the
-next slot. A waiting head is thus compared against estimates registered in the
-cycle before its request. A table write does not take the destination read
-(section 2.4) and delays no head.
+next slot, which gives the estimate timing of section 3.3. A table write does
+not take the destination read (section 2.4) and delays no head.
 
 2.4 Route table slots
 ---------------------
@@ -206,8 +210,9 @@ terminal-facing port with ``CTRL.ADAPTIVE`` set and a head that does not eject.
 At later switches only the two minimal paths toward the current target compete.
 Generator ``i`` is a 16-bit Fibonacci LFSR (taps 16, 14, 13 and 11) that
 advances each cycle, and copy ``i + 1`` is read in the same cycle at switch
-``R = r[8:0]``. A head takes the latest completed intermediate reads at its
-first evaluation and keeps them until it is granted. An intermediate gives a
+``R = r[8:0]``. A head takes the intermediate reads of one cycle between its
+arrival and its first request, which cycle is not specified, and keeps them
+until it is granted. An intermediate gives a
 candidate only if ``R`` is below ``SWITCH.COUNT``, differs from this switch and
 from DEST, and its entry has HOPS of 1 or 2 and correct parity. The candidate
 uses the entry's path 0.
@@ -224,9 +229,9 @@ The weights (at most 63 x 4 = 252, eight bits) are compared in a two-level
 tree: path 0 against path 1, the non-minimal candidates against each other,
 then the two winners. The smaller weight wins. On equal weights the lower port
 number wins, and on equal ports the first operand wins (path 0, the lower
-generator, the minimal winner). The estimates are those registered in the cycle
-before the request. A waiting head is thus re-evaluated every cycle until it is
-granted.
+generator, the minimal winner). A request in cycle t, first or repeated, is
+weighted by ``est_i`` of cycle t-3, and a waiting head is re-evaluated every
+cycle until it is granted.
 
 3.4 Output VC
 -------------
@@ -461,8 +466,9 @@ Parity is checked on the macro output in the cycle of the read. A parity error
 on the destination entry reads the entry again from copy 1 in the next cycle.
 A second failure sends the head to ``ERRPORT.PORT`` with poison on all flits
 of the packet. A failed intermediate entry gives no candidate. ``PARITY``
-counts each failed destination read and each failed intermediate entry that a
-head takes at its first evaluation.
+counts each failed destination read, and each failed intermediate entry that a
+head offered non-minimal candidates takes at its first evaluation when its
+destination entry gives a route (in A1 also for a direct neighbour).
 
 A destination entry with correct parity and HOPS of 0 (an unused entry, for
 example of a retired switch) or 3 gives no route at any port. No candidate is
