@@ -19,10 +19,11 @@ from hop index and class, and requests the switch allocator. Each cycle it
 accepts one flit, sends one flit to the crossbar and makes one route decision.
 At 1.0 GHz this is 512 Gb/s, which carries a 400G port with headroom.
 
-The block is implemented flat on ASAP7, with twelve SRAM macros and 86,734
-cells at synthesis (section 12.3). A flat run to GDS takes under two hours on
-eight threads, one clock tree serves all twelve macros under the
-insertion-delay cap, and the metal-only respin works on one routed database.
+The block is implemented flat on ASAP7. Its required size is about 48,000
+instances and 12 SRAM macros, and synthesis misses the instance count (section
+12.3). A flat run to GDS takes under two hours on eight threads, one clock tree
+serves all twelve macros under the insertion-delay cap, and the metal-only
+respin works on one routed database.
 
 Ports, sideband and head fields, the register map, reset outcomes and the
 outcome of requests that meet on one resource are specified in the Mistle-IRP
@@ -50,7 +51,7 @@ parameter      ``N_INT``               random intermediates per head, 1 to 3
 
 ``N_INT`` is 2, giving three table copies and twelve macros. Throughput does
 not depend on it. At the first full synthesis each step of ``N_INT`` moved the
-cell count by about 3%, too little to bring the block near its first estimate,
+cell count by about 3%, too little to bring the block near its required size,
 so the parameter stays at 2 and keeps both non-minimal candidates (Run 0:
 first synthesis and choice of N_INT). The figures below assume ``N_INT`` = 2.
 
@@ -774,24 +775,30 @@ flops.
 The buffer macros take 9 x 8.36 x 33.6 = 2,528 um2 and the table copies 3 x
 16.72 x 84 = 4,213 um2, 6,741.5 um2 in all.
 
-Synthesis at RTL freeze (commit ``11798ac``) gives 86,991 cells, with
-11,212.2 um2 of cell outlines. Without buffers and tie cells they are 81,578
-logic cells, 14,856 of them registers. This count is the planned size of the
-block, against a first estimate of about 48,000 instances. Most of the excess
-is the slot metadata of the list manager, which synthesis keeps in flops, as
-found in run 0 (sizing). The clock tree, repair and the spare cells bring the
-layout to about 113,000 instances (run 11).
+The block is required to hold about 48,000 instances and 12 SRAM macros. The
+sign-off size check allows at most 1.5 times that count, 72,000 cells at
+synthesis. The macro count is met and the instance count is not, as the table
+below gives.
 
-The reset flags of the RTL assertions (commit ``054fe00``) have no load in
-synthesis, but they change the order in which synthesis maps the rest, and
-the block now maps into 86,734 cells (run 19). The outline stays as frozen
-below, and the starting utilization is 51.97% (run 20).
+==========  =====================  ======  ==============  ===============
+level       build                  cells   against 72,000  against 48,000
+==========  =====================  ======  ==============  ===============
+``irp``     release 1.1, run 22    86,734  1.20            1.81
+``irp_a1``  release 1.1, run 22    86,473  1.20            1.80
+==========  =====================  ======  ==============  ===============
 
-At 52% utilization the cells and macros need (11,212.2 + 6,741.5) / 0.52 =
-34,526 um2 of core, a square of 185.81 um. Rounded to the nearest whole row of
-1.08 um this is 172 rows, so the core is 185.76 um square at 52.0%
-utilization. A margin of 2.16 um on each side gives a die of 190.08 um square.
-The outline was frozen at these sizes.
+Most of the excess is the slot metadata of the list manager, which synthesis
+keeps in flops (run 0, sizing). The miss stands in ``signoff/pending``. The
+clock tree, repair and the spare cells bring the layout to about 113,000
+instances (run 11).
+
+The outline was fixed at RTL freeze from the synthesis of commit ``11798ac``,
+which gave 11,212.2 um2 of cell outlines. At 52% utilization the cells and
+macros need (11,212.2 + 6,741.5) / 0.52 = 34,526 um2 of core, a square of
+185.81 um. Rounded to the nearest whole row of 1.08 um this is 172 rows, so
+the core is 185.76 um square at 52.0% utilization. A margin of 2.16 um on each
+side gives a die of 190.08 um square. The outline stays at these sizes, and
+the starting utilization is 51.97% (run 20).
 
 12.4 Static IR drop
 -------------------
