@@ -105,9 +105,10 @@ reset              clocks running     shortest low time  what is reset
 both together      ``clk``, ``pclk``  24 ``clk`` cycles  both of the above and open-packet records
 =================  =================  =================  ==========================================
 
-The open-packet records are cleared when ``rst_n`` and ``presetn`` are low
-together for at least 24 ``clk`` cycles. A shorter overlap may or may not
-clear them.
+The open-packet records are cleared only when ``rst_n`` and ``presetn``, each
+through its own two-stage synchronizer into ``clk``, are seen low at the same
+``clk`` edges. An overlap of at least 24 ``clk`` cycles at the pins clears
+them, and a shorter overlap may or may not.
 
 Requests stop two ``clk`` edges after ``rst_n`` falls, and the rest of the
 core enters reset two edges later, so every granted flit still leaves. The

@@ -318,10 +318,21 @@ The allocator must follow two rules.
 A head is marked repeat (``sa_req_rpt_o`` = 1) on every presentation after its
 first. The port never presents such a head in the cycle right after another
 request of the same VC, so the exemption of rule 1 can never let a head pass an
-earlier flit of its VC that was refused. A refusal rewinds the VC to the
-refused flit, which is presented again seven cycles after the refused request,
-and other VCs may use the cycles between. A refused head is re-evaluated at
-each presentation until it is granted.
+earlier flit of its VC that was refused. A refused head is re-evaluated at each
+presentation until it is granted.
+
+A refusal rewinds the VC to the refused flit. When the request of input VC
+``v`` in cycle t is refused, the flit is due again in cycle t + 7 + b, where b
+is bit 0 of the retry generator of ``v`` at the refusal, and other VCs may use
+the cycles between. Each VC has its own retry generator, a 16-bit Fibonacci
+LFSR with polynomial x^16 + x^14 + x^13 + x^11 + 1 (next state
+``{s[14:0], s[15]^s[13]^s[12]^s[10]}``) and seed 0xACE1. It is loaded with the
+seed at a core reset and at each grant of a request of the VC, and it steps
+once at each refusal that rewinds the VC. The refusal of the next request of
+the VC under rule 1 rewinds nothing and does not step it. Every busy pattern
+of the allocator with a period of 2 to 3,000 cycles that leaves a cycle of
+each period free lets the flit through. A pattern of a far longer period can
+still hold it, since the generator repeats after 65,535 refusals.
 
 The port keeps these rules of its own:
 
@@ -334,11 +345,12 @@ The port keeps these rules of its own:
 
 The request slot of each cycle goes to the first of these that has a flit
 ready: a head in its first evaluation that is in its cycle 6, any other head in
-its first evaluation, the next flit of a VC whose previous flit was requested
-in the cycle before, a body flit in its cycle 2 (section 6.3), a VC that has
-waited 16 cycles, and then the ready VCs in round-robin order. A link that
-sends a new head on an empty VC in every cycle can hold a waiting VC off for as
-long as it does so.
+its first evaluation, a rewound flit in or after its due cycle (the earliest
+refusal first), the next flit of a VC whose previous flit was requested in the
+cycle before, a body flit in its cycle 2 (section 6.3), a VC that has waited 16
+cycles, and then the ready VCs in round-robin order. A link that sends a new
+head on an empty VC in every cycle can hold a waiting VC off for as long as it
+does so.
 
 6.3 Head latency
 ----------------
@@ -371,17 +383,20 @@ idle; that access then completes normally.
 --------------
 
 Requests stop two cycles before the core enters reset, so every granted flit
-still leaves. A core reset alone returns every register and counter to its reset
-value, empties the buffer, the lists, the credit counts and the packet records
-of section 3.3, and keeps the route table. Packets whose head has left on ``xb_*`` and whose tail has not are
-recorded per input VC. After a core reset alone the port sends, for each such
-packet, one tail flit with poison set, zero payload and the recorded output port
-and VC, through the allocator, before ``lnk_rdy_o`` can rise. The records are
-cleared when ``rst_n`` and ``presetn`` are low together for at least 24 ``clk``
-cycles. A shorter overlap may or may not clear them. A link partner
-that was not reset may send the rest of a packet that the core reset cut once
-credits return. Those flits find no open packet and are discarded (section
-3.3).
+still leaves. A core reset alone returns every register and counter to its
+reset value, empties the buffer, the lists, the credit counts and the packet
+records of section 3.3, and keeps the route table. Packets whose head has left
+on ``xb_*`` and whose tail has not are recorded per input VC. After a core
+reset alone the port sends, for each such packet, one tail flit with poison
+set, zero payload and the recorded output port and VC, through the allocator,
+before ``lnk_rdy_o`` can rise. The records are cleared only when ``rst_n`` and
+``presetn``, each through its own two-stage synchronizer into ``clk``, are seen
+low at the same ``clk`` edges. An overlap of at least 24 ``clk`` cycles at the
+pins clears them, and a shorter overlap may or may not. Resets that miss each
+other at the pins by less than two ``clk`` cycles can also be seen together. A
+link partner that was not reset may send the rest of a packet that the core
+reset cut once credits return. Those flits find no open packet and are
+discarded (section 3.3).
 
 While the core is in reset, ``lnk_rdy_o``, ``lnk_crd_o``, ``sa_req_valid_o`` and
 ``xb_valid_o`` are 0, and an APB access completes in its first enable cycle

@@ -35,8 +35,9 @@ resource refusals      2 (message),     longest run per VC that the
                        3 (pipeline)     allocator may give (specification,
                                         section 5)
 aging limit            2                scaled down from 16 cycles
-rewind period          any (message),   scaled down from 7 cycles
-                       3 (pipeline)
+rewind delay           any (message),   scaled down from 7 or 8 cycles
+                       3 or 4
+                       (pipeline)
 =====================  ===============  ====================================
 
 In the RTL, a ready VC that round-robin alone passes over waits for at most
@@ -45,11 +46,15 @@ reached only when heads in their first evaluation have taken slots ahead of
 it. With two VCs, round-robin alone passes a VC at most once, so a limit of 2
 takes the same place in the models.
 
-The RTL presents a refused VC again seven cycles after the refused request.
-The pipeline model uses three cycles, the shortest period at which the
-rewound flit is chosen after the answers to every earlier request of its VC.
-The message model lets a refused VC be presented again at any time after the
-port has taken the refusal, which covers every period.
+In the RTL a refused flit is due again 7 or 8 cycles after the refused
+request, as the retry generator of its VC gives (interface datasheet, section
+6.2), and a due flit takes the request slot after the heads in their first
+evaluation. The pipeline model chooses 3 or 4 cycles freely at each refusal,
+where 3 is the shortest delay at which the rewound flit is chosen after the
+answers to every earlier request of its VC, and gives a due flit the same
+place in the request order. The message model lets a refused VC be presented
+again at any time after the port has taken the refusal, which covers every
+delay.
 
 Idle fields (empty slots, unused channel and register entries, list pointers
 of an empty VC, the retry flag of a head that has been presented) are
@@ -162,6 +167,8 @@ slot metadata             next slot, head, tail, route countdown, late flag,
 VC lists                  first, last, count, speculative pointer, passed
                           flag, aging count
 request registers         request of this cycle and of the previous cycle
+rewind state              per VC, cycles until the rewound flit is due and
+                          whether it waits, and the earlier of two refusals
 crossbar register         granted flit and its slot
 credit register           credit on ``lnk_crd_o`` in this cycle
 open-packet records       per input VC, head sent and tail not
@@ -185,12 +192,13 @@ t+1    answer to the request of cycle t, buffer read of that request
 t+2    granted flit on the crossbar register, slot freed at the end, no
        request of the VC if its request of cycle t was refused
 t+3    credit on ``lnk_crd_o``, counted by the partner at the end, earliest
-       request of the rewound flit
+       request of the rewound flit (t+4 at the longer delay)
 =====  ====================================================================
 
 The request of each cycle is chosen in the cycle before, in the order of the
 specification, section 2.3: a head in its first evaluation in its cycle 6, any
-other head in its first evaluation, a VC at the aging limit, then round-robin.
+other head in its first evaluation, a due rewound flit (the earlier refusal
+first), a VC at the aging limit, then round-robin.
 A head that has been presented is a repeat, and it is not chosen for the cycle
 after a request of its own VC. The round-robin pointer stays in place when a
 head is taken in the cycle in which its route countdown ends.
@@ -256,10 +264,12 @@ that rules out the alternative to a reading is listed in section 6.
 3. On a refusal the speculative pointer is moved back to the refused flit, and
    only if that flit lies before the pointer. Both models check that this flit
    is then the oldest of its VC, which is the flit that the RTL reloads.
-4. A refused VC presents nothing until the rewind period has passed, so the
+4. A refused VC presents nothing until its rewound flit is due, so the
    rewound flit is chosen after the answer to the request that followed it.
-   The pipeline model also passes without this wait (1,545,633 states), so
-   the period serves the reload in the RTL and is not needed for order.
+   In the pipeline model a due flit then goes ahead of every flit but a head
+   in its first evaluation, and due flits go in the order of their refusals.
+   The pipeline model also passes when a rewound flit is due at once
+   (1,545,246 states), so the delay is not needed for order.
 5. The request slot goes first to a head in its first evaluation in its
    cycle 6 (after a parity retry, or passed over in its cycle 5), then to any
    other head in its first evaluation, then to a VC at its aging limit, then
@@ -281,25 +291,35 @@ The models still differ from the RTL in the following points.
   specification, section 2.3, puts first. The models use the order of
   reading 5. Whether the two meet in the RTL was not analysed, and the
   testbench case of C5 sets up that meeting.
-- While the RTL reloads a rewound flit, other VCs lose two pick cycles unless
-  a head in its first evaluation is ready. The models leave this out.
+- The pipeline model chooses each rewind delay freely and leaves out the
+  sequence of the retry generator. That no periodic pattern of busy cycles
+  with a period of up to 3,000 cycles and a free cycle in each period holds a
+  flit rests on computation over the sequence, not on the models.
+- The message model keeps a rewound VC in the ordinary order, so a due flit
+  never passes a VC at its aging limit there.
+- The models give the next flit of a VC and a body flit in its cycle 2 no
+  place of their own ahead of an aged VC (specification, section 2.3). Both
+  take part in round-robin.
 - The RTL counts the age of a VC in cycles. The models count requests, and
   the pipeline model makes at most one request per cycle.
 
 5 Results
 =========
 
-The results below were measured with ``make model`` (Rumur 2025.02.02, C
-compiled with ``cc -O2 -mcx16``) on a shared machine, once with four threads,
-the default, and once with two. Each run found no error and proved every
-liveness property. The run time of each model is limited to 300 s.
+The results below were measured with one ``make model`` (Rumur 2025.02.02, C
+compiled with ``cc -O2 -mcx16``) on a shared machine with four threads, the
+default. Each run found no error and proved every liveness property.
 
-============  =========  ===========  ===============  ===============
-model         states     rules fired  time, 4 threads  time, 2 threads
-============  =========  ===========  ===============  ===============
-``irp_msg``   2,719,404  7,881,093    74 s             99 s
-``irp_pipe``  2,246,364  6,993,360    149 s            193 s
-============  =========  ===========  ===============  ===============
+============  =========  ===========  ===============
+model         states     rules fired  time, 4 threads
+============  =========  ===========  ===============
+``irp_msg``   2,719,404  7,881,093    55 s
+``irp_pipe``  3,879,234  13,825,890   281 s
+============  =========  ===========  ===============
+
+The run time of each model is limited to 300 s. The pipeline model comes
+within 20 s of that limit, so a run with fewer threads or on a busier machine
+can be cut, and no run with two threads was made.
 
 ``make model-bad`` applies ``tests/cases/no_repeat_hold.sed`` to a copy of the
 message model, which removes the hold of reading 1, and must see that copy
@@ -325,7 +345,7 @@ The models leave out the following.
   pipeline model has, and that model takes its partner to start a new packet
   after reset.
 - Link flits in the two cycles before a core reset, and the APB reset.
-- More than two VCs, three slots and two-flit packets, and the rewind period
+- More than two VCs, three slots and two-flit packets, and the rewind delay
   and aging limit beyond the scaled values of section 1.
 
 6 Counterexamples
@@ -354,7 +374,7 @@ The states to an error were counted in runs with one thread.
        presented again as a repeat and refused for resources, and H is
        presented as a repeat in the next cycle. Rule 1 does not cover a
        repeat, so H is granted before A (message model, 122,960 states, and
-       pipeline model, 21,705 states).
+       pipeline model, 29,537 states).
      - One VC, packet A of two flits then packet B, with A's tail refused
        once and twice. Check that B's head is a repeat on every presentation
        after its first, never in the cycle right after a request of VC 0, and
@@ -365,7 +385,7 @@ The states to an error were counted in runs with one thread.
        reachable. After its first presentation H is a repeat and
        never follows a request of its VC, so T and H can no longer be refused
        in turn, and both models pass with this alternative (2,843,712 and
-       2,246,364 states). The earlier models presented H again without the
+       3,879,234 states). The earlier models presented H again without the
        repeat mark and refused T and H in turn without end.
      - DR2 bench run, one VC with one refusal mid-packet. Check that T is
        granted when it is next presented after the forced refusal of H.
@@ -403,7 +423,7 @@ The states to an error were counted in runs with one thread.
      - Head on VC 0 in cycle 0 is requested in cycle 5. Its tail arrives in
        cycle 4, is requested in its cycle 2 right behind the head, and is read
        in its cycle 3 from a slot that is written at the end of that cycle
-       (pipeline model, 4,851 states).
+       (pipeline model, 5,828 states).
      - Two-flit packet on an idle VC with the tail four cycles after the
        head, and a stream of body flits on one VC after its head is granted.
        Check the payload of every flit on ``xb_flit_o``.
@@ -411,7 +431,7 @@ The states to an error were counted in runs with one thread.
      - rewind to the oldest ungranted flit on every refusal
      - No longer reachable. Both models check that a rewind always lands on
        the oldest flit of its VC, and the pipeline model passes with this
-       alternative (2,270,880 states). The earlier models presented a
+       alternative (3,863,412 states). The earlier models presented a
        refused flit once more after it had been presented again, and the
        first of the two presentations was granted.
      - One VC, three-flit packets, with refusals in alternate cycles. Check
@@ -420,14 +440,14 @@ The states to an error were counted in runs with one thread.
      - requests stop one cycle before a core reset
      - A request in the cycle before the stop is granted in the last cycle
        before reset, and its flit would leave in the first reset cycle
-       (pipeline model, 2,655 states).
+       (pipeline model, 2,656 states).
      - DR7 bench run. Assert ``rst_n`` while the allocator grants every
        request. Check that every granted flit is on ``xb_*``.
    * - C9
      - a poisoned tail presented again before its answer
      - After a core reset with one open packet, its poisoned tail is presented
        in two cycles in a row and both are granted, so a tail reaches a
-       packet that the first tail closed (pipeline model, 49,620 states).
+       packet that the first tail closed (pipeline model, 70,312 states).
      - DR7 bench run with open packets on two VCs and the allocator granting
        every request. Check exactly one poisoned tail per open packet.
    * - C10

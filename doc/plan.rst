@@ -140,10 +140,12 @@ cycle goes to the first of these that has a flit ready:
 
 1. a head in its first evaluation that is in its cycle 6,
 2. any other head in its first evaluation,
-3. the next flit of a VC whose previous flit was requested in the cycle before,
-4. a body flit in its cycle 2 (section 2.2),
-5. a VC that has waited 16 cycles or more,
-6. the other ready VCs, in round-robin order.
+3. a rewound flit in or after its due cycle (section 5), the earliest refusal
+   first,
+4. the next flit of a VC whose previous flit was requested in the cycle before,
+5. a body flit in its cycle 2 (section 2.2),
+6. a VC that has waited 16 cycles or more,
+7. the other ready VCs, in round-robin order.
 
 A new head is first requested in cycle 5, or in cycle 6 when its own
 destination read is retried or when the head that arrived one cycle before it,
@@ -153,7 +155,7 @@ cycle 6, which is the bound set by the switch's port-to-port latency. At most
 one head arrives per cycle, so no two new heads reach cycle 6 in the same cycle
 and a new head is deferred at most once.
 
-An aged VC takes the first slot that no flit of the first four classes needs.
+An aged VC takes the first slot that no flit of the first five classes needs.
 Note that a link that sends a new head on an empty VC in every cycle, for
 example seven VCs carrying single-flit packets in rotation, can hold a waiting
 VC off for as long as it does so. One slot per cycle cannot serve that VC
@@ -269,14 +271,14 @@ section 3.1, theorem 1). Ejection keeps the hop and ends at the terminal, which
 is a sink.
 
 Buffers are allocated by virtual-channel flow control with a separate buffer
-share for each VC (Scalable Switching Fabrics for Internet Routers, section 4.1,
-where a separate set of flit buffers per virtual channel keeps a blocked packet
-from holding buffers that other traffic needs). The link partner tracks each
-share by credits (section 4). A refused head is re-evaluated and presented
-until it is granted, and ready VCs are served in turn with the aging rule of
-section 2.3. Together with the per-VC credits this keeps the port free of
-deadlock. Section 2.3 also states the one case in which a waiting VC can be
-held off.
+share for each VC (Scalable Switching Fabrics for Internet Routers, section
+4.1, where a separate set of flit buffers per virtual channel keeps a blocked
+packet from holding buffers that other traffic needs). The link partner tracks
+each share by credits (section 4). A refused flit is presented again at the due
+cycles of section 5 until it is granted, a refused head is re-evaluated at each
+presentation, and ready VCs are served in turn with the aging rule of section
+2.3. Together with the per-VC credits this keeps the port free of deadlock.
+Section 2.3 also states the one case in which a waiting VC can be held off.
 
 4 Buffer and credits
 ====================
@@ -361,13 +363,23 @@ in order. Two rules of the allocator make this safe.
 
 A head is marked repeat on every presentation after its first, and is never
 presented in the cycle right after another request of its own VC, so the
-exemption of rule 1 cannot let it pass an earlier flit. A refusal rewinds the
-VC to the refused flit, which is reloaded through the list read port and
-presented again seven cycles after the refused request. Other VCs use the
-cycles between. The odd period keeps a VC out of step with an allocator that
-refuses in alternate cycles, which an even period did not. A refused head is
+exemption of rule 1 cannot let it pass an earlier flit. A refused head is
 re-evaluated against the current estimates at each presentation until it is
 granted.
+
+A refusal rewinds the VC to the refused flit, which is reloaded through the
+list read port. A flit refused in cycle t is due again in cycle t + 7 + b,
+where b is bit 0 of the VC's own retry generator, and other VCs use the cycles
+between. The generator is a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed
+0xACE1), loaded at a core reset and at each grant of the VC and stepped at each
+refusal that rewinds it. A fixed delay would let an allocator whose busy cycles
+recur with that period, or a divisor of it, hold a VC off for ever. With the
+generator's sequence every busy pattern with a period of 2 to 3,000 cycles
+that leaves a cycle of each period free lets the flit through. The generator
+repeats after 65,535 refusals, so a pattern of a far longer period can still
+hold it. A due flit takes the request slot after the heads in their first
+evaluation and after rewound flits refused earlier (section 2.3). The exact
+rule is given in the Mistle-IRP interface datasheet, section 6.2.
 
 ``sa_gnt_i`` arrives 500 ps into the cycle and decides the request of the next
 cycle, so the grant acts only at the request register and the VC pointers.
@@ -380,8 +392,8 @@ cycle  request           answer in         reason
 =====  ================  ================  =======================================
 t      B1                refused (t+1)     lack of resources
 t+1    B2, speculative   refused (t+2)     rule 1, forced
-t+7    B1, rewound       granted (t+8)     the forced refusal forces nothing
-t+8    B2                granted (t+9)
+t+8    B1, rewound       granted (t+9)     due at t+7+b, b = 1 from the seed
+t+9    B2                granted (t+10)
 =====  ================  ================  =======================================
 
 6 Resets
@@ -402,7 +414,8 @@ source                        domain  use
 ``rst_n``                     clk     core logic, two cycles after request stop
 ``presetn``                   pclk    APB slave
 ``presetn``                   clk     core half of the APB handshake
-``rst_n`` and ``presetn``     clk     open-packet records, reset only when both are low
+``rst_n`` and ``presetn``     clk     open-packet records, reset only when both
+                                      synchronized levels are low
 ============================  ======  =================================================
 
 6.2 Core reset alone
@@ -441,8 +454,11 @@ counters, the table and traffic are not affected, and the core keeps running.
 6.4 Both resets
 ---------------
 
-When ``rst_n`` and ``presetn`` are low together, the open-packet records are
-cleared as well and no poisoned tail is sent. This is the power-on reset.
+Each reset pin has its own synchronizer into ``clk``, and the open-packet
+records are reset by the two synchronized levels together. When both are seen
+low at the same ``clk`` edges, the records are cleared as well and no poisoned
+tail is sent. An overlap of 24 ``clk`` cycles at the pins is enough
+(Mistle-IRP interface datasheet, section 7.2). This is the power-on reset.
 
 7 Errors
 ========

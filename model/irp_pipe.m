@@ -18,6 +18,7 @@ const
   MISS_LIMIT    : 6;
   AGE_LIMIT     : 2;
   STOP_CYCLES   : 2;
+  REWIND_HOLD   : 2;
 
 type
   vc_t     : 0..VC_COUNT-1;
@@ -109,7 +110,11 @@ var
   req     : request_t;
   prev    : request_t;
   xb      : stage_t;
-  rewound : array[vc_t] of boolean;
+
+  -- rewound flits: cycles until due, waiting, and the earlier of two refusals
+  rewind_hold    : array[vc_t] of 0..REWIND_HOLD;
+  rewind_pending : array[vc_t] of boolean;
+  rewind_first   : vc_t;
 
   -- allocator
   last_vc      : vc_t;
@@ -171,13 +176,13 @@ begin
   return position_of(v, list[v].spec);
 end;
 
--- A VC rewound in this cycle waits out the rewind period, and a repeat is
--- held back in the cycle after a request of its own VC.
+-- A rewound VC waits until its flit is due, and a repeat is held back in
+-- the cycle after a request of its own VC.
 function eligible(v : vc_t) : boolean;
 var
   s : slot_t;
 begin
-  if !list[v].spec_valid | rewound[v] then
+  if !list[v].spec_valid | rewind_hold[v] > 0 then
     return false;
   end;
   s := list[v].spec;
@@ -193,7 +198,13 @@ begin
        & !meta[list[v].spec].presented;
 end;
 
--- head in its cycle 6, head in its cycle 5, aged VC, then round-robin
+function rewind_due(v : vc_t) : boolean;
+begin
+  return eligible(v) & rewind_pending[v];
+end;
+
+-- head in its cycle 6, head in its cycle 5, due rewound flit, aged VC, then
+-- round-robin
 function choose() : vc_t;
 var
   v : vc_t;
@@ -208,6 +219,14 @@ begin
     v := (turn + step) % VC_COUNT;
     if first_evaluation(v) then
       return v;
+    end;
+  end;
+  if forall w : vc_t do rewind_due(w) end then
+    return rewind_first;
+  end;
+  for w : vc_t do
+    if rewind_due(w) then
+      return w;
     end;
   end;
   for step : 0..VC_COUNT-1 do
@@ -305,6 +324,7 @@ begin
   undefine req;
   undefine prev;
   undefine xb;
+  undefine rewind_first;
   rx.valid := false;
   wp.valid := false;
   wt.valid := false;
@@ -322,7 +342,8 @@ begin
     list[v].spec_valid := false;
     list[v].passed := false;
     list[v].age := 0;
-    rewound[v] := false;
+    rewind_hold[v] := 0;
+    rewind_pending[v] := false;
     refusals[v] := 0;
     open_packet[v] := false;
     sink_seq[v] := 0;
@@ -350,11 +371,15 @@ end;
 
 -- Inputs of the cycle: a link flit on VC arrival (VC_COUNT for none), whether
 -- a new head needs the parity retry, whether the allocator has resources for
--- the request it answers, and a core reset request to the sequencer.
+-- the request it answers, whether a flit rewound now is due one cycle later,
+-- and a core reset request to the sequencer.
 ruleset arrival : 0..VC_COUNT; tail : boolean; retry : boolean;
-        resources : boolean; reset : boolean do
+        resources : boolean; slow : boolean; reset : boolean do
   rule "clock"
     (arrival = VC_COUNT -> (!tail & !retry))
+    & (slow -> (!resources & prev.valid & phase = RUN
+                & !(prev.rpt & last_vc = prev.vc & last_outcome = GRANTED)
+                & !(!prev.rpt & last_vc = prev.vc & last_outcome = REFUSED)))
     & (arrival < VC_COUNT
        -> (phase = RUN & partner_credit[arrival] > 0
            & (partner_open[arrival] -> (tail & !retry))))
@@ -371,6 +396,7 @@ ruleset arrival : 0..VC_COUNT; tail : boolean; retry : boolean;
     position : 0..CREDIT_MAX;
     chosen   : vc_t;
     first    : boolean;
+    taken    : boolean;
     due      : array[slot_t] of boolean;
     next_req : request_t;
   begin
@@ -543,7 +569,16 @@ ruleset arrival : 0..VC_COUNT; tail : boolean; retry : boolean;
           assert position = 0 "rewind to a flit behind the oldest of its VC";
           list[v].spec := prev.slot;
           list[v].spec_valid := true;
-          rewound[v] := true;
+          assert !rewind_pending[v] "rewind of a VC whose rewound flit waits";
+          if exists w : vc_t do rewind_pending[w] end then
+            rewind_first := 1 - v;
+          end;
+          rewind_pending[v] := true;
+          if slow then
+            rewind_hold[v] := 2;
+          else
+            rewind_hold[v] := 1;
+          end;
         end;
       end;
     end;
@@ -671,16 +706,17 @@ ruleset arrival : 0..VC_COUNT; tail : boolean; retry : boolean;
         end;
       end;
 
-      -- Aging and passed heads. Only a head in its first evaluation may
-      -- pass an aged VC.
+      -- Aging and passed heads. Only a head in its first evaluation or a
+      -- due rewound flit may pass an aged VC.
       first := first_evaluation(chosen);
+      taken := rewind_due(chosen);
       for w : vc_t do
         list[w].passed := w != chosen & first_evaluation(w);
         if w = chosen | !eligible(w) then
           list[w].age := 0;
         elsif list[w].age < AGE_LIMIT then
           list[w].age := list[w].age + 1;
-        elsif !first then
+        elsif !first & !taken then
           error "aged VC passed over";
         end;
       end;
@@ -688,6 +724,10 @@ ruleset arrival : 0..VC_COUNT; tail : boolean; retry : boolean;
       if meta[s].head then
         meta[s].presented := true;
         meta[s].late := false;
+      end;
+      if taken then
+        rewind_pending[chosen] := false;
+        undefine rewind_first;
       end;
       if list[chosen].count > 1 & s != list[chosen].last then
         list[chosen].spec := meta[s].next;
@@ -807,10 +847,13 @@ ruleset arrival : 0..VC_COUNT; tail : boolean; retry : boolean;
         list[w].spec_valid := false;
         list[w].passed := false;
         list[w].age := 0;
+        rewind_hold[w] := 0;
+        rewind_pending[w] := false;
         port_credit[w] := 0;
         partner_credit[w] := 0;
         misses[w] := 0;
       end;
+      undefine rewind_first;
       phase := STOP;
       stop_count := STOP_CYCLES;
 
@@ -855,7 +898,9 @@ ruleset arrival : 0..VC_COUNT; tail : boolean; retry : boolean;
       last_outcome := NONE;
     end;
     for w : vc_t do
-      rewound[w] := false;
+      if rewind_hold[w] > 0 then
+        rewind_hold[w] := rewind_hold[w] - 1;
+      end;
     end;
   end;
 end;
