@@ -19,10 +19,11 @@ from hop index and class, and requests the switch allocator. Each cycle it
 accepts one flit, sends one flit to the crossbar and makes one route decision.
 At 1.0 GHz this is 512 Gb/s, which carries a 400G port with headroom.
 
-The block is implemented flat on ASAP7, with twelve SRAM macros and 86,734
-cells at synthesis (section 12.3). A flat run to GDS takes under two hours on
-eight threads, one clock tree serves all twelve macros under the
-insertion-delay cap, and the metal-only respin works on one routed database.
+The block is implemented flat on ASAP7. Its required size is about 48,000
+instances and 12 SRAM macros, and synthesis misses the instance count (section
+12.3). A flat run to GDS takes under two hours on eight threads, one clock tree
+serves all twelve macros under the insertion-delay cap, and the metal-only
+respin works on one routed database.
 
 Ports, sideband and head fields, the register map, reset outcomes and the
 outcome of requests that meet on one resource are specified in the Mistle-IRP
@@ -50,7 +51,7 @@ parameter      ``N_INT``               random intermediates per head, 1 to 3
 
 ``N_INT`` is 2, giving three table copies and twelve macros. Throughput does
 not depend on it. At the first full synthesis each step of ``N_INT`` moved the
-cell count by about 3%, too little to bring the block near its first estimate,
+cell count by about 3%, too little to bring the block near its required size,
 so the parameter stays at 2 and keeps both non-minimal candidates (Run 0:
 first synthesis and choice of N_INT). The figures below assume ``N_INT`` = 2.
 
@@ -120,10 +121,11 @@ later and the head is then requested in cycle 6.
 
 Body flits take the output port and VC of their head. A body flit that arrives
 on a VC whose earlier flits have all been granted is requested from the input
-register in cycle 2, granted in cycle 3 and sent in cycle 4. It is still
-written to its slot in cycle 3, and the read of cycle 3 takes the data from the
-write-through register. The buffer adds no cycle to cut-through
-traffic.
+register in its cycle 2, granted in cycle 3 and sent in cycle 4, unless another
+flit, chosen by the order of section 2.3, is requested in cycle 2, in which
+case it is requested from the buffer in a later cycle. The flit is written to
+its slot in cycle 3 in either case, and the read of cycle 3 takes the data from
+the write-through register. The buffer adds no cycle to cut-through traffic.
 
 The 128x64 macro returns an unknown value when one address is read and written
 on the same edge. The write-through register must therefore serve any read
@@ -136,27 +138,32 @@ The port presents at most one request per cycle. A new head is one that
 arrives on a VC whose earlier flits have all been granted. The slot of each
 cycle goes to the first of these that has a flit ready:
 
-1. a head in its first evaluation that was not requested in its cycle 5,
-   because of a parity retry or one deferral, now in its cycle 6,
+1. a head in its first evaluation that is in its cycle 6,
 2. any other head in its first evaluation,
-3. a VC that has waited 16 cycles or more,
-4. the other ready VCs, in round-robin order.
+3. a rewound flit in or after its due cycle (section 5), the earliest refusal
+   first,
+4. the next flit of a VC whose previous flit was requested in the cycle before,
+5. a body flit in its cycle 2 (section 2.2),
+6. a VC that has waited 16 cycles or more,
+7. the other ready VCs, in round-robin order.
 
-At most one head arrives per cycle, so no two new heads reach cycle 6 in the
-same cycle and a new head is deferred at most once. A new head is requested in
-cycle 5 when uncontended and in cycle 6 at the latest, which is the bound set
-by the switch's port-to-port latency.
+A new head is first requested in cycle 5, or in cycle 6 when its own
+destination read is retried or when the head that arrived one cycle before it,
+on any VC, was retried or deferred, even if that head is not requested then and
+the new head's cycle 5 goes to a body. It is never first requested later than
+cycle 6, which is the bound set by the switch's port-to-port latency. At most
+one head arrives per cycle, so no two new heads reach cycle 6 in the same cycle
+and a new head is deferred at most once.
 
-An aged VC takes the first slot that no head in its first evaluation needs.
+An aged VC takes the first slot that no flit of the first five classes needs.
 Note that a link that sends a new head on an empty VC in every cycle, for
 example seven VCs carrying single-flit packets in rotation, can hold a waiting
 VC off for as long as it does so. One slot per cycle cannot serve that VC
 without breaking the latency bound of some head, and the bound takes priority.
 
 The selectors of cycle 4 are steered one cycle ahead to the VC that takes the
-next slot. A waiting head is thus compared against estimates registered in the
-cycle before its request. A table write does not take the destination read
-(section 2.4) and delays no head.
+next slot, which gives the estimate timing of section 3.3. A table write does
+not take the destination read (section 2.4) and delays no head.
 
 2.4 Route table slots
 ---------------------
@@ -206,8 +213,9 @@ terminal-facing port with ``CTRL.ADAPTIVE`` set and a head that does not eject.
 At later switches only the two minimal paths toward the current target compete.
 Generator ``i`` is a 16-bit Fibonacci LFSR (taps 16, 14, 13 and 11) that
 advances each cycle, and copy ``i + 1`` is read in the same cycle at switch
-``R = r[8:0]``. A head takes the latest completed intermediate reads at its
-first evaluation and keeps them until it is granted. An intermediate gives a
+``R = r[8:0]``. A head takes the intermediate reads of one cycle between its
+arrival and its first request, which cycle is not specified, and keeps them
+until it is granted. An intermediate gives a
 candidate only if ``R`` is below ``SWITCH.COUNT``, differs from this switch and
 from DEST, and its entry has HOPS of 1 or 2 and correct parity. The candidate
 uses the entry's path 0.
@@ -224,9 +232,9 @@ The weights (at most 63 x 4 = 252, eight bits) are compared in a two-level
 tree: path 0 against path 1, the non-minimal candidates against each other,
 then the two winners. The smaller weight wins. On equal weights the lower port
 number wins, and on equal ports the first operand wins (path 0, the lower
-generator, the minimal winner). The estimates are those registered in the cycle
-before the request. A waiting head is thus re-evaluated every cycle until it is
-granted.
+generator, the minimal winner). A request in cycle t, first or repeated, is
+weighted by ``est_i`` of cycle t-3, and a waiting head is re-evaluated every
+cycle until it is granted.
 
 3.4 Output VC
 -------------
@@ -263,14 +271,14 @@ section 3.1, theorem 1). Ejection keeps the hop and ends at the terminal, which
 is a sink.
 
 Buffers are allocated by virtual-channel flow control with a separate buffer
-share for each VC (Scalable Switching Fabrics for Internet Routers, section 4.1,
-where a separate set of flit buffers per virtual channel keeps a blocked packet
-from holding buffers that other traffic needs). The link partner tracks each
-share by credits (section 4). A refused head is re-evaluated and presented
-until it is granted, and ready VCs are served in turn with the aging rule of
-section 2.3. Together with the per-VC credits this keeps the port free of
-deadlock. Section 2.3 also states the one case in which a waiting VC can be
-held off.
+share for each VC (Scalable Switching Fabrics for Internet Routers, section
+4.1, where a separate set of flit buffers per virtual channel keeps a blocked
+packet from holding buffers that other traffic needs). The link partner tracks
+each share by credits (section 4). A refused flit is presented again at the due
+cycles of section 5 until it is granted, a refused head is re-evaluated at each
+presentation, and ready VCs are served in turn with the aging rule of section
+2.3. Together with the per-VC credits this keeps the port free of deadlock.
+Section 2.3 also states the one case in which a waiting VC can be held off.
 
 4 Buffer and credits
 ====================
@@ -355,13 +363,23 @@ in order. Two rules of the allocator make this safe.
 
 A head is marked repeat on every presentation after its first, and is never
 presented in the cycle right after another request of its own VC, so the
-exemption of rule 1 cannot let it pass an earlier flit. A refusal rewinds the
-VC to the refused flit, which is reloaded through the list read port and
-presented again seven cycles after the refused request. Other VCs use the
-cycles between. The odd period keeps a VC out of step with an allocator that
-refuses in alternate cycles, which an even period did not. A refused head is
+exemption of rule 1 cannot let it pass an earlier flit. A refused head is
 re-evaluated against the current estimates at each presentation until it is
 granted.
+
+A refusal rewinds the VC to the refused flit, which is reloaded through the
+list read port. A flit refused in cycle t is due again in cycle t + 7 + b,
+where b is bit 0 of the VC's own retry generator, and other VCs use the cycles
+between. The generator is a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed
+0xACE1), loaded at a core reset and at each grant of the VC and stepped at each
+refusal that rewinds it. A fixed delay would let an allocator whose busy cycles
+recur with that period, or a divisor of it, hold a VC off for ever. With the
+generator's sequence every busy pattern with a period of 2 to 3,000 cycles
+that leaves a cycle of each period free lets the flit through. The generator
+repeats after 65,535 refusals, so a pattern of a far longer period can still
+hold it. A due flit takes the request slot after the heads in their first
+evaluation and after rewound flits refused earlier (section 2.3). The exact
+rule is given in the Mistle-IRP interface datasheet, section 6.2.
 
 ``sa_gnt_i`` arrives 500 ps into the cycle and decides the request of the next
 cycle, so the grant acts only at the request register and the VC pointers.
@@ -374,8 +392,8 @@ cycle  request           answer in         reason
 =====  ================  ================  =======================================
 t      B1                refused (t+1)     lack of resources
 t+1    B2, speculative   refused (t+2)     rule 1, forced
-t+7    B1, rewound       granted (t+8)     the forced refusal forces nothing
-t+8    B2                granted (t+9)
+t+8    B1, rewound       granted (t+9)     due at t+7+b, b = 1 from the seed
+t+9    B2                granted (t+10)
 =====  ================  ================  =======================================
 
 6 Resets
@@ -396,7 +414,8 @@ source                        domain  use
 ``rst_n``                     clk     core logic, two cycles after request stop
 ``presetn``                   pclk    APB slave
 ``presetn``                   clk     core half of the APB handshake
-``rst_n`` and ``presetn``     clk     open-packet records, reset only when both are low
+``rst_n`` and ``presetn``     clk     open-packet records, reset only when both
+                                      synchronized levels are low
 ============================  ======  =================================================
 
 6.2 Core reset alone
@@ -435,8 +454,11 @@ counters, the table and traffic are not affected, and the core keeps running.
 6.4 Both resets
 ---------------
 
-When ``rst_n`` and ``presetn`` are low together, the open-packet records are
-cleared as well and no poisoned tail is sent. This is the power-on reset.
+Each reset pin has its own synchronizer into ``clk``, and the open-packet
+records are reset by the two synchronized levels together. When both are seen
+low at the same ``clk`` edges, the records are cleared as well and no poisoned
+tail is sent. An overlap of 24 ``clk`` cycles at the pins is enough
+(Mistle-IRP interface datasheet, section 7.2). This is the power-on reset.
 
 7 Errors
 ========
@@ -461,8 +483,9 @@ Parity is checked on the macro output in the cycle of the read. A parity error
 on the destination entry reads the entry again from copy 1 in the next cycle.
 A second failure sends the head to ``ERRPORT.PORT`` with poison on all flits
 of the packet. A failed intermediate entry gives no candidate. ``PARITY``
-counts each failed destination read and each failed intermediate entry that a
-head takes at its first evaluation.
+counts each failed destination read, and each failed intermediate entry that a
+head offered non-minimal candidates takes at its first evaluation when its
+destination entry gives a route (in A1 also for a direct neighbour).
 
 A destination entry with correct parity and HOPS of 0 (an unused entry, for
 example of a retired switch) or 3 gives no route at any port. No candidate is
@@ -768,24 +791,30 @@ flops.
 The buffer macros take 9 x 8.36 x 33.6 = 2,528 um2 and the table copies 3 x
 16.72 x 84 = 4,213 um2, 6,741.5 um2 in all.
 
-Synthesis at RTL freeze (commit ``11798ac``) gives 86,991 cells, with
-11,212.2 um2 of cell outlines. Without buffers and tie cells they are 81,578
-logic cells, 14,856 of them registers. This count is the planned size of the
-block, against a first estimate of about 48,000 instances. Most of the excess
-is the slot metadata of the list manager, which synthesis keeps in flops, as
-found in run 0 (sizing). The clock tree, repair and the spare cells bring the
-layout to about 113,000 instances (run 11).
+The block is required to hold about 48,000 instances and 12 SRAM macros. The
+sign-off size check allows at most 1.5 times that count, 72,000 cells at
+synthesis. The macro count is met and the instance count is not, as the table
+below gives.
 
-The reset flags of the RTL assertions (commit ``054fe00``) have no load in
-synthesis, but they change the order in which synthesis maps the rest, and
-the block now maps into 86,734 cells (run 19). The outline stays as frozen
-below, and the starting utilization is 51.97% (run 20).
+==========  =====================  ======  ==============  ===============
+level       build                  cells   against 72,000  against 48,000
+==========  =====================  ======  ==============  ===============
+``irp``     release 1.1, run 22    86,734  1.20            1.81
+``irp_a1``  release 1.1, run 22    86,473  1.20            1.80
+==========  =====================  ======  ==============  ===============
 
-At 52% utilization the cells and macros need (11,212.2 + 6,741.5) / 0.52 =
-34,526 um2 of core, a square of 185.81 um. Rounded to the nearest whole row of
-1.08 um this is 172 rows, so the core is 185.76 um square at 52.0%
-utilization. A margin of 2.16 um on each side gives a die of 190.08 um square.
-The outline was frozen at these sizes.
+Most of the excess is the slot metadata of the list manager, which synthesis
+keeps in flops (run 0, sizing). The miss stands in ``signoff/pending``. The
+clock tree, repair and the spare cells bring the layout to about 113,000
+instances (run 11).
+
+The outline was fixed at RTL freeze from the synthesis of commit ``11798ac``,
+which gave 11,212.2 um2 of cell outlines. At 52% utilization the cells and
+macros need (11,212.2 + 6,741.5) / 0.52 = 34,526 um2 of core, a square of
+185.81 um. Rounded to the nearest whole row of 1.08 um this is 172 rows, so
+the core is 185.76 um square at 52.0% utilization. A margin of 2.16 um on each
+side gives a die of 190.08 um square. The outline stays at these sizes, and
+the starting utilization is 51.97% (run 20).
 
 12.4 Static IR drop
 -------------------
