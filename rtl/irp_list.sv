@@ -292,9 +292,9 @@ module irp_list
 
   // Each VC keeps its next unpicked flit (P) and that flit's successor (F) in
   // registers, so a pick never waits on the metadata read. The read port
-  // refills F of the VC picked in the cycle before. A rewind reloads P from
-  // the oldest flit in a cycle with no refill and no pick. The read slot is
-  // registered a cycle ahead for both, so the port starts from one register.
+  // refills F of the VC picked in the cycle before, from a read slot that is
+  // registered a cycle ahead. A rewind restores P and F from the record of
+  // flits in flight below and leaves the port to the refills.
   localparam logic [1:0] F_ABSENT  = 2'd0;
   localparam logic [1:0] F_VALID   = 2'd1;
   localparam logic [1:0] F_PENDING = 2'd2;
@@ -304,6 +304,13 @@ module irp_list
   logic [VCS-1:0]               owner_next;
   logic [VCS-1:0]               follow_valid;
   logic [VCS-1:0][SLOT_W-1:0]   follow_next;
+  meta_t [VCS-1:0]              held_meta;
+  logic [VCS-1:0][SLOT_W-1:0]   held_next;
+
+  meta_t                        restore_meta;
+  logic [SLOT_W-1:0]            restore_next;
+  meta_t                        restore_follow_meta;
+  logic [SLOT_W-1:0]            restore_follow_next;
 
   logic [SLOT_W-1:0]            read_slot_d;
   logic [1:0][SLOT_W-1:0]       read_plain_q;
@@ -398,6 +405,9 @@ module irp_list
       end
     end
 
+    assign held_meta[v] = held_routed;
+    assign held_next[v] = (link && (link_slot == state.slot)) ? spare_slot_q : state.next;
+
     // Picked: P moves to its successor
     always_comb begin
       after_pick        = state;
@@ -456,15 +466,19 @@ module irp_list
       end
     end
 
-    // Rewound: P reloads the oldest flit
+    // Rewound: P takes the oldest flit, which is the refused one, and F its
+    // successor
     always_comb begin
       after_rewind        = state;
       after_rewind.length = length_q[v] + 8'(is_store);
-      after_rewind.slot   = head_q[v];
-      after_rewind.meta   = read_meta;
-      after_rewind.next   = read_next;
+      after_rewind.slot   = grant_slot;
+      after_rewind.meta   = restore_meta;
+      after_rewind.next   = restore_next;
       if (length_q[v] >= 8'd2) begin
-        after_rewind.follow_state = F_PENDING;
+        after_rewind.follow_state = F_VALID;
+        after_rewind.follow_slot  = grant_next;
+        after_rewind.follow_meta  = restore_follow_meta;
+        after_rewind.follow_next  = restore_follow_next;
       end else if (is_store) begin
         after_rewind.follow_state = F_VALID;
         after_rewind.follow_slot  = spare_slot_q;
@@ -474,8 +488,7 @@ module irp_list
       end
     end
 
-    assign owner_next[v] = (is_pick && (state.length >= 8'd3))
-                        || (is_rewind && (length_q[v] >= 8'd2));
+    assign owner_next[v] = is_pick && (state.length >= 8'd3);
 
     assign follow_valid[v] = state.follow_state == F_VALID;
     assign follow_next[v]  = state.follow_next;
@@ -528,31 +541,24 @@ module irp_list
     assign pick_meta_q[v]   = state.meta;
   end
 
-  // The refill owner is the VC picked or reloaded in the cycle before
+  // The refill owner is the VC picked in the cycle before
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       owner_valid_q <= 1'b0;
       owner_vc_q    <= 3'd0;
     end else begin
       owner_valid_q <= |owner_next;
-      owner_vc_q    <= rewind_valid ? rewind_vc : pick_vc;
+      owner_vc_q    <= pick_vc;
     end
   end
 
   // Read slot of the next cycle
-  // A rewind reads the oldest flit of its VC, taking this cycle's grant into
-  // account. A refill after a rewind reads the successor that the port gives
-  // now, and one after a pick the successor of the new P, which is F's next
-  // or, with F still pending, again the port's.
-  logic [SLOT_W-1:0] rewind_head;
+  // A refill after a pick reads the successor of the new P, which is F's
+  // next or, with F still pending, the port's.
   logic              picked_follow_valid;
   logic [SLOT_W-1:0] picked_follow_next;
 
   always_comb begin
-    rewind_head = head_q[rewind_next_vc];
-    if (grant_valid && (grant_vc == rewind_next_vc)) begin
-      rewind_head = grant_next;
-    end
     picked_follow_valid = |(pick_onehot & follow_valid);
     picked_follow_next  = '0;
     for (int v = 0; v < VCS; v++) begin
@@ -562,15 +568,7 @@ module irp_list
     end
   end
 
-  always_comb begin
-    if (rewind_next_valid) begin
-      read_slot_d = rewind_head;
-    end else if (rewind_valid || !picked_follow_valid) begin
-      read_slot_d = read_next;
-    end else begin
-      read_slot_d = picked_follow_next;
-    end
-  end
+  assign read_slot_d = picked_follow_valid ? picked_follow_next : read_next;
 
   always_ff @(posedge clk) begin
     read_plain_q[0]   <= read_slot_d;
@@ -587,23 +585,13 @@ module irp_list
     end
   end
 
-  // The registered slot is the one the port needs, in every copy
+  // The registered slot is the one the port needs, in every copy, and only
+  // one refill waits. A refill of a VC that is rewound in its cycle is
+  // dropped.
   always @(posedge clk) begin
-    if (reset_seen && rst_n && rewind_valid) begin
-      assert (read_slot == head_q[rewind_vc]);
-    end
-    if (reset_seen && rst_n && owner_valid_q && !rewind_valid) begin
+    if (reset_seen && rst_n && owner_valid_q && !(rewind_valid && (rewind_vc == owner_vc_q))) begin
       assert (read_slot == pick_next_q[owner_vc_q]);
-    end
-    if (reset_seen && rst_n && (owner_valid_q || rewind_valid)) begin
       assert (read_copy == {4{read_slot}});
-    end
-  end
-
-  // A rewind never takes the port from a refill, and only one refill waits
-  always @(posedge clk) begin
-    if (reset_seen && rst_n && rewind_valid) begin
-      assert (!owner_valid_q);
     end
     if (reset_seen && rst_n) begin
       assert ((owner_next & (owner_next - 8'd1)) == 8'd0);
@@ -622,6 +610,229 @@ module irp_list
 
   assign pick_slot = pick_slot_q;
   assign pick_meta = pick_meta_q;
+
+  // ==========================================================================
+  // Flits in flight
+  // ==========================================================================
+
+  // A rewind restores its VC in the cycle in which the refusal leaves the
+  // answer pipeline, when the refused flit is in the result register and so
+  // on grant_slot. That flit and its successor are then either the VC's P
+  // or among the last five picks or the last three bypassed stores, so both
+  // are taken from these records and the metadata port is not needed. Each
+  // record follows the later flags, route and link of its slot, and a grant
+  // clears it.
+  localparam int PICKED   = 5;
+  localparam int BYPASSED = 3;
+
+  logic [PICKED-1:0]                     picked_valid_q;
+  logic [PICKED-1:0][SLOT_W-1:0]         picked_slot_q;
+  logic [PICKED-1:0][SLOT_W-1:0]         picked_next_q;
+  meta_t [PICKED-1:0]                    picked_meta_q;
+  logic [BYPASSED-1:0]                   bypassed_valid_q;
+  logic [BYPASSED-1:0][SLOT_W-1:0]       bypassed_slot_q;
+  logic [BYPASSED-1:0][SLOT_W-1:0]       bypassed_next_q;
+  logic [BYPASSED-1:0][2:0]              bypassed_bits_q;
+
+  // Flags, route and link of this cycle applied to a record. A pick is
+  // evaluated, and a retried head gets its route, while its record is the
+  // newest, because no pick is made in between.
+  function automatic meta_t meta_now(input meta_t meta, input logic [SLOT_W-1:0] slot);
+    meta_now = meta;
+    if (route_write && (result_slot == slot)) begin
+      meta_now.route = route_written;
+    end
+    if (evaluated_valid && (evaluated_slot == slot)) begin
+      meta_now.evaluated = 1'b1;
+    end
+    if (present_valid && (present_slot == slot)) begin
+      meta_now.presented = 1'b1;
+    end
+  endfunction
+
+  function automatic meta_t presented_now(input meta_t meta, input logic [SLOT_W-1:0] slot);
+    presented_now = meta;
+    if (present_valid && (present_slot == slot)) begin
+      presented_now.presented = 1'b1;
+    end
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] next_now(input logic [SLOT_W-1:0] next, input logic [SLOT_W-1:0] slot);
+    return (link && (link_slot == slot)) ? spare_slot_q : next;
+  endfunction
+
+  function automatic meta_t body_meta(input logic [2:0] bits);
+    body_meta            = '0;
+    body_meta.tail       = bits[2];
+    body_meta.poison     = bits[1];
+    body_meta.phase      = bits[0];
+    body_meta.route.kind = KIND_TABLE;
+  endfunction
+
+  // Picked and bypassed flits
+  meta_t             picked_meta;
+  logic [SLOT_W-1:0] picked_slot;
+  logic [SLOT_W-1:0] picked_next;
+  logic              bypass_store;
+
+  always_comb begin
+    picked_meta = '0;
+    picked_slot = '0;
+    picked_next = '0;
+    for (int v = 0; v < VCS; v++) begin
+      if (pick_onehot[v]) begin
+        picked_meta = picked_meta | held_meta[v];
+        picked_slot = picked_slot | pick_slot_q[v];
+        picked_next = picked_next | held_next[v];
+      end
+    end
+  end
+
+  assign bypass_store = store_valid && store_bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      picked_valid_q   <= '0;
+      bypassed_valid_q <= '0;
+    end else begin
+      for (int i = 0; i < PICKED; i++) begin
+        logic taken;
+        taken = grant_valid && (grant_slot == picked_slot_q[i]);
+        if (|pick_onehot) begin
+          if (i == 0) begin
+            picked_valid_q[i] <= 1'b1;
+          end else begin
+            picked_valid_q[i] <= picked_valid_q[i-1] && !(grant_valid && (grant_slot == picked_slot_q[i-1]));
+          end
+        end else begin
+          picked_valid_q[i] <= picked_valid_q[i] && !taken;
+        end
+      end
+      for (int i = 0; i < BYPASSED; i++) begin
+        logic taken;
+        taken = grant_valid && (grant_slot == bypassed_slot_q[i]);
+        if (bypass_store) begin
+          if (i == 0) begin
+            bypassed_valid_q[i] <= 1'b1;
+          end else begin
+            bypassed_valid_q[i] <= bypassed_valid_q[i-1] && !(grant_valid && (grant_slot == bypassed_slot_q[i-1]));
+          end
+        end else begin
+          bypassed_valid_q[i] <= bypassed_valid_q[i] && !taken;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < PICKED; i++) begin
+      if (|pick_onehot) begin
+        if (i == 0) begin
+          picked_slot_q[i] <= picked_slot;
+          picked_next_q[i] <= picked_next;
+          picked_meta_q[i] <= picked_meta;
+        end else begin
+          picked_slot_q[i] <= picked_slot_q[i-1];
+          picked_next_q[i] <= next_now(picked_next_q[i-1], picked_slot_q[i-1]);
+          picked_meta_q[i] <= (i == 1) ? meta_now(picked_meta_q[i-1], picked_slot_q[i-1])
+                                       : presented_now(picked_meta_q[i-1], picked_slot_q[i-1]);
+        end
+      end else begin
+        picked_next_q[i] <= next_now(picked_next_q[i], picked_slot_q[i]);
+        picked_meta_q[i] <= (i == 0) ? meta_now(picked_meta_q[i], picked_slot_q[i])
+                                     : presented_now(picked_meta_q[i], picked_slot_q[i]);
+      end
+    end
+    for (int i = 0; i < BYPASSED; i++) begin
+      if (bypass_store) begin
+        if (i == 0) begin
+          bypassed_slot_q[i] <= spare_slot_q;
+          bypassed_bits_q[i] <= {store_meta.tail, store_meta.poison, store_meta.phase};
+        end else begin
+          bypassed_slot_q[i] <= bypassed_slot_q[i-1];
+          bypassed_next_q[i] <= next_now(bypassed_next_q[i-1], bypassed_slot_q[i-1]);
+          bypassed_bits_q[i] <= bypassed_bits_q[i-1];
+        end
+      end else begin
+        bypassed_next_q[i] <= next_now(bypassed_next_q[i], bypassed_slot_q[i]);
+      end
+    end
+  end
+
+  // Restore of the rewound VC. The successor is the VC's P when P holds
+  // it, and otherwise a record.
+  logic [PICKED-1:0]   oldest_picked;
+  logic [BYPASSED-1:0] oldest_bypassed;
+  logic [PICKED-1:0]   second_picked;
+  logic [BYPASSED-1:0] second_bypassed;
+  logic                second_held;
+
+  always_comb begin
+    for (int i = 0; i < PICKED; i++) begin
+      oldest_picked[i] = picked_valid_q[i] && (picked_slot_q[i] == grant_slot);
+      second_picked[i] = picked_valid_q[i] && (picked_slot_q[i] == grant_next);
+    end
+    for (int i = 0; i < BYPASSED; i++) begin
+      oldest_bypassed[i] = bypassed_valid_q[i] && (bypassed_slot_q[i] == grant_slot);
+      second_bypassed[i] = bypassed_valid_q[i] && (bypassed_slot_q[i] == grant_next);
+    end
+    second_held = pick_nonempty_q[rewind_vc] && (pick_slot_q[rewind_vc] == grant_next);
+
+    restore_meta = '0;
+    for (int i = 0; i < BYPASSED; i++) begin
+      if (oldest_bypassed[i]) begin
+        restore_meta = body_meta(bypassed_bits_q[i]);
+      end
+    end
+    for (int i = PICKED - 1; i >= 0; i--) begin
+      if (oldest_picked[i]) begin
+        restore_meta = picked_meta_q[i];
+      end
+    end
+    restore_meta = meta_now(restore_meta, grant_slot);
+    restore_next = next_now(grant_next, grant_slot);
+
+    restore_follow_meta = '0;
+    restore_follow_next = '0;
+    for (int i = 0; i < BYPASSED; i++) begin
+      if (second_bypassed[i]) begin
+        restore_follow_meta = body_meta(bypassed_bits_q[i]);
+        restore_follow_next = bypassed_next_q[i];
+      end
+    end
+    for (int i = PICKED - 1; i >= 0; i--) begin
+      if (second_picked[i]) begin
+        restore_follow_meta = picked_meta_q[i];
+        restore_follow_next = picked_next_q[i];
+      end
+    end
+    if (second_held) begin
+      restore_follow_meta = held_meta[rewind_vc];
+      restore_follow_next = pick_next_q[rewind_vc];
+    end
+    restore_follow_meta = meta_now(restore_follow_meta, grant_next);
+    restore_follow_next = next_now(restore_follow_next, grant_next);
+  end
+
+  // The refused flit is the oldest of its VC and is always found, and so is
+  // its successor. Only the newest record is evaluated or routed.
+  always @(posedge clk) begin
+    if (reset_seen && rst_n && evaluated_valid) begin
+      assert (picked_valid_q[0] && (picked_slot_q[0] == evaluated_slot));
+    end
+    for (int i = 1; i < PICKED; i++) begin
+      if (reset_seen && rst_n && route_write && picked_valid_q[i]) begin
+        assert (picked_slot_q[i] != result_slot);
+      end
+    end
+    if (reset_seen && rst_n && rewind_valid) begin
+      assert (grant_slot == head_q[rewind_vc]);
+      assert ((|oldest_picked) || (|oldest_bypassed));
+      if (length_q[rewind_vc] >= 8'd2) begin
+        assert (second_held || (|second_picked) || (|second_bypassed));
+      end
+    end
+  end
 
   // ==========================================================================
   // Open-packet records

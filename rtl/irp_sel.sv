@@ -143,16 +143,17 @@ module irp_sel
   route_t              pick_route_q;
   inter_t [N_INT-1:0]  pick_source_q;
 
-  logic [VCS-1:0]      reload_q;
-  logic                reload_go_q;
-  logic [2:0]          reload_vc_q;
+  logic [VCS-1:0]      rewind_wait_q;
+  logic [VCS-1:0]      rewind_turn_q;
   logic [VCS-1:0]      after_q;
   logic [VCS-1:0]      late_q;
   logic [VCS-1:0][4:0] age_q;
 
+  logic [VCS-1:0]      demote_q;
   logic [VCS-1:0]      stale;
   logic [VCS-1:0]      eligible;
   logic [VCS-1:0]      first_eval;
+  logic [VCS-1:0]      first_lead;
   logic [VCS-1:0]      aged;
   logic [VCS-1:0]      contenders;
   logic [VCS-1:0]      fresh_match;
@@ -167,7 +168,7 @@ module irp_sel
       logic  adjacent;
 
       meta     = pick_meta[v];
-      stale[v] = reload_q[v] || (reload_go_q && (reload_vc_q == 3'(v))) || refused_vc_q[v];
+      stale[v] = refused_vc_q[v] || (rewind_wait_q[v] && !rewind_turn_q[v]);
       waiting  = meta.head && (meta.route.kind == KIND_PENDING);
       adjacent = meta.head && meta.presented && pick_q.valid && (pick_q.vc == 3'(v));
       eligible[v]    = pick_valid[v] && !waiting && !adjacent && !stale[v];
@@ -177,11 +178,17 @@ module irp_sel
     end
 
     // Heads in their first evaluation go oldest first, so one lost cycle
-    // delays each following head by one cycle and no more.
-    if (|(first_eval & late_q)) begin
-      contenders = first_eval & late_q;
-    end else if (|first_eval) begin
-      contenders = first_eval;
+    // delays each following head by one cycle and no more. A rewound VC
+    // whose turn has come goes next. A head whose VC still has a request
+    // that a refusal can withdraw is served like a body, because a refusal
+    // would leave its slot empty.
+    first_lead = first_eval & ~demote_q;
+    if (|(first_lead & late_q)) begin
+      contenders = first_lead & late_q;
+    end else if (|first_lead) begin
+      contenders = first_lead;
+    end else if (|rewind_turn_q) begin
+      contenders = rewind_turn_q;
     end else if (|aged) begin
       contenders = aged;
     end else begin
@@ -189,35 +196,90 @@ module irp_sel
     end
   end
 
-  // A rewound VC reloads its oldest flit through the list read port. A
-  // refusal seen this cycle is scheduled at once, so a refused VC is presented
-  // again seven cycles after its refused request. The odd period keeps clear
-  // of an allocator that refuses on alternate cycles.
-  logic           reload_wait;
-  logic           reload_take;
-  logic [2:0]     reload_vc;
-  logic [VCS-1:0] reload_pending;
+  // The list restores a rewound VC in the cycle in which its refusal leaves
+  // the answer pipeline, without its read port, so picks go on. The
+  // refused flit is due for its pick two cycles later, or three when bit 0
+  // of the VC's retry generator is 1, which brings its request 7 or 8
+  // cycles after the refused one. The generator steps at each rewind and
+  // restarts from its seed at each grant of the VC, so no allocator whose
+  // busy cycles recur with a fixed period keeps one flit refused. Due VCs
+  // take their turn in the order of their refusals, which is also the order
+  // in which they fall due.
+  localparam logic [15:0] RETRY_SEED = 16'hACE1;
+
+  logic [VCS-1:0][15:0] retry_q;
+  logic [VCS-1:0][1:0]  rewind_count_q;
+  logic [VCS-1:0][2:0]  rewind_order_q;
+  logic [3:0]           rewind_depth_q;
+
+  logic                 rewind_push;
+  logic                 rewind_pop;
+  logic [2:0]           rewind_first;
+  logic [VCS-1:0]       rewind_wait_next;
+  logic [VCS-1:0][1:0]  rewind_count_next;
+  logic [VCS-1:0]       rewind_turn_next;
+
+  assign rewind_push       = refusal_now;
+  assign rewind_pop        = |(pick_onehot & rewind_turn_q);
+  assign rewind_valid      = refusal_now;
+  assign rewind_vc         = result_q.vc;
+  assign rewind_next_valid = 1'b0;
+  assign rewind_next_vc    = 3'd0;
 
   always_comb begin
-    reload_pending = reload_q | refused_vc_q;
-    reload_vc = 3'd0;
-    for (int v = VCS - 1; v >= 0; v--) begin
-      if (reload_pending[v]) begin
-        reload_vc = 3'(v);
+    for (int v = 0; v < VCS; v++) begin
+      if (rewind_push && (result_q.vc == 3'(v))) begin
+        rewind_wait_next[v]  = 1'b1;
+        rewind_count_next[v] = retry_q[v][0] ? 2'd2 : 2'd1;
+      end else begin
+        rewind_wait_next[v]  = rewind_wait_q[v] && !(pick_onehot[v] && rewind_turn_q[v]);
+        rewind_count_next[v] = (rewind_count_q[v] != 2'd0) ? rewind_count_q[v] - 2'd1 : 2'd0;
       end
+    end
+
+    // An order entry past the depth names no waiting VC, except one pushed
+    // now, which is not due in the next cycle
+    rewind_first = rewind_pop ? rewind_order_q[1] : rewind_order_q[0];
+    for (int v = 0; v < VCS; v++) begin
+      rewind_turn_next[v] = (rewind_first == 3'(v)) && rewind_wait_next[v] && (rewind_count_next[v] == 2'd0);
     end
   end
 
-  // The reload is scheduled a cycle ahead so that the read port address
-  // leaves a register. Normal picks stop in the scheduling cycle and in the
-  // reload cycle, so no refill meets the reload on the port, and heads in
-  // their first evaluation go before a reload.
-  assign reload_wait  = (|reload_pending) && !(|first_eval);
-  assign reload_take  = reload_wait && !reload_go_q;
-  assign rewind_valid      = reload_go_q;
-  assign rewind_vc         = reload_vc_q;
-  assign rewind_next_valid = reload_take;
-  assign rewind_next_vc    = reload_vc;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      retry_q        <= {VCS{RETRY_SEED}};
+      rewind_wait_q  <= '0;
+      rewind_turn_q  <= '0;
+      rewind_count_q <= '0;
+      rewind_depth_q <= '0;
+    end else begin
+      for (int v = 0; v < VCS; v++) begin
+        if (grant_now && (result_q.vc == 3'(v))) begin
+          retry_q[v] <= RETRY_SEED;
+        end else if (rewind_push && (result_q.vc == 3'(v))) begin
+          retry_q[v] <= {retry_q[v][14:0], retry_q[v][15] ^ retry_q[v][13] ^ retry_q[v][12] ^ retry_q[v][10]};
+        end
+      end
+      rewind_wait_q  <= rewind_wait_next;
+      rewind_turn_q  <= rewind_turn_next;
+      rewind_count_q <= rewind_count_next;
+      rewind_depth_q <= rewind_depth_q + 4'(rewind_push) - 4'(rewind_pop);
+    end
+  end
+
+  // Refusal order, oldest first
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < VCS; k++) begin
+      logic [3:0] position;
+      position = rewind_depth_q - 4'(rewind_pop);
+      if (rewind_pop) begin
+        rewind_order_q[k] <= (k < VCS - 1) ? rewind_order_q[(k + 1) % VCS] : 3'd0;
+      end
+      if (rewind_push && (position == 4'(k))) begin
+        rewind_order_q[k] <= result_q.vc;
+      end
+    end
+  end
 
   // Round robin from the VC after the last one picked, as a one-hot grant
   function automatic logic [VCS-1:0] lowest_one(input logic [VCS-1:0] bits);
@@ -237,9 +299,11 @@ module irp_sel
   logic           fresh;
 
   assign masked       = contenders & after_q;
-  assign normal_grant = (reload_wait || reload_go_q || awaiting_q) ? '0
+  assign normal_grant = awaiting_q ? '0
                       : (|masked) ? lowest_one(masked) : lowest_one(contenders);
-  assign fresh_onehot = (result_expected && !awaiting_q) ? fresh_match : '0;
+  // A head that is served like a body still takes its route straight from
+  // the table when no other VC is ready, so a single VC loses no cycle.
+  assign fresh_onehot = (result_expected && !awaiting_q) ? (fresh_match & ~(demote_q & {VCS{|eligible}})) : '0;
   assign fresh        = |fresh_onehot;
   assign pick_onehot  = fresh ? fresh_onehot : normal_grant;
   assign pick_take    = |pick_onehot;
@@ -269,25 +333,15 @@ module irp_sel
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      after_q     <= '0;
-      reload_go_q <= 1'b0;
-      reload_vc_q <= 3'd0;
-      late_q      <= '0;
-      age_q       <= '0;
-      reload_q    <= '0;
+      after_q <= '0;
+      late_q  <= '0;
+      age_q   <= '0;
     end else begin
-      reload_go_q <= reload_take;
-      reload_vc_q <= reload_vc;
       if (!fresh && (|normal_grant)) begin
         after_q <= ~(normal_grant | (normal_grant - 8'd1));
       end
       for (int v = 0; v < VCS; v++) begin
-        late_q[v] <= first_eval[v] && !pick_onehot[v];
-        if (reload_take && (reload_vc == 3'(v))) begin
-          reload_q[v] <= 1'b0;
-        end else if (refusal_now && (result_q.vc == 3'(v))) begin
-          reload_q[v] <= 1'b1;
-        end
+        late_q[v] <= first_lead[v] && !pick_onehot[v];
         if (pick_onehot[v] || !eligible[v]) begin
           age_q[v] <= 5'd0;
         end else if (!aged[v]) begin
@@ -333,7 +387,7 @@ module irp_sel
 
     assign head_pick[v]  = pick_onehot[v] && pick_meta[v].head;
     assign kept_pop[v]   = grant_now && result_q.head && (result_q.vc == 3'(v)) && (count != 3'd0);
-    assign rewind_here   = reload_go_q && (reload_vc_q == 3'(v));
+    assign rewind_here   = rewind_valid && (rewind_vc == 3'(v));
     assign kept_has[v]   = read < count;
     assign kept_room[v]  = (count < 3'(KEEP)) || kept_pop[v];
     assign kept_out[v]   = sets[wrap({1'b0, base} + {1'b0, read})];
@@ -390,6 +444,19 @@ module irp_sel
   always @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert ((head_pick & ~kept_has & ~kept_room) == '0);
+    end
+  end
+
+  // A rewound flit is picked only in its turn and never after its due cycle
+  // while a lower class takes the pick
+  always @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert ((pick_onehot & rewind_wait_q & ~rewind_turn_q) == '0);
+      assert ((rewind_turn_q & ~eligible) == '0);
+      if ((|rewind_turn_q) && !(|first_lead) && !awaiting_q && !fresh) begin
+        assert (pick_onehot == rewind_turn_q);
+      end
+      assert (rewind_depth_q == 4'($countones(rewind_wait_q)));
     end
   end
 
@@ -850,6 +917,27 @@ module irp_sel
     bypass_item.out_vc        = bypass_path.out_vc;
     bypass_item.packet_poison = bypass_path.poison;
     bypass_item.poison        = ir_poison || bypass_path.poison;
+  end
+
+  // VCs with a flit in the compare stage, on the request register or
+  // waiting for its answer in the next cycle
+  logic [VCS-1:0] demote_next;
+
+  always_comb begin
+    for (int v = 0; v < VCS; v++) begin
+      demote_next[v] = ((pick_q.valid && (pick_q.vc == 3'(v)))
+                     || (b_valid_q && (b_vc_q == 3'(v)))
+                     || (store_bypass && (ir_vc == 3'(v)))
+                     || (request_q.valid && !request_q.drain && (request_q.vc == 3'(v))));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      demote_q <= '0;
+    end else begin
+      demote_q <= demote_next;
+    end
   end
 
   // Poisoned tails after a core reset, one request at a time
