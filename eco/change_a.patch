@@ -4,10 +4,10 @@
 # ============================================================================
 
 diff --git a/rtl/irp_sel.sv b/rtl/irp_sel.sv
-index 0f5dcb9..ee3d7fd 100644
+index a1469d8..9c4c740 100644
 --- a/rtl/irp_sel.sv
 +++ b/rtl/irp_sel.sv
-@@ -674,16 +674,21 @@ module irp_sel
+@@ -752,16 +752,21 @@ module irp_sel
    logic       take_nonmin;
    logic [PAIR_W-1:0] final_pair;
    logic [2:0] nonmin_index;
