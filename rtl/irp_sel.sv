@@ -221,8 +221,11 @@ module irp_sel
 
   assign rewind_push       = refusal_now;
   assign rewind_pop        = |(pick_onehot & rewind_turn_q);
-  assign rewind_valid      = refusal_now;
-  assign rewind_vc         = result_q.vc;
+  assign rewind_valid = refusal_now;
+  assign rewind_vc    = result_q.vc;
+
+  // The list restores a rewind without its read port, so it is given no
+  // read slot ahead
   assign rewind_next_valid = 1'b0;
   assign rewind_next_vc    = 3'd0;
 
