@@ -207,7 +207,7 @@ module irp_sel
   // in which they fall due.
   localparam logic [15:0] RETRY_SEED = 16'hACE1;
 
-  logic [VCS-1:0][15:0] retry_q;
+  logic [VCS-1:0]       retry_bit;
   logic [VCS-1:0][1:0]  rewind_count_q;
   logic [VCS-1:0][2:0]  rewind_order_q;
   logic [3:0]           rewind_depth_q;
@@ -233,7 +233,7 @@ module irp_sel
     for (int v = 0; v < VCS; v++) begin
       if (rewind_push && (result_q.vc == 3'(v))) begin
         rewind_wait_next[v]  = 1'b1;
-        rewind_count_next[v] = retry_q[v][0] ? 2'd2 : 2'd1;
+        rewind_count_next[v] = retry_bit[v] ? 2'd2 : 2'd1;
       end else begin
         rewind_wait_next[v]  = rewind_wait_q[v] && !(pick_onehot[v] && rewind_turn_q[v]);
         rewind_count_next[v] = (rewind_count_q[v] != 2'd0) ? rewind_count_q[v] - 2'd1 : 2'd0;
@@ -248,21 +248,27 @@ module irp_sel
     end
   end
 
+  for (genvar v = 0; v < VCS; v++) begin : g_retry
+    logic [15:0] retry;
+
+    assign retry_bit[v] = retry[0];
+
+    always_ff @(posedge clk) begin
+      if (!rst_n || (grant_now && (result_q.vc == 3'(v)))) begin
+        retry <= RETRY_SEED;
+      end else if (rewind_push && (result_q.vc == 3'(v))) begin
+        retry <= {retry[14:0], retry[15] ^ retry[13] ^ retry[12] ^ retry[10]};
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      retry_q        <= {VCS{RETRY_SEED}};
       rewind_wait_q  <= '0;
       rewind_turn_q  <= '0;
       rewind_count_q <= '0;
       rewind_depth_q <= '0;
     end else begin
-      for (int v = 0; v < VCS; v++) begin
-        if (grant_now && (result_q.vc == 3'(v))) begin
-          retry_q[v] <= RETRY_SEED;
-        end else if (rewind_push && (result_q.vc == 3'(v))) begin
-          retry_q[v] <= {retry_q[v][14:0], retry_q[v][15] ^ retry_q[v][13] ^ retry_q[v][12] ^ retry_q[v][10]};
-        end
-      end
       rewind_wait_q  <= rewind_wait_next;
       rewind_turn_q  <= rewind_turn_next;
       rewind_count_q <= rewind_count_next;
