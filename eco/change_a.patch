@@ -4,10 +4,10 @@
 # ============================================================================
 
 diff --git a/rtl/irp_sel.sv b/rtl/irp_sel.sv
-index a1469d8..9c4c740 100644
+index f307e6e..c12c448 100644
 --- a/rtl/irp_sel.sv
 +++ b/rtl/irp_sel.sv
-@@ -752,16 +752,21 @@ module irp_sel
+@@ -761,16 +761,21 @@ module irp_sel
    logic       take_nonmin;
    logic [PAIR_W-1:0] final_pair;
    logic [2:0] nonmin_index;
