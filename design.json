@@ -71,13 +71,7 @@
       "+test=credit",
       "+test=nonmin",
       "+test=refuse",
-      "+test=latency",
-      "+test=order",
-      "+test=parity_burst",
-      "+test=credit_edge",
-      "+test=table_reset",
-      "+test=resets",
-      "+test=retry"
+      "+test=latency"
     ]
   },
   "spec": "doc/plan.rst",

@@ -2,12 +2,10 @@
 # change_a_tb.patch
 # Reference model and bench cases of the A1 tie rule
 # ============================================================================
-
 diff --git a/tb/irp_ref.sv b/tb/irp_ref.sv
-index 3a3c3bc..45e7009 100644
 --- a/tb/irp_ref.sv
 +++ b/tb/irp_ref.sv
-@@ -120,9 +120,9 @@ package irp_ref_pkg;
+@@ -120,9 +120,9 @@
      return {r[14:0], r[15] ^ r[13] ^ r[12] ^ r[10]};
    endfunction
  
@@ -20,7 +18,7 @@ index 3a3c3bc..45e7009 100644
    endfunction
  
    // ==========================================================================
-@@ -674,7 +674,7 @@ package irp_ref_pkg;
+@@ -674,7 +674,7 @@
              winner = (w1 < w0 || (w1 == w0 && p1 < p0)) ? 1 : 0;
              w_min  = winner ? w1 : w0;
              p_min  = winner ? p1 : p0;
@@ -29,7 +27,7 @@ index 3a3c3bc..45e7009 100644
  
              // With every seed at zero each generator samples switch 0, so the
              // non-minimal candidate is known and the choice is fully decided.
-@@ -685,7 +685,7 @@ package irp_ref_pkg;
+@@ -685,7 +685,7 @@
                r_entry = table_current(0);
                if (0 < count && own != 0 && dest != 0 && entry_usable(r_entry)) begin
                  nonmin_better = nonmin_wins(estimate(est, int'(r_entry[5:0]), cls) * (hops_of(r_entry) + 2),
@@ -38,7 +36,7 @@ index 3a3c3bc..45e7009 100644
                end
              end
  
-@@ -742,7 +742,7 @@ package irp_ref_pkg;
+@@ -742,7 +742,7 @@
                      if (seeds_zero() && r != 0) begin
                        fail($sformatf("intermediate %0d taken while every seed is zero", r));
                      end
@@ -48,10 +46,9 @@ index 3a3c3bc..45e7009 100644
                                               item.ivc, r, int'(r_entry[5:0]), w_nonmin),
                                     $sformatf(" over minimal port %0d (weight %0d)", p_min, w_min)};
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index d735fd9..1cc365a 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
-@@ -211,6 +211,16 @@ module irp_tb #(
+@@ -205,6 +205,16 @@
    int           dest_flip_timer = 0;
    logic [127:0] dest_flip_word  = '0;
  
@@ -68,7 +65,7 @@ index d735fd9..1cc365a 100644
    always @(negedge clk) begin
      int chosen;
  
-@@ -379,6 +389,19 @@ module irp_tb #(
+@@ -373,6 +383,19 @@
      sb.step(p);
    end
  
@@ -88,7 +85,7 @@ index d735fd9..1cc365a 100644
    // ==========================================================================
    // APB master
    // ==========================================================================
-@@ -2131,7 +2154,8 @@ module irp_tb #(
+@@ -2125,7 +2148,8 @@
          fail($sformatf("hop overflow expected on 4 heads, model counted %0d", sb.hop_err));
        end
  
@@ -98,11 +95,10 @@ index d735fd9..1cc365a 100644
        captured_flit.delete();
        captured_side.delete();
        captured_port.delete();
-@@ -2196,6 +2220,178 @@ module irp_tb #(
-       end
+@@ -2191,6 +2215,178 @@
      endtask
  
-+    // ========================================================================
+     // ========================================================================
 +    // Tie rule and direct neighbours of A1
 +    // ========================================================================
 +
@@ -274,10 +270,11 @@ index d735fd9..1cc365a 100644
 +               sb.stat_choices_decided);
 +    endtask
 +
-     // ========================================================================
++    // ========================================================================
      // Allocator refusal run
      // ========================================================================
-@@ -2535,7 +2731,8 @@ module irp_tb #(
+ 
+@@ -2529,7 +2725,8 @@
        drain();
        u_alloc.clear_refusals();
  
@@ -287,7 +284,7 @@ index d735fd9..1cc365a 100644
        est_mode  = 0;
        est_drive = '1;
        for (int cls = 0; cls < 2; cls++) begin
-@@ -2543,7 +2740,7 @@ module irp_tb #(
+@@ -2537,7 +2734,7 @@
        end
        table_write(255, sb.table_current(510), make_entry(9, 10, 9, 10, 1, 0));
        table_write(0, make_entry(0, 0, 0, 0, 0, 0), sb.table_current(1));
@@ -296,14 +293,14 @@ index d735fd9..1cc365a 100644
        for (int g = 1; g < sb.n_int; g++) begin
          set_seed(g, 16'h0);
        end
-@@ -3604,6 +3801,10 @@ module irp_tb #(
-       "parity":     runs.run_parity();
-       "credit":     runs.run_credit();
+@@ -3608,6 +3805,10 @@
+         runs.run_credit_edge();
+       end
        "nonmin":     runs.run_nonmin();
 +      "change_a": begin
 +        runs.run_nonmin();
 +        runs.run_change_a();
 +      end
-       "refuse":     runs.run_refuse();
-       "latency":    runs.run_latency();
-       "order":        runs.run_order();
+       "refuse": begin
+         runs.run_refuse();
+         runs.run_retry();

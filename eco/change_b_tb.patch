@@ -2,12 +2,10 @@
 # change_b_tb.patch
 # Reference model and bench cases of STATUS.PARITY
 # ============================================================================
-
 diff --git a/tb/irp_ref.sv b/tb/irp_ref.sv
-index 45e7009..3d266eb 100644
 --- a/tb/irp_ref.sv
 +++ b/tb/irp_ref.sv
-@@ -167,6 +167,11 @@ package irp_ref_pkg;
+@@ -167,6 +167,11 @@
      bit     status_ecc;
      bit     status_hop;
  
@@ -19,7 +17,7 @@ index 45e7009..3d266eb 100644
      // Per input VC
      flit_t  queue[8][$];
      int     occupancy[8];
-@@ -309,9 +314,11 @@ package irp_ref_pkg;
+@@ -309,9 +314,11 @@
        seed[1] = 16'h5EED;
        seed[2] = 16'hBEEF;
        clear_counters();
@@ -34,7 +32,7 @@ index 45e7009..3d266eb 100644
        for (int v = 0; v < 8; v++) begin
          queue[v].delete();
          occupancy[v]   = 0;
-@@ -864,12 +871,18 @@ package irp_ref_pkg;
+@@ -864,12 +871,18 @@
            filler_tails++;
            stat_filler_seen++;
          end else begin
@@ -57,7 +55,6 @@ index 45e7009..3d266eb 100644
              if (took_nonmin) begin
                nonmin++;
 diff --git a/tb/irp_tb.sv b/tb/irp_tb.sv
-index 1cc365a..73b3405 100644
 --- a/tb/irp_tb.sv
 +++ b/tb/irp_tb.sv
 @@ -6,7 +6,7 @@
@@ -69,7 +66,7 @@ index 1cc365a..73b3405 100644
  //                "+test=latency", "+test=order", "+test=parity_burst", "+test=credit_edge",
  //                "+test=table_reset", "+test=resets", "+test=retry"]
  
-@@ -720,14 +720,31 @@ module irp_tb #(
+@@ -714,14 +714,31 @@
          sb.fail($sformatf("STATUS reads %h, expected DROP %0d ECC_UNCORR %0d HOP %0d READY %0d",
                            value[11], sb.status_drop, sb.status_ecc, sb.status_hop, lnk_rdy_o));
        end
@@ -104,7 +101,7 @@ index 1cc365a..73b3405 100644
      // Counters are read at rest, so each must equal the model exactly
      task check_counters();
        logic [31:0] value[13];
-@@ -744,11 +761,13 @@ module irp_tb #(
+@@ -738,11 +755,13 @@
        for (logic [11:0] addr = FLITS_IN; addr <= DISCARDS; addr += 4) begin
          write_reg(addr, 32'hffff_ffff);
        end
@@ -122,7 +119,7 @@ index 1cc365a..73b3405 100644
      endtask
  
      // ========================================================================
-@@ -930,7 +949,7 @@ module irp_tb #(
+@@ -924,7 +943,7 @@
        expect_reg(DROPS, 32'h0);
        expect_reg(NO_ROUTE, 32'h0);
        expect_reg(DISCARDS, 32'h0);
@@ -131,11 +128,10 @@ index 1cc365a..73b3405 100644
      endtask
  
      // The allocator holds every VC from the reset onwards, so the poisoned
-@@ -1890,6 +1909,218 @@ module irp_tb #(
-       $display("parity: %0d heads, %0d non-minimal", sb.stat_heads_checked, sb.stat_nonmin_seen);
+@@ -1885,6 +1904,218 @@
      endtask
  
-+    // ========================================================================
+     // ========================================================================
 +    // Table parity flag of A1
 +    // ========================================================================
 +
@@ -347,10 +343,11 @@ index 1cc365a..73b3405 100644
 +      check_counters();
 +    endtask
 +
-     // ========================================================================
++    // ========================================================================
      // Credit run
      // ========================================================================
-@@ -1926,7 +2157,7 @@ module irp_tb #(
+ 
+@@ -1920,7 +2151,7 @@
        end
        write_reg(STATUS, 32'h1);
        sb.status_drop = 0;
@@ -359,8 +356,8 @@ index 1cc365a..73b3405 100644
  
        // CREDIT write rules
        write_expect_error(CREDIT0, 32'h0808_0808);
-@@ -3799,6 +4030,11 @@ module irp_tb #(
-       "table":      runs.run_table();
+@@ -3800,6 +4031,11 @@
+       end
        "ecc":        runs.run_ecc();
        "parity":     runs.run_parity();
 +      "change_b": begin
@@ -368,6 +365,6 @@ index 1cc365a..73b3405 100644
 +        runs.run_parity();
 +        runs.run_change_b();
 +      end
-       "credit":     runs.run_credit();
-       "nonmin":     runs.run_nonmin();
-       "change_a": begin
+       "credit": begin
+         runs.run_credit();
+         runs.run_credit_edge();

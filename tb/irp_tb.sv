@@ -20,11 +20,7 @@
 
 `timescale 1ns / 1ps
 
-// N_INT reaches the design through this parameter, so that a simulator
-// option on the bench top (-GN_INT=1) sizes the port.
-module irp_tb #(
-  parameter int N_INT = 2
-);
+module irp_tb;
 
   import irp_ref_pkg::*;
   import irp_link_pkg::*;
@@ -117,9 +113,7 @@ module irp_tb #(
   logic [15:0]  scan_in        = '0;
   logic [15:0]  scan_out;
 
-  irp #(
-    .N_INT (N_INT)
-  ) dut (
+  irp dut (
     .clk            (clk),
     .rst_n          (rst_n),
     .lnk_valid_i    (lnk_valid_i),
@@ -3598,20 +3592,30 @@ module irp_tb #(
       "workload":   runs.run_workload();
       "random":     runs.run_random();
       "reset_core": runs.run_reset_core();
-      "reset_apb":  runs.run_reset_apb();
-      "table":      runs.run_table();
+      "reset_apb": begin
+        runs.run_reset_apb();
+        runs.run_resets();
+      end
+      "table": begin
+        runs.run_table();
+        runs.run_table_reset();
+        runs.run_parity_burst();
+      end
       "ecc":        runs.run_ecc();
       "parity":     runs.run_parity();
-      "credit":     runs.run_credit();
+      "credit": begin
+        runs.run_credit();
+        runs.run_credit_edge();
+      end
       "nonmin":     runs.run_nonmin();
-      "refuse":     runs.run_refuse();
-      "latency":    runs.run_latency();
-      "order":        runs.run_order();
-      "parity_burst": runs.run_parity_burst();
-      "credit_edge":  runs.run_credit_edge();
-      "table_reset":  runs.run_table_reset();
-      "resets":       runs.run_resets();
-      "retry":        runs.run_retry();
+      "refuse": begin
+        runs.run_refuse();
+        runs.run_retry();
+      end
+      "latency": begin
+        runs.run_latency();
+        runs.run_order();
+      end
       default:      sb.fail($sformatf("unknown test %s", test_name));
     endcase
 
