@@ -58,10 +58,9 @@ The core clock ``clk`` runs at 1000 ps (1.0 GHz). The APB clock ``pclk`` runs
 at 5000 ps or any longer period, at any phase to ``clk``. In scan shift both
 run at 10000 ps. Every path between them is an APB handshake crossing with
 two-stage synchronizers, bounded by ``set_max_delay -ignore_clock_latency``
-(1000 ps from ``clk`` to ``pclk`` and 2000 ps back, 10000 ps in shift) with no
-hold check. The top must keep the clocks unrelated. The SDC sets an
-uncertainty of 30 ps for setup and 10 ps for hold on both clocks in both
-modes.
+(1000 ps each way, 10000 ps in shift) with no hold check. The top must keep
+the clocks unrelated. The SDC sets an uncertainty of 30 ps for setup and 10 ps
+for hold on both clocks in both modes.
 
 The insertion delay of ``clk`` is at most 350 ps at SS, the limit shared with
 the crossbar and allocator blocks on the far side of the port paths. The
@@ -102,13 +101,16 @@ reset              clocks running     shortest low time  what is reset
 =================  =================  =================  ==========================================
 ``rst_n`` alone    ``clk``            9 ``clk`` cycles   core registers, buffer and credits
 ``presetn`` alone  ``pclk``, ``clk``  2 ``pclk`` cycles  APB slave and core half of the handshake
-both together      ``clk``, ``pclk``  24 ``clk`` cycles  both of the above and open-packet records
+both together      ``clk``, ``pclk``  24 ``clk`` cycles  both of the above, open-packet records and
+                                                         a pending table write (cancelled)
 =================  =================  =================  ==========================================
 
-The open-packet records are cleared only when ``rst_n`` and ``presetn``, each
-through its own two-stage synchronizer into ``clk``, are seen low at the same
-``clk`` edges. An overlap of at least 24 ``clk`` cycles at the pins clears
-them, and a shorter overlap may or may not.
+The open-packet records are cleared only when ``rst_n`` and ``presetn`` are
+both seen low at the same ``clk`` rising edge. Each pin has its own two-stage
+synchronizer of equal depth into ``clk``, so pins that are never low together
+never clear them, unless one rises and the other falls within the sampling
+window of one edge. An overlap of two ``clk`` cycles or more at the pins always
+clears them.
 
 Requests stop two ``clk`` edges after ``rst_n`` falls, and the rest of the
 core enters reset two edges later, so every granted flit still leaves. The

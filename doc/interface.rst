@@ -129,9 +129,11 @@ and must not interleave two packets on the same VC.
 
 Each input VC ``v`` owns ``CREDIT[v]`` of the 128 buffer slots (section 5).
 The port keeps, for each VC, the number of credits that the link partner holds.
-A transferred flit on VC ``v`` takes one of them. A flit that arrives on a VC
-whose count is 0 is dropped, whether or not a packet is open on that VC. It is
-not stored, DROPS is incremented and STATUS.DROP is set.
+A transferred flit on VC ``v`` takes one of them, and a credit returned on
+``lnk_crd_o`` in cycle c counts for a flit on the pins from cycle c+1. A flit
+that arrives on a VC whose count is 0 is dropped, whether or not a packet is
+open on that VC. It is not stored and returns no credit, DROPS is incremented
+and STATUS.DROP is set.
 
 While ``CTRL.ENABLE`` is 0, ``lnk_rdy_o`` is 0, the partner's count is taken as
 0 and no credit is returned. Flits already buffered still leave, without a
@@ -139,13 +141,12 @@ credit, and each VC keeps the route of its open packet. ``lnk_rdy_o`` rises two
 cycles after the last buffered flit is on ``xb_*`` when the core already sees
 ENABLE at 1, and otherwise in the cycle after the core sees ENABLE at 1 with
 the buffer empty. It rises later if a core reset is still sending poisoned
-tails (section 7.2). From
-the next cycle the port returns, on ``lnk_crd_o[v]``, one credit per cycle
-until the partner holds ``CREDIT[v]``. After that one credit is returned for
-each slot of ``v`` that is freed, in the cycle after the flit leaves on
-``xb_*`` or later, and for each discarded flit (section 3.3). The partner resets
-its credit counters while ``lnk_rdy_o`` is 0 and never holds more than
-``CREDIT[v]`` credits of VC ``v``.
+tails (section 7.2). From the next cycle the port returns, on
+``lnk_crd_o[v]``, one credit per cycle until the partner holds ``CREDIT[v]``.
+After that one credit is returned for each slot of ``v`` that is freed, in the
+cycle after the flit leaves on ``xb_*`` or later, and for each discarded flit
+(section 3.3). The partner resets its credit counters while ``lnk_rdy_o`` is 0
+and never holds more than ``CREDIT[v]`` credits of VC ``v``.
 
 3.3 Packets
 -----------
@@ -343,14 +344,41 @@ The port keeps these rules of its own:
 - A poisoned tail of section 7.2 is presented again only after the answer to
   its previous presentation.
 
-The request slot of each cycle goes to the first of these that has a flit
-ready: a head in its first evaluation that is in its cycle 6, any other head in
-its first evaluation, a rewound flit in or after its due cycle (the earliest
-refusal first), the next flit of a VC whose previous flit was requested in the
-cycle before, a body flit in its cycle 2 (section 6.3), a VC that has waited 16
-cycles, and then the ready VCs in round-robin order. A link that sends a new
-head on an empty VC in every cycle can hold a waiting VC off for as long as it
-does so.
+The flit of the request slot of cycle t is chosen in cycle t-3, from the flits
+ready then. A head is in its first evaluation until it is first chosen. The
+choice goes to the first of these that has a flit ready:
+
+1. a head at the front of its VC in its cycle 2, or in its cycle 3 when the
+   head that arrived one cycle before it was retried or deferred (section 6.3),
+2. a head in its first evaluation that was in class 2 or 3 in the cycle before
+   and was not chosen,
+3. any other head in its first evaluation,
+4. a rewound flit in or after its due cycle, the earliest refusal first,
+5. a VC that has waited 16 cycles or more,
+6. the other ready VCs.
+
+Within classes 2, 3, 5 and 6 the VCs go in round-robin order, from the VC after
+the last one chosen in classes 2 to 6.
+
+A head in its first evaluation whose VC has an earlier flit requested in cycle
+t-4, t-3 or t-2 is served like a body, because a refusal of that flit would
+withdraw the head. It is chosen in classes 5 and 6, and in class 1 only when no
+other VC has a flit ready, so a single VC loses no cycle. A new head (section
+6.3) is never served like a body.
+
+The request of cycle t carries the flit chosen for it. When no flit was chosen,
+or a refusal has withdrawn the chosen flit, the slot goes to a body flit in its
+cycle 2 (section 6.3) if there is one. A slot for which a flit was chosen is
+left empty in two cases, unless such a body flit fills it:
+
+- the slot of cycle 5 of a head of class 1 whose own destination read is
+  retried. The head is chosen in its cycle 2, before the parity check, and
+  then takes the slot of cycle 6, for which nothing else is chosen.
+- up to three slots after a refusal. When the request of VC ``v`` in cycle r
+  is refused, the flits of ``v`` chosen for cycles r+2 to r+4 are withdrawn.
+
+A link that sends a new head on an empty VC in every cycle can hold a waiting
+VC off for as long as it does so.
 
 6.3 Head latency
 ----------------
@@ -385,18 +413,23 @@ idle; that access then completes normally.
 Requests stop two cycles before the core enters reset, so every granted flit
 still leaves. A core reset alone returns every register and counter to its
 reset value, empties the buffer, the lists, the credit counts and the packet
-records of section 3.3, and keeps the route table. Packets whose head has left
-on ``xb_*`` and whose tail has not are recorded per input VC. After a core
-reset alone the port sends, for each such packet, one tail flit with poison
-set, zero payload and the recorded output port and VC, through the allocator,
-before ``lnk_rdy_o`` can rise. The records are cleared only when ``rst_n`` and
-``presetn``, each through its own two-stage synchronizer into ``clk``, are seen
-low at the same ``clk`` edges. An overlap of at least 24 ``clk`` cycles at the
-pins clears them, and a shorter overlap may or may not. Resets that miss each
-other at the pins by less than two ``clk`` cycles can also be seen together. A
-link partner that was not reset may send the rest of a packet that the core
-reset cut once credits return. Those flits find no open packet and are
-discarded (section 3.3).
+records of section 3.3, and keeps the route table. A table write whose APB
+reply was normal completes in every copy through a core reset alone. Packets
+whose head has left on ``xb_*`` and whose tail has not are recorded per input
+VC. After a core reset alone the port sends, for each such packet, one tail
+flit with poison set, zero payload and the recorded output port and VC,
+through the allocator, before ``lnk_rdy_o`` can rise. A link partner that was
+not reset may send the rest of a packet that the core reset cut once credits
+return. Those flits find no open packet and are discarded (section 3.3).
+
+The records of these packets are cleared only when ``rst_n`` and ``presetn``
+are both seen low at the same ``clk`` rising edge. Each pin enters ``clk``
+through its own two-stage synchronizer of equal depth, so pins that are never
+low together never clear the records, unless one rises and the other falls
+within the sampling window of one edge. An overlap of two ``clk`` cycles or more at the
+pins always clears them. A table write that has not reached every copy when
+both are seen low is cancelled, and the copies can then differ in that word
+until it is written again.
 
 While the core is in reset, ``lnk_rdy_o``, ``lnk_crd_o``, ``sa_req_valid_o`` and
 ``xb_valid_o`` are 0, and an APB access completes in its first enable cycle

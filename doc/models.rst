@@ -195,13 +195,13 @@ t+3    credit on ``lnk_crd_o``, counted by the partner at the end, earliest
        request of the rewound flit (t+4 at the longer delay)
 =====  ====================================================================
 
-The request of each cycle is chosen in the cycle before, in the order of the
-specification, section 2.3: a head in its first evaluation in its cycle 6, any
-other head in its first evaluation, a due rewound flit (the earlier refusal
-first), a VC at the aging limit, then round-robin.
-A head that has been presented is a repeat, and it is not chosen for the cycle
-after a request of its own VC. The round-robin pointer stays in place when a
-head is taken in the cycle in which its route countdown ends.
+The request of each cycle is chosen in the cycle before, in this order: a
+head in its first evaluation in its cycle 6, any other head in its first
+evaluation, a due rewound flit (the earlier refusal first), a VC at the aging
+limit, then round-robin. A head that has been presented is a repeat, and it is
+not chosen for the cycle after a request of its own VC. The round-robin
+pointer stays in place when a head is taken in the cycle in which its route
+countdown ends.
 
 Only the write-through bypass is modelled. A body flit whose earlier flits have
 all been presented is requested in its cycle 2 and read in its cycle 3, while
@@ -286,20 +286,22 @@ The models still differ from the RTL in the following points.
   A head whose pick the RTL cancels counts as evaluated but not presented, so
   it is presented again with ``sa_req_rpt_o`` = 0 and without the priority of
   a first evaluation. In the models a head is evaluated only when presented.
-- A head taken in the cycle in which its route arrives gets the RTL's pick
-  ahead of every class, including a head in its cycle 6, which the
-  specification, section 2.3, puts first. The models use the order of
-  reading 5. Whether the two meet in the RTL was not analysed, and the
-  testbench case of C5 sets up that meeting.
+- The RTL chooses a head in the cycle in which its route arrives ahead of
+  every other class (specification, section 2.3). The models use the order of
+  reading 5, which puts a head in its cycle 6 first. The testbench case of C5
+  sets up that meeting.
+- The RTL serves a head in its first evaluation like a body while its VC has
+  a request that a refusal could withdraw (specification, section 2.3). The
+  models give every head in its first evaluation its class.
 - The pipeline model chooses each rewind delay freely and leaves out the
   sequence of the retry generator. That no periodic pattern of busy cycles
   with a period of up to 3,000 cycles and a free cycle in each period holds a
   flit rests on computation over the sequence, not on the models.
 - The message model keeps a rewound VC in the ordinary order, so a due flit
   never passes a VC at its aging limit there.
-- The models give the next flit of a VC and a body flit in its cycle 2 no
-  place of their own ahead of an aged VC (specification, section 2.3). Both
-  take part in round-robin.
+- In the RTL a body flit in its cycle 2 takes only a slot for which no flit
+  was chosen or whose chosen flit was withdrawn (specification, section 2.3).
+  The models let it take part in round-robin.
 - The RTL counts the age of a VC in cycles. The models count requests, and
   the pipeline model makes at most one request per cycle.
 

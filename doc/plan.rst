@@ -135,17 +135,34 @@ that meets a write of the same slot, not only the cut-through case.
 ----------------
 
 The port presents at most one request per cycle. A new head is one that
-arrives on a VC whose earlier flits have all been granted. The slot of each
-cycle goes to the first of these that has a flit ready:
+arrives on a VC whose earlier flits have all been granted, and a head is in its
+first evaluation until it is first chosen. The flit of the slot of cycle t is
+chosen in cycle t-3 and goes to the first of these that has a flit ready:
 
-1. a head in its first evaluation that is in its cycle 6,
-2. any other head in its first evaluation,
-3. a rewound flit in or after its due cycle (section 5), the earliest refusal
+1. a head at the front of its VC in its cycle 2, or in its cycle 3 when the
+   head that arrived one cycle before it was retried or deferred,
+2. a head in its first evaluation that was in class 2 or 3 in the cycle before
+   and was not chosen,
+3. any other head in its first evaluation,
+4. a rewound flit in or after its due cycle (section 5), the earliest refusal
    first,
-4. the next flit of a VC whose previous flit was requested in the cycle before,
-5. a body flit in its cycle 2 (section 2.2),
-6. a VC that has waited 16 cycles or more,
-7. the other ready VCs, in round-robin order.
+5. a VC that has waited 16 cycles or more,
+6. the other ready VCs.
+
+Classes 2, 3, 5 and 6 go in round-robin order from the VC after the last one
+chosen in classes 2 to 6. A head in its first evaluation whose VC has an
+earlier flit requested in cycle t-4, t-3 or t-2 is served like a body, in
+classes 5 and 6, because a refusal of that flit would withdraw it. It still
+takes class 1 when no other VC has a flit ready, so a single VC loses no cycle.
+A new head has no such flit.
+
+The chosen flit is requested in cycle t. When none was chosen, or a refusal
+has withdrawn it, a body flit in its cycle 2 (section 2.2) takes the slot. A
+slot for which a flit was chosen is left empty in two cases, unless such a body
+flit fills it: the slot of cycle 5 of a head of class 1 whose destination read
+is retried, since it is chosen before the parity check and then takes the slot
+of cycle 6, and up to three slots after a refusal, since the refusal of a
+request of cycle r withdraws the flits of its VC chosen for cycles r+2 to r+4.
 
 A new head is first requested in cycle 5, or in cycle 6 when its own
 destination read is retried or when the head that arrived one cycle before it,
@@ -155,11 +172,12 @@ cycle 6, which is the bound set by the switch's port-to-port latency. At most
 one head arrives per cycle, so no two new heads reach cycle 6 in the same cycle
 and a new head is deferred at most once.
 
-An aged VC takes the first slot that no flit of the first five classes needs.
-Note that a link that sends a new head on an empty VC in every cycle, for
-example seven VCs carrying single-flit packets in rotation, can hold a waiting
-VC off for as long as it does so. One slot per cycle cannot serve that VC
-without breaking the latency bound of some head, and the bound takes priority.
+An aged VC is chosen in the first cycle in which no flit of classes 1 to 4 is
+ready. Note that a link that sends a new head on an empty VC in every cycle,
+for example seven VCs carrying single-flit packets in rotation, can hold a
+waiting VC off for as long as it does so. One slot per cycle cannot serve that
+VC without breaking the latency bound of some head, and the bound takes
+priority.
 
 The selectors of cycle 4 are steered one cycle ahead to the VC that takes the
 next slot, which gives the estimate timing of section 3.3. A table write does
@@ -367,8 +385,9 @@ exemption of rule 1 cannot let it pass an earlier flit. A refused head is
 re-evaluated against the current estimates at each presentation until it is
 granted.
 
-A refusal rewinds the VC to the refused flit, which is reloaded through the
-list read port. A flit refused in cycle t is due again in cycle t + 7 + b,
+A refusal rewinds the VC to the refused flit. The list restores the VC from
+records of its recent picks and bypassed stores, without its read port, so
+other picks go on. A flit refused in cycle t is due again in cycle t + 7 + b,
 where b is bit 0 of the VC's own retry generator, and other VCs use the cycles
 between. The generator is a 16-bit LFSR (x^16 + x^14 + x^13 + x^11 + 1, seed
 0xACE1), loaded at a core reset and at each grant of the VC and stepped at each
@@ -377,9 +396,9 @@ recur with that period, or a divisor of it, hold a VC off for ever. With the
 generator's sequence every busy pattern with a period of 2 to 3,000 cycles
 that leaves a cycle of each period free lets the flit through. The generator
 repeats after 65,535 refusals, so a pattern of a far longer period can still
-hold it. A due flit takes the request slot after the heads in their first
-evaluation and after rewound flits refused earlier (section 2.3). The exact
-rule is given in the Mistle-IRP interface datasheet, section 6.2.
+hold it. A due flit is chosen after the heads of classes 1 to 3 and after
+rewound flits refused earlier (section 2.3). The exact rule is given in the
+Mistle-IRP interface datasheet, section 6.2.
 
 ``sa_gnt_i`` arrives 500 ps into the cycle and decides the request of the next
 cycle, so the grant acts only at the request register and the VC pointers.
@@ -414,8 +433,9 @@ source                        domain  use
 ``rst_n``                     clk     core logic, two cycles after request stop
 ``presetn``                   pclk    APB slave
 ``presetn``                   clk     core half of the APB handshake
-``rst_n`` and ``presetn``     clk     open-packet records, reset only when both
-                                      synchronized levels are low
+``rst_n`` and ``presetn``     clk     open-packet records and a pending table
+                                      write, reset only when both synchronized
+                                      levels are low
 ============================  ======  =================================================
 
 6.2 Core reset alone
@@ -431,9 +451,11 @@ and are discarded (section 4.3).
 
 Packets whose head has left on ``xb_*`` and whose tail has not are recorded per
 input VC (output port and VC) in flops that the core reset alone does not
-clear. After a core reset alone the port sends one poisoned tail for each
-recorded packet, through the allocator, before ``lnk_rdy_o`` can rise. The
-downstream VC is thereby closed and does not wait for a tail that will not come.
+clear. The pending table write is held the same way, so a table write whose
+APB reply was normal completes in every copy through a core reset alone. After
+a core reset alone the port sends one poisoned tail for each recorded packet,
+through the allocator, before ``lnk_rdy_o`` can rise. The downstream VC is
+thereby closed and does not wait for a tail that will not come.
 Because ENABLE and CREDIT return to their reset values, software must program
 the partition again and set ENABLE before credits are returned.
 
@@ -454,11 +476,14 @@ counters, the table and traffic are not affected, and the core keeps running.
 6.4 Both resets
 ---------------
 
-Each reset pin has its own synchronizer into ``clk``, and the open-packet
-records are reset by the two synchronized levels together. When both are seen
-low at the same ``clk`` edges, the records are cleared as well and no poisoned
-tail is sent. An overlap of 24 ``clk`` cycles at the pins is enough
-(Mistle-IRP interface datasheet, section 7.2). This is the power-on reset.
+Each reset pin has its own two-stage synchronizer into ``clk``, of equal depth,
+and the open-packet records and the pending table write are reset by the two
+synchronized levels together. They are cleared only when both pins are seen
+low at the same ``clk`` rising edge. No poisoned tail is then sent, and a table
+write that has not reached every copy is cancelled. Pins that are never low
+together are never seen low together, unless one rises and the other falls
+within the sampling window of one edge, and an overlap of two ``clk`` cycles or
+more always clears them. This is the power-on reset.
 
 7 Errors
 ========
