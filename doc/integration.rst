@@ -109,8 +109,9 @@ The open-packet records are cleared only when ``rst_n`` and ``presetn`` are
 both seen low at the same ``clk`` rising edge. Each pin has its own two-stage
 synchronizer of equal depth into ``clk``, so pins that are never low together
 never clear them, unless one rises and the other falls within the sampling
-window of one edge. An overlap of two ``clk`` cycles or more at the pins always
-clears them.
+window of one edge. The records are cleared when ``rst_n`` and ``presetn`` are
+low together for at least 24 ``clk`` cycles, and a shorter overlap may or may
+not clear them.
 
 Requests stop two ``clk`` edges after ``rst_n`` falls, and the rest of the
 core enters reset two edges later, so every granted flit still leaves. The
