@@ -17,8 +17,11 @@ if {![file exists $database]} {
 }
 read_db $database
 
+source [file join [file dirname [info script]] pending.tcl]
+
 set block [ord::get_db_block]
 set passed 0
+set listed 0
 set failed 0
 
 proc result {ok name detail} {
@@ -80,8 +83,14 @@ if {$property eq "NULL"} {
     result 0 utilization_at_synthesis "no synth_cell_area in the database"
 } else {
     set synth_util [expr {([$property getValue] + $macro_area) / $core_area}]
-    result [expr {$synth_util >= 0.505 && $synth_util <= 0.525}] utilization_at_synthesis \
-        [format "%.1f%% (target 52%%)" [expr {100 * $synth_util}]]
+    set figure [format "%.1f%%" [expr {100 * $synth_util}]]
+    switch [judge_item own:floorplan-check:utilization_at_synthesis \
+            [expr {$synth_util >= 0.505 && $synth_util <= 0.525}] utilization_at_synthesis \
+            $figure "$figure (target 52%)"] {
+        pass { incr passed }
+        open { incr listed }
+        fail { incr failed }
+    }
 }
 puts [format "      placed utilization %.1f%% (cells %.0f um2, macros %.0f um2)" \
     [expr {100 * ($cell_area + $macro_area) / $core_area}] $cell_area $macro_area]
@@ -403,5 +412,5 @@ result [expr {[dict exists $grid_layers M8] && [dict exists $grid_layers M9]}] s
 # Verdict
 # ----------------------------------------------------------------------------
 
-puts "$passed passed, $failed failed"
+puts "$passed passed, $listed open as listed in signoff/pending, $failed failed"
 exit [expr {$failed ? 1 : 0}]

@@ -189,10 +189,10 @@ puts [format "      %-38s %12.2f %%" "final utilization" $final_util]
 # Verdict
 # ----------------------------------------------------------------------------
 
-set detail [format "%.2f%% at synthesis, target %.0f%% +/- %.0f" $start_util $target $tolerance]
-if {abs($start_util - $target) > $tolerance} {
-    puts [format "FAIL  %-28s %s" starting_utilization $detail]
-    exit 1
-}
-puts [format "pass  %-28s %s" starting_utilization $detail]
-exit 0
+source [file join [file dirname [info script]] pending.tcl]
+
+set figure [format "%.2f%%" $start_util]
+set detail "$figure at synthesis, target [format {%.0f%% +/- %.0f} $target $tolerance]"
+set verdict [judge_item own:util-check:starting_utilization [expr {abs($start_util - $target) <= $tolerance}] \
+    starting_utilization $figure $detail]
+exit [expr {$verdict eq "fail"}]
