@@ -824,22 +824,25 @@ below gives.
 ==========  =====================  ======  ==============  ===============
 level       build                  cells   against 72,000  against 48,000
 ==========  =====================  ======  ==============  ===============
-``irp``     release 1.1, run 22    86,734  1.20            1.81
-``irp_a1``  release 1.1, run 22    86,473  1.20            1.80
+``irp``     run 24                 92,651  1.29            1.93
+``irp_a1``  run 24                 92,611  1.29            1.93
 ==========  =====================  ======  ==============  ===============
 
 Most of the excess is the slot metadata of the list manager, which synthesis
-keeps in flops (run 0, sizing). The miss stands in ``signoff/pending``. The
-clock tree, repair and the spare cells bring the layout to about 113,000
-instances (run 11).
+keeps in flops (run 0, sizing), and the records of flits in flight from which
+a rewind restores its VC (section 5). Three synthesis trials, ``N_INT`` = 1,
+area mapping and both together, missed the bar as well (run 23). The miss
+stands in ``signoff/pending``.
 
 The outline was fixed at RTL freeze from the synthesis of commit ``11798ac``,
 which gave 11,212.2 um2 of cell outlines. At 52% utilization the cells and
 macros need (11,212.2 + 6,741.5) / 0.52 = 34,526 um2 of core, a square of
 185.81 um. Rounded to the nearest whole row of 1.08 um this is 172 rows, so
 the core is 185.76 um square at 52.0% utilization. A margin of 2.16 um on each
-side gives a die of 190.08 um square. The outline stays at these sizes, and
-the starting utilization is 51.97% (run 20).
+side gives a die of 190.08 um square. The outline stays at these sizes. The
+design fixes that followed raise the cell outlines at synthesis to 11,898.0
+um2, so the starting utilization is 54.0%, which misses the 52% of the
+outline. The miss stands in ``signoff/pending``.
 
 12.4 Static IR drop
 -------------------

@@ -139,6 +139,41 @@ Open:
 
 Weaknesses found and not fixed:
 
+- The bench case of the reset pins (`+test=reset_apb`, pins that meet at
+  eight skews) passes on the RTL before the separate synchronizers as well:
+  a zero-delay simulation of an OR of the pins ahead of one synchronizer
+  shows no skew pulse, so no bench run tells the two designs apart. The
+  pclk-to-clk bound of the APB crossing has no bench case either; only
+  sign-off's timing checks it.
+- The re-presentation rule after a refusal (interface 6.2) lets a flit
+  through every busy pattern of the allocator with a period of 2 to 3,000
+  cycles that leaves a cycle of each period free, by computation on the
+  retry generator's sequence; the worst such pattern needs 35,317 refusals
+  (period 2,952). The generator repeats after 65,535 refusals, so a pattern
+  of a far longer period can still hold a flit. The bench runs periods up
+  to 16 with one busy cycle and up to 12 with one free cycle.
+- A request slot can stay empty in two cases that the request order cannot
+  fill (interface 6.2): the slot that a parity-retried head gives up, and up
+  to three slots whose choices a refusal withdraws, unless a cut-through body
+  takes them. The bench flags only three empty slots in a row.
+- The scoreboard takes every head without the repeat bit as being in its
+  first evaluation, so a head evaluated and then withdrawn before its
+  presentation would excuse a late rewind; the table write case across a
+  core reset tells an old word in copy 0 from one in copies 1 and up, not
+  which of those.
+- A table write's copy-1 step gives way to every destination retry, so a
+  stream of heads whose parity fails can hold the write (BUSY at 1) without
+  bound; if both resets then meet, the write is cancelled although its reply
+  was normal (interface 7.2 says so).
+- The two first stages of the reset synchronizers into `clk`
+  (`u_rst_core.u_sync`, `u_rst_apb_clk.u_sync`) decide together whether the
+  pins overlapped; nothing in the constraints keeps them on one clock leaf.
+- The APB slave's assertion on `pready` checks only selected cycles, so a
+  `pready` with `psel` low is not checked at all.
+- The pipeline model (`make model`) takes 281 s of its 300 s limit on four
+  threads since it models the re-presentation rule.
+- The unit flop counts in plan section 1.2 are estimates from before the
+  design fixes (the selector gained 184 flops, the list manager 344).
 - The assertion reset flags (`reset_seen` in the list, selector, table and
   APB units) have no load in synthesis, yet adding them changed how
   synthesis maps the block (86,991 to 86,734 cells), so release 1.1's
