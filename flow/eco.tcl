@@ -851,9 +851,16 @@ proc next_to_port {pin} {
 set skew_delay 15.0
 set skew_target 3.0
 set leaves {}
+
+# The slack queries below can update timing, which leaves the path ends of
+# find_timing_paths stale (OpenSTA then aborts in getProperty), so the
+# endpoints are taken first.
+set skew_endpoints {}
 foreach path [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1 \
         -slack_max $skew_target] {
-    set endpoint [get_property $path endpoint]
+    lappend skew_endpoints [get_property $path endpoint]
+}
+foreach endpoint $skew_endpoints {
     set endpoint_name [get_full_name $endpoint]
     if {![string match */D $endpoint_name]} {
         continue

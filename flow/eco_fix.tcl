@@ -339,18 +339,28 @@ proc try_slower {name endpoint} {
 }
 
 set hold_swaps 0
-set work {}
+
+# The stage pins are read out of the path ends before any slack query,
+# which can update timing and leave the path ends stale
+set hold_paths {}
 foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 200 \
         -endpoint_path_count 1 -slack_max $hold_floor] {
     set endpoint [get_full_name [get_property $path endpoint]]
-    set stages {}
+    set outputs {}
     foreach point [lrange [get_property $path points] 1 end] {
         set pin [get_property $point pin]
         set cell [get_cells -of_objects $pin]
         if {[get_property $pin direction] eq "output" && ![regexp {^(SDF|DFF|DHL|DLL|ICG|fake)} [get_property $cell ref_name]]} {
-            set name [get_full_name $cell]
-            lappend stages [list [slack_or_inf $pin slack_max] $name]
+            lappend outputs $pin [get_full_name $cell]
         }
+    }
+    lappend hold_paths $endpoint $outputs
+}
+set work {}
+foreach {endpoint outputs} $hold_paths {
+    set stages {}
+    foreach {pin name} $outputs {
+        lappend stages [list [slack_or_inf $pin slack_max] $name]
     }
     set cells {}
     foreach stage [lsort -real -decreasing -index 0 $stages] {
