@@ -1,0 +1,116 @@
+.. ============================================================================
+.. 24_fixes.rst
+.. First layout of the RTL with the design fixes
+.. ============================================================================
+
+==============================================
+Run 24: first layout of the RTL with the fixes
+==============================================
+
+1 Run
+=====
+
+Run 24 is ``make -k -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a
+clean checkout with an empty build folder and the locked limits beside it,
+on an AMD EPYC machine with 15 cores. It started at 23:04 at commit
+``5e68cc1``, the first commit with every RTL, bench and constraint change of
+the design fixes (the body held behind a retried head, the withdrawn
+compare-stage flit, the retry generators with the restore of a rewound VC
+from records of flits in flight, the table write across a core reset, the
+credit check, the PARITY count, the APB assertion, the reset synchronizers
+and the APB crossing bound of 1000 ps). A first start at 22:57 without
+``-k`` was stopped during placement, because the utilization check was
+known to fail and would have kept A1 from starting.
+
+The ECO stage aborted at 00:50 (section 4). After commit ``57f6571`` the
+same build folder was taken on from the ECO stage at 01:16 in a checkout of
+that commit; the stages before it were up to date by the hashes of their
+inputs.
+
+==================  ========  =======
+stage               finished  minutes
+==================  ========  =======
+synthesis           22:59     2
+floorplan           22:59     1
+placement           23:14     10
+spare cells, chains 23:15     1
+clock tree          23:22     7
+global route        23:49     27
+detailed route      00:26     37
+ECO (aborted)       00:50     24
+==================  ========  =======
+
+2 Synthesis and floorplan
+=========================
+
+Synthesis gives 92,663 cells (Yosys ``stat``, macros included; 86,746 for
+release 1.1's RTL in the same flow), 15,337 flops against 14,856, and
+11,898.0 um2 of cell outlines against 11,212.2::
+
+    Outline: cells 11898.0 um2, macros 6741.5 um2, core 185.76 um square, 54.0% utilization
+
+The frozen core therefore starts at 54.0%, outside the 52% +/- 1 of the
+floorplan and utilization checks. The miss is listed in ``signoff/pending``
+at that figure (commit ``a9db2bc``), and both checks print it as open.
+
+3 Timing to detailed route
+==========================
+
+Setup at SS with 30 ps uncertainty, from each stage's summary:
+
+=============================  ==========  ============  ===========
+stage                          WNS (ps)    TNS (ps)      hold (ps)
+=============================  ==========  ============  ===========
+placement                      -1.5        -4.2          +9.6
+clock tree                     -23.3       -464.9        +9.1 at FF
+global route, before repair    -221.0      -390,055.3    --
+global route, after repair     -61.5       -17,359.8     +13.9
+detailed route, extracted      -71.3       -16,825.7     +11.8
+=============================  ==========  ============  ===========
+
+Releases 1.0 and 1.1 read -86 to -108 ps before repair at global route and
+-8 to -30 ps after it. Of the 5,577 endpoints that failed before repair,
+4,169 were in the list manager, worst ``u_rt.s2_target_q[0]`` to
+``u_list.g_slot[85].meta[6]``: the route write of a head's result into the
+slot metadata, whose net reaches 128 slot registers and, now, the 22
+forwarding muxes of the records of flits in flight through a chain of five
+buffers. The repair ended at ``u_list.g_pick[6].state[35]`` (-54.6 ps with
+its 15 ps margin), on the restore path of a rewound VC (grant slot, the
+next-slot table, the records and the pointer mux). The stage-5 compare
+slack read +127.6 ps placed and +126.6 ps routed. Global and detailed route
+had no overflow and no router marker.
+
+A change of the list manager that moves the route write behind a register
+and reads the granted flit's successor a cycle ahead was tried on its own
+placement at four threads, outside this build, with ``make groute`` (global
+route without repair, ideal clocks). On this run's placement the same
+target read -61.6 ps in the list manager with 1,349 failing endpoints. The
+change failed 532, but its worst path, from the table read through the
+route result into the pick registers, read -165.0 ps, so it was not taken.
+
+4 ECO stage
+===========
+
+The ECO stage read the routed database at -71.3 ps, and its steps brought
+setup to -43.3 ps after legalization and to -20.4 ps after sizing by stage
+delay::
+
+    legal    setup   -43.3 ps  tns    -2522.5 ps  hold ss   21.9 ps  hold ff    7.0 ps
+    sizing   setup   -20.4 ps  tns     -342.8 ps  hold ss   21.9 ps  hold ff    7.0 ps
+
+Then OpenSTA aborted::
+
+    /usr/include/c++/14/bits/stl_vector.h:1149: ... [with _Tp = sta::TableBlock<sta::Edge>*; ...
+    Signal 6 received
+     7# sta::Properties::getProperty(sta::PathEnd*, std::basic_string_view<char, ...>)
+
+The useful-skew step read the endpoint of each path end of
+``find_timing_paths`` inside a loop that also queried slacks, and a query
+can update timing and free the path ends. Commit ``57f6571`` takes the
+endpoints first, and does the same in the fix stage's hold loop.
+
+5 Not reached
+=============
+
+The stages after the ECO stage and both sign-offs are given in section 6 as
+far as they ran in the session.

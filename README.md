@@ -24,6 +24,29 @@ Murphi models in [doc/models.rst](doc/models.rst).
 
 ## Release state
 
+The RTL on the main branch is newer than release 1.1 and is not signed off.
+It carries design fixes that change the RTL, the bench, the constraints and
+the crossing list: a body is no longer requested ahead of its retried head,
+a withdrawn compare-stage flit no longer holds the request slot, a refused
+flit is presented again 7 or 8 cycles after its refusal as each VC's retry
+generator gives (interface 6.2), several refusals are served at once in their
+order, a table write with a normal reply reaches every copy across a core
+reset, a flit sent on a credit still on its way is dropped, PARITY counts
+two failed reads a cycle, the APB `pready` assertion holds on a legal
+`presetn`, `rst_n` and `presetn` reach `clk` through synchronizers of their
+own, and the pclk-to-clk crossing is bounded to 1000 ps. Each fix has a bench
+case that fails on release 1.1's RTL, except the reset pins (see the
+weaknesses). The lock now gives the requirements' size of about 48,000
+instances. Their first layout, run 24 ([runs/24_fixes.rst](runs/24_fixes.rst)),
+from commit `5e68cc1` and, from its ECO stage on, `57f6571`, routed with no
+overflow and no router marker but missed setup: -61.5 ps at global route
+and -71.3 ps routed at SS, against -8 to -30 ps and +7.2 ps for release 1.1,
+mostly on the route write into the list's slot metadata and the restore of
+a rewound VC. The synthesized netlist has 92,651 cells, and the frozen core
+starts at 54.0%. The function checks of both levels pass on it (lock,
+design, bench 16 of 16, coverage 99.5% and 99.4%, mutants 100% and 100% on
+A0; lock, design and bench on A1), as does `make check`.
+
 Release 1.1 is commit `3913477` (tag `v1.1`), built and signed off in run 22
 ([runs/22_release.rst](runs/22_release.rst)): one
 `make -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record` in a clean checkout
@@ -31,7 +54,9 @@ of that commit, with an empty build folder and the locked limits beside it,
 which ran for 5 h 22 min and exited with 0.
 
 - A0 (level `irp`): **SIGNOFF PASS** (28 passed, the lock of the limits among them; not applicable: frozen, antenna, rebuilt, levels, faults, record). Every own check
-  of A0 passed.
+  of A0 passed. That lock gave 96,000 planned cells; against the present
+  lock's 48,000, the size check fails on release 1.1 too (86,734 cells
+  against at most 72,000).
 - A1 (level `irp_a1`): SIGNOFF OPEN (28 passed, the lock of the limits among
   them; open: `equiv`, on its `tool:` row in `signoff/pending`; not
   applicable: antenna, rebuilt, levels, faults, record).
@@ -62,8 +87,11 @@ Timing rests on typical-only SRAM views, so it is an estimate.
 
 ## Targets and results
 
-Figures of run 22 (commit `3913477`): from `build/signoff/irp/report.json`
-and `build/signoff/irp_a1/report.json`, and the own checks' logs.
+Figures of run 22 (commit `3913477`, release 1.1): from
+`build/signoff/irp/report.json` and `build/signoff/irp_a1/report.json`, and
+the own checks' logs. They are not figures of the main branch, whose RTL
+has the design fixes; where the table gives a figure of the main branch it
+names run 24, and the rest of that run is in its record.
 
 | target | specification | A0, run 22 | A1, run 22 | source |
 |---|---|---|---|---|
@@ -96,8 +124,8 @@ and `build/signoff/irp_a1/report.json`, and the own checks' logs.
 | device layers, A1 against A0 | no difference | -- | 0 differences on 20 layers | `make device-compare` |
 | SLVT share | at most 35% of cells | 1.67% of 100,121 cells | passed | `make vt-check` |
 | scan chains | 16, at most 1,000 on `clk`, 250 on `pclk` | shift simulation passes on all 16 | shift passes on A1's 16 chains | `make scan-shift` |
-| outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 51.97% at synthesis | A0's | sign-off `goals`, `make util-check` |
-| instances | 86,734 at synthesis | 86,734 at synthesis | 86,473 at synthesis | sign-off `size`, `make spares-check` |
+| outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 51.97% at synthesis (**54.0% on main**, not met, listed) | A0's | sign-off `goals`, `make util-check`, `floorplan-check` |
+| instances | about 48,000 and 12 SRAM macros (at most 72,000 cells at synthesis) | **not met**: 86,734 at synthesis (92,651 on main, run 24) | **not met**: 86,473 (92,611 on main) | sign-off `size`, run 23, `signoff/pending` |
 | hand-off views | built and read back | all 10 read back | all 10 read back | `make views views-check`, `views-a1` |
 
 ## What is closed and what is open
@@ -116,10 +144,25 @@ the device-layer comparison, the proof of each A1 change alone inside
 `make signoff`, the A1 spare check with its inventory, and the own checks,
 each seen to fail on a planted bad input.
 
-Signed off: A0 of release 1.1 (run 22, commit `3913477`).
+Signed off: A0 of release 1.1 (run 22, commit `3913477`), under the lock
+of that time (96,000 planned cells).
 
 Open:
 
+- The design fixes on the main branch are not laid out to sign-off. Run 24
+  misses setup by 71.3 ps after detailed route; the ECO stage, whose crash
+  on stale path ends is mended, brought it to -20.4 ps before the crash.
+  The route write into the slot metadata and the restore of a rewound VC
+  from the records of flits in flight need a faster structure in the list
+  manager; a first change was tried on its own placement and not taken
+  (run 24, section 3).
+- Size: 92,651 cells at synthesis (A0) and 92,611 (A1) against at most
+  72,000, rows `irp:size` and `irp_a1:size` in `signoff/pending`. Three
+  synthesis trials (run 23) missed as well; most of the excess is the slot
+  metadata and pick state of the list manager in flops.
+- Starting utilization: 54.0% of the frozen core against 52%, listed in
+  `signoff/pending` under the own checks' keys (`own:floorplan-check`,
+  `own:util-check`), which those checks read at the exact figure.
 - A1's `equiv` (`tool:` row in `signoff/pending`): run 22 left 6 of 14,983 register next
   states (ev_ecc_corr, ev_ecc_uncorr, u_rt.skid_valid_q,
   u_sel.awaiting_q, xb_flit_o[509], xb_side_o[6]) and 9 of 1,731 macro
