@@ -47,7 +47,10 @@ figures are read as run 18's. Run 21 is the build of both levels with the
 changed clock slew step of the ECO stage; it stopped during A1's sign-off,
 and its A0 figures are read as run 18's. Run 22 is the release build of both
 levels (release 1.1) from an empty build folder, whose databases equal run
-21's; its figures are read as run 18's.
+21's; its figures are read as run 18's. Run 23 is three synthesis trials
+against the instance count, with no layout. Run 24 is the first layout of
+the RTL with the design fixes; its route WNS is detailed route's with
+extracted parasitics, and its cell area is global route's.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -74,6 +77,8 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 20   sign-off      -10.5      +7.3       -212.6      +9.5  0         0      13,840     20_release
 21   sign-off      -10.5      +7.2       -212.6      +9.5  0         0      13,840     21_build
 22   sign-off      -10.5      +7.2       -212.6      +9.5  0         0      13,840     22_release
+23   synthesis     --         --         --          --    --        --     --         23_size
+24   ECO           -1.5       -71.3      -4.2        +9.6  0         0      14,944     24_fixes
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
