@@ -109,6 +109,10 @@ The useful-skew step read the endpoint of each path end of
 can update timing and free the path ends. Commit ``57f6571`` takes the
 endpoints first, and does the same in the fix stage's hold loop.
 
+``24_routed.png`` shows the detailed-routed database (``5_route.odb``),
+drawn by ``flow/picture.tcl`` with ``PICTURE_STAGE=5_route`` and reduced to
+320 pixels and 32 colours.
+
 5 Not reached
 =============
 
