@@ -113,8 +113,27 @@ endpoints first, and does the same in the fix stage's hold loop.
 drawn by ``flow/picture.tcl`` with ``PICTURE_STAGE=5_route`` and reduced to
 320 pixels and 32 colours.
 
+The ECO stage run again from 01:16 to 02:08 on the same routed database.
+Its summary (``reports/5_eco_summary.txt``), on extracted wires after its
+own route::
+
+    before   setup   -71.3 ps  tns   -16719.8 ps  hold ss   12.0 ps  hold ff  -26.7 ps
+    in_place setup    -7.8 ps  tns       -7.8 ps  hold ss   12.9 ps  hold ff  -20.0 ps
+    after    setup   -30.0 ps  tns     -577.3 ps  hold ss    8.0 ps  hold ff   -3.4 ps
+    setup_resized     266
+    skew_buffers      37
+    hold_swaps        288
+    changed_cells     1028
+    rerouted_nets     7459
+    drc_violations    0
+
+Release 1.1's ECO stage ended at -5.0 ps setup and -7.9 ps hold at FF. The
+useful-skew step ran this time (37 buffers), and legalizing the hold
+buffers and the larger cells cost 35 ps on the estimated wires, so the
+stage left -30.0 ps for the fix stage, which only swaps cells in place.
+
 5 Not reached
 =============
 
-The stages after the ECO stage and both sign-offs are given in section 6 as
-far as they ran in the session.
+The fix stage started at 02:08. What it and the later stages gave in the
+session is added below when they ended.
