@@ -819,13 +819,15 @@ The buffer macros take 9 x 8.36 x 33.6 = 2,528 um2 and the table copies 3 x
 The block is required to hold about 48,000 instances and 12 SRAM macros. The
 sign-off size check allows at most 1.5 times that count, 72,000 cells at
 synthesis. The macro count is met and the instance count is not, as the table
-below gives.
+below gives, in the check's count, which leaves buffers and tie cells aside.
+A1 of the RTL with the design fixes gives 92,611 cells in all at synthesis
+and has no sign-off count yet.
 
 ==========  =====================  ======  ==============  ===============
 level       build                  cells   against 72,000  against 48,000
 ==========  =====================  ======  ==============  ===============
-``irp``     run 24                 92,651  1.29            1.93
-``irp_a1``  run 24                 92,611  1.29            1.93
+``irp``     run 24                 86,592  1.20            1.80
+``irp_a1``  release 1.1, run 22    86,473  1.20            1.80
 ==========  =====================  ======  ==============  ===============
 
 Most of the excess is the slot metadata of the list manager, which synthesis

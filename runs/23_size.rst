@@ -57,6 +57,7 @@ The flops dominate the count. Release 1.1 holds 14,856 of them, of which about
 (run 0). The design fixes that followed (commit ``b22ac09``) add 477 flops,
 128 of them the per-VC retry generators and most of the rest the records of
 flits in flight from which a rewind restores its VC, and bring the count to
-92,651 cells. Moving the metadata into a register-file macro would need a
+92,651 cells in all (86,592 by the size check's count, which leaves buffers
+and tie cells aside, run 24). Moving the metadata into a register-file macro would need a
 thirteenth macro, against the 12 of the requirements, at ``N_INT`` = 2. The
 miss stands in ``signoff/pending`` as ``irp:size`` and ``irp_a1:size``.

@@ -132,8 +132,58 @@ useful-skew step ran this time (37 buffers), and legalizing the hold
 buffers and the larger cells cost 35 ps on the estimated wires, so the
 stage left -30.0 ps for the fix stage, which only swaps cells in place.
 
-5 Not reached
+5 Fix and final stages
+======================
+
+The fix stage (02:08 to 02:26) swapped 171 cells to SLVT for setup and 3
+for slew, and had no hold move left at FF::
+
+    before   setup   -30.0 ps  tns     -608.0 ps  hold ss    8.0 ps  hold ff   -3.4 ps
+    swapped  setup   -22.9 ps  tns     -219.3 ps  hold ss    8.0 ps  hold ff   -3.4 ps
+    after    setup   -22.9 ps  tns     -222.0 ps  hold ss    8.0 ps  hold ff   -3.3 ps
+
+The final stage wrote ``6_final.odb`` and the GDS at 02:27.
+
+6 A0 sign-off
 =============
 
-The fix stage started at 02:08. What it and the later stages gave in the
-session is added below when they ended.
+``signoff run signoff/irp.toml --record`` on the final database, beside
+A0's own checks. Its lines as far as the session saw them::
+
+    OPEN  size         1 of 2 items passed
+            fail cells: 86592 cells (at most 72000), buffers and ties aside; 48000 planned [open: ...]
+    FAIL  slack        31 of 36 items passed
+            fail setup/func/SS: -0.02293 ns (at least 0), u_rt.g_copy[1].u_copy.u_macro/rd_out[32] to pick_meta[165]_reg/D; 21 of 32186 endpoints miss, by 0.222 ns in all
+            fail hold/func/FF: -0.003338 ns (at least 0), spare_33_clk_flop_1/QN to u_list.bypassed_bits_q[2]_reg/SI; 4 of 32178 endpoints miss, by 0.007424 ns in all
+
+Hold also misses at TT by 0.5 ps on the same scan link, in both modes. Lock,
+placement, structure, grid, bench (16 of 16), design, crossings (with the
+reset crossing entries of the separate synchronizers), coverage, equiv,
+macros, parasitics, electrical, corners, LVS, power, IR, routing, gatesim
+(24 of 24), mutants, DRC, exceptions, clocks, constrained and sdc passed.
+
+A0's own checks passed: ``insertion-check`` (347.1 ps at SS against 350,
+mean 309.8 ps, latest sink ``ir_flit[298]``), ``spares-check`` (8 of 8),
+``scan-shift`` (16 chains), ``vt-check`` (2.68% SLVT of 107,797 cells),
+``util-check`` (open at the listed 54.02%), ``xcheck``,
+``xcheck-route-bad`` (failed on its planted RTL as it must),
+``bench-random``, ``views`` and ``views-check``.
+
+7 A1
+====
+
+``make a1-eco`` stopped at the start of change B::
+
+    Error: eco_a1.tcl, 648 the status write strobe has 1 address inputs, expected two
+
+``flow/eco_a1.tcl`` finds the STATUS decode as the two inputs of the status
+write strobe's gate whose cones hold only address registers. Synthesis of
+the fixed RTL maps that strobe so that only one input of its gate is pure
+address, so the script must find the decode in the strobe's cone instead.
+A1 was not built, and its sign-off and own checks did not run.
+
+8 Not checked
+=============
+
+The session ended before A0's ``rtl``, ``goals`` and ``record`` items were
+read; section 6 gives what had ended.

@@ -42,7 +42,8 @@ from commit `5e68cc1` and, from its ECO stage on, `57f6571`, routed with no
 overflow and no router marker but missed setup: -61.5 ps at global route
 and -71.3 ps routed at SS, against -8 to -30 ps and +7.2 ps for release 1.1,
 mostly on the route write into the list's slot metadata and the restore of
-a rewound VC. The synthesized netlist has 92,651 cells, and the frozen core
+a rewound VC. The synthesized netlist has 92,651 cells in all (86,592 by
+the size check's count, buffers and ties aside), and the frozen core
 starts at 54.0%. The function checks of both levels pass on it (lock,
 design, bench 16 of 16, coverage 99.5% and 99.4%, mutants 100% and 100% on
 A0; lock, design and bench on A1), as does `make check`.
@@ -125,7 +126,7 @@ names run 24, and the rest of that run is in its record.
 | SLVT share | at most 35% of cells | 1.67% of 100,121 cells | passed | `make vt-check` |
 | scan chains | 16, at most 1,000 on `clk`, 250 on `pclk` | shift simulation passes on all 16 | shift passes on A1's 16 chains | `make scan-shift` |
 | outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 51.97% at synthesis (**54.0% on main**, not met, listed) | A0's | sign-off `goals`, `make util-check`, `floorplan-check` |
-| instances | about 48,000 and 12 SRAM macros (at most 72,000 cells at synthesis) | **not met**: 86,734 at synthesis (92,651 on main, run 24) | **not met**: 86,473 (92,611 on main) | sign-off `size`, run 23, `signoff/pending` |
+| instances | about 48,000 and 12 SRAM macros (at most 72,000 cells at synthesis) | **not met**: 86,734 at synthesis (86,592 on main by the check's count, 92,651 in all, run 24) | **not met**: 86,473 (92,611 on main) | sign-off `size`, run 23, `signoff/pending` |
 | hand-off views | built and read back | all 10 read back | all 10 read back | `make views views-check`, `views-a1` |
 
 ## What is closed and what is open
@@ -156,8 +157,8 @@ Open:
   from the records of flits in flight need a faster structure in the list
   manager; a first change was tried on its own placement and not taken
   (run 24, section 3).
-- Size: 92,651 cells at synthesis (A0) and 92,611 (A1) against at most
-  72,000, rows `irp:size` and `irp_a1:size` in `signoff/pending`. Three
+- Size: 86,592 cells by the size check's count (92,651 in all) at
+  synthesis of A0, 92,611 in all for A1, against at most 72,000, rows `irp:size` and `irp_a1:size` in `signoff/pending`. Three
   synthesis trials (run 23) missed as well; most of the excess is the slot
   metadata and pick state of the list manager in flops.
 - Starting utilization: 54.0% of the frozen core against 52%, listed in
