@@ -42,7 +42,12 @@ from commit `5e68cc1` and, from its ECO stage on, `57f6571`, routed with no
 overflow and no router marker but missed setup: -61.5 ps at global route
 and -71.3 ps routed at SS, against -8 to -30 ps and +7.2 ps for release 1.1,
 mostly on the route write into the list's slot metadata and the restore of
-a rewound VC. The synthesized netlist has 92,651 cells in all (86,592 by
+a rewound VC. After the ECO and fix stages A0's sign-off failed `slack`
+(setup -22.9 ps at SS on 21 endpoints, hold -3.3 ps at FF on 4 scan links)
+with `size` open on its row, and passed every other check it reached
+(crossings, equiv, gatesim 24 of 24, mutants, LVS, DRC, IR, clocks among
+them); A0's own checks passed. A1's ECO stage stopped on the new
+netlist's STATUS decode, so A1 was not built. The synthesized netlist has 92,651 cells in all (86,592 by
 the size check's count, buffers and ties aside), and the frozen core
 starts at 54.0%. The function checks of both levels pass on it (lock,
 design, bench 16 of 16, coverage 99.5% and 99.4%, mutants 100% and 100% on
@@ -151,12 +156,15 @@ of that time (96,000 planned cells).
 Open:
 
 - The design fixes on the main branch are not laid out to sign-off. Run 24
-  misses setup by 71.3 ps after detailed route; the ECO stage, whose crash
-  on stale path ends is mended, brought it to -20.4 ps before the crash.
+  misses setup by 71.3 ps after detailed route and by 22.9 ps after the ECO
+  and fix stages (hold -3.3 ps at FF), so A0's `slack` fails.
   The route write into the slot metadata and the restore of a rewound VC
   from the records of flits in flight need a faster structure in the list
   manager; a first change was tried on its own placement and not taken
   (run 24, section 3).
+- A1 on the fixed RTL: `flow/eco_a1.tcl` expects the status write strobe's
+  gate to have two inputs that decode the address alone, and the new
+  netlist has one, so change B's wiring stops (run 24, section 7).
 - Size: 86,592 cells by the size check's count (92,651 in all) at
   synthesis of A0, 92,611 in all for A1, against at most 72,000, rows `irp:size` and `irp_a1:size` in `signoff/pending`. Three
   synthesis trials (run 23) missed as well; most of the excess is the slot
