@@ -182,8 +182,35 @@ the fixed RTL maps that strobe so that only one input of its gate is pure
 address, so the script must find the decode in the strobe's cone instead.
 A1 was not built, and its sign-off and own checks did not run.
 
+The command ended (1,991 s, ``rtl`` last)::
+
+    SIGNOFF FAIL irp (not signed off): 26 passed; failed: slack; open: size; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures (``build/signoff/irp/report.json``):
+
+=================================  ==========================================
+item                               run 24
+=================================  ==========================================
+setup, func, SS                    -22.9 ps, 21 endpoints, ``u_rt.g_copy[1]``
+                                   read data to ``pick_meta[165]``
+hold, FF (both modes)              -3.3 ps, 4 endpoints, ``spare_33_clk_flop_1``
+                                   to ``u_list.bypassed_bits_q[2]`` (scan link)
+equiv                              15,470 of 15,470 registers, 1,731 of 1,731
+                                   macro inputs
+rtl                                14,669 of 15,468 registers and 1,714 of
+                                   1,731 macro inputs proved, the rest in
+                                   random runs without a difference
+static drop VDD, VSS               1.73% (12.1 mV), 1.48% (10.3 mV)
+power, workload at TT              125.1 mW
+wire length                        760,736 um
+cells placed, utilization          107,797, 62.92%
+coverage, mutants                  99.5% lines, 99.4% branches; 100%, 100%
+=================================  ==========================================
+
+``runs/signoff.csv`` holds the command's record of this run.
+
 8 Not checked
 =============
 
-The session ended before A0's ``rtl``, ``goals`` and ``record`` items were
-read; section 6 gives what had ended.
+A1 was not built (section 7), so none of its checks ran. A0's ``slack``
+fails, so A0 is not signed off.
