@@ -44,9 +44,9 @@ and -71.3 ps routed at SS, against -8 to -30 ps and +7.2 ps for release 1.1,
 mostly on the route write into the list's slot metadata and the restore of
 a rewound VC. After the ECO and fix stages A0's sign-off failed `slack`
 (setup -22.9 ps at SS on 21 endpoints, hold -3.3 ps at FF on 4 scan links)
-with `size` open on its row, and passed every other check it reached
-(crossings, equiv, gatesim 24 of 24, mutants, LVS, DRC, IR, clocks among
-them); A0's own checks passed. A1's ECO stage stopped on the new
+with `size` open on its row, and passed every other check (SIGNOFF FAIL,
+26 passed, among them crossings, equiv, rtl, gatesim 24 of 24, mutants,
+LVS, DRC, IR at 1.73% and 1.48%, and clocks); A0's own checks passed. A1's ECO stage stopped on the new
 netlist's STATUS decode, so A1 was not built. The synthesized netlist has 92,651 cells in all (86,592 by
 the size check's count, buffers and ties aside), and the frozen core
 starts at 54.0%. The function checks of both levels pass on it (lock,
