@@ -19,9 +19,11 @@ module irp_list
 
   // Route result
   input  logic                         result_expected,
-  input  logic                         result_valid,
   input  logic [SLOT_W-1:0]            result_slot,
   input  route_t                       result_route,
+  input  logic                         result_parity_ok,
+  input  logic [1:0]                   result_kind_ok,
+  input  logic [1:0]                   result_kind_failed,
 
   // Next flit to pick, per VC
   output logic [VCS-1:0]               pick_valid,
@@ -213,17 +215,26 @@ module irp_list
   // parity. A first read that fails parity writes its slot with the kind
   // still pending, and the retry overwrites the route in a later cycle.
   // Nothing reads the other route fields of a pending head.
+  //
+  // The parity settles too late to pass the forwarding multiplexers, so
+  // route_written carries the kind of a passing parity. Each register that
+  // takes it replaces the kind last, from a flag that tells whether this
+  // cycle's route reached it.
   logic   route_write;
   route_t route_written;
+  logic   parity_failed;
 
-  assign route_write = result_expected;
+  assign route_write   = result_expected;
+  assign parity_failed = !result_parity_ok;
 
   always_comb begin
-    route_written = result_route;
-    if (!result_valid) begin
-      route_written.kind = KIND_PENDING;
-    end
+    route_written      = result_route;
+    route_written.kind = result_kind_ok;
   end
+
+  function automatic logic routes(input logic [SLOT_W-1:0] slot);
+    return route_write && (result_slot == slot);
+  endfunction
 
   assign stored_hit    = store_valid ? slot_onehot(spare_slot_q) : '0;
   assign routed_hit    = route_write ? slot_onehot(result_slot) : '0;
@@ -255,6 +266,9 @@ module irp_list
         meta.route.kind <= store_meta.route.kind;
       end else if (routed) begin
         meta.route.kind <= route_written.kind;
+      end
+      if (routed && !stored && parity_failed) begin
+        meta.route.kind <= result_kind_failed;
       end
 
       if (routed) begin
@@ -493,6 +507,26 @@ module irp_list
     assign follow_valid[v] = state.follow_state == F_VALID;
     assign follow_next[v]  = state.follow_next;
 
+    // Whether this cycle's route reaches the kind of P and of F, following
+    // after_rewind, after_pick and after_hold
+    logic p_routed;
+    logic f_routed;
+
+    always_comb begin
+      if (is_rewind) begin
+        p_routed = routes(grant_slot);
+        f_routed = (length_q[v] >= 8'd2) && routes(grant_next);
+      end else if (is_pick) begin
+        p_routed = (state.length >= 8'd2)
+                && ((state.follow_state == F_VALID) ? routes(state.follow_slot) : routes(read_slot));
+        f_routed = 1'b0;
+      end else begin
+        p_routed = routes(state.slot) && !(!is_owner && added && (state.length == 8'd0));
+        f_routed = is_owner ? routes(read_slot)
+                 : !(added && (state.length <= 8'd1)) && routes(state.follow_slot);
+      end
+    end
+
     // A copy of length != 0 is kept for the scheduler, with the compare made
     // before the pick select, so that the pick starts from a register.
     logic nonempty;
@@ -518,6 +552,13 @@ module irp_list
       if (rst_n && bypassed) begin
         state.length <= '0;
         nonempty     <= 1'b0;
+      end
+
+      if (rst_n && p_routed && parity_failed) begin
+        state.meta.route.kind <= result_kind_failed;
+      end
+      if (rst_n && f_routed && parity_failed) begin
+        state.follow_meta.route.kind <= result_kind_failed;
       end
     end
 
@@ -671,19 +712,23 @@ module irp_list
 
   // Picked and bypassed flits
   meta_t             picked_meta;
+  logic [1:0]        picked_kind_failed;
   logic [SLOT_W-1:0] picked_slot;
   logic [SLOT_W-1:0] picked_next;
   logic              bypass_store;
 
   always_comb begin
-    picked_meta = '0;
-    picked_slot = '0;
-    picked_next = '0;
+    picked_meta        = '0;
+    picked_kind_failed = '0;
+    picked_slot        = '0;
+    picked_next        = '0;
     for (int v = 0; v < VCS; v++) begin
       if (pick_onehot[v]) begin
-        picked_meta = picked_meta | held_meta[v];
-        picked_slot = picked_slot | pick_slot_q[v];
-        picked_next = picked_next | held_next[v];
+        picked_meta        = picked_meta | held_meta[v];
+        picked_kind_failed = picked_kind_failed
+                           | (routes(pick_slot_q[v]) ? result_kind_failed : held_meta[v].route.kind);
+        picked_slot        = picked_slot | pick_slot_q[v];
+        picked_next        = picked_next | held_next[v];
       end
     end
   end
@@ -741,6 +786,18 @@ module irp_list
         picked_next_q[i] <= next_now(picked_next_q[i], picked_slot_q[i]);
         picked_meta_q[i] <= (i == 0) ? meta_now(picked_meta_q[i], picked_slot_q[i])
                                      : presented_now(picked_meta_q[i], picked_slot_q[i]);
+      end
+    end
+
+    // Kind of the two newest records when the parity fails
+    if (parity_failed) begin
+      if (|pick_onehot) begin
+        picked_meta_q[0].route.kind <= picked_kind_failed;
+        if (routes(picked_slot_q[0])) begin
+          picked_meta_q[1].route.kind <= result_kind_failed;
+        end
+      end else if (routes(picked_slot_q[0])) begin
+        picked_meta_q[0].route.kind <= result_kind_failed;
       end
     end
     for (int i = 0; i < BYPASSED; i++) begin

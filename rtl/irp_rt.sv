@@ -38,6 +38,11 @@ module irp_rt
   output logic [SLOT_W-1:0]      result_slot,
   output route_t                 result_route,
 
+  // Route kind for each outcome of the table parity, which settles last
+  output logic                   result_parity_ok,
+  output logic [1:0]             result_kind_ok,
+  output logic [1:0]             result_kind_failed,
+
   // Latest intermediate reads
   output inter_t [N_INT-1:0]     inter,
 
@@ -209,6 +214,24 @@ module irp_rt
       result_route = first_route;
     end
   end
+
+  // The list takes the kind from these three, so that the parity trees on
+  // the macro outputs meet only the last multiplexer of each register.
+  always_comb begin
+    if (skid_valid_q) begin
+      result_parity_ok = 1'b1;
+      result_kind_ok   = skid_route_q.kind;
+    end else if (s3_valid_q) begin
+      result_parity_ok = s3_parity_ok;
+      result_kind_ok   = hops_ok(s3_entry[25:24]) ? KIND_TABLE : KIND_ERROR;
+    end else begin
+      result_parity_ok = s2_eject_q || s2_parity_ok;
+      result_kind_ok   = s2_eject_q ? KIND_EJECT
+                       : hops_ok(s2_entry[25:24]) ? KIND_TABLE : KIND_ERROR;
+    end
+  end
+
+  assign result_kind_failed = older_valid ? KIND_ERROR : KIND_PENDING;
 
   // Assertions wait for a first reset, because registers that start at
   // random values may break them before any reset has acted. The flag has

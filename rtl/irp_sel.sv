@@ -901,9 +901,12 @@ module irp_sel
   // from the input register to the request, when the compare stage holds no
   // live flit. A head waiting for its retried read still holds its VC,
   // although the evaluation register is not yet valid.
-  assign store_bypass = ir_store && !ir_head && !pick_valid[ir_vc] && !b_live
+  logic bypass_ready;
+
+  assign bypass_ready = ir_store && !ir_head && !pick_valid[ir_vc]
                      && !((pick_q.valid || awaiting_q) && (pick_q.vc == ir_vc))
                      && bypass_path.valid && !stale[ir_vc];
+  assign store_bypass = bypass_ready && !b_live;
 
   // A bypassed body never passes an older flit of its VC, a head waiting
   // for its retried read included
@@ -915,7 +918,7 @@ module irp_sel
 
   always_comb begin
     bypass_item               = '0;
-    bypass_item.valid         = store_bypass;
+    bypass_item.valid         = bypass_ready;
     bypass_item.vc            = ir_vc;
     bypass_item.slot          = store_slot;
     bypass_item.epoch         = epoch_q[ir_vc];
@@ -986,8 +989,10 @@ module irp_sel
   logic     accepted;
   request_t request_d;
 
+  // The other item counts only while the compare stage is not live, so it
+  // is formed as if it were not, and the grant input stays off its compares.
   always_comb begin
-    if (store_bypass) begin
+    if (bypass_ready) begin
       other_item = bypass_item;
     end else begin
       other_item = drain_item;
