@@ -538,74 +538,132 @@ if {"B" in $a1_changes} {
         error "no net in the cone of [$sticky_flop getName] carries the synchronized core reset"
     }
 
-    # STATUS decode: the address inputs of the status write strobe, whose AND
-    # must be word 0x014 (address bits 11 to 2)
-    set write_gate [[driver_of $status_write] getInst]
-    set decode_nets {}
-    foreach iterm [$write_gate getITerms] {
-        if {![$iterm isInputSignal]} {
+    # STATUS decode: one net of the strobe's cone, or the AND of two, that
+    # reads only reg_addr registers and matches word 0x014 (address bits 11 to
+    # 2) on every address. A net that is low for STATUS counts as well, since
+    # synthesis may end the decode in an OR that the strobe's NOR inverts.
+    set address_sources {}
+    dict for {name net} [cone_nets $status_write] {
+        set driver [driver_of $net]
+        if {$driver eq "NULL" || ![regexp {^reg_addr\\\[(\d+)\\\]_reg$} [[$driver getInst] getName] -> bit]} {
             continue
         }
-        set registers [dict values [cone_sources [$iterm getNet]]]
-        if {[llength [lsearch -all -inline -glob -not $registers {reg_addr\\\[*\\\]_reg}]] == 0} {
-            lappend decode_nets [$iterm getNet]
-        }
-    }
-    if {[llength $decode_nets] != 2} {
-        error "the status write strobe has [llength $decode_nets] address inputs, expected two"
-    }
-    set address_sources {}
-    dict for {name register} [dict merge [cone_sources [lindex $decode_nets 0]] [cone_sources [lindex $decode_nets 1]]] {
-        regexp {reg_addr\\\[(\d+)\\\]_reg} $register -> bit
         lappend address_sources $name
         set address_bit($name) $bit
+        set address_inverted($name) [expr {[[$driver getMTerm] getName] eq "QN"}]
     }
-    set row_count [expr {1 << [llength $address_sources]}]
-    for {set row 0} {$row < $row_count} {incr row} {
-        set values {}
+    set address_bits [lsort -integer [lmap source $address_sources {set address_bit($source)}]]
+    if {$address_bits ne {2 3 4 5 6 7 8 9 10 11}} {
+        error "the status write strobe reads address bits {$address_bits}, expected 2 to 11"
+    }
+
+    set status_word 0x014
+    set status_table ""
+    for {set row 0} {$row < (1 << [llength $address_sources])} {incr row} {
         set word 0
         set position 0
         foreach source $address_sources {
-            set low [expr {($row >> $position) & 1}]
-            dict set values $source $low
-            # the register's QN is the inverted address bit
-            set word [expr {$word | ((!$low) << ($address_bit($source) - 2))}]
+            set level [expr {(($row >> $position) & 1) ^ $address_inverted($source)}]
+            set word [expr {$word | ($level << ($address_bit($source) - 2))}]
             incr position
         }
-        set decoded [expr {[net_value [lindex $decode_nets 0] $values] && [net_value [lindex $decode_nets 1] $values]}]
-        if {$decoded != ($word == 0x014)} {
-            error "the address inputs of the status write strobe do not decode STATUS (word [format 0x%03x $word])"
+        append status_table [expr {$word == $status_word}]
+    }
+    set status_value [expr "0b$status_table"]
+
+    # Each address-only net in both polarities, with its table as an integer
+    set literals {}
+    dict for {name net} [cone_nets $status_write] {
+        set registers [dict values [cone_sources $net]]
+        if {[llength [lsearch -all -inline -glob -not $registers {reg_addr\\\[*\\\]_reg}]]} {
+            continue
         }
+        set table [truth_table $net $address_sources]
+        lappend literals [list $net 1 [expr "0b$table"]]
+        lappend literals [list $net 0 [expr "0b[string map {0 1 1 0} $table]"]]
     }
 
-    # Read data bit 3 is D = !((A1 & A2) | B) with B low only for a read out of
-    # reset, so A1 & A2 is the inverted read multiplexer. The flag enters it as
-    # A2 & !(status & flag).
+    set decode {}
+    foreach literal $literals {
+        if {[lindex $literal 2] == $status_value} {
+            set decode [list [lrange $literal 0 1]]
+            break
+        }
+    }
+    for {set i 0} {$i < [llength $literals] && ![llength $decode]} {incr i} {
+        for {set j [expr {$i + 1}]} {$j < [llength $literals]} {incr j} {
+            if {([lindex $literals $i 2] & [lindex $literals $j 2]) == $status_value} {
+                set decode [list [lrange [lindex $literals $i] 0 1] [lrange [lindex $literals $j] 0 1]]
+                break
+            }
+        }
+    }
+    if {![llength $decode]} {
+        error "no net of the status write strobe's cone, nor the AND of two, decodes STATUS (word [format 0x%03x $status_word])"
+    }
+    set decode_names {}
+    foreach term $decode {
+        lassign $term net polarity
+        lappend decode_names "[$net getName] ([expr {$polarity ? "high" : "low"}] for STATUS)"
+    }
+    puts "ECO: change B decodes STATUS from [join $decode_names { and }]"
+
+    # Read data bit 3 is D = !(mux_n | idle), where idle is low only for a read
+    # out of reset and mux_n is the inverted read multiplexer. An AOI21 takes
+    # idle on B and mux_n as A1 & A2, a NOR2 takes them on either input. The
+    # flag enters on one mux_n pin as that pin & !(status & flag).
     set read_gate [[driver_of [tree_root [[$read_flop findITerm D] getNet]]] getInst]
-    if {![string match AOI21* [[$read_gate getMaster] getName]]} {
-        error "read data bit 3 comes from [[$read_gate getMaster] getName], expected AOI21"
+    set read_master [[$read_gate getMaster] getName]
+    if {[string match AOI21* $read_master]} {
+        set idle_pins {B}
+    } elseif {[string match NOR2* $read_master]} {
+        set idle_pins {A B}
+    } else {
+        error "read data bit 3 comes from $read_master, expected AOI21 or NOR2"
     }
     set request_low [[[find_inst reg_req_reg] findITerm QN] getNet]
     set write_low   [[[find_inst reg_write_reg] findITerm QN] getNet]
     set read_sources [list scan_mode rst_n [$delayed_low getName] [$request_low getName] [$write_low getName]]
     set idle_table [expected_table 5 {{scan rst delayed_low request_low write_low}
         {expr {!(!$request_low && $write_low && ($scan ? $rst : !$delayed_low))}}}]
-    if {[truth_table [[$read_gate findITerm B] getNet] $read_sources] ne $idle_table} {
-        error "input B of [$read_gate getName] is not the inverted read strobe"
+    set idle_pin ""
+    foreach pin $idle_pins {
+        set net [[$read_gate findITerm $pin] getNet]
+        if {[lsort [dict keys [cone_sources $net]]] eq [lsort $read_sources]
+                && [truth_table $net $read_sources] eq $idle_table} {
+            set idle_pin $pin
+            break
+        }
     }
-    set read_mux [[$read_gate findITerm A2] getNet]
+    if {$idle_pin eq ""} {
+        error "no input of [$read_gate getName] ([join $idle_pins {, }]) is the inverted read strobe"
+    }
+    if {[string match AOI21* $read_master]} {
+        set mux_pin A2
+    } else {
+        set mux_pin [dict get {A B B A} $idle_pin]
+    }
+    set read_mux [[$read_gate findITerm $mux_pin] getNet]
 
-    puts "ECO: change B reads [$core_reset getName] as the core reset and [$read_gate getName]/A2 as the read multiplexer"
+    puts "ECO: change B reads [$core_reset getName] as the core reset and [$read_gate getName]/$mux_pin as the read multiplexer"
+
+    # A single decode net that is low for STATUS is s below already, and
+    # takes no NAND2.
+    set decode_low [expr {[llength $decode] == 1 && [lindex $decode 0 1] == 0}]
+    set needs {clk_flop 1 AOI21 1 NOR2 2 OAI21 1 INV 1}
+    if {!$decode_low} {
+        lappend needs NAND2 1
+    }
 
     # Spare flop on clk, already on a scan chain, and its logic:
-    #   t    = AOI21(write, wdata[3], !flag)     flag and not cleared
-    #   v    = NOR2(parity_error, t)
-    #   D    = NOR2(reset, v)                    set wins over clear
-    #   s    = NAND2(decode)                     not STATUS
-    #   w    = OAI21(s, !flag, A2)
-    #   A2'  = INV(w)
+    #   t      = AOI21(write, wdata[3], !flag)   flag and not cleared
+    #   v      = NOR2(parity_error, t)
+    #   D      = NOR2(reset, v)                  set wins over clear
+    #   s      = NAND2(decode)                   not STATUS
+    #   w      = OAI21(s, !flag, mux_n)
+    #   mux_n' = INV(w)
     set anchors [list $read_gate [[driver_of $parity_error] getInst] [[driver_of $status_write] getInst] $sticky_flop]
-    set group_b [nearest_group $anchors {clk_flop 1 AOI21 1 NOR2 2 NAND2 1 OAI21 1 INV 1}]
+    set group_b [nearest_group $anchors $needs]
     set flag_flop [take_spare B $group_b clk_flop]
     set flag_low [[$flag_flop findITerm QN] getNet]
     if {[$flag_flop findITerm SI] eq "NULL" || [[[$flag_flop findITerm SI] getNet] getName] eq [$flag_low getName]} {
@@ -628,10 +686,17 @@ if {"B" in $a1_changes} {
     connect_pin $reset_gate B $next_low
     connect_pin $flag_flop D [new_output $reset_gate a1_parity_next]
 
-    set decode_gate [take_spare B $group_b NAND2]
-    connect_pin $decode_gate A [signal_near B [lindex $decode_nets 0] 1 $group_b]
-    connect_pin $decode_gate B [signal_near B [lindex $decode_nets 1] 1 $group_b]
-    set not_status [new_output $decode_gate a1_not_status]
+    if {$decode_low} {
+        set not_status [signal_near B [lindex $decode 0 0] 1 $group_b]
+    } else {
+        # A single decode net goes to both inputs
+        set decode_gate [take_spare B $group_b NAND2]
+        foreach pin {A B} term [lrange [concat $decode $decode] 0 1] {
+            lassign $term net polarity
+            connect_pin $decode_gate $pin [signal_near B $net $polarity $group_b a1_decode_$pin]
+        }
+        set not_status [new_output $decode_gate a1_not_status]
+    }
 
     set read_gate_b [take_spare B $group_b OAI21]
     connect_pin $read_gate_b A1 $not_status
@@ -641,8 +706,8 @@ if {"B" in $a1_changes} {
 
     set read_inverter [take_spare B $group_b INV]
     connect_pin $read_inverter A $read_low
-    target_pin B $read_gate A2
-    connect_pin $read_gate A2 [new_output $read_inverter a1_status3_mux]
+    target_pin B $read_gate $mux_pin
+    connect_pin $read_gate $mux_pin [new_output $read_inverter a1_status3_mux]
 
     puts "ECO: change B uses group $group_b, flag [$flag_flop getName]"
 }
