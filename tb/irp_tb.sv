@@ -310,6 +310,8 @@ module irp_tb;
   logic [15:0]  captured_side[$];
   logic [5:0]   captured_port[$];
   longint       captured_arrival[$];
+  longint       captured_marked[$];
+  longint       captured_definite[$];
 
   always @(posedge clk) begin
     pins_t p;
@@ -367,6 +369,8 @@ module irp_tb;
         captured_side.push_back(xb_side_o);
         captured_port.push_back(sb.leaving.port[5:0]);
         captured_arrival.push_back(sb.leaving.flit.arrival);
+        captured_marked.push_back(sb.leaving.flit.first_marked);
+        captured_definite.push_back(sb.leaving.flit.first_definite);
       end
     end
 
@@ -2513,11 +2517,12 @@ module irp_tb;
       report_stuck();
     endtask
 
-    // Stored destination of every slot. A refused head is evaluated again
-    // from its slot, and the scoreboard fails a head that changes its port
-    // between presentations. A slot that never loaded DEST shows only when
-    // the kept intermediate equals its power-up value, which can be all ones,
-    // so every probe here keeps switch 511, the one cheap intermediate.
+    // Refused heads against intermediate 511. A refused head is evaluated
+    // again, and the scoreboard fails a head that changes its port between
+    // presentations. Its restore comes from the records of flits in flight,
+    // not from its slot, so the stored destination of each slot is checked
+    // by the full buffer run. Every probe keeps switch 511, the one cheap
+    // intermediate.
     // Seed FB3A puts generator 0 48 steps ahead of its run of sixteen ones,
     // where it samples 511 for eight cycles. The other generators hold at
     // switch 0, which has no route.
@@ -3570,6 +3575,193 @@ module irp_tb;
                sb.stat_rewinds_late);
     endtask
 
+    // ========================================================================
+    // Full buffer run
+    // ========================================================================
+
+    // A flit that joins a list of two or more unpicked flits reaches the
+    // pick pointers through the metadata read port, so its head, tail,
+    // poison, phase and destination come back from its slot. Each round
+    // blocks the allocator at rest until all 128 slots are held, then grants
+    // every request while the link refills the freed slots at the ends of
+    // long lists, and drains. The allocator is never blocked while flits
+    // stream, because refusals of several VCs in a row can leave three slots
+    // empty while another VC waits, which the scoreboard takes for a stall.
+    task full_buffer_rounds(int rounds, int cycles, ref int filled);
+      for (int round = 0; round < rounds; round++) begin
+        int waited;
+
+        u_alloc.block_vc = 8'hff;
+        link.feed_on     = 1;
+        waited = 0;
+        while (sb.slots_held() < 128 && waited < 1000) begin
+          @(negedge clk);
+          waited++;
+        end
+        if (sb.slots_held() != 128) begin
+          fail($sformatf("full buffer: %0d of 128 slots occupied after %0d cycles", sb.slots_held(), waited));
+        end else begin
+          filled++;
+        end
+
+        // Released at a random point against the seed writes
+        wait_cycles(link.rand_range(0, 24));
+        u_alloc.block_vc = 8'h00;
+        wait_cycles(cycles);
+        drain();
+      end
+    endtask
+
+    function bit took_511(int k);
+      return captured_flit[k][24] == 1'b0 && captured_flit[k][23:15] == 9'd511;
+    endfunction
+
+    // A stored destination shows only when a head's intermediate equals it,
+    // which removes that candidate. The terminal-facing rounds therefore
+    // offer switch 0, the power-up value of a cleared slot, and switch 511,
+    // that of a slot that powers up to ones, each on port 9, the only cheap
+    // port. The network-facing rounds carry mixed packets with both phases.
+    // Every switch up to 511 still holds the entry written by the refusal
+    // run, so the count goes back to 512.
+    task run_full_buffer();
+      logic [15:0] window_seed;
+      longint      writes[$];
+      longint      offsets[$];
+      bit          streaming;
+      int          filled;
+      int          low;
+      int          high;
+      int          checked;
+
+      set_ctrl(0, 1, 1);
+      set_switch(3, 512);
+      set_ctrl(1, 1, 1);
+      drain();
+      u_alloc.clear_refusals();
+      est_mode  = 0;
+      est_drive = '1;
+      for (int cls = 0; cls < 2; cls++) begin
+        set_estimate(9, cls, 0);
+      end
+      table_write(0, make_entry(9, 10, 9, 10, 1, 0), sb.table_current(1));
+      table_write(2, make_entry(20, 21, 22, 23, 2, 0), make_entry(24, 25, 26, 27, 2, 0));
+      table_write(255, sb.table_current(510), make_entry(9, 10, 9, 10, 1, 0));
+      link.eject_permille  = 0;
+      link.poison_permille = 300;
+      link.dest_low        = 4;
+      link.dest_high       = 5;
+      link.feed_mask       = 8'hff;
+      link.feed_min        = 1;
+      link.feed_max        = 1;
+      filled = 0;
+
+      // Intermediate 0, with every choice decided by the scoreboard
+      for (int g = 0; g < 3; g++) begin
+        set_seed(g, 16'h0);
+      end
+      full_buffer_rounds(12, 100, filled);
+
+      // Intermediate 511, eight cycles from four cycles after each load of
+      // generator 0, and no candidate from the others. The scoreboard cannot
+      // decide these choices, so the capture is checked below.
+      table_write(0, make_entry(0, 0, 0, 0, 0, 0), sb.table_current(1));
+      window_seed = 16'hFB3A;
+      for (int k = 0; k < 44; k++) begin
+        window_seed = lfsr_next(window_seed);
+      end
+      captured_flit.delete();
+      captured_side.delete();
+      captured_port.delete();
+      captured_arrival.delete();
+      captured_marked.delete();
+      captured_definite.delete();
+
+      // The scoreboard learns a seed only when its write completes, so the
+      // first load is made at rest
+      set_seed(0, window_seed);
+      wait_cycles(40);
+      capture   = 1;
+      streaming = 1;
+      fork
+        begin
+          full_buffer_rounds(32, 100, filled);
+          streaming = 0;
+        end
+        while (streaming) begin
+          set_seed(0, window_seed);
+          writes.push_back(apb_setup_cycle);
+          wait_cycles(link.rand_range(0, 8));
+        end
+      join
+      capture = 0;
+
+      // Offset of each head's first presentation from the latest seed
+      // write. A head presented early, ahead of a refusal, is left out,
+      // since it may have taken its sample before that write.
+      foreach (captured_flit[k]) begin
+        longint offset;
+
+        offset = -1;
+        if (captured_side[k][4] && captured_marked[k] == captured_definite[k]) begin
+          for (int i = writes.size() - 1; i >= 0 && offset < 0; i--) begin
+            if (writes[i] <= captured_marked[k]) begin
+              offset = captured_marked[k] - writes[i];
+            end
+          end
+        end
+        offsets.push_back(offset);
+      end
+
+      // Window of 511, then every head first presented in it
+      low  = -1;
+      high = -1;
+      foreach (offsets[k]) begin
+        if (offsets[k] >= 0 && took_511(k)) begin
+          if (low < 0 || offsets[k] < low) begin
+            low = offsets[k];
+          end
+          if (offsets[k] > high) begin
+            high = offsets[k];
+          end
+        end
+      end
+      if (low < 0 || high - low != 7) begin
+        fail($sformatf("full buffer: heads took intermediate 511 when first presented %0d to %0d cycles after a seed write, expected eight cycles",
+                       low, high));
+      end
+      checked = 0;
+      foreach (offsets[k]) begin
+        if (low >= 0 && offsets[k] >= low && offsets[k] <= high) begin
+          checked++;
+          if (!took_511(k)) begin
+            fail($sformatf("full buffer: head to switch %0d from cycle %0d, first presented %0d cycles after a seed write, did not take intermediate 511",
+                           captured_flit[k][8:0], captured_arrival[k], offsets[k]));
+          end
+        end
+      end
+      $display("full_buffer: %0d heads first presented %0d to %0d cycles after a seed write took intermediate 511",
+               checked, low, high);
+
+      // Network-facing, mixed packets to any switch
+      set_ctrl(0, 1, 0);
+      set_ctrl(1, 1, 0);
+      drain();
+      link.eject_permille = 50;
+      link.dest_low       = 0;
+      link.dest_high      = -1;
+      link.feed_max       = 3;
+      full_buffer_rounds(32, 100, filled);
+      $display("full_buffer: %0d rounds with all 128 slots held", filled);
+
+      set_ctrl(0, 1, 1);
+      set_ctrl(1, 1, 1);
+      drain();
+      link.poison_permille = 0;
+      link.feed_max        = 8;
+      est_drive = '0;
+      check_counters();
+    endtask
+
   endclass
 
   // ==========================================================================
@@ -3611,6 +3803,7 @@ module irp_tb;
       "refuse": begin
         runs.run_refuse();
         runs.run_retry();
+        runs.run_full_buffer();
       end
       "latency": begin
         runs.run_latency();
