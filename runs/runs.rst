@@ -50,7 +50,9 @@ levels (release 1.1) from an empty build folder, whose databases equal run
 21's; its figures are read as run 18's. Run 23 is three synthesis trials
 against the instance count, with no layout. Run 24 is the first layout of
 the RTL with the design fixes; its route WNS is detailed route's with
-extracted parasitics, and its cell area is global route's.
+extracted parasitics, and its cell area is global route's. Run 25 is the
+layout of the parity and grant change, read as run 24; its DRC figure is
+detailed route's marker count.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -79,6 +81,7 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 22   sign-off      -10.5      +7.2       -212.6      +9.5  0         0      13,840     22_release
 23   synthesis     --         --         --          --    --        --     --         23_size
 24   ECO           -1.5       -71.3      -4.2        +9.6  0         0      14,944     24_fixes
+25   fix stage     -2.5       -66.4      -11.3       +9.5  0         10     14,902     25_release
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout

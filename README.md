@@ -37,21 +37,32 @@ two failed reads a cycle, the APB `pready` assertion holds on a legal
 own, and the pclk-to-clk crossing is bounded to 1000 ps. Each fix has a bench
 case that fails on release 1.1's RTL, except the reset pins (see the
 weaknesses). The lock now gives the requirements' size of about 48,000
-instances. Their first layout, run 24 ([runs/24_fixes.rst](runs/24_fixes.rst)),
-from commit `5e68cc1` and, from its ECO stage on, `57f6571`, routed with no
-overflow and no router marker but missed setup: -61.5 ps at global route
-and -71.3 ps routed at SS, against -8 to -30 ps and +7.2 ps for release 1.1,
-mostly on the route write into the list's slot metadata and the restore of
-a rewound VC. After the ECO and fix stages A0's sign-off failed `slack`
-(setup -22.9 ps at SS on 21 endpoints, hold -3.3 ps at FF on 4 scan links)
-with `size` open on its row, and passed every other check (SIGNOFF FAIL,
-26 passed, among them crossings, equiv, rtl, gatesim 24 of 24, mutants,
-LVS, DRC, IR at 1.73% and 1.48%, and clocks); A0's own checks passed. A1's ECO stage stopped on the new
-netlist's STATUS decode, so A1 was not built. The synthesized netlist has 92,651 cells in all (86,592 by
-the size check's count, buffers and ties aside), and the frozen core
-starts at 54.0%. The function checks of both levels pass on it (lock,
-design, bench 16 of 16, coverage 99.5% and 99.4%, mutants 100% and 100% on
-A0; lock, design and bench on A1), as does `make check`.
+instances.
+
+Two layouts of these fixes missed timing. Run 24
+([runs/24_fixes.rst](runs/24_fixes.rst), commit `5e68cc1`, from its ECO
+stage on `57f6571`) read -61.5 ps at global route and -71.3 ps routed, and
+its A0 sign-off failed `slack` at -22.9 ps (SS) on the table parity's path
+into the route kind of the list registers. Commit `46ec36f` puts the table
+parity and the grant input at the last gate of the registers they reach
+(no register, port or cycle changes; a Yosys equivalence run proved all
+matched points of the two RTL versions equal). Run 25
+([runs/25_release.rst](runs/25_release.rst), that commit, with `fa892d3`
+and `364e08b` for the A1 ECO script and the bench) improved global route
+to -40.3 ps (total -2,227 ps against -17,360 ps), but read -66.4 ps
+routed: its routed clock tree arrives up to 408 ps late in the north-west
+quadrant (run 24 362 ps), and the ECO stage's hold buffers on `est_i`
+inputs at the north edge beside the table macros were routed round a
+congested spot, which left -593.4 ps of setup and 50 router markers after
+the ECO and -417.5 ps after the fix stage's swaps. The run was stopped in
+the fix stage, so neither level was signed off on it and A1 was not built;
+`flow/eco_a1.tcl` of `fa892d3`, which finds change B's STATUS decode in the
+new netlist, was run on run 24's A0 database instead and routed clean.
+The synthesized netlist has 92,604 cells in all (A1 92,620), and the frozen
+core starts at 53.96%. The function checks pass on it (lock, design, bench
+16 of 16, coverage, mutants 30 of 30 and 20 of 20 control on A0; lock,
+design and bench 16 of 16 on A1), as does `make check` in a clean clone of
+`364e08b`.
 
 Release 1.1 is commit `3913477` (tag `v1.1`), built and signed off in run 22
 ([runs/22_release.rst](runs/22_release.rst)): one
@@ -97,7 +108,7 @@ Figures of run 22 (commit `3913477`, release 1.1): from
 `build/signoff/irp/report.json` and `build/signoff/irp_a1/report.json`, and
 the own checks' logs. They are not figures of the main branch, whose RTL
 has the design fixes; where the table gives a figure of the main branch it
-names run 24, and the rest of that run is in its record.
+names run 24 or 25, and the rest of those runs is in their records.
 
 | target | specification | A0, run 22 | A1, run 22 | source |
 |---|---|---|---|---|
@@ -130,8 +141,8 @@ names run 24, and the rest of that run is in its record.
 | device layers, A1 against A0 | no difference | -- | 0 differences on 20 layers | `make device-compare` |
 | SLVT share | at most 35% of cells | 1.67% of 100,121 cells | passed | `make vt-check` |
 | scan chains | 16, at most 1,000 on `clk`, 250 on `pclk` | shift simulation passes on all 16 | shift passes on A1's 16 chains | `make scan-shift` |
-| outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 51.97% at synthesis (**54.0% on main**, not met, listed) | A0's | sign-off `goals`, `make util-check`, `floorplan-check` |
-| instances | about 48,000 and 12 SRAM macros (at most 72,000 cells at synthesis) | **not met**: 86,734 at synthesis (86,592 on main by the check's count, 92,651 in all, run 24) | **not met**: 86,473 (92,611 on main) | sign-off `size`, run 23, `signoff/pending` |
+| outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 51.97% at synthesis (**53.96% on main**, run 25, not met, listed) | A0's | sign-off `goals`, `make util-check`, `floorplan-check` |
+| instances | about 48,000 and 12 SRAM macros (at most 72,000 cells at synthesis) | **not met**: 86,734 at synthesis (86,592 on main by the check's count and 92,651 in all in run 24, 92,604 in all in run 25) | **not met**: 86,473 (92,620 in all on main, run 25) | sign-off `size`, run 23, `signoff/pending` |
 | hand-off views | built and read back | all 10 read back | all 10 read back | `make views views-check`, `views-a1` |
 
 ## What is closed and what is open
@@ -155,21 +166,30 @@ of that time (96,000 planned cells).
 
 Open:
 
-- The design fixes on the main branch are not laid out to sign-off. Run 24
-  misses setup by 71.3 ps after detailed route and by 22.9 ps after the ECO
-  and fix stages (hold -3.3 ps at FF), so A0's `slack` fails.
-  The route write into the slot metadata and the restore of a rewound VC
-  from the records of flits in flight need a faster structure in the list
-  manager; a first change was tried on its own placement and not taken
-  (run 24, section 3).
-- A1 on the fixed RTL: `flow/eco_a1.tcl` expects the status write strobe's
-  gate to have two inputs that decode the address alone, and the new
-  netlist has one, so change B's wiring stops (run 24, section 7).
-- Size: 86,592 cells by the size check's count (92,651 in all) at
-  synthesis of A0, 92,611 in all for A1, against at most 72,000, rows `irp:size` and `irp_a1:size` in `signoff/pending`. Three
+- The design fixes on the main branch are not laid out to sign-off. Run 25
+  met the list manager's paths far better than run 24 at global route, but
+  two layout problems sank it: the routed clock tree reaches the registers
+  and table macros of the north-west quadrant up to 408 ps after the clock
+  pin (2,804 sinks over 345 ps, against 15 in run 24), although the clock
+  tree stage estimated 348.9 ps at most and the taps of that quadrant drive
+  about as many sinks as in run 24 (one corner tap 125 against 23); and the ECO stage's hold buffers on
+  `est_i` inputs beside the table macros at the north edge (x 60 to 80 um,
+  y 160 to 190 um) were legalized up to 24 um from their ports and routed
+  round the congestion there (about 40 fF a net, 800 ps of slew), which
+  left -593.4 ps of setup and 50 router markers. Next: the tree's level
+  nets in that quadrant, judged on routed or global-route parasitics rather
+  than the tree stage's estimate, and room for the `est_i` hold buffers at
+  the north edge (run 25, sections 5 and 6).
+- A1 on the fixed RTL is not built on a layout of it. Its ECO script
+  (`fa892d3`) now finds change B's STATUS decode and read gate by their
+  truth tables, as the new netlist shapes them (an OR3 low for STATUS, a
+  NOR2 read gate); on run 24's A0 database change B took 6 spares and routed
+  with 0 markers, and sign-off's `rtl` passed on change B alone.
+- Size: 92,604 cells in all at synthesis of A0 in run 25 (the size check's
+  count was not taken; 86,592 on run 24's netlist), 92,620 in all for A1, against at most 72,000, rows `irp:size` and `irp_a1:size` in `signoff/pending`. Three
   synthesis trials (run 23) missed as well; most of the excess is the slot
   metadata and pick state of the list manager in flops.
-- Starting utilization: 54.0% of the frozen core against 52%, listed in
+- Starting utilization: 53.96% of the frozen core against 52%, listed in
   `signoff/pending` under the own checks' keys (`own:floorplan-check`,
   `own:util-check`), which those checks read at the exact figure.
 - A1's `equiv` (`tool:` row in `signoff/pending`): run 22 left 6 of 14,983 register next
@@ -208,6 +228,22 @@ Weaknesses found and not fixed:
   fill (interface 6.2): the slot that a parity-retried head gives up, and up
   to three slots whose choices a refusal withdraws, unless a cut-through body
   takes them. The bench flags only three empty slots in a row.
+- That rule of the scoreboard (three empty request slots in a row are a
+  stall) is stricter than interface 6.2: refusals of several VCs in a row
+  may leave three slots empty while another VC waits. It fired on the
+  unchanged RTL when the allocator was blocked while flits streamed, and
+  when the random sequence of the refusal run shifted. The full buffer run
+  therefore blocks the allocator only at rest and runs last in
+  `+test=refuse`; a change that shifts that run's random sequence can trip
+  the rule again. Relaxing the rule let a mutant of the ageing counters
+  survive, so it stands.
+- The full buffer run checks the stored destination of a slot through
+  intermediate 511, offered for a window of eight cycles after each seed
+  write; the window is measured in the run, so a change of its timing fails
+  the run loudly rather than passing it.
+- The equivalence of the parity and grant change (commit `46ec36f`) was
+  proved by a Yosys script run by hand (run 25, section 2), which is not
+  part of the project.
 - The scoreboard takes every head without the repeat bit as being in its
   first evaluation, so a head evaluated and then withdrawn before its
   presentation would excuse a late rewind; the table write case across a
@@ -313,7 +349,9 @@ database: change A alone (1,552 s) and change B alone (1,494 s) each passed
 sign-off's `rtl` against A0's RTL with its own patch, and the planted case
 (change A against change B's RTL, 498 s) failed as it must.
 Run 13 ([runs/13_respin_a1.rst](runs/13_respin_a1.rst)) was the first A1,
-on run 12's database.
+on run 12's database. The netlist of the design fixes decodes STATUS with
+one OR3 that is low for word 0x014, so change B there takes 6 spares (no
+NAND2), as run 24's database showed (run 25, section 7).
 
 ## Building and testing
 
