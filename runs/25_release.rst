@@ -135,6 +135,13 @@ with a 60 ps slew. The table macros, in that quadrant,
 were clocked at 337 to 389 ps (run 24 272 to 339 ps). The readings come
 from a script run by hand on ``5_route.odb`` with its SPEF.
 
+The latest sinks sit in the two 8 um channels between the table macros,
+which face the macros' pins: 343 sinks there in run 25 (mean 352.0 ps,
+latest 408.0 ps) against 258 in run 24 (mean 311.6 ps, latest 361.7 ps,
+also run 24's latest sink). The tap of their grid square stands east of
+the next macro (``clk_tap_1_2`` at x 71.9 um for sinks at x 49 um), so
+each leaf tree there reaches its sinks across or round a macro.
+
 6 ECO and fix stages
 ====================
 

@@ -172,7 +172,9 @@ Open:
   and table macros of the north-west quadrant up to 408 ps after the clock
   pin (2,804 sinks over 345 ps, against 15 in run 24), although the clock
   tree stage estimated 348.9 ps at most and the taps of that quadrant drive
-  about as many sinks as in run 24 (one corner tap 125 against 23); and the ECO stage's hold buffers on
+  about as many sinks as in run 24 (one corner tap 125 against 23). The
+  latest sinks are the 343 registers in the two channels between the table
+  macros (258 in run 24), whose taps stand across a macro; and the ECO stage's hold buffers on
   `est_i` inputs beside the table macros at the north edge (x 60 to 80 um,
   y 160 to 190 um) were legalized up to 24 um from their ports and routed
   round the congestion there (about 40 fF a net, 800 ps of slew), which
