@@ -53,6 +53,9 @@ the RTL with the design fixes; its route WNS is detailed route's with
 extracted parasitics, and its cell area is global route's. Run 25 is the
 layout of the parity and grant change, read as run 24; its DRC figure is
 detailed route's marker count.
+Run 26 reran the clock tree and global route of run 25 with taps in the
+table macro channels; its placement figures are run 25's and its route WNS
+is global route's after repair.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -82,6 +85,7 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 23   synthesis     --         --         --          --    --        --     --         23_size
 24   ECO           -1.5       -71.3      -4.2        +9.6  0         0      14,944     24_fixes
 25   fix stage     -2.5       -66.4      -11.3       +9.5  0         10     14,902     25_release
+26   global route  -2.5       -350.2     -11.3       +9.5  0         --     14,905     26_channel_taps
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout

@@ -181,7 +181,14 @@ Open:
   left -593.4 ps of setup and 50 router markers. Next: the tree's level
   nets in that quadrant, judged on routed or global-route parasitics rather
   than the tree stage's estimate, and room for the `est_i` hold buffers at
-  the north edge (run 25, sections 5 and 6).
+  the north edge (run 25, sections 5 and 6). Run 26
+  ([runs/26_channel_taps.rst](runs/26_channel_taps.rst)) gave those
+  channels taps of their own and reran the tree and global route: the list
+  manager improved (-13.9 ps on 79 endpoints against -25.3 ps on 244), but
+  weak drivers on long nets (an `est_i` hold buffer, a table address
+  driver) read -350.2 ps and the table macros stayed clocked about 113 ps
+  after their capture registers, so the change was kept as a patch and not
+  taken into the flow.
 - A1 on the fixed RTL is not built on a layout of it. Its ECO script
   (`fa892d3`) now finds change B's STATUS decode and read gate by their
   truth tables, as the new netlist shapes them (an OR3 low for STATUS, a
