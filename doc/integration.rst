@@ -110,7 +110,7 @@ both seen low at the same ``clk`` rising edge. Each pin has its own two-stage
 synchronizer of equal depth into ``clk``, so pins that are never low together
 never clear them, unless one rises and the other falls within the sampling
 window of one edge. The records are cleared when ``rst_n`` and ``presetn`` are
-low together for at least 24 ``clk`` cycles, and a shorter overlap may or may
+low together for at least two ``clk`` cycles, and a shorter overlap may or may
 not clear them.
 
 Requests stop two ``clk`` edges after ``rst_n`` falls, and the rest of the

@@ -427,7 +427,7 @@ are both seen low at the same ``clk`` rising edge. Each pin enters ``clk``
 through its own two-stage synchronizer of equal depth, so pins that are never
 low together never clear the records, unless one rises and the other falls
 within the sampling window of one edge. The records are cleared when
-``rst_n`` and ``presetn`` are low together for at least 24 ``clk`` cycles,
+``rst_n`` and ``presetn`` are low together for at least two ``clk`` cycles,
 and a shorter overlap may or may not clear them. A table write that has not reached every copy when
 both are seen low is cancelled, and the copies can then differ in that word
 until it is written again.
