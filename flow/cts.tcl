@@ -144,13 +144,9 @@ foreach branch_column {0 1} {
     }
 }
 
-set tap_nets {}
-foreach key [lsort [dict keys $tap_net_of]] {
-    lappend tap_nets [dict get $tap_net_of $key]
-}
 
 # Each sink moves to the tap of the grid square that holds it, which is its
-# nearest tap.
+# nearest tap, or to the tap of its row in a channel between table macros.
 proc grid_index {value origin} {
     return [expr {max(0, min(3, int(floor(($value - $origin) / $::tap_pitch))))}]
 }
@@ -163,6 +159,76 @@ proc square_of {iterm} {
     return [grid_index [microns $x] $::core_left],[grid_index [microns $y] $::core_bottom]
 }
 
+# Channels between table macros get a tap of their own in each row, fed by
+# the branch of that square, so that their sinks need not be reached across
+# a macro
+set table_boxes {}
+foreach inst [$block getInsts] {
+    if {[string match u_rt.g_copy* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend table_boxes [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]]
+    }
+}
+set table_boxes [lsort -real -index 0 $table_boxes]
+set channel_boxes {}
+for {set i 0} {$i + 1 < [llength $table_boxes]} {incr i} {
+    lassign [lindex $table_boxes $i] left bottom right top
+    set next_left [lindex $table_boxes [expr {$i + 1}] 0]
+    lappend channel_boxes [list $right $bottom $next_left $top]
+}
+set channel_tap_of {}
+set channel_index 0
+foreach box $channel_boxes {
+    lassign $box left bottom right top
+    set channel_x [expr {($left + $right) / 2}]
+    for {set row 0} {$row < 4} {incr row} {
+        set row_bottom [expr {$core_bottom + $row * $tap_pitch}]
+        set row_top    [expr {$row_bottom + $tap_pitch}]
+        if {$row_top <= $bottom || $row_bottom >= $top} {
+            continue
+        }
+        set tap_y [expr {(max($row_bottom, $bottom) + min($row_top, $top)) / 2}]
+        set column [grid_index $channel_x $core_left]
+        set branch_net [dict get $branch_net_of [expr {$column / 2}],[expr {$row / 2}]]
+        set master [$db findMaster $tap_cell]
+        set inst [odb::dbInst_create $block $master clk_tap_channel_${channel_index}_$row]
+        $inst setLocation [ord::microns_to_dbu [expr {$channel_x - [microns [$master getWidth]] / 2}]] \
+                          [ord::microns_to_dbu [expr {$tap_y - [microns [$master getHeight]] / 2}]]
+        $inst setPlacementStatus PLACED
+        [$inst findITerm A] connect $branch_net
+        set net [odb::dbNet_create $block clk_tap_channel_${channel_index}_${row}_out]
+        $net setSigType CLOCK
+        [$inst findITerm Y] connect $net
+        dict set channel_tap_of $channel_index,$row $net
+        dict set tap_net_of channel$channel_index,$row $net
+        puts [format "Channel tap %d,%d at (%.1f, %.1f) um" $channel_index $row $channel_x $tap_y]
+    }
+    incr channel_index
+}
+
+proc channel_tap {iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set x [microns $x]
+    set y [microns $y]
+    set index 0
+    foreach box $::channel_boxes {
+        lassign $box left bottom right top
+        if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            set row [grid_index $y $::core_bottom]
+            if {[dict exists $::channel_tap_of $index,$row]} {
+                return [dict get $::channel_tap_of $index,$row]
+            }
+        }
+        incr index
+    }
+    return ""
+}
+
+set tap_nets {}
+foreach key [lsort [dict keys $tap_net_of]] {
+    lappend tap_nets [dict get $tap_net_of $key]
+}
+
 set gates {}
 foreach iterm $sinks {
     if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
@@ -170,9 +236,49 @@ foreach iterm $sinks {
         continue
     }
     set square [square_of $iterm]
+    set channel_net [channel_tap $iterm]
     $iterm disconnect
-    $iterm connect [dict get $tap_net_of $square]
+    if {$channel_net ne ""} {
+        $iterm connect $channel_net
+    } else {
+        $iterm connect [dict get $tap_net_of $square]
+    }
 }
+
+# A tap stands at the middle of the sinks it drives, away from the macros,
+# so that a square cut by the table macros is not reached across one. A
+# tap left with no sink (a square wholly inside a channel's share) is
+# removed.
+set kept_taps {}
+foreach key [lsort [dict keys $tap_net_of]] {
+    set net [dict get $tap_net_of $key]
+    set driver [[$net getFirstOutput] getInst]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found load_x load_y
+            incr x $load_x
+            incr y $load_y
+            incr count
+        }
+    }
+    if {$count == 0} {
+        puts "Tap [$driver getName] has no sink and is removed"
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        dict unset tap_net_of $key
+        continue
+    }
+    set master [$driver getMaster]
+    lassign [free_point [microns [expr {$x / $count}]] [microns [expr {$y / $count}]]] tap_x tap_y
+    $driver setLocation [ord::microns_to_dbu [expr {$tap_x - [microns [$master getWidth]] / 2}]] \
+                        [ord::microns_to_dbu [expr {$tap_y - [microns [$master getHeight]] / 2}]]
+    puts [format "Tap %s at (%.1f, %.1f) um, %d sinks" [$driver getName] $tap_x $tap_y $count]
+    lappend kept_taps $net
+}
+set tap_nets $kept_taps
 
 # Each clock gate spans up to 115 um of flops, and with one tree below it
 # the gated flops arrived 45 to 70 ps after the free ones. The gate is
@@ -440,6 +546,99 @@ estimate_parasitics -placement
 # hold on the est_i paths at +4.9 ps, where sign-off and a session that read
 # the SDC after the SPEF both read -7.1 ps.
 read_constraints constraints/irp_func.sdc
+
+# ----------------------------------------------------------------------------
+# Macro clock feeds
+# ----------------------------------------------------------------------------
+
+# Each macro clock buffer hangs on the net above its nearest leaf buffer,
+# which can leave a macro clocked well after the registers that capture its
+# read data: at placement with ideal clocks the table and buffer macros'
+# read paths had 20 to 77 ps of slack and their input paths 40 to 446 ps,
+# and in run 25 the routed table macros were clocked up to 140 ps after
+# their capture registers. Each buffer therefore moves to the net, on the
+# way from its branch buffer down to its present feed, that gives the best
+# of the worse of two slacks: the paths launched at the macro's clock pin and the
+# paths that end at its inputs. A net's arrival is read at its driver's
+# output, and the buffer's own delay and wire are taken to stay as they are.
+proc pin_arrival {pin} {
+    return [get_property $pin arrival_max_rise]
+}
+
+proc worst_setup {args} {
+    set paths [find_timing_paths {*}$args -path_delay max -group_path_count 1]
+    if {![llength $paths]} {
+        return 1e9
+    }
+    return [get_property [lindex $paths 0] slack]
+}
+
+proc driver_pin_of {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return ""
+    }
+    return [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+}
+
+set feed_moves {}
+foreach inst [$block getInsts] {
+    if {![string match clk_macro_* [$inst getName]]} {
+        continue
+    }
+    set buffer_name [$inst getName]
+    set feed [[$inst findITerm A] getNet]
+    set macro_pin [get_pins -of_objects [get_nets [[[$inst findITerm Y] getNet] getName]] -filter "direction == input"]
+    set macro_cell [get_cells -of_objects $macro_pin]
+    set inputs {}
+    foreach pin [get_pins -of_objects $macro_cell] {
+        if {[get_property $pin direction] eq "input" && $pin ne $macro_pin
+                && [get_property $pin lib_pin_name] ni {clk rclk wclk}} {
+            lappend inputs $pin
+        }
+    }
+    set read  [worst_setup -from $macro_pin]
+    set write [worst_setup -to $inputs]
+    set base  [pin_arrival [driver_pin_of $feed]]
+
+    # Candidates: the present feed and every net above it up to the branch
+    # net of its square
+    set best_net   $feed
+    set best_score [expr {min($read, $write)}]
+    set best_shift 0.0
+    set net $feed
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set driver_inst [$driver getInst]
+        if {![string match BUF* [[$driver_inst getMaster] getName]] || [regexp {^clk_(root|branch)} [$driver_inst getName]]} {
+            break
+        }
+        set net [[$driver_inst findITerm A] getNet]
+        set shift [expr {[pin_arrival [driver_pin_of $net]] - $base}]
+        set score [expr {min($read - $shift, $write + $shift)}]
+        if {$score > $best_score + 1.0} {
+            set best_net   $net
+            set best_score $score
+            set best_shift $shift
+        }
+    }
+    set line [format "%s: read %.1f ps, inputs %.1f ps" [get_full_name $macro_pin] $read $write]
+    if {$best_net ne $feed} {
+        set a_pin [$inst findITerm A]
+        $a_pin disconnect
+        $a_pin connect $best_net
+        lappend feed_moves $buffer_name
+        append line [format ", fed from %s, %.1f ps earlier, expected %.1f ps" [$best_net getName] [expr {-$best_shift}] $best_score]
+    } else {
+        append line ", feed kept"
+    }
+    puts "Macro feed $line"
+}
+puts "Macro clock buffers moved to an earlier net: [llength $feed_moves]"
+estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
 # Port registers

@@ -102,6 +102,7 @@ foreach entry $table_copies {
     place_macro -macro_name [$inst getName] -location [list $x $table_bottom] -orientation MY
     set x [expr {$x + $table_width + $table_channel}]
 }
+set tables_clear $x
 
 # Buffer macros stand upright in one row near the south edge. Macro 0 faces
 # east, then each back-to-back pair faces its two neighbouring channels, so
@@ -155,7 +156,11 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 
 # The link and crossbar pins stay below the table macros, the allocator pins
-# above them. The estimate bus may run above the table macros on M5 and M7.
+# beside them. The 768 estimate pins start one channel east of the table
+# macros: left free, they stood in 47 um next to table copy 2's pin face,
+# and their input and hold buffers and that copy's address drivers
+# crowded the corner, where global route detoured wires of a few um to
+# 40 to 56 fF (run 27).
 set south_band_top [expr {$table_bottom - 2.0}]
 
 set_io_pin_constraint -region left:[expr {$core_bottom + 1.0}]-$south_band_top \
@@ -164,7 +169,7 @@ set_io_pin_constraint -region right:[expr {$core_bottom + 1.0}]-$south_band_top 
     -pin_names [get_ports {xb_*}]
 set_io_pin_constraint -region right:$table_bottom-[expr {$core_top - 1.0}] \
     -pin_names [get_ports {sa_*}]
-set_io_pin_constraint -region top:* -pin_names [get_ports {est_i[*]}]
+set_io_pin_constraint -region top:$tables_clear-[expr {$core_right - 1.0}] -pin_names [get_ports {est_i[*]}]
 set_io_pin_constraint -region bottom:* \
     -pin_names [get_ports {apb_* pclk presetn rst_n scan_*}]
 
