@@ -381,6 +381,69 @@ foreach {endpoint cells} $work {
 puts [format "ECO fix: %d hold endpoints under %.1f ps at FF, %d cells slowed, worst hold at FF %.1f ps" \
     [expr {[llength $work] / 2}] $hold_floor $hold_swaps [worst_slack -min -scene fast]]
 
+# A path that no cell can slow (a scan link from one flop's output straight
+# into the next flop's scan input, or a port path whose cells are already
+# the weakest of their width) gets a delay cell in front of its endpoint
+# pin, beside the endpoint's cell. In run 27 the skew buffers of the ECO
+# stage left two such scan links at -6.8 and -1.9 ps at FF. A delay cell stands only where the
+# endpoint's hold improves, setup at SS keeps the setup target (or its
+# value before, if lower) and the endpoint's own setup slack stays over the
+# setup target; the cells are then legalized with every other
+# cell locked, and their new nets are routed in the rounds below.
+set delay_cells {}
+set delay_endpoints {}
+foreach path [find_timing_paths -path_delay min -scene fast -group_path_count 50 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+    lappend delay_endpoints [get_full_name [get_property $path endpoint]]
+}
+foreach endpoint $delay_endpoints {
+    set pin [get_pins $endpoint]
+    set hold_before [slack_or_inf $pin slack_min]
+    if {$hold_before >= 0.0} {
+        continue
+    }
+    set setup_before [worst_slack -max -scene slow]
+    set cell_name [get_full_name [get_cells -of_objects $pin]]
+    lassign [[db_inst $cell_name] getLocation] x y
+    set index [llength $delay_cells]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_L -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name fix_hold_$index -net_name fix_hold_net_$index
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set name [get_full_name [get_cells -of_objects $driver]]
+    # remove_buffers with a name it does not match strips every buffer
+    if {![string match fix_hold_* $name]} {
+        error "insert_buffer put no delay cell before $endpoint (its driver is $name)"
+    }
+    set hold [slack_or_inf $pin slack_min]
+    set setup [worst_slack -max -scene slow]
+    set endpoint_setup [slack_or_inf $pin slack_max]
+    if {$hold < $hold_before + 0.1 || $setup < min($setup_target, $setup_before) || $endpoint_setup < $setup_target} {
+        remove_buffers $name
+        puts [format "ECO fix: no delay cell at %s (hold %.1f ps, setup %.1f ps)" $endpoint $hold $setup]
+        continue
+    }
+    lappend delay_cells $name
+    puts [format "ECO fix: %s before %s: hold %.1f -> %.1f ps, setup %.1f -> %.1f ps" \
+        $name $endpoint $hold_before $hold $setup_before $setup]
+}
+if {[llength $delay_cells]} {
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $delay_cells} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
+}
+puts [format "ECO fix: %d delay cells before hold endpoints, worst hold at FF %.1f ps" \
+    [llength $delay_cells] [worst_slack -min -scene fast]]
+
 set_case_analysis 0 [get_ports scan_en]
 set swapped_line [slack_line swapped]
 puts $swapped_line
