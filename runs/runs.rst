@@ -56,6 +56,8 @@ detailed route's marker count.
 Run 26 reran the clock tree and global route of run 25 with taps in the
 table macro channels; its placement figures are run 25's and its route WNS
 is global route's after repair.
+Run 27 is the layout with the macro clocks fed by slack and the estimate
+pins east of the table macros, read as run 25.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -86,6 +88,7 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 24   ECO           -1.5       -71.3      -4.2        +9.6  0         0      14,944     24_fixes
 25   fix stage     -2.5       -66.4      -11.3       +9.5  0         10     14,902     25_release
 26   global route  -2.5       -350.2     -11.3       +9.5  0         --     14,905     26_channel_taps
+27   fix stage     -22.1      -27.4      -1,623.3    +9.5  0         17     14,951     27_release
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
@@ -98,4 +101,6 @@ by colour can be told apart. ``12_routed.png``, ``14_routed.png``,
 ``15_routed.png``, ``16_routed.png``, ``17_routed.png``, ``18_routed.png``, ``20_routed.png`` and ``22_routed.png`` show the routed layouts of those runs without the supply
 straps and fill. All are drawn by
 ``flow/picture_final.tcl`` (``make picture-final``) and reduced to 320 pixels
-and 32 colours.
+and 32 colours. ``27_routed.png`` shows run 27's detailed route (``5_route.odb``), drawn
+by ``flow/picture.tcl`` with ``PICTURE_STAGE=5_route`` and reduced in the
+same way.

@@ -39,30 +39,32 @@ case that fails on release 1.1's RTL, except the reset pins (see the
 weaknesses). The lock now gives the requirements' size of about 48,000
 instances.
 
-Two layouts of these fixes missed timing. Run 24
-([runs/24_fixes.rst](runs/24_fixes.rst), commit `5e68cc1`, from its ECO
-stage on `57f6571`) read -61.5 ps at global route and -71.3 ps routed, and
-its A0 sign-off failed `slack` at -22.9 ps (SS) on the table parity's path
-into the route kind of the list registers. Commit `46ec36f` puts the table
-parity and the grant input at the last gate of the registers they reach
-(no register, port or cycle changes; a Yosys equivalence run proved all
-matched points of the two RTL versions equal). Run 25
-([runs/25_release.rst](runs/25_release.rst), that commit, with `fa892d3`
-and `364e08b` for the A1 ECO script and the bench) improved global route
-to -40.3 ps (total -2,227 ps against -17,360 ps), but read -66.4 ps
-routed: its routed clock tree arrives up to 408 ps late in the north-west
-quadrant (run 24 362 ps), and the ECO stage's hold buffers on `est_i`
-inputs at the north edge beside the table macros were routed round a
-congested spot, which left -593.4 ps of setup and 50 router markers after
-the ECO and -417.5 ps after the fix stage's swaps. The run was stopped in
-the fix stage, so neither level was signed off on it and A1 was not built;
-`flow/eco_a1.tcl` of `fa892d3`, which finds change B's STATUS decode in the
-new netlist, was run on run 24's A0 database instead and routed clean.
+Three layouts of these fixes missed sign-off. Run 24
+([runs/24_fixes.rst](runs/24_fixes.rst), commit `5e68cc1`) failed A0's
+`slack` at -22.9 ps (SS) on the table parity's path into the list
+registers; commit `46ec36f` restructured that path without changing
+behaviour (a Yosys equivalence run by hand proved all matched points
+equal). Run 25 ([runs/25_release.rst](runs/25_release.rst)) and run 26
+([runs/26_channel_taps.rst](runs/26_channel_taps.rst)) lost their timing
+to wires that global route detoured round a crowded corner next to table
+copy 2, where all 768 `est_i` pins stood, and to macros clocked after the
+registers that capture their read data. Run 27
+([runs/27_release.rst](runs/27_release.rst), commit `42313c5`) keeps the
+`est_i` pins east of the table macros and moves each macro clock buffer to
+the tree net that balances its read and input slack. It read -17.1 ps at
+global route (run 25 -40.3 ps) and -27.4 ps routed (run 25 -66.4 ps); the
+fix stage's swaps brought setup at SS to 0.0 ps in its own reading before
+its route rounds, but hold at FF stayed at -6.8 ps on scan links and port paths that the fix stage has no cell to
+slow, and router markers stayed on the south-east trunk branch net, whose
+wide rule now reaches the buffer macros' clock buffers (section 6 of the
+record). A0 was not signed off on it and A1 was not built. Commit
+`b0d0dbf` adds delay cells before such hold endpoints to the fix stage;
+it has not run in a build yet.
 The synthesized netlist has 92,604 cells in all (A1 92,620), and the frozen
 core starts at 53.96%. The function checks pass on it (lock, design, bench
 16 of 16, coverage, mutants 30 of 30 and 20 of 20 control on A0; lock,
 design and bench 16 of 16 on A1), as does `make check` in a clean clone of
-`364e08b`.
+`42313c5` (run at six threads).
 
 Release 1.1 is commit `3913477` (tag `v1.1`), built and signed off in run 22
 ([runs/22_release.rst](runs/22_release.rst)): one
@@ -166,29 +168,17 @@ of that time (96,000 planned cells).
 
 Open:
 
-- The design fixes on the main branch are not laid out to sign-off. Run 25
-  met the list manager's paths far better than run 24 at global route, but
-  two layout problems sank it: the routed clock tree reaches the registers
-  and table macros of the north-west quadrant up to 408 ps after the clock
-  pin (2,804 sinks over 345 ps, against 15 in run 24), although the clock
-  tree stage estimated 348.9 ps at most and the taps of that quadrant drive
-  about as many sinks as in run 24 (one corner tap 125 against 23). The
-  latest sinks are the 343 registers in the two channels between the table
-  macros (258 in run 24), whose taps stand across a macro; and the ECO stage's hold buffers on
-  `est_i` inputs beside the table macros at the north edge (x 60 to 80 um,
-  y 160 to 190 um) were legalized up to 24 um from their ports and routed
-  round the congestion there (about 40 fF a net, 800 ps of slew), which
-  left -593.4 ps of setup and 50 router markers. Next: the tree's level
-  nets in that quadrant, judged on routed or global-route parasitics rather
-  than the tree stage's estimate, and room for the `est_i` hold buffers at
-  the north edge (run 25, sections 5 and 6). Run 26
-  ([runs/26_channel_taps.rst](runs/26_channel_taps.rst)) gave those
-  channels taps of their own and reran the tree and global route: the list
-  manager improved (-13.9 ps on 79 endpoints against -25.3 ps on 244), but
-  weak drivers on long nets (an `est_i` hold buffer, a table address
-  driver) read -350.2 ps and the table macros stayed clocked about 113 ps
-  after their capture registers, so the change was kept as a patch and not
-  taken into the flow.
+- The design fixes on the main branch are not laid out to sign-off. Run 27
+  (commit `42313c5`) met setup at SS after the fix stage's swaps, in that
+  stage's own reading before its route rounds, but leaves hold
+  at FF at -6.8 ps (two scan links whose capture registers the ECO's skew
+  step clocked later, and port paths into `ir_flit`) and router markers on
+  `clk_branch_1_0_out`, the trunk's south-east branch net, whose wide rule
+  now runs to the clock buffers of buffer macros 4 to 8 (run 27, sections
+  4 to 6). Next: run the fix stage with its delay cells (commit
+  `b0d0dbf`) in run 27's build folder, keep the trunk's wide rule off the
+  macro clock feeds (a buffer of their own at the branch point, or a
+  lower candidate net), then final, sign-off of A0, and A1 on it.
 - A1 on the fixed RTL is not built on a layout of it. Its ECO script
   (`fa892d3`) now finds change B's STATUS decode and read gate by their
   truth tables, as the new netlist shapes them (an OR3 low for STATUS, a
@@ -219,6 +209,16 @@ Open:
   (0 differences).
 
 Weaknesses found and not fixed:
+
+- The tree stage's macro feed step judges each candidate net by its
+  arrival at the driver's output and takes the macro clock buffer's own
+  delay and wire as unchanged, on placement estimates and before the
+  tree stage's setup repair; it does not weigh hold on the macros' read
+  paths.
+- The ECO stage's skew step clocks a register later without seeing the
+  hold of its scan input (run 27 left two scan links at -6.8 and -1.9 ps
+  at FF that way); the fix stage's delay cells (`b0d0dbf`) are meant to
+  mend such links afterwards.
 
 - The bench case of the reset pins (`+test=reset_apb`, pins that meet at
   eight skews) passes on the RTL before the separate synchronizers as well:
