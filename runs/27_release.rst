@@ -13,8 +13,8 @@ Run 27: macro clocks fed by slack, estimate pins east of the tables
 Run 27 began as ``make dft NUM_THREADS=8`` in a clean checkout of
 ``03ee697`` with an empty build folder, on the AMD EPYC machine (15
 cores), at 11:43. Its synthesis and placement repeated run 25's figures
-(placement -2.5 ps, TNS -11.3 ps). Four trials of the clock tree stage
-(section 2) ran on copies of that ``4_dft.odb``, and the chosen changes
+(placement -2.5 ps, TNS -11.3 ps). Five trials of the clock tree stage
+(section 2; the last from the floorplan on) ran in copies of that build folder, and the chosen changes
 were committed as ``42313c5``. The release build is
 ``make -k -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in a checkout
 of ``42313c5`` whose build folder was filled by ``make route-global
