@@ -581,6 +581,24 @@ proc driver_pin_of {net} {
     return [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
 }
 
+# The branch nets keep the trunk's wide rule, which finds no room between
+# the M6 straps over the macros (1.08 um pitch, 0.252 um gaps). In run 27,
+# with macro clock buffers on a branch net, 9 of the 17 routed markers lay
+# on clk_branch_1_0_out where it crossed buffer macro 5 to reach them. Each
+# branch therefore gets a feed buffer of its own beside it, on a net of the
+# default rule, and a macro clock buffer that is best fed from the top of
+# its tree hangs on that net in place of the branch net. The feed's arrival
+# is read before its loads join it, so its expected gain is a few ps high.
+set feed_of {}
+dict for {key branch_net} $branch_net_of {
+    lassign [split $key ,] branch_column branch_row
+    set branch [[$branch_net getFirstOutput] getInst]
+    lassign [[$branch findITerm Y] getAvgXY] found branch_x branch_y
+    dict set feed_of [$branch_net getName] \
+        [add_clock_buffer clk_feed_${branch_column}_$branch_row $tap_cell [microns $branch_x] [microns $branch_y] $branch_net]
+}
+estimate_parasitics -placement
+
 set feed_moves {}
 foreach inst [$block getInsts] {
     if {![string match clk_macro_* [$inst getName]]} {
@@ -617,12 +635,19 @@ foreach inst [$block getInsts] {
             break
         }
         set net [[$driver_inst findITerm A] getNet]
+        set top [dict exists $feed_of [$net getName]]
+        if {$top} {
+            set net [dict get $feed_of [$net getName]]
+        }
         set shift [expr {[pin_arrival [driver_pin_of $net]] - $base}]
         set score [expr {min($read - $shift, $write + $shift)}]
         if {$score > $best_score + 1.0} {
             set best_net   $net
             set best_score $score
             set best_shift $shift
+        }
+        if {$top} {
+            break
         }
     }
     set line [format "%s: read %.1f ps, inputs %.1f ps" [get_full_name $macro_pin] $read $write]
@@ -638,6 +663,18 @@ foreach inst [$block getInsts] {
     puts "Macro feed $line"
 }
 puts "Macro clock buffers moved to an earlier net: [llength $feed_moves]"
+
+# A feed buffer that no macro clock buffer took is removed
+dict for {branch_name feed_net} $feed_of {
+    if {[$feed_net getITermCount] > 1} {
+        puts "Feed buffer on $branch_name: [expr {[$feed_net getITermCount] - 1}] macro clock buffers"
+        continue
+    }
+    set feed [[$feed_net getFirstOutput] getInst]
+    odb::dbInst_destroy $feed
+    odb::dbNet_destroy $feed_net
+    puts "Feed buffer on $branch_name removed, no load"
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -741,7 +778,7 @@ foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[regexp {^clk_(root|branch|tap)} $name]} {
         dict incr added trunk
-    } elseif {[string match clk_macro_* $name]} {
+    } elseif {[string match clk_macro_* $name] || [string match clk_feed_* $name]} {
         dict incr added macro_feed
     } elseif {[string match clkbuf_* $name]} {
         dict incr added leaf_tree
