@@ -174,22 +174,22 @@ Commit ``b0d0dbf`` adds a step to the fix stage: an endpoint still under 0
 ps of hold at FF gets an HB1xp67 in front of its pin, kept only where its
 hold improves, setup at SS keeps its target and the endpoint's own setup
 slack stays over it, and the new cells are legalized with every other cell
-locked. Run on run 27's ECO database as a trial (``ECO_TRIAL=1``, which
-stops before any wire is changed), it put two cells before the two scan
-links (-6.8 to +3.5 ps and -1.9 to +10.0 ps) and left hold at FF at +0.8
-ps and setup at SS at 0.0 ps. It has not run in a build.
+locked. The fix stage ran again with it in this build folder (``e7adc2a``),
+and it put the two cells before the two scan links
+(-6.8 to +3.5 ps and -1.9 to +10.0 ps), which left hold at FF at +0.8 ps
+in its own reading. Its first route round (7 marker nets and 37 nets on
+the windows' edges) left 48 markers, 10 of them on
+``clk_branch_1_0_out`` and the rest on table write data and scan nets at
+table copy 2. The stage was stopped in its second round; the final stage,
+A0 sign-off and A1 did not run on run 27.
 
 7 Open
 ======
 
-- The fix stage with the delay cells, then the final stage, in this build
-  folder; the ECO and earlier stages stay up to date by their hashes.
 - The markers on ``clk_branch_1_0_out``: the macro feed step lets a macro
-  clock buffer hang on a branch net, whose wide rule then runs to it. If
-  the fix stage's rounds do not clear them, the step must keep the rule
-  off those spurs (a buffer of their own at the branch point, or no branch
-  net as a candidate).
+  clock buffer hang on a branch net, whose wide rule then runs to it.
+  ``f1d4a7c`` gives such buffers a feed buffer beside the branch instead;
+  run 28 (``28_release.rst``) is the layout with it.
 - The tree stage's estimate of the latest register clock, 353.3 ps, is
   over the 350 ps limit of ``insertion-check``, which reads the final
   database.
-- A0 sign-off, the A1 respin on the new A0 database and its sign-off.

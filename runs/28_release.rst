@@ -1,0 +1,104 @@
+.. ============================================================================
+.. 28_release.rst
+.. Layout with a feed buffer beside each trunk branch for the macro clocks
+.. ============================================================================
+
+=====================================================================
+Run 28: macro clocks fed beside their branch, off the trunk's rule
+=====================================================================
+
+1 Run
+=====
+
+Run 28 is ``make -k -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`` in
+a checkout of ``f1d4a7c`` on the AMD EPYC machine (15 cores). Its build
+folder holds run 27's synthesis, floorplan, placement and scan stages
+(``42313c5``, eight threads), copied with their hashes, which the inputs
+of ``f1d4a7c`` reproduce; the clock tree stage and every stage after it
+ran from 18:11 (clock tree 18:11 to 18:22, global route to 18:42, detailed
+route 18:55 to 19:43, ECO from 19:56).
+
+2 Cause and trials
+==================
+
+In run 27 the macro feed step of the clock tree stage hung the clock
+buffers of buffer macros 4 to 8 on ``clk_branch_1_0_out``, a branch net of
+the trunk, which keeps the trunk's wide rule (0.160 um, double spacing).
+Over the macros M6 carries straps of 0.288 um at a pitch of 1.08 um, so
+its gaps are 0.252 um wide, and the technology LEF asks 0.072 um between a
+wire and metal wider than 0.033 um: the wide wire fits no gap. Run 27's
+detailed route left 9 of its 17 markers on that net over buffer macro 5,
+the ECO 3 of 15, and the fix stage's first reroute round (run by
+``b0d0dbf`` on run 27's ECO database, the delay cells in place) left 48
+markers, 10 of them on that net. That fix stage was stopped after the
+round.
+
+``f1d4a7c`` gives each branch a feed buffer (BUFx16f) beside its branch
+buffer, on a net of the default rule; a macro clock buffer whose best feed
+is the top of its tree takes that net instead of the branch net. The feed
+stage costs 15 to 33 ps of the earlier clock: buffer macro 1's read path
+estimate went from +28.5 ps (fed from the branch in run 27) to -6.1 ps,
+buffer macro 0's from +13.6 to +0.2 ps. Three feed buffers took loads
+(4, 1 and 5 macro clock buffers); the north-east one had none and was
+removed.
+
+The other 8 markers of run 27 lay on table write data nets that cross
+table copy 2 on M6 from their buffers east of it. A trial that took half
+of M6 off over every macro in global route
+(``set_global_routing_region_adjustment ... -layer M6 -adjustment 0.5``)
+raised the router's M6 resource from 530,813 to 630,886 instead of
+lowering it, so it was stopped before repair and not kept. Run 28's
+detailed route left no marker there.
+
+3 Timing
+========
+
+=============================  ============  ============  ============
+stage                          run 27 WNS    run 28 WNS    run 28 TNS
+=============================  ============  ============  ============
+clock tree                     -11.1         -10.3         -285.8
+global route, before repair    -148.6        -146.1        -87,263.5
+global route, after repair     -17.1         -40.9         -4,496.8
+detailed route                 -27.4         -31.1         -1,465.9
+=============================  ============  ============  ============
+
+The tree stage's estimate of the latest register clock is 348.8 ps
+(``xb_flit_o[118]``; run 27 353.3 ps). At global route the repair stopped
+at -17.0 ps by its own count; the report after it read -40.9 ps on 276
+crossbar-output endpoints, on the fanout of ``u_buf.through_q`` (a BUFx2
+driving 23 loads in 110.6 ps). Global route had no overflow. Detailed
+route (46 min) left 0 markers and read -31.1 ps at SS (list manager 119
+endpoints, selector 58, crossbar output 42, counters 1) and hold +6.3 ps
+at SS.
+
+
+4 ECO and fix stages
+====================
+
+=========  =============  ============  ============  ============
+step       setup SS (ps)  TNS (ps)      hold SS (ps)  hold FF (ps)
+=========  =============  ============  ============  ============
+before     -31.1          -1,465.9      +6.6          -9.5
+sizing     +4.0           0.0           +6.6          -7.9
+in place   +4.0           0.0           +6.6          -7.8
+legal      -2.7           -2.7          +19.0         +7.1
+skew       +0.8           0.0           +10.5         -2.7
+after      -3.4           -6.3          +8.7          -3.5
+fix swaps  +6.1           0.0           +17.6         +2.6
+fix after  +6.2           0.0           +17.6         +2.6
+=========  =============  ============  ============  ============
+
+The ECO stage (19:56 to 20:32) made 126 clock buffers SLVT (980 sinks had
+been later than 345 ps at SS, the latest at 358.5 ps), resized 11 drivers
+for slew and 58 cells for setup, made 20 buffers delay cells in place and
+put 4 skew buffers on clock leaves; it changed 195 cells, legalized 111
+(6 over 5 um, 9.2 um at most) and routed 2,288 nets again with 0 markers.
+Extraction read -3.4 ps at SS (total -6.3 ps) and -3.5 ps of hold at FF.
+
+The fix stage (20:32 to 20:53) swapped 2 cells to SLVT for setup and 2
+drivers for slew, and put one delay cell (HB1xp67, ``fix_hold_028906``)
+before ``u_list.g_pick[4].state[33]``'s scan input, a scan link with no
+cell between its flops, which took that endpoint from -3.5 to +6.9 ps of
+hold at FF. Its one route round (33 nets on the windows' edges) left 0
+markers, and extraction read +6.2 ps at SS and +2.6 ps of hold at FF in
+its own reading.
