@@ -650,10 +650,6 @@ if {"B" in $a1_changes} {
     # A single decode net that is low for STATUS is s below already, and
     # takes no NAND2.
     set decode_low [expr {[llength $decode] == 1 && [lindex $decode 0 1] == 0}]
-    set needs {clk_flop 1 AOI21 1 NOR2 2 OAI21 1 INV 1}
-    if {!$decode_low} {
-        lappend needs NAND2 1
-    }
 
     # Spare flop on clk, already on a scan chain, and its logic:
     #   t      = AOI21(write, wdata[3], !flag)   flag and not cleared
@@ -662,8 +658,27 @@ if {"B" in $a1_changes} {
     #   s      = NAND2(decode)                   not STATUS
     #   w      = OAI21(s, !flag, mux_n)
     #   mux_n' = INV(w)
-    set anchors [list $read_gate [[driver_of $parity_error] getInst] [[driver_of $status_write] getInst] $sticky_flop]
-    set group_b [nearest_group $anchors $needs]
+    #
+    # The read multiplexer's path runs through w and mux_n', so these two
+    # cells (and the decode NAND2) come from the group nearest the read
+    # gate. With one group for the whole change, chosen by its distance to
+    # the read gate and the flag's three sources, run 28's A1 took group 48,
+    # whose inverter drove 21.1 fF back to the read gate, and read data bit
+    # 3 missed setup at SS by 91 ps. The flag and its next-state logic come
+    # from the group nearest its sources and the read cells.
+    set read_needs {OAI21 1 INV 1}
+    if {!$decode_low} {
+        lappend read_needs NAND2 1
+    }
+    set group_r [nearest_group [list $read_gate] $read_needs]
+    set read_gate_b   [take_spare B $group_r OAI21]
+    set read_inverter [take_spare B $group_r INV]
+    if {!$decode_low} {
+        set decode_gate [take_spare B $group_r NAND2]
+    }
+
+    set anchors [list $read_gate_b [[driver_of $parity_error] getInst] [[driver_of $status_write] getInst] $sticky_flop]
+    set group_b [nearest_group $anchors {clk_flop 1 AOI21 1 NOR2 2}]
     set flag_flop [take_spare B $group_b clk_flop]
     set flag_low [[$flag_flop findITerm QN] getNet]
     if {[$flag_flop findITerm SI] eq "NULL" || [[[$flag_flop findITerm SI] getNet] getName] eq [$flag_low getName]} {
@@ -687,29 +702,26 @@ if {"B" in $a1_changes} {
     connect_pin $flag_flop D [new_output $reset_gate a1_parity_next]
 
     if {$decode_low} {
-        set not_status [signal_near B [lindex $decode 0 0] 1 $group_b]
+        set not_status [signal_near B [lindex $decode 0 0] 1 $group_r]
     } else {
         # A single decode net goes to both inputs
-        set decode_gate [take_spare B $group_b NAND2]
         foreach pin {A B} term [lrange [concat $decode $decode] 0 1] {
             lassign $term net polarity
-            connect_pin $decode_gate $pin [signal_near B $net $polarity $group_b a1_decode_$pin]
+            connect_pin $decode_gate $pin [signal_near B $net $polarity $group_r a1_decode_$pin]
         }
         set not_status [new_output $decode_gate a1_not_status]
     }
 
-    set read_gate_b [take_spare B $group_b OAI21]
     connect_pin $read_gate_b A1 $not_status
     connect_pin $read_gate_b A2 $flag_low
     connect_pin $read_gate_b B $read_mux
     set read_low [new_output $read_gate_b a1_status3_n]
 
-    set read_inverter [take_spare B $group_b INV]
     connect_pin $read_inverter A $read_low
     target_pin B $read_gate $mux_pin
     connect_pin $read_gate $mux_pin [new_output $read_inverter a1_status3_mux]
 
-    puts "ECO: change B uses group $group_b, flag [$flag_flop getName]"
+    puts "ECO: change B uses group $group_b for the flag ([$flag_flop getName]) and group $group_r for the read path"
 }
 
 set file [open $build/eco_a1_cells.txt w]
