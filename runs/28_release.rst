@@ -102,3 +102,41 @@ cell between its flops, which took that endpoint from -3.5 to +6.9 ps of
 hold at FF. Its one route round (33 nets on the windows' edges) left 0
 markers, and extraction read +6.2 ps at SS and +2.6 ps of hold at FF in
 its own reading.
+
+5 Sign-off of A0
+================
+
+The final stage ended at 20:55, and ``make signoff`` ran the command on A0
+with every own check beside it (to 21:27). The command's verdict is
+SIGNOFF OPEN: 27 checks passed, the lock of the limits among them; ``size``
+is open on its row in ``signoff/pending`` (86,508 cells by the check's
+count against at most 72,000); frozen, antenna, rebuilt, levels, faults
+and record are not applicable. Every own check passed (insertion, spares,
+scan shift, Vt share, starting utilization on its pending row, four-state
+check and its planted case, random-start bench 48 of 48, views and their
+read-back).
+
+=============================  ===========================================
+item                           A0, run 28
+=============================  ===========================================
+setup at SS                    +6.2 ps, ``grant_slot[0]`` to
+                               ``u_list.g_pick[0].state[4]``
+setup at TT                    +125.0 ps
+hold at FF                     +2.6 ps, ``u_list.g_pick[2].state[31]`` to
+                               ``u_list.g_pick[2].state[29]`` SI (scan link)
+hold at SS                     +17.1 ps
+port skew                      38.3 ps at SS (limit 50)
+clock-pin slew                 34.3 ps at TT (limit 60)
+insertion delay                345.1 ps at SS (limit 350), mean 316.7 ps,
+                               latest ``tbl_data[18]``
+routing, DRC, LVS              0 markers, opens or shorts; passed; passed
+static drop                    VDD 1.71 %, VSS 1.92 % at 125.1 mW
+netlist to synthesis           15,470 of 15,470 registers, 1,731 of 1,731
+                               macro inputs proved
+netlist to RTL                 14,794 of 15,468 registers proved, 0
+                               differences in 64 random runs
+SLVT share                     3.30 % of 107,815 cells
+=============================  ===========================================
+
+The picture ``28_routed.png`` shows the final database (``make
+picture-final``).

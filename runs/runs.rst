@@ -58,6 +58,9 @@ table macro channels; its placement figures are run 25's and its route WNS
 is global route's after repair.
 Run 27 is the layout with the macro clocks fed by slack and the estimate
 pins east of the table macros, read as run 25.
+Run 28 is run 27's placement with the macro clocks fed beside their trunk
+branch; its route WNS is A0's sign-off figure, its cell area global
+route's.
 
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell area  record
@@ -89,6 +92,7 @@ run  stage         WNS place  WNS route  TNS place   hold  overflow  DRC    cell
 25   fix stage     -2.5       -66.4      -11.3       +9.5  0         10     14,902     25_release
 26   global route  -2.5       -350.2     -11.3       +9.5  0         --     14,905     26_channel_taps
 27   fix stage     -22.1      -27.4      -1,623.3    +9.5  0         17     14,951     27_release
+28   sign-off      -22.1      +6.2       -1,623.3    +9.5  0         0      14,951     28_release
 ===  ============  =========  =========  ==========  ====  ========  =====  =========  ===================
 
 2 Layout
@@ -103,4 +107,5 @@ straps and fill. All are drawn by
 ``flow/picture_final.tcl`` (``make picture-final``) and reduced to 320 pixels
 and 32 colours. ``27_routed.png`` shows run 27's detailed route (``5_route.odb``), drawn
 by ``flow/picture.tcl`` with ``PICTURE_STAGE=5_route`` and reduced in the
-same way.
+same way. ``28_routed.png`` shows run 28's final database, drawn by
+``make picture-final``.

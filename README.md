@@ -24,47 +24,51 @@ Murphi models in [doc/models.rst](doc/models.rst).
 
 ## Release state
 
-The RTL on the main branch is newer than release 1.1 and is not signed off.
-It carries design fixes that change the RTL, the bench, the constraints and
-the crossing list: a body is no longer requested ahead of its retried head,
-a withdrawn compare-stage flit no longer holds the request slot, a refused
-flit is presented again 7 or 8 cycles after its refusal as each VC's retry
-generator gives (interface 6.2), several refusals are served at once in their
-order, a table write with a normal reply reaches every copy across a core
-reset, a flit sent on a credit still on its way is dropped, PARITY counts
-two failed reads a cycle, the APB `pready` assertion holds on a legal
-`presetn`, `rst_n` and `presetn` reach `clk` through synchronizers of their
-own, and the pclk-to-clk crossing is bounded to 1000 ps. Each fix has a bench
-case that fails on release 1.1's RTL, except the reset pins (see the
-weaknesses). The lock now gives the requirements' size of about 48,000
+The RTL on the main branch is newer than release 1.1. It carries design
+fixes that change the RTL, the bench, the constraints and the crossing
+list: a body is no longer requested ahead of its retried head, a withdrawn
+compare-stage flit no longer holds the request slot, a refused flit is
+presented again 7 or 8 cycles after its refusal as each VC's retry
+generator gives (interface 6.2), several refusals are served at once in
+their order, a table write with a normal reply reaches every copy across a
+core reset, a flit sent on a credit still on its way is dropped, PARITY
+counts two failed reads a cycle, the APB `pready` assertion holds on a
+legal `presetn`, `rst_n` and `presetn` reach `clk` through synchronizers of
+their own, and the pclk-to-clk crossing is bounded to 1000 ps. Each fix has
+a bench case that fails on release 1.1's RTL, except the reset pins (see
+the weaknesses). The lock now gives the requirements' size of about 48,000
 instances.
 
-Three layouts of these fixes missed sign-off. Run 24
-([runs/24_fixes.rst](runs/24_fixes.rst), commit `5e68cc1`) failed A0's
-`slack` at -22.9 ps (SS) on the table parity's path into the list
-registers; commit `46ec36f` restructured that path without changing
-behaviour (a Yosys equivalence run by hand proved all matched points
-equal). Run 25 ([runs/25_release.rst](runs/25_release.rst)) and run 26
-([runs/26_channel_taps.rst](runs/26_channel_taps.rst)) lost their timing
-to wires that global route detoured round a crowded corner next to table
-copy 2, where all 768 `est_i` pins stood, and to macros clocked after the
-registers that capture their read data. Run 27
-([runs/27_release.rst](runs/27_release.rst), commit `42313c5`) keeps the
-`est_i` pins east of the table macros and moves each macro clock buffer to
-the tree net that balances its read and input slack. It read -17.1 ps at
-global route (run 25 -40.3 ps) and -27.4 ps routed (run 25 -66.4 ps); the
-fix stage's swaps brought setup at SS to 0.0 ps in its own reading before
-its route rounds, but hold at FF stayed at -6.8 ps on scan links and port paths that the fix stage has no cell to
-slow, and router markers stayed on the south-east trunk branch net, whose
-wide rule now reaches the buffer macros' clock buffers (section 6 of the
-record). A0 was not signed off on it and A1 was not built. Commit
-`b0d0dbf` adds delay cells before such hold endpoints to the fix stage;
-it has not run in a build yet.
-The synthesized netlist has 92,604 cells in all (A1 92,620), and the frozen
-core starts at 53.96%. The function checks pass on it (lock, design, bench
-16 of 16, coverage, mutants 30 of 30 and 20 of 20 control on A0; lock,
-design and bench 16 of 16 on A1), as does `make check` in a clean clone of
-`42313c5` (run at six threads).
+Run 28 ([runs/28_release.rst](runs/28_release.rst)) is the layout of these
+fixes: A0 from commit `f1d4a7c`, A1 from commit `8a91ff8`, which changes
+only the A1 ECO script (`flow/eco_a1.tcl`), so A0's stages are the same at
+both commits by their hashes. Its build folder took run 27's synthesis,
+placement and scan stages (commit `42313c5`, whose inputs to those stages
+`f1d4a7c` keeps) and ran the clock tree stage and every stage after it,
+then `make -k -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`.
+
+- A0 (level `irp`): SIGNOFF OPEN (27 passed, the lock of the limits among
+  them; open: `size`, on its row in `signoff/pending`; not applicable:
+  frozen, antenna, rebuilt, levels, faults, record). Every own check of A0
+  passed. Setup +6.2 ps at SS, hold +2.6 ps at FF, 0 router markers,
+  insertion delay 345.1 ps against 350 ps.
+- A1 (level `irp_a1`): the build at `f1d4a7c` failed `slack` (read data
+  bit 3, `reg_addr[3]` to `reg_rdata[3]`, -91 ps at SS through change B's
+  spare inverter, which drove 21.1 fF back to the read gate); `8a91ff8`
+  takes change B's read path spares from the group nearest the read gate,
+  and A1's build and sign-off at that commit had not ended when this was
+  written.
+
+So neither level of the main branch is signed off: A0's only open item is
+the size of the synthesized netlist (86,508 cells by the check's count,
+92,601 in all, against at most 72,000), a separate item that no layout
+closes. Runs 24 to 27 ([24](runs/24_fixes.rst), [25](runs/25_release.rst),
+[26](runs/26_channel_taps.rst), [27](runs/27_release.rst)) were earlier
+layouts of these fixes that missed on timing or router markers; their
+records give the causes. The frozen core starts at 53.96%.
+`make check` passed in a clean clone of `42313c5` (run at six threads); no
+input of `make check` changed after it except `flow/cts.tcl`'s macro feeds
+and `flow/eco_a1.tcl`, which `make check` does not run.
 
 Release 1.1 is commit `3913477` (tag `v1.1`), built and signed off in run 22
 ([runs/22_release.rst](runs/22_release.rst)): one
@@ -84,15 +88,13 @@ which ran for 5 h 22 min and exited with 0.
   its planted case (`a1-proof-bad`), the spare check with the inventory left
   (`spares-check-a1`) and its planted case.
 
-So A0 is signed off; A1 is not, since its `equiv` check stays open on a
-limit of the sign-off command's solver (the `tool:` row in
-`signoff/pending`), with `make a1-equiv-cones` standing in for the next
-states it leaves undecided. The figures below, the run record, the run
-table, `runs/signoff.csv` and the integration notes come from run 22. The
-commits after `3913477` change records and documents, the text of the
-pending `equiv` row, and the cone proof's register list
-(`signoff/equiv_cones.txt`, extended by the three registers that run 22
-left undecided and the list lacked); no input of a flow stage changed.
+So release 1.1's A0 is signed off under the lock of its time; its A1 is
+not, since its `equiv` check stayed open on a limit of the sign-off
+command's solver (the `tool:` row in `signoff/pending`), with `make
+a1-equiv-cones` standing in for the next states it left undecided. The
+figures below and `runs/signoff.csv` come from run 28 where the table says
+so; the integration notes give release 1.1's figures and run 28's beside
+them.
 
 Release 1.0 (commit `0121cde`, tag `v1.0`, run 18) differs from release
 1.1 in the RTL's assertion reset flags, which changed the synthesized
