@@ -659,26 +659,76 @@ if {"B" in $a1_changes} {
     #   w      = OAI21(s, !flag, mux_n)
     #   mux_n' = INV(w)
     #
-    # The read multiplexer's path runs through w and mux_n', so these two
-    # cells (and the decode NAND2) come from the group nearest the read
-    # gate. With one group for the whole change, chosen by its distance to
-    # the read gate and the flag's three sources, run 28's A1 took group 48,
-    # whose inverter drove 21.1 fF back to the read gate, and read data bit
-    # 3 missed setup at SS by 91 ps. The flag and its next-state logic come
-    # from the group nearest its sources and the read cells.
-    set read_needs {OAI21 1 INV 1}
-    if {!$decode_low} {
-        lappend read_needs NAND2 1
+    # Where mux_n is an AND of the multiplexer's terms (through buffers) and
+    # feeds nothing but the read gate, gating one term with (s | !flag)
+    # gives the same mux_n', since (s | !flag) & AND(terms) is the AND with
+    # one term gated. The OAI21 and INV therefore go on the term with the
+    # most setup slack at SS, from the spare group nearest its AND gate. In run 28 they stood between
+    # mux_n and the read gate, on a path with +21.3 ps in A0, and read data
+    # bit 3 missed setup by 91 ps (group 48, its inverter driving 21.1 fF)
+    # and by 26 ps (group 03 beside the read gate). Otherwise they stay on
+    # mux_n, from the group nearest the read gate.
+    set gate_inst $read_gate
+    set gate_pin  $mux_pin
+    set gated_net $read_mux
+    set mux_root [tree_root $read_mux]
+    set mux_and [[driver_of $mux_root] getInst]
+    # Loads of mux_n through buffers, other than buffers
+    set mux_loads {}
+    set nets [list $mux_root]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            if {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+            } else {
+                lappend mux_loads $iterm
+            }
+        }
     }
-    set group_r [nearest_group [list $read_gate] $read_needs]
+    if {[regexp {^AND[2-5]x} [[$mux_and getMaster] getName]] && [llength $mux_loads] == 1
+            && [[lindex $mux_loads 0] getInst] eq $read_gate} {
+        read_spef -corner slow $base/5_fix.spef
+        read_spef -corner fast $base/5_fix.spef
+        read_constraints constraints/irp_func.sdc
+        set best_slack {}
+        foreach iterm [$mux_and getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set pin_name [[$iterm getMTerm] getName]
+            set slack [get_property [get_pins "[$mux_and getName]/$pin_name"] slack_max]
+            puts [format "ECO: change B term %s/%s has %.1f ps of setup slack" [$mux_and getName] $pin_name $slack]
+            if {$best_slack eq "" || $slack > $best_slack} {
+                set best_slack $slack
+                set gate_inst  $mux_and
+                set gate_pin   $pin_name
+                set gated_net  [$iterm getNet]
+            }
+        }
+    }
+    set read_needs {OAI21 1 INV 1}
+    set group_r [nearest_group [list $gate_inst] $read_needs]
     set read_gate_b   [take_spare B $group_r OAI21]
     set read_inverter [take_spare B $group_r INV]
-    if {!$decode_low} {
-        set decode_gate [take_spare B $group_r NAND2]
-    }
 
-    set anchors [list $read_gate_b [[driver_of $parity_error] getInst] [[driver_of $status_write] getInst] $sticky_flop]
-    set group_b [nearest_group $anchors {clk_flop 1 AOI21 1 NOR2 2}]
+    # The decode NAND2 and the flag with its next-state logic come from the
+    # group nearest the read gate and the flag's sources. In run 28 a NAND2
+    # beside the read path's gates loaded the STATUS decode nets, which
+    # also decode the credit registers' writes, and those writes missed by
+    # up to 156 ps at SS.
+    set needs {clk_flop 1 AOI21 1 NOR2 2}
+    if {!$decode_low} {
+        lappend needs NAND2 1
+    }
+    set anchors [list $read_gate [[driver_of $parity_error] getInst] [[driver_of $status_write] getInst] $sticky_flop]
+    set group_b [nearest_group $anchors $needs]
+    if {!$decode_low} {
+        set decode_gate [take_spare B $group_b NAND2]
+    }
     set flag_flop [take_spare B $group_b clk_flop]
     set flag_low [[$flag_flop findITerm QN] getNet]
     if {[$flag_flop findITerm SI] eq "NULL" || [[[$flag_flop findITerm SI] getNet] getName] eq [$flag_low getName]} {
@@ -702,26 +752,26 @@ if {"B" in $a1_changes} {
     connect_pin $flag_flop D [new_output $reset_gate a1_parity_next]
 
     if {$decode_low} {
-        set not_status [signal_near B [lindex $decode 0 0] 1 $group_r]
+        set not_status [signal_near B [lindex $decode 0 0] 1 $group_b]
     } else {
         # A single decode net goes to both inputs
         foreach pin {A B} term [lrange [concat $decode $decode] 0 1] {
             lassign $term net polarity
-            connect_pin $decode_gate $pin [signal_near B $net $polarity $group_r a1_decode_$pin]
+            connect_pin $decode_gate $pin [signal_near B $net $polarity $group_b a1_decode_$pin]
         }
         set not_status [new_output $decode_gate a1_not_status]
     }
 
     connect_pin $read_gate_b A1 $not_status
     connect_pin $read_gate_b A2 $flag_low
-    connect_pin $read_gate_b B $read_mux
+    connect_pin $read_gate_b B $gated_net
     set read_low [new_output $read_gate_b a1_status3_n]
 
     connect_pin $read_inverter A $read_low
-    target_pin B $read_gate $mux_pin
-    connect_pin $read_gate $mux_pin [new_output $read_inverter a1_status3_mux]
+    target_pin B $gate_inst $gate_pin
+    connect_pin $gate_inst $gate_pin [new_output $read_inverter a1_status3_mux]
 
-    puts "ECO: change B uses group $group_b for the flag ([$flag_flop getName]) and group $group_r for the read path"
+    puts "ECO: change B uses group $group_b for the flag ([$flag_flop getName]) and group $group_r for the gate on [$gate_inst getName]/$gate_pin"
 }
 
 set file [open $build/eco_a1_cells.txt w]
