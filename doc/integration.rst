@@ -73,6 +73,12 @@ ps, 0.8 ps under the limit, with a table macro's clock pin as the latest
 sink. The ECO stage makes the clock buffers and clock gates on the latest
 sinks' paths SLVT to hold the limit, so the target is not met (section 9).
 
+The main branch, whose RTL carries the design fixes after release 1.1, was
+laid out in run 28 (not a release; see section 9): there the latest sink
+is reached 345.1 ps after the pin at SS, 4.9 ps under the limit, with a
+mean of 316.7 ps and a minimum of 247.0 ps over 15,487 sinks, the latest
+being the clock pin of ``tbl_data[18]``.
+
 The macros' clock pins and their arcs come from typical-only SRAM views, so
 every figure of this section, and every timing figure of section 9, is an
 estimate. The margin of 7.3 ps is smaller than the spread that a corner
@@ -359,5 +365,17 @@ integration stand there as follows, from run 22.
   would find it over.
 - Routing. Run 22's A0 has no router marker, open or short; DRC and LVS
   pass. Static drop is 1.82% on VDD and 2.01% on VSS at 123.1 mW.
+- The main branch (run 28, commits ``f1d4a7c`` for A0 and ``ec63101``
+  for A1; the RTL with the design fixes) is not a release. Its A0 reads
+  SIGNOFF OPEN with only the size of the synthesized netlist open (86,508
+  cells by the check's count against at most 72,000): setup +6.2 ps at SS
+  (``grant_slot[0]`` into ``u_list.g_pick[0].state[4]``), hold +2.6 ps at
+  FF (a scan link inside ``u_list.g_pick[2]``), port skew 38.3 ps at SS,
+  clock-pin slew 34.3 ps at TT, no router marker, static drop 1.71% on VDD
+  and 1.92% on VSS at 125.1 mW, all on typical-only SRAM views.
+  Its A1 reads SIGNOFF OPEN with the size and ``equiv`` open: setup +5.4
+  ps at SS (``reg_addr[2]`` into ``cfg_credit[59]``), hold +2.6 ps at FF,
+  no router marker; ``equiv`` left 8 register next states and 3 macro
+  inputs undecided on its solver's limit (README, open items).
 - Scan chains. The 15 ``clk`` chains hold 997 or 998 flops, within the
   specification's 1,000, so a pattern loads in about 1,000 shifts.

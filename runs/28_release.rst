@@ -140,3 +140,67 @@ SLVT share                     3.30 % of 107,815 cells
 
 The picture ``28_routed.png`` shows the final database (``make
 picture-final``).
+
+6 A1
+====
+
+A1 was built three times on run 28's A0 final database; A0's stages stayed
+up to date by their hashes each time.
+
+- ``f1d4a7c``: one spare group for the whole change (group 48), with the
+  OAI21 and INV between the read multiplexer and the read gate. Sign-off's
+  ``slack`` failed at -91.0 ps at SS (``reg_addr[3]`` to
+  ``reg_rdata[3]``, 1 endpoint).
+- ``8a91ff8``: OAI21, INV and decode NAND2 from the group nearest the read
+  gate (group 03). The ECO's own reading was -156.3 ps at SS
+  (``reg_addr[2]`` to ``cfg_credit[17]``) and -26.4 ps on read data bit 3.
+- ``ec63101``: OAI21 and INV on the read multiplexer's AND term with the
+  most setup slack (``_103359_/B``, +235.7 ps in A0), from the group
+  nearest that AND (group 48), and the decode NAND2 in the flag's group
+  (group 48). The ECO's own reading was +5.4 ps at SS and +2.6 ps of hold
+  at FF.
+
+In the first build the inverter of change B drove 21.1 fF back to the read
+gate, on a path that has +21.3 ps in A0. In the second the decode NAND2
+beside the read gate loaded the STATUS decode nets, which also decode the
+credit registers' writes. The A1 sign-off of the first build was stopped
+after its ``slack`` failure, and that of the second was stopped before it
+ended; the third build's ECO changed 3 cells for change A and 7 for change
+B, routed 28 nets with 0 markers, and read +5.4 ps at SS.
+
+7 Sign-off of A1
+================
+
+``make -k signoff-a1 NUM_THREADS=8 SIGNOFF_FLAGS=--record`` at ``ec63101``
+(the A1 ECO from 22:04, the command to 23:08). The verdict is SIGNOFF
+OPEN: 27 checks passed, the lock of the limits among them; ``size``
+(86,726 cells by the check's count) and ``equiv`` are open on their rows in
+``signoff/pending``. Setup +5.4 ps at SS (``reg_addr[2]`` into
+``cfg_credit[59]``), hold +2.6 ps at FF (A0's path), 0 markers, static drop
+as A0's. ``equiv`` left 8 of 15,466 register next states (ev_ecc_corr,
+ev_ecc_uncorr, ``xb_flit_o[144]``, ``[145]``, ``[146]``, ``[148]``,
+``[157]``, ``xb_side_o[6]``) and 3 of 1,731 macro inputs (``addr_in[0]`` to
+``[2]`` of table copy 2) undecided. ``rtl`` passed (14,795 of 15,468
+registers and 1,714 of 1,731 macro inputs proved, 0 differences in 64
+random runs); the mutants caught 30 of 30 and 19 of 20 control (survivor:
+``u_list.g_slot[49].stored`` stuck at 1, as in run 22).
+
+The own checks of A1 in the build passed: insertion (345.1 ps), scan shift
+(16 chains), Vt share, gate count (change A 3 cells, change B 7), the
+spare check (2,871 of 2,880 spares free) and its planted case, device
+layers (0 differences on 20 layers), views, the cone proof on the list of
+12 (3 of the 8 undecided registers on it), and the proofs of change A
+(14,794 of 15,468 registers) and change B (14,797) alone. Change B's proof
+and the planted case of the proofs also ran in a second checkout of
+``ec63101`` on the same A0 database (``make -j2 a1-proof-b a1-proof-bad
+NUM_THREADS=4 A0_BUILD=...``), because the build's own checks run one
+after another: ``a1-proof-bad`` failed as it must (8 registers differ),
+and change B's proof passed as in the build. The list of the cone proof was extended by the 5
+undecided registers it lacked, and ``make a1-equiv-cones`` on run 28's A1
+netlists then proved 17 of 17 (longest 17.6 s).
+
+8 Open
+======
+
+- Size, on both levels (``signoff/pending``).
+- A1's ``equiv``, on its ``tool:`` row; the 3 macro inputs rest on ``rtl``.

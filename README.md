@@ -40,24 +40,34 @@ the weaknesses). The lock now gives the requirements' size of about 48,000
 instances.
 
 Run 28 ([runs/28_release.rst](runs/28_release.rst)) is the layout of these
-fixes: A0 from commit `f1d4a7c`, A1 from commit `8a91ff8`, which changes
-only the A1 ECO script (`flow/eco_a1.tcl`), so A0's stages are the same at
-both commits by their hashes. Its build folder took run 27's synthesis,
-placement and scan stages (commit `42313c5`, whose inputs to those stages
-`f1d4a7c` keeps) and ran the clock tree stage and every stage after it,
-then `make -k -j2 signoff NUM_THREADS=8 SIGNOFF_FLAGS=--record`.
+fixes: A0 from commit `f1d4a7c`, A1 from commit `ec63101`; the commits
+between them change only the A1 ECO script (`flow/eco_a1.tcl`) and
+records, so A0's stages are the same at both by their hashes. Its build
+folder took run 27's synthesis, placement and scan stages (commit
+`42313c5`, whose inputs to those stages `f1d4a7c` keeps) and ran the clock
+tree stage and every stage after it, then `make -k -j2 signoff
+NUM_THREADS=8 SIGNOFF_FLAGS=--record`; A1 was made again and signed off
+with `make -k signoff-a1` at `ec63101`.
 
 - A0 (level `irp`): SIGNOFF OPEN (27 passed, the lock of the limits among
   them; open: `size`, on its row in `signoff/pending`; not applicable:
   frozen, antenna, rebuilt, levels, faults, record). Every own check of A0
   passed. Setup +6.2 ps at SS, hold +2.6 ps at FF, 0 router markers,
   insertion delay 345.1 ps against 350 ps.
-- A1 (level `irp_a1`): the build at `f1d4a7c` failed `slack` (read data
-  bit 3, `reg_addr[3]` to `reg_rdata[3]`, -91 ps at SS through change B's
-  spare inverter, which drove 21.1 fF back to the read gate); `8a91ff8`
-  takes change B's read path spares from the group nearest the read gate,
-  and A1's build and sign-off at that commit had not ended when this was
-  written.
+- A1 (level `irp_a1`, commit `ec63101`): SIGNOFF OPEN (27 passed, the
+  lock of the limits among them; open: `size` and `equiv`, on their rows in
+  `signoff/pending`, `equiv` on its `tool:` row; not applicable: antenna,
+  rebuilt, levels, faults, record). Setup +5.4 ps at SS, hold +2.6 ps at
+  FF, 0 markers. `equiv` left 8 register next states and 3 macro inputs
+  undecided (see the open items). Every own check of A1 that the build ran
+  passed (insertion, scan shift, Vt share, gate count, spare check and its
+  planted case, device layers, views, cone proof, the proofs of change A
+  and change B alone); the planted case of those proofs (`a1-proof-bad`)
+  was still running in the build when this was written, and run by hand beside it on the same A0 database, in a
+  second checkout of `ec63101`, it failed as it must (8 registers differ),
+  as that checkout's proof of change B passed. The first two A1 builds (`f1d4a7c`,
+  `8a91ff8`) failed setup on change B's read path and on the credit
+  registers' writes (run 28, section 6).
 
 So neither level of the main branch is signed off: A0's only open item is
 the size of the synthesized netlist (86,508 cells by the check's count,
@@ -92,8 +102,8 @@ So release 1.1's A0 is signed off under the lock of its time; its A1 is
 not, since its `equiv` check stayed open on a limit of the sign-off
 command's solver (the `tool:` row in `signoff/pending`), with `make
 a1-equiv-cones` standing in for the next states it left undecided. The
-figures below and `runs/signoff.csv` come from run 28 where the table says
-so; the integration notes give release 1.1's figures and run 28's beside
+figures below and `runs/signoff.csv` (written by `--record`) come from run
+28; the integration notes give release 1.1's figures and run 28's beside
 them.
 
 Release 1.0 (commit `0121cde`, tag `v1.0`, run 18) differs from release
@@ -108,45 +118,45 @@ Timing rests on typical-only SRAM views, so it is an estimate.
 
 ## Targets and results
 
-Figures of run 22 (commit `3913477`, release 1.1): from
-`build/signoff/irp/report.json` and `build/signoff/irp_a1/report.json`, and
-the own checks' logs. They are not figures of the main branch, whose RTL
-has the design fixes; where the table gives a figure of the main branch it
-names run 24 or 25, and the rest of those runs is in their records.
+Figures of run 28 (A0 at commit `f1d4a7c`, A1 at `ec63101`; the main
+branch's RTL with the design fixes, not a release): from
+`build/signoff/irp/report.json` and `build/signoff/irp_a1/report.json` of
+that build, and the own checks' logs. Release 1.1's figures (run 22) are in
+[runs/22_release.rst](runs/22_release.rst).
 
-| target | specification | A0, run 22 | A1, run 22 | source |
+| target | specification | A0, run 28 | A1, run 28 | source |
 |---|---|---|---|---|
 | flits and route decisions per 1000 cycles | at least 990 each | 1000 and 1000 | 1000 and 1000 | `+test=workload`, sign-off `bench` |
 | head to first request | at most 6 cycles | asserted in every run | asserted | bench |
 | bench runs | all pass | 16 of 16 items | 16 of 16 items, `change_a` and `change_b` among them | sign-off `bench` |
 | bench from all ones and random starts | all pass | 48 of 48 runs | -- | `make bench-random` |
-| line and branch coverage | at least 90% | 99.2% and 99.1% | 99.2% and 99.1% | sign-off `coverage` |
+| line and branch coverage | at least 90% | 99.5% and 99.2% | 99.5% and 99.2% | sign-off `coverage` |
 | mutants caught | 85% of 30, 70% of 20 control | 100% and 100% | 100% and 95% (19 of 20 control; one survivor, listed below) | sign-off `mutants` |
 | gate-level bench | all runs on both netlists | 24 of 24 | 24 of 24 | sign-off `gatesim` |
-| netlist to synthesis | proved | 14,987 of 14,987 registers | **open** (`tool:` row): 6 of 14,983 registers and 9 of 1,731 macro inputs undecided; the 6 registers proved by `a1-equiv-cones` after the run (12 of 12 listed next states, longest 35.9 s, run by hand on run 22's netlists); the 9 macro inputs rest on `rtl` | sign-off `equiv`, own `a1-equiv-cones` |
-| netlist to RTL | proved, random runs for the rest | 14,346 of 14,998 registers proved, 0 differences in 64 random runs | 14,322 of 14,998 registers proved, 0 differences in 64 random runs | sign-off `rtl` |
-| each A1 change against its own patched RTL | proved | -- | change A 14,327 and change B 14,338 of 14,998 registers proved, 0 differences in 64 random runs each; `a1-proof-bad` failed as it must (8 registers differ) | `make a1-proof-a`, `a1-proof-b`, `a1-proof-bad` |
-| four-state check | no control output unknown after reset; body routes equal their head's | passes, 15 body requests and 14 body flits compared | A0's | `make xcheck`, `xcheck-route-bad` |
+| netlist to synthesis | proved | 15,470 of 15,470 registers, 1,731 of 1,731 macro inputs | **open** (`tool:` row): 8 of 15,466 registers and 3 of 1,731 macro inputs undecided; the registers by `a1-equiv-cones` (17 of 17 listed next states proved, longest 17.6 s; the list of 12 in the build, all 17 by hand on run 28's netlists after it); the 3 macro inputs rest on `rtl` | sign-off `equiv`, own `a1-equiv-cones` |
+| netlist to RTL | proved, random runs for the rest | 14,794 of 15,468 registers and 1,714 of 1,731 macro inputs proved, 0 differences in 64 random runs | 14,795 of 15,468 registers and 1,714 of 1,731 macro inputs proved, 0 differences in 64 random runs | sign-off `rtl` |
+| each A1 change against its own patched RTL | proved | -- | change A 14,794 and change B 14,797 of 15,468 registers proved, 0 differences in 64 random runs each; `a1-proof-bad` failed as it must (8 registers differ) | `make a1-proof-a`, `a1-proof-b`, `a1-proof-bad` |
+| four-state check | no control output unknown after reset; body routes equal their head's | passes, 16 body requests and 14 body flits compared; its planted case failed as it must | A0's | `make xcheck`, `xcheck-route-bad` |
 | structure, crossings | as listed | passed | passed | sign-off `structure`, `crossings` |
-| setup, extracted, both modes | no violation | +7.2 ps at SS (`u_rt.s2_target_q[0]` to `u_list.g_slot[90].meta[4]`); +133.3 ps at TT | +7.2 ps at SS (the same path); +133.2 ps at TT | sign-off `slack` |
-| hold, extracted, both modes | no violation | +6.3 ps at FF (`spare_12_clk_flop_0` to `u_buf.wt_data_q[275]`, scan link), +22.6 ps at SS | +6.3 ps at FF (the same path), +22.6 ps at SS | sign-off `slack` |
-| stage-5 compare slack | at least +100 ps at placement | +155.9 ps placed, +122.8 ps on the final database | A0's | flow, `make final-report` |
-| port skew | at most 50 ps | 31.5 ps at SS | 31.5 ps at SS | sign-off `clocks` |
-| clock-pin slew | at most 60 ps at TT | 39.36 ps (`ir_dest[0]`), 0 of 15,176 pins over | 39.36 ps, 0 of 15,176 pins over | sign-off `clocks` |
-| slew, capacitance, fanout | within limits | no miss | no miss; worst slew 299.7 ps at SS | sign-off `electrical` |
-| core clock insertion delay | at most 350 ps at SS | 342.7 ps (mean 304.8 ps) | 342.7 ps | `make insertion-check` |
+| setup, extracted, both modes | no violation | +6.2 ps at SS (`grant_slot[0]` to `u_list.g_pick[0].state[4]`); +125.0 ps at TT | +5.4 ps at SS (`reg_addr[2]` to `cfg_credit[59]`); +126.4 ps at TT | sign-off `slack` |
+| hold, extracted, both modes | no violation | +2.6 ps at FF (`u_list.g_pick[2].state[31]` to `u_list.g_pick[2].state[29]` SI, scan link), +17.1 ps at SS | +2.6 ps at FF (the same path as A0's), +17.3 ps at SS | sign-off `slack` |
+| stage-5 compare slack | at least +100 ps at placement | +125.8 ps placed (run 27's placement), +134.5 ps at detailed route | A0's | flow reports |
+| port skew | at most 50 ps | 38.3 ps at SS | 38.3 ps at SS | sign-off `clocks` |
+| clock-pin slew | at most 60 ps at TT | 34.30 ps (`ir_vc[0]`), 0 of 15,697 pins over | 34.30 ps, 0 of 15,697 pins over | sign-off `clocks` |
+| slew, capacitance, fanout | within limits | no miss; worst slew 294.8 ps at SS | no miss; worst slew 294.7 ps at SS | sign-off `electrical` |
+| core clock insertion delay | at most 350 ps at SS | 345.1 ps (mean 316.7 ps, latest `tbl_data[18]`) | 345.1 ps | `make insertion-check` |
 | routing | clean | 0 markers, 0 opens, 0 shorts | 0 markers, 0 opens, 0 shorts | sign-off `routing` |
 | DRC | clean | passed | passed | sign-off `drc` |
 | LVS | clean | passed | passed | sign-off `lvs` |
-| static IR drop | at most 3% per rail | VDD 1.82% (12.8 mV), VSS 2.01% (14.1 mV) at 123.1 mW | VDD 1.82%, VSS 2.01% at 123.1 mW | sign-off `ir`, `power` |
+| static IR drop | at most 3% per rail | VDD 1.71% (11.9 mV), VSS 1.92% (13.4 mV) at 125.1 mW | VDD 1.71%, VSS 1.92% at 125.1 mW | sign-off `ir`, `power` |
 | A1 gates per change | at most 30, spares only | -- | A 3, B 7; nothing added, removed, moved or re-mastered | `make a1-count` |
-| A1 spares left | every unused spare tied, placed, chained as in A0 | -- | 2,551 of 2,560 free, 13 of 13 items; planted case failed as it must | `make spares-check-a1` |
-| A1 frozen base | placement, base layers, pins and outline | -- | 4 of 4 items passed (0 changes) | sign-off `frozen` |
+| A1 spares left | every unused spare tied, placed, chained as in A0 | -- | 2,871 of 2,880 free, 13 of 13 items; planted case failed as it must | `make spares-check-a1` |
+| A1 frozen base | placement, base layers, pins and outline | -- | 4 of 4 items passed | sign-off `frozen` |
 | device layers, A1 against A0 | no difference | -- | 0 differences on 20 layers | `make device-compare` |
-| SLVT share | at most 35% of cells | 1.67% of 100,121 cells | passed | `make vt-check` |
+| SLVT share | at most 35% of cells | 3.30% of 107,815 cells | passed | `make vt-check` |
 | scan chains | 16, at most 1,000 on `clk`, 250 on `pclk` | shift simulation passes on all 16 | shift passes on A1's 16 chains | `make scan-shift` |
-| outline and starting utilization | core 185.76 um, die 190.08 um, 52% | 51.97% at synthesis (**53.96% on main**, run 25, not met, listed) | A0's | sign-off `goals`, `make util-check`, `floorplan-check` |
-| instances | about 48,000 and 12 SRAM macros (at most 72,000 cells at synthesis) | **not met**: 86,734 at synthesis (86,592 on main by the check's count and 92,651 in all in run 24, 92,604 in all in run 25) | **not met**: 86,473 (92,620 in all on main, run 25) | sign-off `size`, run 23, `signoff/pending` |
+| outline and starting utilization | core 185.76 um, die 190.08 um, 52% | core and die as specified; **53.96%** at synthesis, not met, listed | A0's | sign-off `goals`, `make util-check`, `floorplan-check` |
+| instances | about 48,000 and 12 SRAM macros (at most 72,000 cells at synthesis) | **not met**: 86,508 by the check's count, 92,601 in all | **not met**: 86,726 by the check's count, 92,608 in all | sign-off `size`, run 23, `signoff/pending` |
 | hand-off views | built and read back | all 10 read back | all 10 read back | `make views views-check`, `views-a1` |
 
 ## What is closed and what is open
@@ -159,7 +169,8 @@ the A1 patches with bench cases that fail on A0 and pass on A1 (run in CI),
 constraints for both modes, the flow from synthesis to GDS with the ECO
 and fix stages in the chain (the ECO stage splits a clock leaf that no
 driver size brings under its slew limit; the fix stage slows the last hold
-paths at FF in place), the supply grid from the bump map, chains stitched
+paths at FF in place, or with a delay cell before an endpoint that no
+cell of its path can slow), the supply grid from the bump map, chains stitched
 by clock leaf, port registers balanced in the tree, the hand-off views and
 the device-layer comparison, the proof of each A1 change alone inside
 `make signoff`, the A1 spare check with its inventory, and the own checks,
@@ -170,45 +181,34 @@ of that time (96,000 planned cells).
 
 Open:
 
-- The design fixes on the main branch are not laid out to sign-off. Run 27
-  (commit `42313c5`) met setup at SS after the fix stage's swaps, in that
-  stage's own reading before its route rounds, but leaves hold
-  at FF at -6.8 ps (two scan links whose capture registers the ECO's skew
-  step clocked later, and port paths into `ir_flit`) and router markers on
-  `clk_branch_1_0_out`, the trunk's south-east branch net, whose wide rule
-  now runs to the clock buffers of buffer macros 4 to 8 (run 27, sections
-  4 to 6). Next: run the fix stage with its delay cells (commit
-  `b0d0dbf`) in run 27's build folder, keep the trunk's wide rule off the
-  macro clock feeds (a buffer of their own at the branch point, or a
-  lower candidate net), then final, sign-off of A0, and A1 on it.
-- A1 on the fixed RTL is not built on a layout of it. Its ECO script
-  (`fa892d3`) now finds change B's STATUS decode and read gate by their
-  truth tables, as the new netlist shapes them (an OR3 low for STATUS, a
-  NOR2 read gate); on run 24's A0 database change B took 6 spares and routed
-  with 0 markers, and sign-off's `rtl` passed on change B alone.
-- Size: 92,604 cells in all at synthesis of A0 in run 25 (the size check's
-  count was not taken; 86,592 on run 24's netlist), 92,620 in all for A1, against at most 72,000, rows `irp:size` and `irp_a1:size` in `signoff/pending`. Three
+- The design fixes on the main branch are laid out in run 28, but neither
+  level is signed off: A0 reads SIGNOFF OPEN with only `size` open (next
+  item); A1 reads SIGNOFF OPEN with `size` and `equiv` open (the item after
+  next).
+- Size: 86,508 cells by the size check's count (92,601 in all) at
+  synthesis of A0 in run 28, 86,726 by the check's count (92,608 in all) for A1, against at most 72,000, rows
+  `irp:size` and `irp_a1:size` in `signoff/pending`. Three
   synthesis trials (run 23) missed as well; most of the excess is the slot
   metadata and pick state of the list manager in flops.
 - Starting utilization: 53.96% of the frozen core against 52%, listed in
   `signoff/pending` under the own checks' keys (`own:floorplan-check`,
   `own:util-check`), which those checks read at the exact figure.
-- A1's `equiv` (`tool:` row in `signoff/pending`): run 22 left 6 of 14,983 register next
-  states (ev_ecc_corr, ev_ecc_uncorr, u_rt.skid_valid_q,
-  u_sel.awaiting_q, xb_flit_o[509], xb_side_o[6]) and 9 of 1,731 macro
-  inputs (address bits of table copies 1 and 2) undecided against A1's
-  synthesis, because its solver stops at 50,000 conflicts. The
-  command has no setting for its solver's conflict limit, so the row is
-  tried again in each A1 sign-off. `make a1-equiv-cones` proves the
-  undecided next states with ABC's `iprove` (12 of 12 in
-  `signoff/equiv_cones.txt`, longest 35.9 s), which makes it the project's
-  stand-in, not a sign-off. In the release build it ran on the list of
-  runs 15 to 18 (9 registers, all proved), which holds only 3 of run 22's
-  6; the list was then extended and the 12 proved by hand on run 22's
-  netlists. The 9 macro inputs are out of its reach (it proves register
-  next states only) and rest on sign-off's `rtl`, which proves 1,714 of
-  1,731 macro inputs against the RTL and runs the rest in 64 random runs
-  (0 differences).
+- A1's `equiv` (`tool:` row in `signoff/pending`): run 28 left 8 of
+  15,466 register next states (ev_ecc_corr, ev_ecc_uncorr,
+  xb_flit_o[144], [145], [146], [148], [157], xb_side_o[6]) and 3 of 1,731
+  macro inputs (addr_in[0] to addr_in[2] of table copy 2) undecided against
+  A1's synthesis (run 22: 6 next states and 9 macro inputs), because its
+  solver stops at 50,000 conflicts. The command has no setting for its
+  solver's conflict limit, so the row is tried again in each A1 sign-off.
+  `make a1-equiv-cones` proves the listed next states with ABC's `iprove`,
+  which makes it the project's stand-in, not a sign-off. In run 28's build
+  it ran on the list of 12 (all proved), which holds 3 of the 8; the list
+  was then extended by the other 5 (`signoff/equiv_cones.txt`, 17
+  registers) and all 17 proved by hand on run 28's netlists (longest
+  17.6 s). The macro inputs are out of its reach (it
+  proves register next states only) and rest on sign-off's `rtl`, which
+  proves 1,714 of 1,731 macro inputs against the RTL and runs the rest in
+  64 random runs (0 differences).
 
 Weaknesses found and not fixed:
 
@@ -216,11 +216,18 @@ Weaknesses found and not fixed:
   arrival at the driver's output and takes the macro clock buffer's own
   delay and wire as unchanged, on placement estimates and before the
   tree stage's setup repair; it does not weigh hold on the macros' read
-  paths.
+  paths. A branch's feed buffer is read before its loads join it, so the
+  gain the step expects of it is a few ps high.
 - The ECO stage's skew step clocks a register later without seeing the
-  hold of its scan input (run 27 left two scan links at -6.8 and -1.9 ps
-  at FF that way); the fix stage's delay cells (`b0d0dbf`) are meant to
-  mend such links afterwards.
+  hold of its scan input; the fix stage's delay cells mend such links
+  afterwards (one in run 28, `u_list.g_pick[4].state[33]`, -3.5 to +6.9
+  ps at FF).
+- The A1 ECO chooses its spare groups by distance alone (change B's read
+  path by its distance to the read gate since `8a91ff8`); it reads no
+  timing, so a slow spare path shows only in sign-off's `slack`.
+- A global-route region adjustment of M6 over the macros raised the
+  router's M6 resource instead of lowering it (run 28, section 2); why was
+  not found, and the flow keeps none.
 
 - The bench case of the reset pins (`+test=reset_apb`, pins that meet at
   eight skews) passes on the RTL before the separate synchronizers as well:
@@ -311,20 +318,21 @@ Weaknesses found and not fixed:
   `flow/eco.tcl` (slack line, instance lookup, slew reading); they were
   not moved to a shared file, because a change to `flow/eco.tcl` would run
   the ECO stage again.
-- The margins are thin: setup +7.2 ps at SS and hold +6.3 ps at FF on A0,
-  the same on A1 (+7.2 ps and +6.3 ps), and the insertion delay is 7.3 ps under its limit, all
-  on typical-only SRAM views.
+- The margins are thin: setup +6.2 ps at SS and hold +2.6 ps at FF on
+  run 28's A0, setup +5.4 ps and hold +2.6 ps on its A1, and the insertion delay is 4.9 ps under its limit,
+  all on typical-only SRAM views.
 - One `make signoff` from an empty build folder is long and its length
   depends on the machine: 5 h 59 min for release 1.0 (run 18), 2 h 50 min
   for a repeat of release 1.0 on a faster machine, 5 h 22 min for run 22.
-- A1's mutants leave one control mutant alive in run 22 (19 of 20 caught
-  against a limit of 70%): mutant 90, `u_list.g_slot[49].stored` stuck at
-  1 as the condition of `if (stored) begin` (`rtl/irp_list.sv` line 246,
-  in A1's sources), which no bench run tells apart. No test was added for
-  it yet.
-- A1's `equiv` leaves 9 macro inputs undecided (address bits of table
-  copies 1 and 2), which no own proof covers; they rest on sign-off's `rtl`
-  (random runs against the RTL for the 17 macro inputs it does not prove).
+- A1's mutants leave one control mutant alive in runs 22 and 28 (19 of 20
+  caught against a limit of 70%): `u_list.g_slot[49].stored` stuck at 1
+  as the condition of `if (stored) begin` (`rtl/irp_list.sv` line 257 in
+  A1's sources in run 28, mutant 91), which no bench run tells apart. No
+  test was added for it yet.
+- A1's `equiv` leaves macro inputs undecided (3 address bits of table
+  copy 2 in run 28, 9 in run 22), which no own proof covers; they rest on
+  sign-off's `rtl` (random runs against the RTL for the 17 macro inputs it
+  does not prove).
 - `make a1-equiv-cones` proves only the registers listed in
   `signoff/equiv_cones.txt`, the ones that sign-off's `equiv` left
   undecided; the list is written from the check's `points.txt` by hand,
@@ -345,24 +353,25 @@ netlist that sign-off's `equiv` compares with), and `flow/eco_a1.tcl`,
 which wires spare cells already placed in A0 to the nets each change needs,
 routes only the touched nets and writes A1's final database, DEF and GDS
 before extraction; while router markers remain it goes on to iteration 30
-and routes the marked nets again. In run 22, as in runs 13 to 21, change A
-took 3 spare cells (INV, NOR2 and a tie, group 52) and change B 7 (AOI21,
-INV, NAND2, two NOR2, OAI21 and the `clk` flop `spare_43_clk_flop_0`,
-already on a chain), against 30 each; 28 nets were routed again, with 0
-router markers; no instance was added, moved, resized or re-mastered
-(`make a1-count`), sign-off's `frozen` check found 0 changes of placement,
-base layers, pins and outline, and the 20 device layers of A1's GDS match
-A0's (`make device-compare`). `make spares-check-a1` found every other
-spare tied, placed and on its chain as in A0, with 2,551 of 2,560 spares
-left free (the inventory is in the integration notes, section 8.1). The
-per-change proofs ran inside `make signoff` on run 22's own A0 final
-database: change A alone (1,552 s) and change B alone (1,494 s) each passed
-sign-off's `rtl` against A0's RTL with its own patch, and the planted case
-(change A against change B's RTL, 498 s) failed as it must.
-Run 13 ([runs/13_respin_a1.rst](runs/13_respin_a1.rst)) was the first A1,
-on run 12's database. The netlist of the design fixes decodes STATUS with
-one OR3 that is low for word 0x014, so change B there takes 6 spares (no
-NAND2), as run 24's database showed (run 25, section 7).
+and routes the marked nets again. Change B gates read data bit 3 with an
+OAI21 and an INV; where the read multiplexer ends in an AND that feeds
+only the read gate, they gate the AND's input with the most setup slack
+(the same function), from the spare group nearest that AND, and the flag
+flop, its next-state gates and the STATUS decode NAND2 come from the group
+nearest the read gate and the flag's sources. In run 28 (commit
+`ec63101`) change A took 3 spare cells (group 58, a tie among them) and
+change B 7 (AOI21, INV, NAND2, two NOR2, OAI21 and the `clk` flop
+`spare_48_clk_flop_0`, already on a chain, all in group 48), against 30
+each; 28 nets were routed again with 0 router markers; no instance was
+added, moved, resized or re-mastered (`make a1-count`), sign-off's
+`frozen` check found 0 changes of placement, base layers, pins and
+outline, and the 20 device layers of A1's GDS match A0's (`make
+device-compare`). `make spares-check-a1` found every other spare tied,
+placed and on its chain as in A0, with 2,871 of 2,880 spares left free.
+The proofs of change A and change B alone ran inside `make signoff` and
+passed; the planted case ran by hand beside it on the same A0 database
+(run 28, section 7). Run 13 ([runs/13_respin_a1.rst](runs/13_respin_a1.rst))
+was the first A1, on run 12's database; run 22's A1 is in its record.
 
 ## Building and testing
 
