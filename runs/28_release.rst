@@ -190,12 +190,12 @@ The own checks of A1 in the build passed: insertion (345.1 ps), scan shift
 spare check (2,871 of 2,880 spares free) and its planted case, device
 layers (0 differences on 20 layers), views, the cone proof on the list of
 12 (3 of the 8 undecided registers on it), and the proofs of change A
-(14,794 of 15,468 registers) and change B (14,797) alone. Change B's proof
-and the planted case of the proofs also ran in a second checkout of
-``ec63101`` on the same A0 database (``make -j2 a1-proof-b a1-proof-bad
-NUM_THREADS=4 A0_BUILD=...``), because the build's own checks run one
-after another: ``a1-proof-bad`` failed as it must (8 registers differ),
-and change B's proof passed as in the build. The list of the cone proof was extended by the 5
+(14,794 of 15,468 registers) and change B (14,797) alone, and their
+planted case, which failed as it must (8 registers differ); the build's
+make ended at 23:28. The two proofs' planted case and change B's proof
+had also run in a second checkout of ``ec63101`` on the same A0 database
+(``make -j2 a1-proof-b a1-proof-bad NUM_THREADS=4 A0_BUILD=...``), with
+the same results. The list of the cone proof was extended by the 5
 undecided registers it lacked, and ``make a1-equiv-cones`` on run 28's A1
 netlists then proved 17 of 17 (longest 17.6 s).
 

@@ -62,10 +62,8 @@ with `make -k signoff-a1` at `ec63101`.
   undecided (see the open items). Every own check of A1 that the build ran
   passed (insertion, scan shift, Vt share, gate count, spare check and its
   planted case, device layers, views, cone proof, the proofs of change A
-  and change B alone); the planted case of those proofs (`a1-proof-bad`)
-  was still running in the build when this was written, and run by hand beside it on the same A0 database, in a
-  second checkout of `ec63101`, it failed as it must (8 registers differ),
-  as that checkout's proof of change B passed. The first two A1 builds (`f1d4a7c`,
+  and change B alone, and their planted case, which failed as it must with
+  8 registers different). The first two A1 builds (`f1d4a7c`,
   `8a91ff8`) failed setup on change B's read path and on the credit
   registers' writes (run 28, section 6).
 
@@ -369,8 +367,7 @@ outline, and the 20 device layers of A1's GDS match A0's (`make
 device-compare`). `make spares-check-a1` found every other spare tied,
 placed and on its chain as in A0, with 2,871 of 2,880 spares left free.
 The proofs of change A and change B alone ran inside `make signoff` and
-passed; the planted case ran by hand beside it on the same A0 database
-(run 28, section 7). Run 13 ([runs/13_respin_a1.rst](runs/13_respin_a1.rst))
+passed, and their planted case failed as it must (run 28, section 7). Run 13 ([runs/13_respin_a1.rst](runs/13_respin_a1.rst))
 was the first A1, on run 12's database; run 22's A1 is in its record.
 
 ## Building and testing
