@@ -74,9 +74,12 @@ closes. Runs 24 to 27 ([24](runs/24_fixes.rst), [25](runs/25_release.rst),
 [26](runs/26_channel_taps.rst), [27](runs/27_release.rst)) were earlier
 layouts of these fixes that missed on timing or router markers; their
 records give the causes. The frozen core starts at 53.96%.
-`make check` passed in a clean clone of `42313c5` (run at six threads); no
-input of `make check` changed after it except `flow/cts.tcl`'s macro feeds
-and `flow/eco_a1.tcl`, which `make check` does not run.
+`make check` passed in a clean clone of `42313c5` (run at six threads).
+Since then `flow/cts.tcl`, `flow/eco_fix.tcl` and `flow/eco_a1.tcl` have
+changed, and `make check` runs none of them. The text of the rows in
+`signoff/pending` has changed too, and `signoff validate` reads both
+configurations as valid. `make check` was not run again at the newest
+commit.
 
 Release 1.1 is commit `3913477` (tag `v1.1`), built and signed off in run 22
 ([runs/22_release.rst](runs/22_release.rst)): one
